@@ -1,0 +1,264 @@
+Kunming-MCU interface
+=====================
+
+This chapter specifies what is seen at the pins of ``kunming`` and in its
+registers. It is written to verify from.
+
+Pins
+----
+
+================ ===== ======================================================
+Pin              Dir   Function
+================ ===== ======================================================
+``clk``          in    core clock, 120 MHz (8.333 ns); 25 MHz in scan shift
+``rst_n``        in    reset, low active, asynchronous assertion
+``mode_sel[1:0]`` in   mode at reset (see below), synchronized
+``upset_in``     in    upset-sensor pulses, synchronized, counted on rising edges
+``fault_irq``    out   fault interrupt, high while any bit of IRQ is set
+``wdog``         out   watchdog, high while the watchdog has expired
+``scan_en``      in    scan shift enable, 0 in functional use
+``test_mode``    in    test mode, 0 in functional use
+``spi_sck``      in    SPI clock, up to 15 MHz, mode 0
+``spi_cs_n``     in    SPI chip select, low active
+``spi_mosi``     in    SPI data in
+``spi_miso``     out   SPI data out, 0 outside a read's data bits
+``gpio[15:0]``   inout general-purpose pins; scan in on ``gpio[7:0]`` and scan
+                       out on ``gpio[15:8]`` in test mode
+``mem_clk``      out   forwarded memory clock, ``clk`` divided by 3
+``mem_ad[7:0]``  inout multiplexed address and data
+``mem_cs_n[1:0]`` out  chip selects: 0 external memory, 1 external I/O
+``mem_we_n``     out   write enable, low for the whole of a store
+``mem_ale``      out   address latch enable, high in address cycles
+``mem_wait``     in    wait, high extends a data cycle
+================ ===== ======================================================
+
+``mode_sel`` is sampled while ``rst_n`` is low and in the cycle after its
+release:
+
+============ ==========================================================
+``mode_sel`` Mode after reset
+============ ==========================================================
+0            independent, fixed
+1            dual, fixed
+2            triple, fixed
+3            triple, adaptive: the fault-rate monitor may change the mode
+============ ==========================================================
+
+An SPI override (CONTROL) forces a mode in every setting.
+
+Resets
+------
+
+``rst_n`` resets every register on ``clk``, asynchronously, and is released
+through a two-stage synchronizer, so the logic leaves reset on the second rising
+``clk`` edge after ``rst_n`` rises. Each core then clears the valid bits of its
+four tag halves by a 64-cycle sweep and starts fetching at 0x0000_0000. The memory
+port starts no transaction and the GPIO pins are inputs until the reset ends. A
+store queued before the reset is lost.
+
+The SPI frame logic (bit counter and command) is reset asynchronously while
+``rst_n`` is low or ``spi_cs_n`` is high. ``spi_cs_n`` high alone therefore aborts
+the frame: a write whose 40th rising edge has not come is not performed, and
+nothing else changes. The SPI request toggles and the address and data held for
+the ``clk`` domain are reset by ``rst_n`` alone, so a frame ending soon after its
+last bit still makes exactly one access. An SPI frame started while ``rst_n`` is
+low is ignored, and a frame may begin in the first cycle after the reset ends.
+
+Memory bus
+----------
+
+``mem_clk`` is high for one ``clk`` cycle in three. The chip changes its outputs at
+the falling edge of ``mem_clk`` and samples ``mem_ad`` and ``mem_wait`` at its
+rising edge. A bus cycle runs from one falling edge to the next. The device takes
+address and write data at the rising edge in the middle of the cycle, and drives
+read data from a rising edge to the next one, at which the chip samples it.
+
+A transaction keeps its chip select low from its first address cycle to the end of
+its last data cycle, and at least one bus cycle with both chip selects high
+separates two transactions. The address cycles carry address bits 31 to 24, 23 to
+16, 15 to 8 and 7 to 0 with ``mem_ale`` high.
+
+=============== ============ ============ =========================================
+Transaction     Address      Turnaround   Data cycles
+=============== ============ ============ =========================================
+line read       4, line base 1            16 bytes, ascending from the line base
+word read       4, word      1            4 bytes, ascending (least significant first)
+store           4, byte      none         1, 2 or 4 bytes, ascending from the address
+=============== ============ ============ =========================================
+
+The chip drives ``mem_ad`` only in address cycles and store data cycles, and
+releases it in the turnaround cycle and in every other cycle. ``mem_we_n`` is low
+for the whole of a store. A line read without wait states lasts 21 bus cycles, 63
+``clk`` cycles from the falling edge that starts its first address cycle to the
+falling edge after its last data byte was sampled, at which the chip select rises.
+
+``mem_wait`` is read at each rising edge at which the chip samples a read byte or
+the device takes a write byte. When it is high, the byte is not taken and the data
+cycle is repeated. It is ignored in address and turnaround cycles.
+
+Memory map
+----------
+
+========================= =================== ======= ==========================
+Address                   Target              Cached  Access
+========================= =================== ======= ==========================
+0x0000_0000..0x7FFF_FFFF  external memory     yes     line reads, stores
+0x8000_0000..0xFFFF_EFFF  external I/O        no      word reads, stores
+0xFFFF_F000               GPIO IN             no      read only: pin levels
+0xFFFF_F004               GPIO OUT            no      output levels, reset 0
+0xFFFF_F008               GPIO DIR            no      1 drives the pin, reset 0
+========================= =================== ======= ==========================
+
+The other addresses of 0xFFFF_F000..0xFFFF_FFFF read 0 and ignore stores. GPIO
+inputs pass a two-stage synchronizer. GPIO accesses make no bus cycles.
+
+Instruction set
+---------------
+
+The cores execute RV32E with the Zicsr reads ``csrr`` of ``mhartid`` (0xF14),
+``cycle`` (0xC00) and ``cycleh`` (0xC80). ``mhartid`` gives the core's number, and
+in a lockstep group the leader's (0). ``cycle`` and ``cycleh`` come from one shared
+counter, cleared by reset. An illegal instruction, a CSR write or another CSR,
+ECALL, EBREAK, or a misaligned halfword or word access stops the core and sets
+IRQ.stopped. FENCE waits until the core's store queue is empty. FENCE.I clears the
+core's I-cache valid bits by a 64-cycle sweep. Registers x1 to x15 reset to 0.
+
+Redundancy modes
+----------------
+
+============= ============================================ ==================
+Mode          Groups                                       Retired per cycle
+============= ============================================ ==================
+independent   none                                         3
+dual          ``u_cpu0`` and ``u_cpu1`` in lockstep,        2
+              ``u_cpu2`` alone
+triple        all three, voted                             1
+============= ============================================ ==================
+
+A mode changes only at a checkpoint. All three cores stop fetching, drain, and
+resume in the same cycle. A core that joins a group, and every member of a group
+in the new mode, loads PC and x1 to x15 from the shadow state. A core that leaves a
+group other than ``u_cpu0`` restarts at RELEASE with its registers as they were,
+and every core that leaves a group clears its trusted bits. In independent mode the
+shadow state follows ``u_cpu0``.
+
+Disagreements:
+
+* Triple, one core disagrees: the store and result of the majority are kept. The
+  core is excluded, then resynchronized at a checkpoint taken at once.
+* Triple without majority, and dual mismatch: the group rolls back to the shadow
+  state, which holds the state after the last accepted instruction. No bundle after
+  the disagreement is accepted, and no store after it leaves the chip.
+* A store in dual mode goes out from the queue head whose parity checks. Two heads
+  that both check and differ, and a double error in the shadow state, stop the
+  group and set IRQ.uncorrectable until reset.
+
+Every recovery clears the affected cores' tag valid bits and starts them again from
+the shadow state.
+
+An uncached read that a rollback made the group repeat is not read again from the
+device: the memory port returns the data of the first read to the first re-executed
+load of the same address. The kept data is dropped once that load has been
+accepted, when the group reads another uncached address, or at a mode change.
+
+SPI port
+--------
+
+Mode 0, most significant bit first. ``spi_mosi`` is sampled at rising ``spi_sck``
+edges and ``spi_miso`` changes at falling edges. A frame starts at the falling
+``spi_cs_n`` at least 20 ns before the first rising edge.
+
+===== ============================================================================
+Frame Bits
+===== ============================================================================
+write command byte 0AAA_AAAA (address A), then 32 data bits; the register is
+      written after the 40th rising edge
+read  command byte 1AAA_AAAA, then 8 turnaround clocks, then 32 data bits on
+      ``spi_miso`` from the falling edge after the 16th rising edge
+===== ============================================================================
+
+The read's value is taken in the ``clk`` domain during the turnaround byte.
+``spi_miso`` is 0 outside the data bits of a read.
+
+Registers
+---------
+
+======= ============ ==== ========== ==============================================
+Address Name         Acc  Reset      Fields
+======= ============ ==== ========== ==============================================
+0x00    ID           RO   0x4B4D0100 design identifier
+0x01    STATUS       RO   --         1:0 mode, 2 mode change waiting for a
+                                     checkpoint, 3 override active, 6:4 active
+                                     voting members, 10:8 halted cores, 11 group
+                                     stopped (uncorrectable), 13 wdog, 17:16
+                                     ``mode_sel`` as sampled
+0x02    CONTROL      RW   0x00000008 0 override enable, 2:1 override mode (3 is
+                                     taken as 2), 3 monitor enable (acts only
+                                     with ``mode_sel`` 3)
+0x03    IRQ          W1C  0          0 disagreement, 1 mode changed, 2 core
+                                     stopped, 3 uncorrectable
+0x04    WINDOW       RW   0x000FFFFF window length in cycles, minus 1
+0x05    THRESH0      RW   1          below it at a window's end: independent
+0x06    THRESH1      RW   4          at or above: dual
+0x07    THRESH2      RW   16         at or above: triple
+0x08    EVENTS       RO   0          events in the current window
+0x09    LAST_EVENTS  RO   0          events in the last complete window
+0x0A    DISAGREE0    RO   0          15:0 disagreements of ``u_cpu0``, saturating
+0x0B    DISAGREE1    RO   0          of ``u_cpu1``
+0x0C    DISAGREE2    RO   0          of ``u_cpu2``
+0x0D    WDOG         RW   0          watchdog timeout in cycles, 0 off
+0x0E    RELEASE      RW   0          release vector
+0x0F    INJECT       RW   0          31 arm, 25:24 target (0 retire value, 1
+                                     shadow word, 2 store-queue head, 3
+                                     store-queue head pointer), 21:20
+                                     core, 19:16 shadow word (0 PC, n xn), 6:0 bit
+0x10    CYCLE        RO   --         bits 31:0 of the shared cycle counter
+======= ============ ==== ========== ==============================================
+
+Other addresses read 0 and ignore writes.
+
+An event is a disagreement (a retire or request disagreement counts once) or a
+rising edge of ``upset_in``. At the end of each window the monitor compares the
+window's count with the thresholds: at or above THRESH2 it requests triple, at or
+above THRESH1 dual, below THRESH0 independent, and otherwise it keeps its request.
+The request takes effect when ``mode_sel`` is 3, CONTROL.3 is set and no override
+is active. Its first request after reset is triple.
+
+``fault_irq`` is high while any IRQ bit is set. A disagreement, a mode change, a
+core stopping and an uncorrectable error each set their bit. Writing 1 clears a
+bit, and an event in the same cycle sets it again.
+
+``wdog`` rises when WDOG is not 0 and no bundle has been accepted for WDOG cycles,
+and falls at the next accepted bundle.
+
+INJECT acts once: writing it with bit 31 set sends the injection, and bit 31 reads
+0 again within four cycles. A retire-value injection inverts bit 4:0 of the value
+of the chosen core's next retiring instruction (its register write, its bundle,
+and for a store its queued address), and is dropped unless the core is in a
+lockstep group. A shadow injection inverts bit 5:0 of the stored 39-bit codeword
+of the chosen word. A store-queue injection inverts bit 6:0 of the chosen core's
+queue head entry (69 bits, see the unit interfaces), and does nothing to an empty
+queue. A pointer injection inverts bit 2:0 of the chosen core's queue head
+pointer and leaves its parity bit, so the next pointer check fails.
+
+Ordering
+--------
+
+================================= =================================================
+Requests that meet                Outcome
+================================= =================================================
+a core's store and its own later  the load waits for the core's store queue to
+uncached load or miss             empty, so it sees the store
+two cores on one address          served in bus order, round robin between
+                                  requesters (a group is one); the order is free
+a fill and another core's store   order free; caches are not coherent between cores
+to its line                       
+store hit and later load, one     the load waits in D while a store is in E or W,
+core                              and reads the new value
+SPI write and a monitor or        the SPI write takes effect; IRQ: a same-cycle
+hardware update of one register   event wins over the clear
+SPI override and monitor request  the override wins while enabled
+mode change and a disagreement    the disagreement cancels the change; the change
+                                  is taken after the recovery
+two SPI frames                    each makes exactly one access, in frame order
+================================= =================================================
