@@ -1,0 +1,27 @@
+# scan shift clock
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# shift mode
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# board drive and load
+set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
+set_load 10.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# The tester drives every input and reads every output on clk. Inputs change a quarter period after
+# the rising edge, and outputs are read a quarter period before the next one.
+set tester_inputs [get_ports {rst_n mode_sel[*] upset_in spi_sck spi_cs_n spi_mosi gpio[*] mem_ad[*] mem_wait}]
+set tester [at_mean_arrival clk]
+set_input_delay {*}$tester -max 10.0 $tester_inputs
+set_input_delay {*}$tester -min 0.0 $tester_inputs
+set_output_delay {*}$tester -max 10.0 [all_outputs]
+set_output_delay {*}$tester -min 0.0 [all_outputs]
