@@ -1,0 +1,68 @@
+# kit
+set platform_dir $::env(PLATFORM_DIR)
+set sram_dir $::env(SRAM_DIR)
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lefs [list \
+  $platform_dir/lef/sg13g2_stdcell.lef \
+  $platform_dir/lef/sg13g2_io.lef \
+  $platform_dir/lef/bondpad_70x70.lef \
+  $sram_dir/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+  $sram_dir/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef]
+set slow_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $sram_dir/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $sram_dir/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib]
+set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# floorplan
+set core_utilization 0.50
+set site CoreSite
+set io_length 180
+set bond_pad_size 70
+set seal_ring_offset 70
+set ring_margin 20
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+
+# macros and regions
+set data_sram RM_IHPSG13_1P_512x32_c2_bm_bist
+set tag_sram RM_IHPSG13_1P_64x64_c2_bm_bist
+set pair_channel 50
+set macro_halo 4
+set macro_gap 30
+set north_depth 500
+set south_width_at_tags 800
+set tag_slot 70
+set central_channel 250
+set region_spacing 60
+set tag_band_margin 40
+set north_gap 120
+
+# power grid
+set ring_width 8
+set ring_spacing 3
+set ring_core_offset 4
+set strap_width 6
+set strap_pitch 60
+set sram_strap_width 3
+set sram_strap_pitch 20
+set rail_width 0.44
+
+# routing
+set signal_layers Metal2-Metal5
+set supply_layers {TopMetal1 TopMetal2}
+
+# scan
+set scan_chains_per_region 2
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+# placement
+set place_density 0.62
+set setup_uncertainty 0.25
+set derate_early 0.95
+set derate_late 1.05

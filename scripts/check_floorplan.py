@@ -1,0 +1,377 @@
+#!/usr/bin/env python3
+"""Holds a placed DEF of kunming and the layout settings to the floorplan and scan targets."""
+import argparse
+import math
+import os
+import re
+import sys
+
+MIN_SEPARATION = 50.0
+CORES = ("u_cpu0", "u_cpu1", "u_cpu2")
+CHAIN_REGIONS = ("u_cpu0", "u_cpu0", "u_cpu1", "u_cpu1", "u_cpu2", "u_cpu2", None, None)
+LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+DEF_ORIENTATION = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_settings(flow_dir):
+    settings = {}
+    text = open(os.path.join(flow_dir, "config.tcl")).read()
+    for match in re.finditer(r"^set (\w+) (.+?)$", text, re.M):
+        value = match.group(2).strip()
+        if value.startswith("{") and value.endswith("}"):
+            value = value[1:-1].split()
+        settings[match.group(1)] = value
+    return settings
+
+
+def read_pad_ring(flow_dir):
+    ring = {}
+    for line in open(os.path.join(flow_dir, "pad_ring.txt")):
+        line = line.split("#")[0].split()
+        if line:
+            edge, slot, name = line
+            ring.setdefault(edge, []).append((int(slot), name))
+    return {edge: [name for _, name in sorted(pads)] for edge, pads in ring.items()}
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            kind = re.search(r"CLASS\s+(\w+)", match.group(2))
+            if size:
+                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)), kind.group(1) if kind else "")
+    return sizes
+
+
+def read_def(path):
+    design = {"components": {}, "regions": {}, "groups": {}, "pins": {}, "nets": {}, "special": [], "rows": []}
+    text = open(path).read()
+    design["dbu"] = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    dbu = design["dbu"]
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = tuple(int(value) / dbu for value in die.groups())
+
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count_x, count_y, step_x, step_y = (int(value) for value in match.groups())
+        design["rows"].append((x / dbu, y / dbu, count_x * step_x / dbu, count_y, step_y / dbu))
+
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    for entry in section.split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        placement = re.search(r"\+ (PLACED|FIXED|COVER|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", match.group(3))
+        component = {"master": match.group(2), "status": None}
+        if placement:
+            component.update(status=placement.group(1), x=int(placement.group(2)) / dbu,
+                             y=int(placement.group(3)) / dbu, orient=placement.group(4))
+        design["components"][unescape(match.group(1))] = component
+
+    section = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.M | re.S)
+    for entry in (section.group(1).split(";") if section else []):
+        match = re.search(r"-\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        points = [int(value) / dbu for value in re.findall(r"-?\d+", re.sub(r"\+.*", "", match.group(2), flags=re.S))]
+        boxes = [tuple(points[i:i + 4]) for i in range(0, len(points), 4)]
+        kind = re.search(r"\+ TYPE (\w+)", match.group(2))
+        design["regions"][match.group(1)] = {"boxes": boxes, "type": kind.group(1) if kind else "FENCE"}
+
+    section = re.search(r"^GROUPS \d+ ;(.*?)^END GROUPS", text, re.M | re.S)
+    for entry in (section.group(1).split(";") if section else []):
+        match = re.search(r"-\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        body = match.group(2)
+        region = re.search(r"\+ REGION (\S+)", body)
+        members = re.sub(r"\+.*", "", body, flags=re.S).split()
+        design["groups"][match.group(1)] = {"region": region.group(1) if region else None,
+                                            "members": [unescape(name) for name in members]}
+
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    for entry in (section.group(1).split(";") if section else []):
+        match = re.search(r"-\s+(\S+)", entry)
+        placement = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+        if match and placement:
+            design["pins"][unescape(match.group(1))] = (int(placement.group(1)) / dbu, int(placement.group(2)) / dbu)
+
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    for entry in (section.group(1).split(";\n") if section else []):
+        match = re.search(r"-\s+(\S+)", entry)
+        if not match:
+            continue
+        net = unescape(match.group(1))
+        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0]):
+            design["nets"][(unescape(instance), pin)] = net
+        for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", entry):
+            design.setdefault("signal_layers", set()).add(layer)
+
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    for match in re.finditer(r"(?:ROUTED|NEW) +(\S+) +([1-9]\d*)(?: +\+ +SHAPE +(\S+))? +\( *(-?\d+) +(-?\d+)[^)\n]*\) +\( *(\S+) +(\S+)[^)\n]*\)",
+                             section.group(1) if section else ""):
+        layer, width, shape, x0, y0, x1, y1 = match.groups()
+        if shape == "DRCFILL":
+            continue
+        x0, y0 = int(x0) / dbu, int(y0) / dbu
+        x1 = x0 if x1 == "*" else int(x1) / dbu
+        y1 = y0 if y1 == "*" else int(y1) / dbu
+        design["special"].append((layer, min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+    return design
+
+
+def bbox(component, sizes):
+    width, height, _ = sizes[component["master"]]
+    if component["orient"] in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def box_distance(a, b):
+    dx = max(0.0, max(a[0], b[0]) - min(a[2], b[2]))
+    dy = max(0.0, max(a[1], b[1]) - min(a[3], b[3]))
+    return math.hypot(dx, dy)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def inside(box, boxes, tolerance=0.01):
+    center = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+    return any(b[0] - tolerance <= center[0] <= b[2] + tolerance and b[1] - tolerance <= center[1] <= b[3] + tolerance
+               for b in boxes)
+
+
+def lef_paths():
+    platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/ihp-sg13g2"))
+    sram = os.environ.get("SRAM_DIR", os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2/libs.ref/sg13g2_sram"))
+    return [os.path.join(platform, "lef", name) for name in ("sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_70x70.lef")] + \
+           [os.path.join(sram, "lef", name) for name in ("RM_IHPSG13_1P_512x32_c2_bm_bist.lef", "RM_IHPSG13_1P_64x64_c2_bm_bist.lef")]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--flow", default="flow")
+    parser.add_argument("--chains", required=True)
+    args = parser.parse_args()
+
+    misses = []
+    settings = read_settings(args.flow)
+    ring = read_pad_ring(args.flow)
+    sizes = read_lef_sizes(lef_paths())
+    design = read_def(args.def_file)
+    components = design["components"]
+    for name, component in components.items():
+        if component["status"] is None:
+            misses.append("%s is not placed" % name)
+        elif component["master"] not in sizes:
+            misses.append("%s has the unknown master %s" % (name, component["master"]))
+    if misses:
+        report(misses)
+    boxes = {name: bbox(component, sizes) for name, component in components.items()}
+    kind = {name: sizes[component["master"]][2] for name, component in components.items()}
+    member_of = {}
+    for group_name, group in design["groups"].items():
+        for member in group["members"]:
+            member_of[member] = group_name
+
+    # utilization
+    rows = design["rows"]
+    macro_boxes = [box for name, box in boxes.items() if kind[name] == "BLOCK"]
+    core = (min([r[0] for r in rows] + [b[0] for b in macro_boxes]), min([r[1] for r in rows] + [b[1] for b in macro_boxes]),
+            max([r[0] + r[2] for r in rows] + [b[2] for b in macro_boxes]),
+            max([r[1] + r[3] * r[4] for r in rows] + [b[3] for b in macro_boxes]))
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = sum((b[2] - b[0]) * (b[3] - b[1]) for name, b in boxes.items()
+               if kind[name] in ("CORE", "BLOCK") and not re.match(r"sg13g2_(fill|decap)", components[name]["master"]))
+    utilization = used / core_area
+    print("utilization: %.3f of a %.1f x %.1f um core (setting %s)" % (utilization, core[2] - core[0], core[3] - core[1],
+                                                                  settings["core_utilization"]))
+    if abs(float(settings["core_utilization"]) - 0.50) > 1e-6:
+        misses.append("core_utilization is %s, the floorplan target is 0.50" % settings["core_utilization"])
+    if utilization > float(settings["place_density"]):
+        misses.append("utilization %.3f is above the placement density %s" % (utilization, settings["place_density"]))
+
+    # core fences
+    fences = {}
+    for core_name in CORES:
+        region = design["regions"].get(core_name)
+        group = design["groups"].get(core_name)
+        if region is None or group is None or group["region"] != core_name:
+            misses.append("%s has no region with its own group" % core_name)
+            continue
+        if region["type"] != "FENCE":
+            misses.append("%s is a %s region, not an exclusive fence" % (core_name, region["type"]))
+        fences[core_name] = region["boxes"]
+    for index, first in enumerate(CORES):
+        for second in CORES[index + 1:]:
+            if first in fences and second in fences:
+                distance = min(box_distance(a, b) for a in fences[first] for b in fences[second])
+                print("separation: %s to %s %.1f um" % (first, second, distance))
+                if distance < MIN_SEPARATION:
+                    misses.append("%s and %s are %.1f um apart, less than %.0f" % (first, second, distance, MIN_SEPARATION))
+    for name, box in boxes.items():
+        if kind[name] not in ("CORE", "BLOCK"):
+            continue
+        owner = member_of.get(name)
+        for core_name, fence in fences.items():
+            if owner == core_name and not inside(box, fence):
+                misses.append("%s of %s lies outside its fence" % (name, core_name))
+            if owner != core_name and inside(box, fence):
+                misses.append("%s (%s) lies in the fence of %s" % (name, owner or "no group", core_name))
+        named = re.match(r"(u_cpu[0-2])[./]", name)
+        if named and kind[name] == "BLOCK" and owner != named.group(1):
+            misses.append("macro %s is not in the group of %s" % (name, named.group(1)))
+
+    # macros and their keep-out
+    halo = float(settings["macro_halo"])
+    macros = [name for name in boxes if kind[name] == "BLOCK"]
+    print("macros: %d" % len(macros))
+    if len(macros) != 12:
+        misses.append("%d macros, not 12" % len(macros))
+    for name in macros:
+        orient = DEF_ORIENTATION[components[name]["orient"]]
+        if orient not in ("R0", "MX"):
+            misses.append("macro %s is placed %s, only R0 and MX keep its supply pins upright" % (name, orient))
+        if components[name]["status"] not in ("FIXED", "FIRM", "COVER"):
+            misses.append("macro %s is not fixed" % name)
+        box = boxes[name]
+        ring_inside = float(settings["io_length"]) + float(settings["bond_pad_size"]) + float(settings["seal_ring_offset"])
+        if min(box[0], box[1]) < ring_inside or max(box[2], box[3]) > design["die"][2] - ring_inside:
+            misses.append("macro %s reaches into the pad ring" % name)
+        keep_out = (box[0] - halo + 0.01, box[1] - halo + 0.01, box[2] + halo - 0.01, box[3] + halo - 0.01)
+        for other in macros:
+            if other != name and overlaps(box, boxes[other]):
+                misses.append("macros %s and %s overlap" % (name, other))
+        for cell, cell_box in boxes.items():
+            if kind[cell] == "CORE" and overlaps(cell_box, keep_out):
+                misses.append("%s lies in the keep-out of %s" % (cell, name))
+
+    # pads: sides and order
+    die = design["die"]
+    pad_cells = {}
+    for name in components:
+        if kind[name].startswith("PAD") and components[name]["master"].startswith("sg13g2_IOPad"):
+            pad_cells[re.sub(r"[./][^./]+$", "", name)] = name
+            pad_cells[name] = name
+    for edge, names in ring.items():
+        positions = []
+        for name in names:
+            if name not in pad_cells:
+                misses.append("pad %s of the %s edge is missing" % (name, edge))
+                continue
+            box = boxes[pad_cells[name]]
+            gaps = {"south": box[1] - die[1], "north": die[3] - box[3], "west": box[0] - die[0], "east": die[2] - box[2]}
+            side = min(gaps, key=gaps.get)
+            if side != edge:
+                misses.append("pad %s is on the %s edge, not the %s edge" % (name, side, edge))
+            positions.append(box[0] if edge in ("south", "north") else box[1])
+        if positions != sorted(positions):
+            misses.append("the pads of the %s edge are not in the order of the table" % edge)
+    counted = sum(len(names) for names in ring.values())
+    print("pads: %d in the table, %d pad cells placed" % (counted, len(set(pad_cells.values()))))
+    if counted != 72 or len(set(pad_cells.values())) != 72:
+        misses.append("the ring must hold 72 pads")
+    corners = [name for name in components if components[name]["master"] == "sg13g2_Corner"]
+    bond_pads = [name for name in components if components[name]["master"].startswith("bondpad")]
+    if len(corners) != 4 or len(bond_pads) != 72:
+        misses.append("%d corner cells and %d bond pads, not 4 and 72" % (len(corners), len(bond_pads)))
+
+    # routing layers
+    low, high = settings["signal_layers"].split("-")
+    if LAYER_ORDER.index(high) > LAYER_ORDER.index("Metal5") or LAYER_ORDER.index(low) < 0:
+        misses.append("signal layers %s reach above Metal5" % settings["signal_layers"])
+    if sorted(settings["supply_layers"]) != ["TopMetal1", "TopMetal2"]:
+        misses.append("supply layers are %s, not TopMetal1 and TopMetal2" % settings["supply_layers"])
+    for layer in design.get("signal_layers", set()):
+        if layer not in LAYER_ORDER[:5]:
+            misses.append("a signal net is routed on %s" % layer)
+    supply_wires = {}
+    sram_boxes = [boxes[name] for name in macros]
+    for layer, x0, y0, x1, y1 in design["special"]:
+        supply_wires[layer] = supply_wires.get(layer, 0) + 1
+        if layer in ("Metal2", "Metal3", "Metal4"):
+            misses.append("supply wire on %s at (%.1f %.1f)" % (layer, x0, y0))
+        if layer == "Metal5" and not inside((x0, y0, x1, y1), [(b[0] - 10, b[1] - 10, b[2] + 10, b[3] + 10) for b in sram_boxes]):
+            misses.append("Metal5 supply wire away from the SRAMs at (%.1f %.1f)" % (x0, y0))
+    print("supply wires: %s" % ", ".join("%s %d" % item for item in sorted(supply_wires.items())))
+    for layer in ("TopMetal1", "TopMetal2", "Metal5"):
+        if supply_wires.get(layer, 0) == 0:
+            misses.append("no supply straps on %s" % layer)
+
+    # scan chains
+    chains = {}
+    if not os.path.exists(args.chains):
+        misses.append("no chain list %s" % args.chains)
+    else:
+        for line in open(args.chains):
+            if line.strip() and not line.startswith("#"):
+                chain, position, name = line.split()
+                chains.setdefault(int(chain), []).append((int(position), unescape(name)))
+    print("scan chains: %s" % ", ".join("%d of %d" % (chain, len(members)) for chain, members in sorted(chains.items())))
+    if sorted(chains) != list(range(8)):
+        misses.append("%d scan chains, not 8" % len(chains))
+    nets = design["nets"]
+    pins_of = {}
+    for (instance, pin), net in nets.items():
+        pins_of.setdefault(net, []).append((instance, pin))
+
+    # repair buffers may sit between two flops of a chain
+    def source(net):
+        for _ in range(50):
+            drivers = [instance for instance, pin in pins_of.get(net, [])
+                       if pin == "X" and re.match(r"sg13g2_(buf|dlygate)", components.get(instance, {}).get("master", ""))]
+            if not drivers:
+                return net
+            net = nets.get((drivers[0], "A"))
+        return net
+
+    stitched = set()
+    for chain, members in sorted(chains.items()):
+        members = [name for _, name in sorted(members)]
+        region = CHAIN_REGIONS[chain] if chain < 8 else None
+        previous = nets.get((pad_cells.get("u_pad_gpio_%d" % chain, ""), "p2c"))
+        for name in members:
+            stitched.add(name)
+            if name not in components:
+                misses.append("chain %d names %s, which is not placed" % (chain, name))
+                continue
+            owner = member_of.get(name)
+            home = owner if owner in CORES else None
+            if home != region:
+                misses.append("chain %d holds %s of %s" % (chain, name, home or "the shared area"))
+            if previous is None or source(nets.get((name, "SCD"))) != previous:
+                misses.append("chain %d breaks at %s" % (chain, name))
+            previous = nets.get((name, "Q"))
+        if members and re.search(r"[./]stage1([\[$.]|$)", members[-1]):
+            misses.append("chain %d ends on the synchronizer stage %s" % (chain, members[-1]))
+        pad_input = nets.get((pad_cells.get("u_pad_gpio_%d" % (chain + 8), ""), "c2p"))
+        muxes = [instance for instance, pin in pins_of.get(pad_input, []) if pin == "X"]
+        if not muxes or source(nets.get((muxes[0], "A1"))) != previous:
+            misses.append("chain %d does not reach the test mux of gpio[%d]" % (chain, chain + 8))
+    unstitched = [name for name, component in components.items()
+                  if component["master"].startswith("sg13g2_sdf") and name not in stitched]
+    if unstitched:
+        misses.append("%d scan flops in no chain, such as %s" % (len(unstitched), unstitched[0]))
+    report(misses)
+
+
+def report(misses):
+    for miss in misses[:50]:
+        print("MISS %s" % miss)
+    if len(misses) > 50:
+        print("MISS ... and %d more" % (len(misses) - 50))
+    print("check_floorplan: %s (%d misses)" % ("FAIL" if misses else "PASS", len(misses)))
+    sys.exit(1 if misses else 0)
+
+
+if __name__ == "__main__":
+    main()
