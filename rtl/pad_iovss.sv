@@ -1,0 +1,11 @@
+module pad_iovss;
+
+  (* keep *)
+  sg13g2_IOPadIOVss u_cell (
+    .iovdd(),
+    .iovss(),
+    .vdd(),
+    .vss()
+  );
+
+endmodule
