@@ -894,6 +894,7 @@ module kunming
   mem_port u_mem (
     .clk(clk_core),
     .rst_n(rst_sync_n),
+    .scan_en(scan_en_core),
     .mode(mode),
     .active(active),
     .mode_changed(mode_changed),

@@ -1,0 +1,80 @@
+module clock_reset (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  input  logic scan_en,
+
+  // spi pads
+  input  logic spi_sck,
+  input  logic spi_cs_n,
+
+  // resets
+  output logic rst_sync_n,
+  output logic spi_frame_rst_n,
+  output logic spi_rst_n,
+
+  // clocks
+  output logic spi_clk,
+  output logic mem_clk_out,
+
+  // bus phase
+  output logic bus_launch,
+  output logic bus_sample
+);
+
+  logic reset_released;
+  logic [2:0] phase;
+
+  // core reset
+  sync_2ff #(
+    .RESET_VALUE(1'b0)
+  ) u_reset_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(1'b1),
+    .q(reset_released)
+  );
+
+  // scan takes reset straight from the pad
+  assign rst_sync_n = test_mode ? rst_n : reset_released;
+
+  // spi resets
+  assign spi_rst_n = rst_n;
+  assign spi_frame_rst_n = rst_n & (test_mode | ~spi_cs_n);
+
+  // spi clock
+  clock_mux u_spi_clock_mux (
+    .clk0(spi_sck),
+    .clk1(clk),
+    .select(test_mode),
+    .clk_out(spi_clk)
+  );
+
+  // mem_clk phase: launch, gap, sample
+  // launch is decoded from the other two bits instead of shifted in, so the ring
+  // returns to a single phase within three cycles after an upset
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      phase <= 3'b010;
+    end else begin
+      phase <= {phase[1], phase[0], ~(phase[0] | phase[1])};
+    end
+  end
+
+  assign bus_launch = phase[0];
+  assign bus_sample = phase[2];
+
+  // forwarded clock, high in the launch cycle
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      mem_clk_out <= 1'b0;
+    end else begin
+      mem_clk_out <= phase[2];
+    end
+  end
+
+  // scan_en is not needed here because test_mode alone selects the scan clock and reset
+  logic unused_scan_en;
+  assign unused_scan_en = scan_en;
+
+endmodule
