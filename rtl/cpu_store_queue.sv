@@ -14,7 +14,6 @@ module cpu_store_queue
   input  logic [3:0]            push_strobes,
   output logic                  full,
   output logic                  empty,
-  output logic                  empty_next,
 
   // verdicts and recovery
   input  logic                  vote,
@@ -76,8 +75,9 @@ module cpu_store_queue
   // status
   assign full = |(tail & valid);
   assign empty = !(|valid);
-  assign empty_next = !(|valid_next);
-  assign head_valid = |(head & valid & voted);
+  // A queue whose pointers failed their check offers no head, so that the memory port sends the
+  // other members' stores and never a stale entry that this pointer happens to select.
+  assign head_valid = |(head & valid & voted) && !pointer_fault && !error;
 
   always_comb begin
     head_entry = '0;

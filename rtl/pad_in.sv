@@ -9,10 +9,6 @@ module pad_in (
   assign pad_net = pad;
 
   sg13g2_IOPadIn u_cell (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(pad_net),
     .p2c(to_core)
   );

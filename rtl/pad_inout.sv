@@ -6,10 +6,6 @@ module pad_inout (
 );
 
   sg13g2_IOPadInOut30mA u_cell (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(pad),
     .c2p(from_core),
     .c2p_en(output_enable),

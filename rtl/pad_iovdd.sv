@@ -1,11 +1,6 @@
 module pad_iovdd;
 
   (* keep *)
-  sg13g2_IOPadIOVdd u_cell (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
-  );
+  sg13g2_IOPadIOVdd u_cell ();
 
 endmodule

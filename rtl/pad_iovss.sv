@@ -1,11 +1,6 @@
 module pad_iovss;
 
   (* keep *)
-  sg13g2_IOPadIOVss u_cell (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
-  );
+  sg13g2_IOPadIOVss u_cell ();
 
 endmodule

@@ -5,10 +5,6 @@ module pad_out (
 
   // the 30 mA cell, like mem_ad's, so that mem_clk and the bus outputs have matched pad delays
   sg13g2_IOPadOut30mA u_cell (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(pad),
     .c2p(from_core)
   );

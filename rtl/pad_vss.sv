@@ -1,11 +1,6 @@
 module pad_vss;
 
   (* keep *)
-  sg13g2_IOPadVss u_cell (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
-  );
+  sg13g2_IOPadVss u_cell ();
 
 endmodule
