@@ -44,6 +44,10 @@ set_output_delay -clock mem_clk -clock_fall -min 1.5 $memory_outputs
 set_multicycle_path -setup 0 -from [get_clocks mem_launch] -to $memory_outputs
 set_multicycle_path -hold -1 -from [get_clocks mem_launch] -to $memory_outputs
 
+# An inout pin's input and output are one wire, so the timer sees a path from the pin through the
+# pad to itself. No data takes it: the chip drives mem_ad only when it does not read it.
+set_false_path -from [get_ports {mem_ad[*]}] -to [get_ports {mem_ad[*]}]
+
 # memory bus inputs, valid 16 ns after the rising mem_clk edge at its pin
 set memory_inputs [get_ports {mem_ad[*] mem_wait}]
 set_input_delay -clock mem_clk -max 16.0 $memory_inputs
@@ -64,6 +68,13 @@ set spi_inputs [get_ports {spi_mosi spi_cs_n}]
 set_input_delay -clock spi_sck -max 46.667 $spi_inputs
 set_input_delay -clock spi_sck -min 10.0 $spi_inputs
 
+# spi_cs_n falls at least 20 ns before the first rising edge, so the falling-edge miso register
+# leaves its frame reset more than half a period before its first active edge. The recovery check
+# is made against the falling edge after that first rising edge, not the one before it.
+set miso_register [get_cells {u_spi.u_frame.spi_miso*}]
+set_multicycle_path -setup 2 -end -from [get_ports spi_cs_n] -to $miso_register
+set_multicycle_path -hold 1 -end -from [get_ports spi_cs_n] -to $miso_register
+
 # spi_miso launched on the falling edge, valid 25 ns later, ahead of the next rising edge
 set_output_delay -clock spi_sck -max 8.333 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
@@ -77,10 +88,18 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sck]
 set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks clk]
 
 # Asynchronous pins pass two-stage synchronizers, or are read by the board at no particular edge.
-# They keep a bound of one core clock period.
+# They are given a clock so that their paths are timed at all, and keep a bound of one core clock
+# period in place of that clock's relation.
 set asynchronous_inputs [get_ports {rst_n upset_in mode_sel[*] gpio[*]}]
 set asynchronous_outputs [get_ports {fault_irq wdog gpio[*]}]
+set_input_delay -clock clk 0.0 $asynchronous_inputs
+set_output_delay -clock clk 0.0 $asynchronous_outputs
 set_max_delay 8.333 -ignore_clock_latency -from $asynchronous_inputs
 set_false_path -hold -from $asynchronous_inputs
 set_max_delay 8.333 -ignore_clock_latency -to $asynchronous_outputs
 set_false_path -hold -to $asynchronous_outputs
+
+# The forwarded clock's pin is where mem_clk is defined, and the bus outputs are timed against it,
+# so its own register-to-pin path has no window. It keeps a bound of one core clock period.
+set_output_delay -clock clk 0.0 [get_ports mem_clk]
+set_max_delay 8.333 -to [get_ports mem_clk]
