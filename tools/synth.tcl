@@ -31,6 +31,12 @@ set_keep_registers
 read_slang -top kunming -G SQ_DEPTH=$depth {*}$files
 read_sdc -read_dir /opt/signoff $sdc
 
+# The pins reach their registers through the pad cells and nothing else, and their budgets are met
+# in layout and judged at sign-off. Their board loads would otherwise make the tool relax the
+# whole clock for paths that no logic can shorten.
+set_false_path -from [all_inputs]
+set_false_path -to [all_outputs]
+
 synthesize -stages $out/stages
 
 write_netlist -flat $out/kunming.v
