@@ -51,3 +51,4 @@ clean:
 
 include tools/synth.mk
 include tools/layout.mk
+include tools/eqcheck.mk

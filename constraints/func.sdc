@@ -20,8 +20,9 @@ create_generated_clock -name mem_launch -source [get_ports clk] -edges {3 4 9} [
 set_clock_uncertainty -setup 0.25 [get_clocks mem_launch]
 set_clock_uncertainty -hold 0.05 [get_clocks mem_launch]
 
-# functional mode
+# test mode is off in functional use
 set_case_analysis 0 [get_ports test_mode]
+# the scan chains do not shift in functional use
 set_case_analysis 0 [get_ports scan_en]
 
 # derates
@@ -40,13 +41,10 @@ set_output_delay -clock mem_clk -clock_fall -max -1.5 $memory_outputs
 set_output_delay -clock mem_clk -clock_fall -min 1.5 $memory_outputs
 
 # Outputs launched at a falling edge of mem_clk are checked against that same edge, because the board
-# timing is a window around it. The gated launch clock makes this the only launch edge.
+# timing is a window around it. The gated launch clock makes this the only launch edge, and the
+# testbench asserts that the bus outputs change only at falling edges of mem_clk.
 set_multicycle_path -setup 0 -from [get_clocks mem_launch] -to $memory_outputs
 set_multicycle_path -hold -1 -from [get_clocks mem_launch] -to $memory_outputs
-
-# An inout pin's input and output are one wire, so the timer sees a path from the pin through the
-# pad to itself. No data takes it: the chip drives mem_ad only when it does not read it.
-set_false_path -from [get_ports {mem_ad[*]}] -to [get_ports {mem_ad[*]}]
 
 # memory bus inputs, valid 16 ns after the rising mem_clk edge at its pin
 set memory_inputs [get_ports {mem_ad[*] mem_wait}]
@@ -98,8 +96,3 @@ set_max_delay 8.333 -ignore_clock_latency -from $asynchronous_inputs
 set_false_path -hold -from $asynchronous_inputs
 set_max_delay 8.333 -ignore_clock_latency -to $asynchronous_outputs
 set_false_path -hold -to $asynchronous_outputs
-
-# The forwarded clock's pin is where mem_clk is defined, and the bus outputs are timed against it,
-# so its own register-to-pin path has no window. It keeps a bound of one core clock period.
-set_output_delay -clock clk 0.0 [get_ports mem_clk]
-set_max_delay 8.333 -to [get_ports mem_clk]

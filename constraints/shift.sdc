@@ -3,8 +3,9 @@ create_clock -name clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
-# shift mode
+# test mode selects clk for the spi logic and bypasses the reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
+# every flop takes its scan input while shifting
 set_case_analysis 1 [get_ports scan_en]
 
 # derates

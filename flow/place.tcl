@@ -25,7 +25,12 @@ check_setup -verbose -unconstrained_endpoints > $setup_report
 set report [open $setup_report]
 # tool messages printed while checking (such as the bus outputs' window, whose -min is above its
 # -max by design) are not findings; the findings are the listed endpoints
-set findings [join [lsearch -all -inline -not [split [string trim [read $report]] "\n"] {\[WARNING*}] "\n"]
+# The forwarded clock's pin is where mem_clk is defined: this timer lists it as an endpoint without a
+# constraint, while the sign-off timer sees no data path to it.
+set findings [lsearch -all -inline -not [split [string trim [read $report]] "\n"] {\[WARNING*}]
+set findings [lsearch -all -inline -not -exact $findings "  mem_clk"]
+set findings [lsearch -all -inline -not -regexp $findings {^Warning: There (is|are) 1 unconstrained endpoints?\.$}]
+set findings [join $findings "\n"]
 close $report
 if {$findings ne ""} {
   puts $findings

@@ -324,15 +324,17 @@ def main():
     for (instance, pin), net in nets.items():
         pins_of.setdefault(net, []).append((instance, pin))
 
-    # repair buffers may sit between two flops of a chain
+    # repair buffers and inverter pairs may sit between two flops of a chain
     def source(net):
+        inverted = False
         for _ in range(50):
             drivers = [instance for instance, pin in pins_of.get(net, [])
-                       if pin == "X" and re.match(r"sg13g2_(buf|dlygate)", components.get(instance, {}).get("master", ""))]
+                       if pin in ("X", "Y") and re.match(r"sg13g2_(buf|dlygate|inv)_", components.get(instance, {}).get("master", ""))]
             if not drivers:
-                return net
+                return None if inverted else net
+            inverted ^= components[drivers[0]]["master"].startswith("sg13g2_inv_")
             net = nets.get((drivers[0], "A"))
-        return net
+        return None
 
     stitched = set()
     for chain, members in sorted(chains.items()):
@@ -354,7 +356,7 @@ def main():
         if members and re.search(r"[./]stage1([\[$.]|$)", members[-1]):
             misses.append("chain %d ends on the synchronizer stage %s" % (chain, members[-1]))
         pad_input = nets.get((pad_cells.get("u_pad_gpio_%d" % (chain + 8), ""), "c2p"))
-        muxes = [instance for instance, pin in pins_of.get(pad_input, []) if pin == "X"]
+        muxes = [instance for instance, pin in pins_of.get(source(pad_input), []) if pin == "X"]
         if not muxes or source(nets.get((muxes[0], "A1"))) != previous:
             misses.append("chain %d does not reach the test mux of gpio[%d]" % (chain, chain + 8))
     unstitched = [name for name, component in components.items()

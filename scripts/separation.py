@@ -12,16 +12,16 @@ from check_floorplan import bbox, box_distance, inside, lef_paths, read_def, rea
 MIN_SEPARATION = 50.0
 CORES = ("u_cpu0", "u_cpu1", "u_cpu2")
 
-# register names of each bus, by the unit that holds them
+# register names of each bus, by the unit that holds them; fill words go from the memory port's
+# registers straight to the SRAM write pins, so the fill bus has no register in the core
 BUSES = [
     ("retire registers", r"^u_cpu[0-2][./].*retire"),
     ("voter input registers", r"^u_voter[./].*(input_bundle|retire_in)"),
     ("verdict registers, voter", r"^u_voter[./].*verdict"),
     ("verdict registers, core", r"^u_cpu[0-2][./].*verdict"),
     ("fill bus registers, memory port", r"^u_mem[./].*fill"),
-    ("fill bus registers, core", r"^u_cpu[0-2][./].*fill"),
     ("store bus registers, memory port", r"^u_mem[./].*(store|sq_)"),
-    ("store bus registers, core", r"^u_cpu[0-2][./].*sq_head"),
+    ("store bus registers, core", r"^u_cpu[0-2][./]u_store_queue[./]"),
 ]
 
 
@@ -82,7 +82,7 @@ def main():
                 misses.append("%s and %s are %.1f um apart" % (first, second, min(fence_distance, cell_distance)))
 
     # registers: a core's own stay in its region, and no other register enters a core region
-    registers = [name for name, c in components.items() if re.match(r"sg13g2_(s?df|dl)", c["master"])]
+    registers = [name for name, c in components.items() if re.match(r"sg13g2_(s?df|dll)", c["master"])]
     for name in registers:
         where = place_of(boxes[name], fences)
         owner = re.match(r"(u_cpu[0-2])[./]", name)

@@ -32,6 +32,23 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# the memory output registers' clock: clk with only the edge at which mem_clk falls
+[[timing.clock]]
+name = "mem_launch"
+modes = ["func"]
+period_ns = 25.0
+uncertainty_ns = [0.05, 0.25]
+
+# scan shift: the tester drives inputs a quarter period after the edge and reads outputs a quarter
+# period before the next
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10000
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
