@@ -1,19 +1,27 @@
 # equivalence of the flow's last netlist with the RTL, by eqcheck
 EQ_NETLIST ?= $(BUILD)/layout/placed.v
 EQ_DIR := $(BUILD)/eqcheck
-KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+EQ_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+EQ_PADS := sg13g2_IOPadInOut30mA sg13g2_IOPadIn sg13g2_IOPadOut30mA sg13g2_IOPadVdd sg13g2_IOPadVss sg13g2_IOPadIOVdd sg13g2_IOPadIOVss
 
-# eqcheck refuses inputs in its working folder and paths through links, so it runs in the real
-# build folder with its inputs one folder below
-$(EQ_DIR)/verdict.txt: $(EQ_NETLIST) $(BUILD)/synth/inputs.sha tools/eqcheck.mk tools/eqcheck_job.py
+# The pads are compared as boxes at their pins, so the top's inout pins, which only the pad boxes
+# drive, are read as outputs in both designs. eqcheck refuses a path through a symbolic link and
+# inputs in its working folder, so it runs in the real build folder with its inputs one folder below.
+$(EQ_DIR)/verdict.txt: $(EQ_NETLIST) $(BUILD)/synth/kunming.v tools/eqcheck.mk tools/eqcheck_job.py tools/pad_stubs.py
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top kunming $(addprefix --lib ,$(KIT_LIBS)) --three-state -G SQ_DEPTH=$(SQ_DEPTH) -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
-	cp $(EQ_NETLIST) $(EQ_DIR)/in/net.v
+	python3 tools/pad_stubs.py > $(EQ_DIR)/pad_stubs.v
+	sed -E 's/^(\s*)inout(\s)/\1output\2/' rtl/kunming.sv > $(EQ_DIR)/kunming_pins_out.sv
+	gatesyn ref --top kunming $(addprefix --lib ,$(EQ_LIBS)) $(addprefix --blackbox ,$(EQ_PADS)) -G SQ_DEPTH=$(SQ_DEPTH) \
+	  -o $(EQ_DIR)/in/ref.v $(EQ_DIR)/pad_stubs.v $(filter-out rtl/kunming.sv,$(RTL_FILES)) $(EQ_DIR)/kunming_pins_out.sv \
+	  > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	cat $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/ref.v.boxes > $(EQ_DIR)/in/golden.v
+	sed -E 's/^(\s*)inout(\s)/\1output\2/' $(EQ_NETLIST) | cat - $(EQ_DIR)/in/ref.v.boxes > $(EQ_DIR)/in/candidate.v
 	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
-	python3 tools/eqcheck_job.py $(KIT_LIBS) > $(EQ_DIR)/job.yaml
-	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -3 eqcheck.log; echo "exit $$status" > verdict.txt; exit $$status
+	python3 tools/eqcheck_job.py $(EQ_LIBS) > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  grep -E "Verdict" eqcheck.log | tail -1; echo "exit $$status" > verdict.txt; exit $$status
 
 eqcheck: $(EQ_DIR)/verdict.txt
