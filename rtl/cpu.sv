@@ -93,12 +93,16 @@ module cpu
   logic [31:0] d_rs1_file;
   logic [31:0] d_rs2_file;
   logic [31:0] d_base;
-  logic [31:0] d_rs1_value;
+  logic        d_forward_a;
+  logic        d_forward_b;
+  logic        d_forward_b_late;
   logic [31:0] d_rs2_value;
-  logic [31:0] d_address;
+  logic [10:0] d_index;
   logic [31:0] d_target;
   logic [31:2] d_link;
   logic [31:0] d_csr_value;
+  logic [31:0] d_operand_a_early;
+  logic [31:0] d_operand_b_early;
   logic [31:0] d_operand_a;
   logic [31:0] d_operand_b;
   logic        d_hazard;
@@ -113,6 +117,7 @@ module cpu
   logic [31:1] e_target;
   logic [31:0] e_operand_a;
   logic [31:0] e_operand_b;
+  logic [31:0] e_immediate;
   logic [31:0] e_address;
   logic [3:0]  e_alu_op;
   logic [3:0]  e_rd;
@@ -164,8 +169,15 @@ module cpu
   logic [31:0] w_result_raw;
   logic [31:0] w_value;
   logic        w_stall;
+  logic        w_ready;
+  logic        w_ready_load;
+  logic        w_ready_other;
   logic        w_complete;
   logic        w_store_push;
+  logic        w_store_push_cached;
+  logic        w_write_load;
+  logic        w_write_other;
+  logic        w_write_enable;
   logic [B_VALID-1:0] retire_payload;
 
   // pipeline kills and misses
@@ -211,26 +223,39 @@ module cpu
   logic        dcache_line_match;
   logic        icache_line_match;
   logic        sweep_busy;
-  logic        sweep_busy_next;
   logic [5:0]  sweep_address;
   logic        sweep_trusted_only;
   logic        sweep_icache;
   logic        sweep_dcache;
 
+  // store write, the cycle after W
+  logic        store_write;
+  logic        store_data_write;
+  logic        store_tag_write;
+  logic        store_tag_valid;
+  logic        store_tag_trusted;
+  logic [31:2] store_address;
+  logic [31:0] store_data;
+  logic [3:0]  store_strobes;
+
   // store queue, retire and injection
   logic        sq_full;
   logic        sq_empty;
-  logic        sq_empty_next;
   logic        store_voted;
+  logic        inject_retire_q;
+  logic        inject_sq_q;
+  logic        inject_sq_pointer_q;
+  logic [6:0]  inject_bit_q;
   logic        inject_pending;
-  logic [4:0]  inject_retire_bit;
+  logic [31:0] inject_flip;
   logic [31:0] inject_mask;
+  logic        quiet;
   logic        idle_next;
   logic        in_reset;
   logic        unused_bits;
 
   // the core never looks at its own number, so lockstep members keep the same timing
-  assign unused_bits = ^{resync_state[1:0], restart_pc[1:0], d_target[0], icache_line_match, 1'(HART_ID)};
+  assign unused_bits = ^{resync_state[1:0], restart_pc[1:0], d_target[0], d_index[1:0], icache_line_match, 1'(HART_ID)};
 
   // kills
   assign cancel = flush || load_state || restart || halted;
@@ -296,12 +321,14 @@ module cpu
     .read_word(d_instruction),
     .hit(ihit),
     .line_match(icache_line_match),
-    .store_select(1'b0),
     .store_data_write(1'b0),
     .store_tag_write(1'b0),
-    .store_hit(1'b0),
+    .store_tag_valid(1'b0),
+    .store_tag_trusted(1'b0),
+    .store_address(30'd0),
     .store_data(32'd0),
     .store_strobes(4'd0),
+    .fill_select(line_in_flight && rd_kind == READ_ILINE),
     .fill_write(icache_fill),
     .fill_last(fill_last),
     .fill_line(rd_addr[31:4]),
@@ -352,7 +379,7 @@ module cpu
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .write_enable(w_complete && w_rd != 4'd0),
+    .write_enable(w_write_enable),
     .write_index(w_rd),
     .write_data(w_value),
     .load_state(load_state),
@@ -365,20 +392,15 @@ module cpu
 
   // the address add takes its base only from W or the register file, because a base from E waits a cycle
   assign d_base = w_valid && w_rd != 4'd0 && w_rd == d_rs1 ? w_value : d_rs1_file;
-  assign d_rs1_value = e_valid && e_rd != 4'd0 && e_rd == d_rs1 ? e_result : d_base;
+  assign d_rs2_value = d_forward_b_late ? w_value : d_rs2_file;
 
-  always_comb begin
-    if (e_valid && e_rd != 4'd0 && e_rd == d_rs2) begin
-      d_rs2_value = e_result;
-    end else if (w_valid && w_rd != 4'd0 && w_rd == d_rs2) begin
-      d_rs2_value = w_value;
-    end else begin
-      d_rs2_value = d_rs2_file;
-    end
-  end
+  assign d_forward_a = e_valid && e_rd != 4'd0 && e_rd == d_rs1 && !d_operand_a_zero;
+  assign d_forward_b = e_valid && e_rd != 4'd0 && e_rd == d_rs2 && d_operand_b_select == 2'd0;
+  assign d_forward_b_late = w_valid && w_rd != 4'd0 && w_rd == d_rs2;
 
   // addresses
-  assign d_address = d_base + d_immediate;
+  // only the cache index is added here, for the macro address pins, and the full address waits for E
+  assign d_index = d_base[10:0] + d_immediate[10:0];
   assign d_target = {d_pc, 2'b00} + d_immediate;
   assign d_link = d_pc + 30'd1;
 
@@ -392,16 +414,19 @@ module cpu
     endcase
   end
 
-  assign d_operand_a = d_operand_a_zero ? 32'd0 : d_rs1_value;
-
   always_comb begin
     case (d_operand_b_select)
-      2'd0: d_operand_b = d_rs2_value;
-      2'd1: d_operand_b = d_immediate;
-      2'd2: d_operand_b = d_target;
-      default: d_operand_b = d_csr_value;
+      2'd0: d_operand_b_early = d_rs2_value;
+      2'd1: d_operand_b_early = d_immediate;
+      2'd2: d_operand_b_early = d_target;
+      default: d_operand_b_early = d_csr_value;
     endcase
   end
+
+  // the result from E joins after the operand choice, so the ALU reaches the E register through one mux
+  assign d_operand_a_early = d_operand_a_zero ? 32'd0 : d_base;
+  assign d_operand_a = d_forward_a ? e_result : d_operand_a_early;
+  assign d_operand_b = d_forward_b ? e_result : d_operand_b_early;
 
   // interlocks
   always_comb begin
@@ -412,7 +437,7 @@ module cpu
     if (e_valid && e_load && e_rd != 4'd0 && ((d_uses_rs1 && e_rd == d_rs1) || (d_uses_rs2 && e_rd == d_rs2))) begin
       d_hazard = 1'b1;
     end
-    if (d_memory && ((e_valid && e_store) || (w_valid && w_store))) begin
+    if (d_memory && ((e_valid && e_store) || (w_valid && w_store) || store_write)) begin
       d_hazard = 1'b1;
     end
     if (d_fence && (!sq_empty || (e_valid && e_store) || (w_valid && w_store))) begin
@@ -426,7 +451,7 @@ module cpu
 
   // execute registers
   assign e_hold = e_valid && w_stall;
-  assign e_valid_next = !kill_all && (e_hold || (d_valid && !d_hold && !kill_front && group_ihit));
+  assign e_valid_next = (!kill_all && e_hold) || (!kill_all && d_valid && !d_hold && !kill_front && group_ihit);
 
   cpu_gated_register #(
     .WIDTH(205)
@@ -434,9 +459,9 @@ module cpu
     .clk(clk),
     .scan_en(scan_en),
     .enable(!e_hold),
-    .d({d_pc, d_link, d_target[31:1], d_operand_a, d_operand_b, d_address, d_alu_op, d_rd, d_instruction[14:12],
+    .d({d_pc, d_link, d_target[31:1], d_operand_a, d_operand_b, d_immediate, d_alu_op, d_rd, d_instruction[14:12],
         d_load, d_store, d_branch, d_jal, d_jalr, d_fence_i, d_illegal}),
-    .q({e_pc, e_link, e_target, e_operand_a, e_operand_b, e_address, e_alu_op, e_rd, e_funct3,
+    .q({e_pc, e_link, e_target, e_operand_a, e_operand_b, e_immediate, e_alu_op, e_rd, e_funct3,
         e_load, e_store, e_branch, e_jal, e_jalr, e_fence_i, e_illegal})
   );
 
@@ -467,6 +492,9 @@ module cpu
   assign e_redirect = e_valid && e_taken && !w_stall;
   assign e_result = e_jal || e_jalr ? {e_link, 2'b00} : alu_result;
   assign e_next_pc = e_taken ? e_target_address[31:2] : e_link;
+
+  // a load or store never takes its base from E, so operand a holds the base here
+  assign e_address = e_operand_a + e_immediate;
 
   // faults, which stop the core when they reach W
   assign e_misaligned = (e_load || e_store) && ((e_funct3[1:0] == 2'b01 && e_address[0]) || (e_funct3[1:0] == 2'b10 && e_address[1:0] != 2'b00));
@@ -517,18 +545,20 @@ module cpu
     .scan_en(scan_en),
     .lockstep(lockstep),
     .read_enable(d_valid && d_memory && !d_hold),
-    .read_address(d_address[10:2]),
+    .read_address(d_index[10:2]),
     .capture_enable(!e_hold),
     .compare_address(w_address[31:2]),
     .read_word(dcache_word),
     .hit(dhit),
     .line_match(dcache_line_match),
-    .store_select(w_valid && w_store && w_cached),
-    .store_data_write(w_store_push && w_cached && group_dhit),
-    .store_tag_write(w_store_push && w_cached && (group_dhit || dcache_line_match)),
-    .store_hit(group_dhit),
-    .store_data(w_store_data),
-    .store_strobes(w_strobes),
+    .store_data_write(store_data_write),
+    .store_tag_write(store_tag_write),
+    .store_tag_valid(store_tag_valid),
+    .store_tag_trusted(store_tag_trusted),
+    .store_address(store_address),
+    .store_data(store_data),
+    .store_strobes(store_strobes),
+    .fill_select(line_in_flight && rd_kind == READ_DLINE),
     .fill_write(dcache_fill),
     .fill_last(fill_last),
     .fill_line(rd_addr[31:4]),
@@ -555,18 +585,27 @@ module cpu
   end
 
   // retire-value injection
-  assign inject_mask = inject_pending && lockstep ? 32'd1 << inject_retire_bit : 32'd0;
+  assign inject_mask = inject_flip & {32{inject_pending && lockstep}};
   assign w_result_raw = w_load ? w_load_value : w_result;
   assign w_value = w_result_raw ^ inject_mask;
 
   // completion
   assign w_stall = w_valid && !w_fault && ((w_uncached_load && !uncached_done) || (w_store && sq_full));
-  assign w_complete = w_valid && !kill_all && !w_fault && !w_stall && (!w_cached_load || group_dhit);
+  assign w_ready = w_valid && !kill_all && !w_fault && !w_stall;
+  assign w_ready_load = w_ready && w_cached_load;
+  assign w_ready_other = w_ready && !w_cached_load;
   assign w_store_push = w_valid && !kill_all && !w_fault && w_store && !sq_full;
+  assign w_store_push_cached = w_store_push && w_cached;
 
-  assign data_miss_next = w_valid && !kill_all && !w_fault && w_cached_load && !group_dhit;
+  // group hits end here, one or two gates before a register
+  assign w_complete = w_ready_other || (w_ready_load && group_dhit);
+  assign w_write_load = w_ready_load && w_rd != 4'd0;
+  assign w_write_other = w_ready_other && w_rd != 4'd0;
+  assign w_write_enable = w_write_other || (w_write_load && group_dhit);
+  assign data_miss_next = w_ready_load && !group_dhit;
   assign fetch_miss_next = d_valid && !kill_front && !group_ihit;
-  assign fence_i_retired_next = w_complete && w_fence_i;
+
+  assign fence_i_retired_next = w_ready && w_fence_i;
   assign halted_next = !load_state && !restart && (halted || (w_valid && !kill_all && w_fault));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -619,17 +658,61 @@ module cpu
     .store_voted(store_voted)
   );
 
+  // injection inputs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inject_retire_q <= 1'b0;
+      inject_sq_q <= 1'b0;
+      inject_sq_pointer_q <= 1'b0;
+      inject_bit_q <= 7'd0;
+    end else begin
+      inject_retire_q <= inject_retire;
+      inject_sq_q <= inject_sq;
+      inject_sq_pointer_q <= inject_sq_pointer;
+      inject_bit_q <= inject_bit;
+    end
+  end
+
+  // the flip is decoded when it is taken, so the mask in W is a single gate
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       inject_pending <= 1'b0;
-      inject_retire_bit <= 5'd0;
+      inject_flip <= 32'd0;
     end else begin
-      inject_pending <= lockstep && (inject_retire || (inject_pending && !w_complete));
-      if (inject_retire) begin
-        inject_retire_bit <= inject_bit[4:0];
+      inject_pending <= lockstep && (inject_retire_q || (inject_pending && !w_complete));
+      if (inject_retire_q) begin
+        inject_flip <= 32'd1 << inject_bit_q[4:0];
       end
     end
   end
+
+  // store write request, taken in W and written into the macros in the next cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_write <= 1'b0;
+      store_data_write <= 1'b0;
+      store_tag_write <= 1'b0;
+    end else begin
+      store_write <= w_store_push;
+      store_data_write <= w_store_push_cached && group_dhit;
+      store_tag_write <= w_store_push_cached && (group_dhit || dcache_line_match);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    store_tag_valid <= group_dhit;
+    store_tag_trusted <= group_dhit && lockstep;
+  end
+
+  cpu_gated_register #(
+    .WIDTH(66)
+  ) u_store_write (
+    .clk(clk),
+    .scan_en(scan_en),
+    .enable(w_store_push),
+    .d({w_address[31:2], w_store_data, w_strobes}),
+    .q({store_address, store_data, store_strobes})
+  );
 
   // store queue
   cpu_store_queue #(
@@ -644,16 +727,15 @@ module cpu
     .push_strobes(w_strobes),
     .full(sq_full),
     .empty(sq_empty),
-    .empty_next(sq_empty_next),
     .vote(store_voted),
     .flush(flush),
     .clear(flush && sq_clear),
     .head_valid(sq_head_valid),
     .head_entry(sq_head),
     .pop(sq_pop),
-    .inject_entry(inject_sq),
-    .inject_pointer(inject_sq_pointer),
-    .inject_bit(inject_bit),
+    .inject_entry(inject_sq_q),
+    .inject_pointer(inject_sq_pointer_q),
+    .inject_bit(inject_bit_q),
     .error(sq_error)
   );
 
@@ -734,7 +816,7 @@ module cpu
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       uncached_done <= 1'b0;
-    end else if (kill_all || w_complete) begin
+    end else if (kill_all || w_ready_other) begin
       uncached_done <= 1'b0;
     end else if (uncached_fill && fill_last) begin
       uncached_done <= 1'b1;
@@ -755,17 +837,17 @@ module cpu
     .start_trusted(sweep_trusted),
     .start_icache(fence_i_retired),
     .busy(sweep_busy),
-    .busy_next(sweep_busy_next),
     .address(sweep_address),
     .trusted_only(sweep_trusted_only),
     .icache_write(sweep_icache),
     .dcache_write(sweep_dcache)
   );
 
-  // idle is registered from the next state, so it falls in the same cycle as the work that clears it
-  assign idle_next = !f_valid_next && !d_valid_next && !e_valid_next && !w_valid_next && !w_complete
-                     && !rd_req_next && !read_busy_next && !line_wait_next && !data_miss_next
-                     && !fetch_miss_next && !fence_i_retired_next && sq_empty_next && !sweep_busy_next;
+  // idle rises a cycle after the last work ends, but falls with the first fetch or sweep
+  assign quiet = !f_valid && !d_valid && !e_valid && !w_valid && !retire_bundle[B_VALID] && !store_write
+                 && !rd_req && !read_busy && !line_wait && !data_miss && !fetch_miss && !fence_i_retired
+                 && sq_empty && !sweep_busy;
+  assign idle_next = quiet && !sweep_start && (hold_fetch || halted);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

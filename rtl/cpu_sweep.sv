@@ -5,7 +5,6 @@ module cpu_sweep (
   input  logic       start_trusted,
   input  logic       start_icache,
   output logic       busy,
-  output logic       busy_next,
   output logic [5:0] address,
   output logic       trusted_only,
   output logic       icache_write,
@@ -14,8 +13,6 @@ module cpu_sweep (
 
   logic icache_selected;
   logic dcache_selected;
-
-  assign busy_next = start || start_icache || (busy && address != 6'd63);
 
   // the reset values start the sweep that clears both caches after reset
   always_ff @(posedge clk or negedge rst_n) begin
