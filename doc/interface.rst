@@ -7,30 +7,30 @@ registers. It is written to verify from.
 Pins
 ----
 
-================ ===== ======================================================
-Pin              Dir   Function
-================ ===== ======================================================
-``clk``          in    core clock, 120 MHz (8.333 ns); 25 MHz in scan shift
-``rst_n``        in    reset, low active, asynchronous assertion
-``mode_sel[1:0]`` in   mode at reset (see below), synchronized
-``upset_in``     in    upset-sensor pulses, synchronized, counted on rising edges
-``fault_irq``    out   fault interrupt, high while any bit of IRQ is set
-``wdog``         out   watchdog, high while the watchdog has expired
-``scan_en``      in    scan shift enable, 0 in functional use
-``test_mode``    in    test mode, 0 in functional use
-``spi_sck``      in    SPI clock, up to 15 MHz, mode 0
-``spi_cs_n``     in    SPI chip select, low active
-``spi_mosi``     in    SPI data in
-``spi_miso``     out   SPI data out, 0 outside a read's data bits
-``gpio[15:0]``   inout general-purpose pins; scan in on ``gpio[7:0]`` and scan
-                       out on ``gpio[15:8]`` in test mode
-``mem_clk``      out   forwarded memory clock, ``clk`` divided by 3
-``mem_ad[7:0]``  inout multiplexed address and data
-``mem_cs_n[1:0]`` out  chip selects: 0 external memory, 1 external I/O
-``mem_we_n``     out   write enable, low for the whole of a store
-``mem_ale``      out   address latch enable, high in address cycles
-``mem_wait``     in    wait, high extends a data cycle
-================ ===== ======================================================
+================== ===== ======================================================
+Pin                Dir   Function
+================== ===== ======================================================
+``clk``            in    core clock, 120 MHz (8.333 ns); 25 MHz in scan shift
+``rst_n``          in    reset, low active, asynchronous assertion
+``mode_sel[1:0]``  in    mode at reset (see below), synchronized
+``upset_in``       in    upset-sensor pulses, synchronized, counted on rising edges
+``fault_irq``      out   fault interrupt, high while any bit of IRQ is set
+``wdog``           out   watchdog, high while the watchdog has expired
+``scan_en``        in    scan shift enable, 0 in functional use
+``test_mode``      in    test mode, 0 in functional use
+``spi_sck``        in    SPI clock, up to 15 MHz, mode 0
+``spi_cs_n``       in    SPI chip select, low active
+``spi_mosi``       in    SPI data in
+``spi_miso``       out   SPI data out, 0 outside a read's data bits
+``gpio[15:0]``     inout general-purpose pins; scan in on ``gpio[7:0]`` and scan
+                         out on ``gpio[15:8]`` in test mode
+``mem_clk``        out   forwarded memory clock, ``clk`` divided by 3
+``mem_ad[7:0]``    inout multiplexed address and data
+``mem_cs_n[1:0]``  out   chip selects: 0 external memory, 1 external I/O
+``mem_we_n``       out   write enable, low for the whole of a store
+``mem_ale``        out   address latch enable, high in address cycles
+``mem_wait``       in    wait, high extends a data cycle
+================== ===== ======================================================
 
 ``mode_sel`` is sampled while ``rst_n`` is low and in the cycle after its
 release:
@@ -158,8 +158,12 @@ the shadow state.
 
 An uncached read that a rollback made the group repeat is not read again from the
 device: the memory port returns the data of the first read to the first re-executed
-load of the same address. The kept data is dropped once that load has been
-accepted, when the group reads another uncached address, or at a mode change.
+load of the same address. Only the requester that contains ``u_cpu0`` (the group, or
+``u_cpu0`` alone after a change to independent mode) keeps such a read, and a kept
+read is never returned before the verdict on its own load could have arrived. The
+kept data is dropped once that load has been accepted, or when the same requester
+reads another uncached address. It survives a mode change, because a change can
+follow a rollback before the load is executed again.
 
 SPI port
 --------
@@ -232,7 +236,8 @@ bit, and an event in the same cycle sets it again.
 and falls at the next accepted bundle.
 
 INJECT acts once: writing it with bit 31 set sends the injection, and bit 31 reads
-0 again within four cycles. A retire-value injection inverts bit 4:0 of the value
+0 again within four cycles. The chosen core takes the injection one cycle after it
+is sent. A retire-value injection inverts bit 4:0 of the value
 of the chosen core's next retiring instruction (its register write, its bundle,
 and for a store its queued address), and is dropped unless the core is in a
 lockstep group. A shadow injection inverts bit 5:0 of the stored 39-bit codeword

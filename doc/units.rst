@@ -43,64 +43,64 @@ even parity bit over bits 67:0 (68). The queue pointers carry their own parity.
 
 Parameters ``HART_ID`` (0, 1, 2) and ``SQ_DEPTH`` (2 to 8).
 
-=================== ===== ======================================================
-Signal              Dir   Meaning
-=================== ===== ======================================================
-``lockstep``        in    the core is a member of a lockstep group: a cache line
-                          hits only when valid and trusted, fills and stores set
-                          the trusted bit
-``hart_id_read``    in    value returned by ``mhartid`` (the leader's in a group)
-``hold_fetch``      in    fetch no new instruction; the pipeline drains
-``flush``           in    discard every instruction in F, D, E and W, the retire
-                          register, the unvoted store-queue entries and the
-                          outstanding read (its data is ignored when it comes)
-``sq_clear``        in    with ``flush``: empty the whole store queue
-``sweep_start``     in    start a 64-cycle sweep of both tag macros
-``sweep_trusted``   in    with ``sweep_start``: clear only the trusted bits; else
-                          clear the valid bits
-``load_state``      in    load the PC and x1 to x15 from ``resync_state`` at the
-                          next edge and clear ``halted``
-``restart``         in    set the PC to ``restart_pc`` at the next edge and clear
-                          ``halted``; registers keep their values
-``resync_state``    in    512 bits, word 0 the PC, word n the value of xn
-``cycle_count``     in    64-bit shared cycle counter, for ``cycle`` and ``cycleh``
-``idle``            out   no instruction in any stage, retire register empty, no
-                          read outstanding, store queue empty, no sweep running
-``halted``          out   stopped by an illegal instruction, ECALL, EBREAK or a
-                          misaligned access
-``sq_error``        out   a store-queue pointer failed its parity check
-``ihit``            out   *comb*: the I-cache tag in D matches (lockstep rule)
-``dhit``            out   *comb*: the D-cache tag in W matches (lockstep rule)
-``group_ihit``      in    *comb*: the group's I-cache hit for this core
-``group_dhit``      in    *comb*: the group's D-cache hit for this core
-``retire_bundle``   out   104-bit retire register (edge 0)
-``verdict_valid``   in    the voter's verdict on this core's oldest unvoted
-                          bundle (edge 3 register is in the core)
-``verdict_ok``      in    the bundle was accepted
-``verdict_store``   in    the voted bundle was a store: the oldest unvoted queue
-                          entry becomes voted
-``rd_req``          out   read request, held until ``rd_taken``
-``rd_kind``         out   0 I-cache line, 1 D-cache line, 2 uncached word
-``rd_addr``         out   byte address, line or word aligned
-``rd_taken``        in    one cycle: ``u_mem`` has taken the request
-``fill_valid``      in    one word of a fill or the uncached word
-``fill_index``      in    word number within the line (0 for a word read)
-``fill_data``       in    the word
-``fill_last``       in    last word of the transfer
-``sq_head_valid``   out   the queue head is a voted entry
-``sq_head``         out   69-bit head entry
-``sq_pop``          in    one cycle: the head was sent, remove it
-``inject_retire``   in    one cycle: invert ``inject_bit[4:0]`` of the value of
-                          the next retiring instruction, in its register write,
-                          its bundle and, for a store, its queued address. Taken
-                          only while ``lockstep`` is high, otherwise dropped
-``inject_sq``       in    one cycle: invert ``inject_bit`` of the head slot of the
-                          store queue (no effect on an empty queue)
-``inject_sq_pointer`` in  one cycle: invert ``inject_bit[2:0]`` of the store
-                          queue's head pointer, its parity bit unchanged
-``inject_bit``      in    7-bit bit number
-``scan_en``         in    test enable of the clock gates
-=================== ===== ======================================================
+====================== ===== ======================================================
+Signal                 Dir   Meaning
+====================== ===== ======================================================
+``lockstep``           in    the core is a member of a lockstep group: a cache line
+                             hits only when valid and trusted, fills and stores set
+                             the trusted bit
+``hart_id_read``       in    value returned by ``mhartid`` (the leader's in a group)
+``hold_fetch``         in    fetch no new instruction; the pipeline drains
+``flush``              in    discard every instruction in F, D, E and W, the retire
+                             register, the unvoted store-queue entries and the
+                             outstanding read (its data is ignored when it comes)
+``sq_clear``           in    with ``flush``: empty the whole store queue
+``sweep_start``        in    start a 64-cycle sweep of both tag macros
+``sweep_trusted``      in    with ``sweep_start``: clear only the trusted bits; else
+                             clear the valid bits
+``load_state``         in    load the PC and x1 to x15 from ``resync_state`` at the
+                             next edge and clear ``halted``
+``restart``            in    set the PC to ``restart_pc`` at the next edge and clear
+                             ``halted``; registers keep their values
+``resync_state``       in    512 bits, word 0 the PC, word n the value of xn
+``cycle_count``        in    64-bit shared cycle counter, for ``cycle`` and ``cycleh``
+``idle``               out   no instruction in any stage, retire register empty, no
+                             read outstanding, store queue empty, no sweep running
+``halted``             out   stopped by an illegal instruction, ECALL, EBREAK or a
+                             misaligned access
+``sq_error``           out   a store-queue pointer failed its parity check
+``ihit``               out   *comb*: the I-cache tag in D matches (lockstep rule)
+``dhit``               out   *comb*: the D-cache tag in W matches (lockstep rule)
+``group_ihit``         in    *comb*: the group's I-cache hit for this core
+``group_dhit``         in    *comb*: the group's D-cache hit for this core
+``retire_bundle``      out   104-bit retire register (edge 0)
+``verdict_valid``      in    the voter's verdict on this core's oldest unvoted
+                             bundle (edge 3 register is in the core)
+``verdict_ok``         in    the bundle was accepted
+``verdict_store``      in    the voted bundle was a store: the oldest unvoted queue
+                             entry becomes voted
+``rd_req``             out   read request, held until ``rd_taken``
+``rd_kind``            out   0 I-cache line, 1 D-cache line, 2 uncached word
+``rd_addr``            out   byte address, line or word aligned
+``rd_taken``           in    one cycle: ``u_mem`` has taken the request
+``fill_valid``         in    one word of a fill or the uncached word
+``fill_index``         in    word number within the line (0 for a word read)
+``fill_data``          in    the word
+``fill_last``          in    last word of the transfer
+``sq_head_valid``      out   the queue head is a voted entry
+``sq_head``            out   69-bit head entry
+``sq_pop``             in    one cycle: the head was sent, remove it
+``inject_retire``      in    one cycle: invert ``inject_bit[4:0]`` of the value of
+                             the next retiring instruction, in its register write,
+                             its bundle and, for a store, its queued address. Taken
+                             only while ``lockstep`` is high, otherwise dropped
+``inject_sq``          in    one cycle: invert ``inject_bit`` of the head slot of the
+                             store queue (no effect on an empty queue)
+``inject_sq_pointer``  in    one cycle: invert ``inject_bit[2:0]`` of the store
+                             queue's head pointer, its parity bit unchanged
+``inject_bit``         in    7-bit bit number
+``scan_en``            in    test enable of the clock gates
+====================== ===== ======================================================
 
 A core's read request waits until its store queue is empty. A core has at most one
 read outstanding. After ``rst_sync_n`` is released, every core clears the valid bits
@@ -109,10 +109,18 @@ of both tag macros by its own 64-cycle sweep before it fetches from 0x0000_0000.
 A cache access in D (I-cache) or W (D-cache) uses ``group_ihit`` or ``group_dhit``.
 A miss does not stall the pipeline in place. The missing instruction and everything
 younger are squashed, the fill is requested, and fetch restarts at the missing
-instruction once the fill has been written. A store in W never waits for a hit: the
-data macro is written when ``group_dhit`` is high, and otherwise a valid line with
-the same tag is invalidated in that core's own tag macro, whatever its trusted bit.
-An uncached load holds in W until ``fill_last``.
+instruction once the fill has been written. A store in W never waits for a hit. W
+registers a write request, and in the next cycle the data macro is written when
+``group_dhit`` was high, and otherwise a valid line with the same tag is invalidated
+in that core's own tag macro, whatever its trusted bit. The load and store interlock
+in D also covers that write cycle. An uncached load holds in W until ``fill_last``.
+
+``group_ihit`` and ``group_dhit`` reach only the completion registers of D and W and
+the registered miss flags, because they cross the chip twice in one cycle. A member
+can decode a different instruction from a line that misses in it alone, and can
+stall differently for that one cycle. The registered squash in the next cycle
+discards the same instructions in every member, and no instruction changes
+architectural state before it completes W, so the members stay cycle-exact.
 
 ``voter`` (``u_voter``)
 -----------------------
@@ -158,8 +166,11 @@ sequence: hold fetch on all three cores, wait until every core is idle,
 state or restart and release all cores in one cycle. Disagreements from the voter
 and from ``u_mem`` (request mismatches), and ``sq_error`` of a lockstep member,
 start a recovery: exclusion (triple, one core) or rollback (no majority, dual). A
-recovery uses the same sequence. ``store_uncorrectable`` and ``shadow_error`` stop
-the group until reset.
+recovery uses the same sequence. An excluded core, and a member whose queue pointers
+failed, gets ``flush`` with ``sq_clear`` and loses its whole store queue, voted
+entries too, because the other members hold the voted stores and a stale entry would
+keep the checkpoint from being reached. ``store_uncorrectable`` and
+``shadow_error`` stop the group until reset.
 
 ``group_ihit[i]`` is the AND of ``ihit`` over the active members of core *i*'s
 group, and ``ihit[i]`` alone for a core outside a group; ``group_dhit`` likewise.

@@ -1,0 +1,212 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the requirements
+and the plan. They worked concrete cases through it and reported the faults they could
+show, each with its failing case (DR-01 to DR-21). A second review of the plan, by
+reading, found six more cases (R2-1 to R2-6). Every fix below is part of the
+specification and the interface chapter.
+
+The last column names the testbench run, flow run or model that covers each case. The
+testbench runs were being written when this table was made, so each is marked
+(planned) until the run exists. No flow run had been recorded yet either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 9 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - ``sw x1,0(x2); addi; lw x4,0(x5)``: the store-hit write in W and the load's
+       address from D fall on the same edge of the single-port D-cache macro, and one
+       is lost. An independent-mode store also writes the tag half in W.
+     - serious
+     - A load or store waits in D while a store is in E or W.
+     - hazards (planned), D-cache model
+   * - DR-02
+     - ``sw x1,0(x2); lw x3,0(x2)``: the load reads the macro one edge before the store
+       writes it, every member returns the same old value and the vote cannot catch it.
+     - serious
+     - The interlock of DR-01.
+     - hazards (planned), D-cache model
+   * - DR-03
+     - ``lw x5,0(x6); beq x5,x0,L`` resolves on the old ``x5``, and likewise an ALU use
+       or store data. Only a base register was interlocked.
+     - serious
+     - Any instruction waits one cycle in D while an operand is the destination of a
+       load in E, then takes the value forwarded from W.
+     - hazards (planned), D-cache model
+   * - DR-04
+     - Triple at reset: boot code reads ``mhartid`` 0, 1 and 2, there is no majority and
+       the group rolls back forever. After a join ``instret`` differs.
+     - serious
+     - In lockstep every member reads the leader's ``mhartid``. ``cycle`` comes from
+       one shared counter. ``instret`` is not implemented.
+     - modes (planned): boot in each ``mode_sel`` with a ``mhartid`` read, ``cycle``
+       after a join
+   * - DR-05
+     - Dual to triple with two voted stores still queued in ``u_cpu2``: the majority
+       is misaligned and a store is lost. Triple to independent with a queued I/O store:
+       it is written three times.
+     - serious
+     - A checkpoint also needs every store queue empty.
+     - modes (planned): change requested while stores wait behind a fill, each pair of
+       modes; store-protocol model
+   * - DR-06
+     - An upset in one member's PC or base register gives two miss addresses. A rule
+       that only waits for agreement starts no transaction, and no bundle ever
+       mismatches, so the group hangs.
+     - serious
+     - A request disagreement is a disagreement: exclusion in triple, rollback in dual.
+       Requests are voted over active members only.
+     - inject_dual and inject_triple (planned); store-protocol model
+   * - DR-07
+     - One upset in shadow ``x7`` is loaded into two cores at a join, which then outvote
+       the good core and release a store to a wrong address.
+     - serious
+     - SECDED on each shadow word, scrubbed before a join or rollback. INJECT target 1
+       flips a stored shadow bit.
+     - inject_triple and inject_dual (planned): injected shadow error before a join
+       and before a rollback
+   * - DR-08
+     - A reset synchronizer on ``spi_sck`` eats the first two rising edges of the first
+       frame after reset, losing the R/W bit and address bit 6.
+     - serious
+     - Frame logic reset asynchronously by ``rst_n`` low or ``spi_cs_n`` high, released
+       by the falling ``spi_cs_n``. No synchronizer on ``spi_sck``.
+     - spi (planned): access in the first frame after reset and after an aborted frame
+   * - DR-09
+     - An SPI read has 33 ns from the last address bit to the first data bit, less than
+       a synchronizer and the return path.
+     - serious
+     - A turnaround byte on reads, with a toggle handshake and a snapshot register.
+     - spi (planned): back-to-back reads of changing counters at 15 MHz; crossing
+       check in sign-off
+   * - DR-10
+     - Triple fixed by ``mode_sel``: an excluded core never rejoins because no mode
+       change is ever requested.
+     - serious
+     - An exclusion makes ``u_mode`` take a checkpoint at once.
+     - inject_triple (planned): one injected error, then all three vote again
+   * - DR-11
+     - An upset in a voted store-queue entry in dual mode: the two heads differ and no
+       rule releases the store.
+     - serious
+     - Parity on each entry. Dual sends the head whose parity checks, triple the
+       majority of active heads. Two good heads that differ stop the group.
+     - inject_dual and inject_triple (planned): queue-head injection, checking the bus
+       write; store-protocol model
+   * - DR-12
+     - A disagreement on the last bundle before a checkpoint: the mode changes with an
+       unverified result kept.
+     - serious
+     - A disagreement cancels the pending change, and ``u_mode`` waits for it again
+       after the recovery.
+     - inject_dual (planned): injection timed into the checkpoint wait; store-protocol
+       model
+   * - DR-13
+     - A dual rollback re-reads an uncached device with read side effects.
+     - serious
+     - ``u_mem`` keeps the group's last uncached read and returns it to the first
+       re-executed load of that address.
+     - inject_dual (planned): FIFO-like device on ``mem_cs_n[1]``, injection after an
+       uncached load; store-protocol model
+   * - DR-14
+     - A line trusted in triple stays trusted in ``u_cpu2`` while the pair updates
+       memory in dual. Back in triple all three hit and ``u_cpu2`` returns the old value.
+     - serious
+     - A core leaving a group clears its trusted bits by the 64-cycle tag sweep.
+     - modes (planned): triple, dual with stores by the pair, triple again, load of
+       the stored word
+   * - DR-15
+     - The 784.48 µm tag macros do not fit the south regions (about 675 µm) or two
+       abreast in the north. Rotated, their Metal4 supply pins run parallel to Metal5
+       and no strap crosses them.
+     - serious
+     - SRAMs R0 or MX only, tags and data in facing pairs, south regions at least
+       800 µm wide at their tag pairs, no perimeter strip.
+     - placement run and ``make check-floorplan`` (orientation, separation); power-grid
+       check in sign-off
+   * - DR-16
+     - A 2.3 mm die cannot hold a 1.67 mm core, because each side needs 320 µm of I/O
+       cell, bond pad and seal ring.
+     - minor
+     - Die about 2.35 mm, derived from the core.
+     - floorplan run
+   * - DR-17
+     - The SRAM output margin is about 0.8 ns, not 1.3 ns, after OCV and scan setup.
+     - minor
+     - Capture registers at the DOUT pins, no clock gate on SRAM clocks.
+     - placed timing at the slow corner
+   * - DR-18
+     - SRAM input hold up to about 1.05 ns at the slow corner needs about 600 delay
+       cells.
+     - minor
+     - Counted in the cell budget, hold repair at the SRAM inputs.
+     - routed hold at every corner in sign-off
+   * - DR-19
+     - Read data captured by ``clk`` from an input delay on ``mem_clk`` fails by about
+       14 ns without a multicycle.
+     - minor
+     - Multicycle 3 for setup and 2 for hold, with a written reason and a testbench
+       assertion of the sampling phase.
+     - sign-off timing; memwait (planned) with the assertion
+   * - DR-20
+     - The uncore fills the channel to about 63% before bus buffers.
+     - minor
+     - Channel width set from the uncore area at the first placement.
+     - placement run
+   * - DR-21
+     - Taken branches cost two cycles, so a short loop falls below the nominal retire
+       rate.
+     - minor
+     - The workload loop has at least 64 instructions, and the goal is 95% of the
+       nominal rate.
+     - workload (planned)
+   * - R2-1
+     - Independent: a core fills a line untrusted. Lockstep: a store to it misses as a
+       group and goes to memory only. Independent again: the old line hits with the old
+       value.
+     - serious
+     - A lockstep store that misses as a group invalidates a valid line of the same tag
+       in each member.
+     - modes (planned); D-cache model
+   * - R2-2
+     - Bundles already in the voter behind a mismatch are still voted, so the shadow
+       state passes the failed instruction and the rollback skips it.
+     - serious
+     - After a rollback disagreement the voter rejects every later bundle of the group
+       until the restart.
+     - inject_dual (planned); store-protocol model
+   * - R2-3
+     - One upset in a store-queue pointer leaves entries that are never sent, and the
+       chip hangs at the next checkpoint.
+     - serious
+     - Pointer parity raises a disagreement of that core. Exclusion or rollback empties
+       its whole queue, and the others' voted stores drain before the restart. INJECT
+       target 3 reaches the pointer.
+     - inject_triple and inject_dual (planned); store-protocol model
+   * - R2-4
+     - The uncached replay gives the data of an earlier read to a new load of the same
+       address.
+     - serious
+     - The kept read is dropped once its load is accepted, when another uncached
+       address is read, or at a mode change. The model adds that it is never replayed
+       before its load's verdict and should survive a mode change (see Model checking).
+     - hazards and inject_dual (planned); store-protocol model
+   * - R2-5
+     - Cache tags survive a reset, and a line written by a store hit whose store was
+       lost with the queue, or left from power-up, hits.
+     - serious
+     - Every reset starts a 64-cycle valid-bit sweep before the first fetch.
+     - reset (planned); D-cache model
+   * - R2-6
+     - Raising ``spi_cs_n`` right after the last bit resets the SPI request toggle, so
+       the access is lost or made twice.
+     - serious
+     - The toggles and the held address and data are reset by ``rst_n`` only.
+     - spi (planned): frame ended soon after its last bit, checking exactly one access

@@ -1,0 +1,626 @@
+Kunming-MCU specification
+=========================
+
+Kunming-MCU is a radiation-tolerant controller with three RV32E cores (``u_cpu0``,
+``u_cpu1``, ``u_cpu2``). The cores run independently, as a lockstep pair beside an
+independent third core, or triple-voted, and the chip moves between these modes at
+run time. It is built in IHP SG13G2 for 120 MHz at the slow corner (1.08 V, 125 °C)
+and signed off flat as one level, ``kunming``, with 12 SRAM macros inside a ring of
+72 pads.
+
+The mode tiers, the threshold window and the checkpoint scheme follow "Adaptive
+Switching Redundant-Mode Multi-Core System for Photovoltaic Power Generation",
+sections 3.2 to 4.1. Its software-controlled switching, DMA checkpoint backup and FPGA
+parts are not used. What is seen at the pins and in the SPI registers is specified in
+the chapter Kunming-MCU interface, and the signals between the units in the chapter
+Unit interfaces. This chapter does not repeat them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 50 12
+
+   * - Module
+     - Instances
+     - Contents
+     - Cells
+   * - ``cpu``
+     - ``u_cpu0``, ``u_cpu1``, ``u_cpu2``
+     - pipeline, register file, I-cache and D-cache control, store queue with parity,
+       retire register
+     - 8,700 each
+   * - ``voter``
+     - ``u_voter``
+     - voter input registers, compare and majority, verdicts, shadow state with SECDED,
+       shared cycle counter
+     - 3,600
+   * - ``mode_ctrl``
+     - ``u_mode``
+     - checkpoint and recovery sequences, group hits
+     - 500
+   * - ``fault_monitor``
+     - ``u_monitor``
+     - event counter, window, thresholds, watchdog
+     - 500
+   * - ``mem_port``
+     - ``u_mem``
+     - arbitration, request vote, store choice, bus sequencer, uncached replay, GPIO
+     - 1,900
+   * - ``spi_regs``
+     - ``u_spi``
+     - SPI slave, register file, crossing into ``clk``
+     - 800
+   * - ``clock_reset``
+     - ``u_clkrst``
+     - reset synchronizer, ``mem_clk`` phase and forwarded clock, test clock mux
+     - 200
+
+SRAMs, clock gates, synchronizers, clock muxes and pad cells sit behind the wrappers
+``sram_512x32``, ``sram_64x64``, ``clock_gate``, ``sync_2ff``, ``clock_mux`` and the
+``pad_*`` modules. Synthesis keeps the three ``cpu`` instances apart. No register is
+merged across cores or removed because it equals another, since that would remove the
+redundancy that the modes rely on.
+
+Core
+----
+
+Each core is an in-order four-stage RV32E pipeline that retires at most one
+instruction a cycle. Every SRAM output is registered before any logic, because the
+macros leave too little of the period after their clock-to-output time (see Timing
+budgets).
+
+===== ==========================================================================
+Stage Work
+===== ==========================================================================
+F     The I-cache data and tag macros read the address that the next-PC logic
+      presented before the edge. Their outputs are registered at the end of F.
+D     I-cache tag compare and group hit, decode, register read, forwarding,
+      branch target, and the load or store address add, which drives the D-cache
+      macros' address pins.
+E     ALU, branch resolution with redirect, D-cache data and tag read, registered
+      at the end of E.
+W     D-cache tag compare and group hit, load alignment, register write, store hit
+      written into the D-cache macros, store entered into the store queue, retire
+      register loaded.
+===== ==========================================================================
+
+Three interlocks each hold an instruction in D for one cycle:
+
+1. A load or store waits while its base register is the destination of the
+   instruction in E, because the address add in D cannot take a result from E.
+2. Any instruction waits while one of its operands is the destination of a load in E.
+   It then takes the value forwarded from W.
+3. A load or store waits while a store is in E or W. The D-cache macros have one
+   port, and a store hit writes them at the end of W, so this keeps the write and a
+   later read off the same edge and makes the later access see the new data.
+
+The stalls depend only on the instruction stream, so lockstep members take them in the
+same cycles. A taken branch costs two cycles. The instruction set, the CSR reads and
+the reset state are given in the interface chapter, section Instruction set.
+
+Caches
+------
+
+Each core has a 2 KB I-cache and a 2 KB D-cache, both direct-mapped with 16-byte lines
+(128 lines). Data sit in one ``RM_IHPSG13_1P_512x32_c2_bm_bist`` macro addressed by
+address bits 10 to 2. Tags sit in one ``RM_IHPSG13_1P_64x64_c2_bm_bist`` macro, two
+lines a word. Each 32-bit half holds the tag (address bits 31 to 11), a valid bit and a
+trusted bit, and is written alone through its bit mask.
+
+The D-cache is write-through without write allocation. A store in W is written into the
+data macro when the group hit is set. Otherwise a valid line of the same tag is
+invalidated in that core's own tag macro, whatever its trusted bit. A load miss squashes
+the load and every younger instruction, requests the line, and fetch restarts at the
+load once the fill has been written. A core's read waits until its own store queue is
+empty, so a miss or an uncached load sees the core's earlier stores.
+
+The trusted bit records the mode a line was written in. A fill or a store in a lockstep
+mode sets it, and one in independent mode clears it. In independent mode a valid line
+hits. In a lockstep mode a line hits only if it is valid and trusted, so a mode change
+invalidates independent lines lazily and never flushes (reference document, section
+3.4). Each sweep below walks the 64 words of the tag macros, one word a cycle.
+
+============================== ======================= ========================
+Event                          Sweep                   Macros
+============================== ======================= ========================
+every reset (``rst_n``)        valid bits, 64 cycles,  I-cache and D-cache tags
+                               before the first fetch
+core leaves a group            trusted bits            I-cache and D-cache tags
+rollback or resync of a core   valid bits              I-cache and D-cache tags
+FENCE.I                        valid bits              I-cache tags
+============================== ======================= ========================
+
+The reset sweep is needed because the tag macros keep their contents over a reset. A
+store hit written into the D-cache just before a reset leaves a line whose store was
+lost with the queue. The sweep on leaving a group is needed because memory can change
+under a core's trusted lines while it runs alone. The caches are not coherent between
+cores, so data shared between independent cores must lie in an uncached region.
+
+Redundancy modes
+----------------
+
+============= ============================================ ==================
+Mode          Groups                                       Retired per cycle
+============= ============================================ ==================
+independent   none, the shadow state follows ``u_cpu0``    3
+dual          ``u_cpu0`` and ``u_cpu1``, ``u_cpu2`` alone  2
+triple        all three                                    1
+============= ============================================ ==================
+
+These are the high-performance, balanced and high-reliability modes of the reference
+document (section 4). The leader of a group is ``u_cpu0``. A lockstep group keeps its
+members cycle-exact by these rules:
+
+1. Members receive identical inputs in the same cycle: fills, uncached read data,
+   stalls, verdicts and mode controls.
+2. An access hits only if it hits in every active member. Each member's hit flag goes
+   to ``u_mode`` and the group hit returns to every member in the same cycle, so a miss
+   in any member is filled in all of them from one bus transaction.
+3. The memory port takes the group's read request as the bitwise majority of the
+   active members (triple) or requires the two to agree (dual). A request that differs
+   is a disagreement like a retire mismatch.
+4. A store leaves the chip only after its retire bundle was voted. In triple mode the
+   store sent is the majority of the active members' queue heads. In dual mode it is the
+   head whose parity checks, and two heads that both check yet differ stop the group as
+   uncorrectable.
+5. In a lockstep mode every member reads the leader's ``mhartid``, and ``cycle`` comes
+   from the one counter in ``u_voter``, so members never read different values.
+
+Voter and checker
+-----------------
+
+Each core loads a 104-bit retire bundle when an instruction completes W. Its fields are
+listed in the chapter Unit interfaces, section Retire bundle. The bundle passes four
+register edges.
+
+==== ================================================= ==================
+Edge Register                                          Place
+==== ================================================= ==================
+0    retire register                                   each core, at its
+                                                       inner edge
+1    voter input register, one for each core           ``u_voter``
+2    verdict and voted-bundle registers, after the     ``u_voter``
+     one-cycle compare and majority
+3    verdict register in each core, shadow-state write cores, ``u_voter``
+==== ================================================= ==================
+
+The path takes three of the four cycles that the requirements allow, and the fourth is
+kept for a pipeline register on the longest route. Verdicts release store-queue entries
+in order. In independent mode the same pipeline runs and every bundle is accepted. In
+dual mode the bundles of ``u_cpu2`` are accepted alone.
+
+The shadow state (PC and x1 to x15) is one copy, written at every accepted bundle, so
+every voted instruction boundary is a restore point. Each of its 16 words carries a
+SECDED code of 7 check bits (39-bit codewords). Before a join, rollback or resync loads
+it, ``u_voter`` scrubs the 16 words through one corrector in 16 cycles. A double error
+stops the group as uncorrectable.
+
+After a disagreement that leads to a rollback, the voter accepts no later bundle of the
+group, writes nothing to the shadow state and releases no store until ``u_mode``
+restarts the group. Without this, bundles already in the voter's registers behind the
+failed one would still be voted and the rollback would resume after the failed
+instruction.
+
+Checkpoint, join and release
+----------------------------
+
+A checkpoint is a cycle in which every core has stopped fetching, every pipeline is
+empty, no read is outstanding, every retired bundle has been voted and every store
+queue is empty. The shadow state then equals the group's state and nothing of the old
+mode is in flight. ``u_mode`` reaches a checkpoint by holding fetch on all three cores
+and waiting. The sequence is:
+
+1. Hold fetch on all cores and wait for every core idle, the voter empty and the
+   memory port idle.
+2. Apply the new mode and membership.
+3. Start the tag sweeps (trusted bits of leaving cores, valid bits of recovered
+   cores) and the shadow scrub.
+4. Load PC and x1 to x15 from the shadow state into every member of the new mode in one
+   cycle over the resync bus. A core that leaves a group, other than ``u_cpu0``,
+   restarts at the release vector with its registers as they were.
+5. Release all cores in the same cycle.
+
+A disagreement during the wait cancels a pending mode change, and ``u_mode`` waits
+for the change again after the recovery. This matches the checkpoint loading of the
+reference document (sections 3.3 and 4.1.2), with the backup register replaced by the
+voted shadow state.
+
+Recovery
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Action
+   * - triple, one core disagrees
+     - The majority bundle is accepted and written to the shadow state. The minority
+       core leaves the active set, its pipeline and its whole store queue are
+       discarded, and ``u_mode`` takes a checkpoint at once, at which the core rejoins
+       by loading the shadow state.
+   * - triple without majority
+     - All three roll back to the shadow state.
+   * - dual mismatch
+     - Both members discard their pipelines and unvoted queue entries and load the
+       shadow state. Voted entries still leave the chip before the restart.
+   * - request disagreement
+     - As a retire disagreement of the same cores.
+   * - store-queue pointer parity error
+     - A disagreement of that core: exclusion in triple, rollback in dual. The core's
+       whole queue is emptied, and the other members' voted stores drain before the
+       restart.
+   * - double error in the shadow state, or two good but differing dual queue heads
+     - The group stops and IRQ.uncorrectable is set until reset.
+   * - any rollback or resync
+     - The affected cores sweep their tag valid bits, because a store may have written
+       a wrong value into the D-cache before the vote.
+
+The minority core's voted queue entries are discarded together with the unvoted ones.
+The store choice no longer reads an excluded core, so entries left there would never
+leave and the checkpoint would wait for them forever.
+
+Uncached read replay
+--------------------
+
+A rollback makes the group execute again the uncached loads after the restore point,
+and a device with read side effects must not be read twice. The memory port keeps the
+group's last uncached read (address and data), as the read-write buffer of the
+reference document does (section 4.1.3), and returns it instead of a bus read to the
+first load of the same address after a rollback. These rules bound the life of the
+kept read:
+
+* The kept read is dropped when the bundle of its load is accepted
+  (``voted_uncached``), and when the group reads another uncached address.
+* A request is never answered from the kept read before the verdict on the load that
+  made it. The acceptance arrives some cycles after the data, and a second load of the
+  same address can already be asking in that window.
+* Only the requester that contains ``u_cpu0`` (the group, or ``u_cpu0`` alone) uses or
+  drops the kept read. The kept read survives a mode change, because a rollback can be
+  followed at once by the checkpoint of a mode change that was waiting, and the first
+  load after that checkpoint is then the repeated one.
+
+The last rule differs from the interface chapter, which drops the kept read at a mode
+change. The store-protocol model shows the second device read that this causes (see
+Model checking).
+
+Fault-rate monitor
+------------------
+
+The monitor counts events over a window of WINDOW + 1 core cycles. An event is a
+voter or request disagreement, counted once, or a rising edge of ``upset_in`` after its
+synchronizer. At the end of each window the count is compared with the three
+thresholds, which play the roles of the tiers of the reference document (section
+3.2). The request and its conditions are given in the interface chapter, section
+Registers. The monitor also drives ``wdog``, which rises when no bundle has been
+accepted for WDOG cycles.
+
+SPI port
+--------
+
+The SPI slave (mode 0) shifts on ``spi_sck`` and holds its registers in the ``clk``
+domain. A write is handed to ``clk`` after the 40th rising edge by a request toggle
+with the address and data held beside it. A read sends its request during the
+turnaround byte and takes the value back through a snapshot register. At 15 MHz the
+turnaround byte lasts 8 × 66.667 = 533 ns, against about 3 cycles for the toggle
+synchronizer, 1 for the register read and 2 more for the snapshot to settle (about
+50 ns). The frame logic (bit counter and command) is reset while ``rst_n`` is low or
+``spi_cs_n`` is high. The toggles and the held address and data are reset by
+``rst_n`` only, so a frame that ends soon after its last bit still makes exactly one
+access.
+
+Memory port and bus
+-------------------
+
+``u_mem`` serves six caches and three store queues round robin, a lockstep group
+counting as one requester. It votes a group's read requests over the active members,
+chooses the store to send from the queue heads, runs the bus, delivers each fill to
+every active member in the same cycle, keeps the uncached read for replay and holds
+the GPIO registers.
+
+The bus is 8-bit multiplexed SDR on ``mem_clk``, which is ``clk`` divided by 3 (high
+for one ``clk`` cycle in three) and forwarded. A line read takes 4 address cycles, 1
+turnaround cycle and 16 data cycles, which is 21 bus cycles or 63 core cycles without
+wait states. The cycle-level protocol is in the interface chapter, section Memory bus.
+Outputs change at the falling edge of ``mem_clk``, and read data is sampled at the next
+rising edge, three ``clk`` cycles after the edge that launched it.
+
+Clocks
+------
+
+===================== ============================ ========= =====
+Clock                 Source                       Period    Mode
+===================== ============================ ========= =====
+``clk``               pad ``clk``                  8.333 ns  func
+``mem_clk``           generated from ``clk``,      25 ns     func
+                      forwarded on pad ``mem_clk``
+``spi_sck``           pad ``spi_sck``              66.667 ns func
+``clk``               pad ``clk``                  40 ns     shift
+===================== ============================ ========= =====
+
+Every register is on ``clk`` except the SPI shift register and frame logic on
+``spi_sck``. The memory output registers are clocked through a clock gate that passes
+only the ``clk`` edge at which ``mem_clk`` falls. Setup uncertainty is 0.25 ns and hold
+uncertainty 50 ps on every clock, with 5% on-chip variation.
+
+The ``clk`` tree is built from one root at the junction of the central channel and the
+northern gap and balanced across the three core regions and the channel. The voter
+pipeline crosses between regions at every edge, so skew between regions counts in
+every one of its paths. The forwarded clock register and the memory output registers
+sit together in the slot between the two south tag pairs, on one branch of the tree,
+next to their pads. Their launch edges then differ only by local skew, and their pad
+delays match because they use the same pad cell and load.
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and released through a two-stage synchronizer on
+``clk``. Each reset acts as follows when it occurs alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` low (``clk`` domain)
+     - Every ``clk`` register is reset. ``mem_clk`` stays low, both chip selects are
+       high, ``mem_ad`` is released and the GPIO pins are inputs. Store-queue contents
+       are lost. The SPI frame logic, toggles and held data are reset as well. After
+       the release each core sweeps its tag valid bits (64 cycles) and then fetches
+       from 0x0000_0000.
+   * - ``spi_cs_n`` high (SPI frame logic)
+     - The frame logic is reset and a frame in progress is aborted. A write before its
+       40th rising edge is not performed. The toggles, the held address and data and
+       every ``clk`` register keep their values.
+
+No port accepts a transfer while the logic behind it is in reset. The memory port
+starts no transaction and the SPI port ignores a frame started while ``rst_n`` is low.
+An SPI frame may begin in the first cycle after the reset ends. The memory port accepts
+a request from that cycle on, but the cores make their first request only after the
+64-cycle sweep.
+
+Test
+----
+
+Full scan uses eight chains: two in each core region and two in the rest. Scan inputs
+are ``gpio[7:0]`` and scan outputs ``gpio[15:8]``, controlled by ``scan_en`` and
+``test_mode``. Shift runs at 25 MHz. In test mode the SPI domain is clocked from
+``clk`` through ``clock_mux``, reset comes straight from the pad, and the SRAM test
+ports stay idle. Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, and their
+test enable is ``scan_en``.
+
+Size
+----
+
+========================== ======================== ======================
+Item                       Derivation               Result
+========================== ======================== ======================
+cores                      3 × 8,700                26,100 cells
+uncore                     3,600 + 500 + 500 +      7,500 cells
+                           1,900 + 800 + 200
+total                      26,100 + 7,500           about 33,500 cells
+cell area (estimate)       33,500 × 18.5 µm²        0.62 mm²
+========================== ======================== ======================
+
+The total contains about 600 delay cells for hold at the SRAM inputs. The store-queue
+depth ``SQ_DEPTH`` (2 to 8, planned 4) moves the count by about 600 cells an entry over
+the three cores, one 69-bit entry with its write and read multiplexers in each. The
+count thus ranges from about 32,300 cells at depth 2 to 35,900 at depth 8. After the
+first synthesis the depth is set within its range to come nearest to 33,500. The
+average of 18.5 µm² a cell is an estimate. For scale, the scan flop
+``sg13g2_sdfrbp_1`` is 68.9 µm².
+
+Macro area, from the LEF outlines:
+
+==================================== ================== =========== ===== =========
+Macro                                Outline            Area        Count Total
+==================================== ================== =========== ===== =========
+``RM_IHPSG13_1P_512x32_c2_bm_bist``  416.64 × 191.34 µm 79,720 µm²  6     0.478 mm²
+``RM_IHPSG13_1P_64x64_c2_bm_bist``   784.48 × 64.36 µm  50,489 µm²  6     0.303 mm²
+total                                                               12    0.781 mm²
+==================================== ================== =========== ===== =========
+
+Floorplan
+---------
+
+Core and die
+~~~~~~~~~~~~
+
+At 50% utilization the core is √((0.62 + 0.781) mm² / 0.5) = 1.674 mm square. The
+south edge must also hold two south regions of at least 800 µm with the 70 µm slot
+between them, 1,670 µm, so the area sets the core at 1.674 mm. Each side adds 180 µm of
+I/O cell, 70 µm of bond pad, 70 µm of seal ring and 20 µm for the core ring, so the die
+is 1.674 + 2 × 0.34 = 2.354 mm, about 2.35 mm square. The ring has 18 pads a side,
+18 × 80 µm plus two 180 µm corners, 1,800 µm, which fits within the 2,074 µm between
+the bond pad rows.
+
+Macro pairs
+~~~~~~~~~~~
+
+The SRAMs are placed unrotated or mirrored about the x axis (R0, MX), so their Metal4
+supply pins stay vertical and the Metal5 straps cross them. The 64x64 tag macro has
+every signal pin on one long edge, so each core's two tag macros face each other pin
+edge to pin edge across a 50 µm channel that holds their address drivers and output
+registers: 784 µm wide and 2 × 64.36 + 50 = 179 µm tall. The two data macros face each
+other in the same way: 417 µm wide and 2 × 191.34 + 50 = 433 µm tall. Each core has
+one tag pair and one data pair, 0.26 mm² of macros.
+
+Regions
+~~~~~~~
+
+=========== ============================================ ===================================
+Region      Place                                        Macros
+=========== ============================================ ===================================
+``u_cpu2``  across the north of the core, about 500 µm   tag pair and data pair along the
+            deep                                         north edge, side by side (1,201 µm)
+``u_cpu0``  south-west, at least 800 µm wide along its   tag pair along the south edge, data
+            tag pair and narrower above it               pair along the west edge above it
+``u_cpu1``  south-east, the mirror image of ``u_cpu0``   tag pair along the south edge, data
+                                                         pair along the east edge above it
+=========== ============================================ ===================================
+
+Each region is a fence for its core's cells and four SRAMs. The regions stand at least
+60 µm apart (50 µm required, with margin for legalization), so one strike cannot upset
+two copies. The south regions narrow above their tag pairs and open a central channel
+of about 250 µm. The voter and ``u_mode`` sit at the junction of the channel and the
+northern gap, the monitor and SPI registers along the channel, and the memory port in
+the channel just above the tag pairs. The memory pads' nets and output registers use
+the 70 µm slot between the two south tag pairs. Pad-side logic (synchronizers, GPIO,
+the SPI front end) sits in the gaps and the channel near its pads. About 7,500 uncore
+cells (0.14 mm², estimate) share the channel and the junction with the bus pipeline
+registers, and the channel width is set from their area at the first placement.
+
+A net may cross another core's region and may be buffered there, but no register of
+one core or of its buses sits in another core's region. The retire register, the bus
+interface registers and the register file of each core sit at its region's inner edge.
+The north core's request, fill and store buses run down the central channel, where
+pipeline registers may sit.
+
+Pad edges
+~~~~~~~~~
+
+The south edge carries the memory bus in the order inherited from the single-core part
+and one I/O supply pair and one core supply pair. The other signals sit on the edge
+nearest their logic. The full list is in the chapter Integration notes.
+
+Power grid
+~~~~~~~~~~
+
+The core ring and the straps are on TopMetal1 and TopMetal2, which carry nothing else.
+Metal5 straps over the SRAMs cross their vertical Metal4 supply pins, and signals use
+the rest of Metal5 there. Standard-cell rails are on Metal1. Eight core supply pairs
+feed the ring (one south, two west, three north, two east), and six I/O supply pairs
+feed the pad ring. Static IR drop is at most 3% on each core rail, 36 mV at the
+nominal 1.2 V. The chip is signed off flat, so this limit is not shared with another
+level.
+
+Timing budgets
+--------------
+
+The figures below come from the slow-corner Liberty of the kit (1.08 V, 125 °C).
+Figures marked as estimates rest on placement assumptions and are checked by the
+placed and routed timing.
+
+SRAM outputs
+~~~~~~~~~~~~
+
+==================================================== ============ ============
+Item                                                 512x32       64x64
+==================================================== ============ ============
+clock to DOUT, clock slew 0.19 ns, 5 fF              6.45 ns      5.23 ns
+with 5% late derate                                  6.77 ns      5.49 ns
+setup uncertainty                                    0.25 ns      0.25 ns
+scan flop setup (``sg13g2_sdfrbp_1``)                0.35 ns      0.35 ns
+clock derate on capture (estimate)                   0.15 ns      0.15 ns
+margin in 8.333 ns                                   0.81 ns      2.09 ns
+==================================================== ============ ============
+
+The 0.8 ns left after the data macro covers only a short wire, so each DOUT pin drives
+its capture register directly and the SRAM clocks are not gated.
+
+SRAM input hold
+~~~~~~~~~~~~~~~
+
+At the slow corner the macros require 0.94 to 1.02 ns of hold at the 512x32 address,
+data and mask pins and 1.08 to 1.11 ns at the 64x64 data and mask pins, for clock slews
+of 0.1 to 0.2 ns. A launching flop gives about 0.35 ns of clock to output there, so an
+input driven straight from a register needs about 0.7 ns more, about one
+``sg13g2_dlygate4sd3_1`` (0.54 to 0.66 ns). This is counted as about 600 cells in the
+budget (estimate) and repaired at the SRAM inputs.
+
+Voter path
+~~~~~~~~~~
+
+The longest retire route runs about 1 mm, from the far corner of a south region to the
+voter at the junction (estimate). A buffered 1 mm route and the input register take a
+few nanoseconds of the 8.333 ns between edges 0 and 1. The compare and majority of 104
+bits between edges 1 and 2 is an XOR, a reduction of seven levels and a select. The
+verdict fans back out over the same distance between edges 2 and 3, where the shadow
+write also passes the SECDED encoder. The path takes three cycles and the fourth is in
+reserve.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Ports
+     - Requirement and constraint
+     - Margin (estimate)
+   * - ``mem_ad`` (out), ``mem_cs_n``, ``mem_we_n``, ``mem_ale``
+     - within 1.5 ns of the falling ``mem_clk`` edge at the pins: output delay -max
+       -1.5 and -min 1.5 on that edge, checked against the same edge
+     - about 0.7 ns each way
+   * - ``mem_ad`` (in), ``mem_wait``
+     - valid 16 to 27 ns after the rising ``mem_clk`` edge at its pin: input delay
+       -max 16 and -min 2, multicycle 3 for setup and 2 for hold
+     - setup about 2.4 ns, hold about 5.7 ns
+   * - ``spi_mosi``, ``spi_cs_n``
+     - 20 ns setup and 10 ns hold at the pins: input delay -max 46.667 and -min 10 on
+       ``spi_sck``
+     - setup about 19 ns, hold about 8.5 ns
+   * - ``spi_miso``
+     - valid 25 ns after the falling ``spi_sck`` edge: output delay -max 8.333 on the
+       rising edge, launched on the falling edge
+     - about 18.5 ns
+   * - ``gpio``, ``rst_n``, ``upset_in``, ``mode_sel``
+     - asynchronous
+     - two-stage synchronizers
+   * - ``scan_en``, ``test_mode``
+     - static in each mode
+     - case analysis
+
+Board loads are 10 pF. The 30 mA output pads take about 4.0 to 4.2 ns to drive 10 pF at
+the slow corner, rising or falling, and the input pads 0.13 to 0.97 ns.
+
+For the memory outputs, ``mem_clk`` and the outputs leave registers on the same edge
+through the same pad type. The pad's rise and fall times differ by about 0.2 ns, the
+5% derates on about 4 ns of pad add 0.4 ns and local skew about 0.1 ns. The mismatch
+of about 0.8 ns leaves about 0.7 ns of the 1.5 ns window.
+
+For read data, the device launches from the ``mem_clk`` edge at the pin, which trails
+the ``clk`` edge by the tree, the forwarding register and the output pad (about 6 ns).
+Data then arrives at the capture register by 6 + 16 + 1 = 23 ns plus derates, against
+the capture edge 25 ns after the launching ``clk`` edge less setup, uncertainty and
+derate. Without a multicycle, ``clk`` would capture one cycle after launch and fail by about
+14 ns. This is the written reason for the multicycle of 3 for setup and 2 for hold, and
+the testbench asserts that read data is sampled in this phase.
+
+For ``spi_miso``, the clock pad, the SPI tree, the register and the output pad take
+about 6.4 ns after the falling ``spi_sck`` edge, against the 25 ns that the board
+allows.
+
+Throughput
+----------
+
+A core retires one instruction a cycle on hits, so the nominal rates are 3,000, 2,000
+and 1,000 distinct instructions per 1,000 cycles in independent, dual and triple mode.
+A taken branch costs two cycles, so a loop of 64 instructions with one taken branch
+retires 64 / 66 = 97% of the nominal rate. The goal is 95%: at least 2,850, 1,900 and
+950 per 1,000 cycles, measured on a cache-resident loop of at least 64 instructions
+(ALU operations and load hits, no load followed by a user of its result, one taken
+branch an iteration). The testbench prints them as ``FIGURE retire_pkc_independent``,
+``FIGURE retire_pkc_dual`` and ``FIGURE retire_pkc_triple``, and the line read as
+``FIGURE fill_cycles`` (63 without wait states). Assertions in the RTL hold the
+retire-to-verdict latency of at most 4 cycles and the one-cycle join.
+
+Model checking
+--------------
+
+The store protocol and the D-cache pipeline were model-checked while their RTL was
+being written. The chapter Model checking gives the models, their results and the test cases that follow
+from them. These rules of this chapter come from the models:
+
+* The voter rejects every later bundle of a group after a rollback disagreement until
+  the restart.
+* Exclusion and a pointer parity error empty the core's whole store queue.
+* A kept uncached read is never replayed before the verdict on its load, is dropped at
+  that load's acceptance, and survives a mode change.
+* A lockstep store that misses as a group invalidates a valid line of the same tag in
+  each member.
+* Every reset sweeps the tag valid bits before the first fetch.
