@@ -7,7 +7,6 @@ module mem_port
 
   input  logic [1:0]                  mode,
   input  logic [2:0]                  active,
-  input  logic                        mode_changed,
 
   // read ports
   input  logic [2:0]                  rd_req,
@@ -55,6 +54,15 @@ module mem_port
 
   logic launch_clk;
 
+  logic [1:0]                 mode_q;
+  logic [2:0]                 active_q;
+  logic [2:0]                 core_request;
+  logic [2:0][1:0]            core_kind;
+  logic [2:0][31:0]           core_address;
+  logic [2:0]                 core_head_valid;
+  logic [2:0][SQ_ENTRY_W-1:0] core_head;
+  logic [2:0]                 taken_delayed;
+  logic [2:0]                 popped_delayed;
 
   logic [2:0]                 group;
   logic [2:0]                 solo;
@@ -110,6 +118,7 @@ module mem_port
 
   logic                       selected_store;
   logic                       selected_group;
+  logic                       selected_keeper;
   logic [1:0]                 selected_kind;
   logic [31:0]                selected_address;
   logic [SQ_ENTRY_W-1:0]      selected_entry;
@@ -148,15 +157,43 @@ module mem_port
   logic [2:0]                 waiting_read;
   logic [2:0]                 waiting_store;
 
+  // The cores sit up to a millimetre away, so their requests and queue heads are registered here
+  // before the vote, and the mode and members with them so that the vote sees one cycle whole.
+  // After rd_taken or sq_pop a core drops the request or moves its head at the next edge, and the
+  // copies show the old one for two cycles more, so those two cycles are blocked.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode_q <= MODE_INDEPENDENT;
+      active_q <= 3'b111;
+      core_request <= '0;
+      core_kind <= '0;
+      core_address <= '0;
+      core_head_valid <= '0;
+      core_head <= '0;
+      taken_delayed <= '0;
+      popped_delayed <= '0;
+    end else begin
+      mode_q <= mode;
+      active_q <= active;
+      core_request <= rd_req;
+      core_kind <= rd_kind;
+      core_address <= rd_addr;
+      core_head_valid <= sq_head_valid;
+      core_head <= sq_head;
+      taken_delayed <= rd_taken;
+      popped_delayed <= sq_pop;
+    end
+  end
+
   // requester slots, a group sits in the slot of its leader
   always_comb begin
-    unique case (mode)
+    unique case (mode_q)
       MODE_DUAL: begin
         group = 3'b011;
         solo = 3'b100;
       end
       MODE_TRIPLE: begin
-        group = active;
+        group = active_q;
         solo = 3'b000;
       end
       default: begin
@@ -166,12 +203,15 @@ module mem_port
     endcase
   end
 
+  // The group keeps its last uncached read for a replay after a rollback, and so does u_cpu0 alone
+  // in independent mode, which continues the group's program after a change that followed a rollback.
+  assign selected_keeper = selected_group || ((group == 3'b000) && (selected_members == 3'b001));
+
   assign leader[0] = group[0];
   assign leader[1] = group[1] && !group[0];
   assign leader[2] = group[2] && !group[1] && !group[0];
 
-  // a core still shows the request or head that was taken in the last cycle
-  assign member_busy = rd_taken | sq_pop;
+  assign member_busy = rd_taken | taken_delayed | sq_pop | popped_delayed;
 
   always_comb begin
     for (int slot = 0; slot < 3; slot++) begin
@@ -189,20 +229,20 @@ module mem_port
   // target decode for every core, ahead of the votes
   always_comb begin
     for (int core = 0; core < 3; core++) begin
-      core_word[core] = (rd_kind[core] == READ_WORD);
-      core_gpio[core] = core_word[core] && (rd_addr[core][31:12] == GPIO_BASE[31:12]);
-      core_io[core] = core_word[core] && rd_addr[core][31] && !core_gpio[core];
-      head_gpio[core] = (sq_head[core][Q_ADDR_HI:12] == GPIO_BASE[31:12]);
-      head_empty[core] = (sq_head[core][Q_STRB_HI:Q_STRB_LO] == 4'b0000);
+      core_word[core] = (core_kind[core] == READ_WORD);
+      core_gpio[core] = core_word[core] && (core_address[core][31:12] == GPIO_BASE[31:12]);
+      core_io[core] = core_word[core] && core_address[core][31] && !core_gpio[core];
+      head_gpio[core] = (core_head[core][Q_ADDR_HI:12] == GPIO_BASE[31:12]);
+      head_empty[core] = (core_head[core][Q_STRB_HI:Q_STRB_LO] == 4'b0000);
     end
   end
 
   // group read vote
   mem_port_read_vote u_read_vote (
     .members(group),
-    .rd_req(rd_req),
-    .rd_kind(rd_kind),
-    .rd_addr(rd_addr),
+    .rd_req(core_request),
+    .rd_kind(core_kind),
+    .rd_addr(core_address),
     .request(group_request),
     .kind(group_kind),
     .address(group_address),
@@ -219,8 +259,8 @@ module mem_port
   // group store choice
   mem_port_store_choice u_store_choice (
     .members(group),
-    .head_valid(sq_head_valid),
-    .head(sq_head),
+    .head_valid(core_head_valid),
+    .head(core_head),
     .valid(group_store_valid),
     .entry(group_store_entry),
     .pop(group_store_pop),
@@ -233,14 +273,14 @@ module mem_port
   always_comb begin
     for (int slot = 0; slot < 3; slot++) begin
       if (solo[slot]) begin
-        slot_read[slot] = rd_req[slot];
-        slot_kind[slot] = rd_kind[slot];
-        slot_address[slot] = rd_addr[slot];
+        slot_read[slot] = core_request[slot];
+        slot_kind[slot] = core_kind[slot];
+        slot_address[slot] = core_address[slot];
         slot_read_gpio[slot] = core_gpio[slot];
-        slot_read_replay[slot] = 1'b0;
-        slot_read_wait[slot] = 1'b0;
-        slot_store[slot] = sq_head_valid[slot];
-        slot_entry[slot] = sq_head[slot];
+        slot_read_replay[slot] = (slot == 0) && (group == 3'b000) && core_io[0] && core_kept[0];
+        slot_read_wait[slot] = (slot == 0) && (group == 3'b000) && core_io[0] && core_kept[0] && !replay_ready;
+        slot_store[slot] = core_head_valid[slot];
+        slot_entry[slot] = core_head[slot];
         slot_store_gpio[slot] = head_gpio[slot];
         slot_store_empty[slot] = head_empty[slot];
         slot_pop[slot] = 3'b001 << slot;
@@ -337,6 +377,8 @@ module mem_port
   assign local_start = take && !selected_store && (selected_read_gpio || selected_read_replay);
   assign gpio_write = take && selected_store && selected_store_gpio;
 
+  // A flush can withdraw a request while its copy is being taken, and the core may ask anew one
+  // cycle later, so rd_taken and sq_pop go only to cores that still ask or offer a head.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_slot <= 2'd2;
@@ -344,8 +386,8 @@ module mem_port
       sq_pop <= '0;
       transfer_members <= '0;
     end else begin
-      rd_taken <= (take && !selected_store) ? selected_members : 3'b000;
-      sq_pop <= (take && selected_store) ? selected_pop : 3'b000;
+      rd_taken <= (take && !selected_store) ? (selected_members & rd_req) : 3'b000;
+      sq_pop <= (take && selected_store) ? (selected_pop & sq_head_valid) : 3'b000;
       if (take) begin
         last_slot <= grant_index;
       end
@@ -394,18 +436,16 @@ module mem_port
   mem_port_replay u_replay (
     .clk(clk),
     .rst_n(rst_n),
-    .enable(|group),
-    .lookup_address(rd_addr),
+    .lookup_address(core_address),
     .hit(core_kept),
     .ready(replay_ready),
     .kept_data(replay_data),
     .replayed(local_start && selected_read_replay),
-    .open(bus_start && !selected_store && selected_group && (selected_kind == READ_WORD) && selected_address[31]),
+    .open(bus_start && !selected_store && selected_keeper && (selected_kind == READ_WORD) && selected_address[31]),
     .open_address(selected_address),
     .fill(word_done),
     .fill_data(word_data),
-    .accepted(voted_uncached),
-    .mode_changed(mode_changed)
+    .accepted(voted_uncached)
   );
 
   // gpio registers
@@ -482,16 +522,17 @@ module mem_port
       req_disagree <= vote_disagree && !disagree_hold;
       req_disagree_mask <= (vote_disagree && !disagree_hold) ? vote_disagree_mask : 3'b000;
       req_rollback <= vote_disagree && !disagree_hold && vote_rollback;
-      disagree_hold <= (disagree_hold || vote_disagree) && (|(rd_req & group));
-      if (group_store_bad && !(|(group & sq_pop))) begin
+      disagree_hold <= (disagree_hold || vote_disagree) && (|(core_request & group));
+      if (group_store_bad && !(|(group & (sq_pop | popped_delayed)))) begin
         store_uncorrectable <= 1'b1;
       end
       mem_idle <= !bus_busy && !local_valid && !(|waiting_read) && !(|waiting_store);
     end
   end
 
-  assign waiting_read = rd_req & (solo | group) & ~rd_taken;
-  assign waiting_store = sq_head_valid & (solo | (store_uncorrectable ? 3'b000 : group)) & ~sq_pop;
+  assign waiting_read = ((rd_req & ~rd_taken) | (core_request & ~(rd_taken | taken_delayed))) & (solo | group);
+  assign waiting_store = ((sq_head_valid & ~sq_pop) | (core_head_valid & ~(sq_pop | popped_delayed)))
+                         & (solo | (store_uncorrectable ? 3'b000 : group));
 
   // the parity bit was checked in the store choice
   logic unused_parity;

@@ -1,7 +1,6 @@
 module mem_port_replay (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        enable,
 
   // lookup, one per core
   input  logic [2:0][31:0] lookup_address,
@@ -17,13 +16,14 @@ module mem_port_replay (
   input  logic [31:0] fill_data,
 
   // end of life
-  input  logic        accepted,
-  input  logic        mode_changed
+  input  logic        accepted
 );
 
-  // the acceptance of a load arrives a few cycles after its fill, when a back-to-back
-  // load of the same address can already be asking, so a kept read is replayed only
-  // once that window has passed since its last fill or replay
+  // A back-to-back load of the same address can ask before the first one is accepted, so a kept
+  // read is replayed only HOLD_CYCLES after its last fill or replay. The load retires the cycle
+  // after its fill is delivered and is accepted two voter edges later, 4 cycles after the fill
+  // (6 after a replay's grant), against 8 (9) here: 3 cycles of margin. The request registers
+  // delay only the lookups, not the fill or the acceptance, so they leave this margin as it was.
   localparam logic [3:0] HOLD_CYCLES = 4'd8;
 
   logic        kept_valid;
@@ -38,9 +38,6 @@ module mem_port_replay (
       kept_data <= '0;
       armed <= 1'b0;
       age <= '0;
-    end else if (!enable || mode_changed) begin
-      kept_valid <= 1'b0;
-      armed <= 1'b0;
     end else begin
       if (accepted) begin
         kept_valid <= 1'b0;

@@ -101,6 +101,8 @@ module spi_regs
   logic        inject_arm;
   logic [1:0]  inject_target;
   logic [1:0]  inject_core;
+  logic [3:0]  inject_word_field;
+  logic [6:0]  inject_bit_field;
   logic [2:0]  inject_select;
 
   logic [31:0] status;
@@ -204,16 +206,28 @@ module spi_regs
       inject_arm <= 1'b0;
       inject_target <= '0;
       inject_core <= '0;
-      inject_word <= '0;
-      inject_bit <= '0;
+      inject_word_field <= '0;
+      inject_bit_field <= '0;
     end else if (write_strobe && command_address == ADDR_INJECT) begin
       inject_arm <= write_data[31];
       inject_target <= write_data[25:24];
       inject_core <= write_data[21:20];
-      inject_word <= write_data[19:16];
-      inject_bit <= write_data[6:0];
+      inject_word_field <= write_data[19:16];
+      inject_bit_field <= write_data[6:0];
     end else begin
       inject_arm <= 1'b0;
+    end
+  end
+
+  // The injection outputs run to all three cores and the voter, so each is a register of its own
+  // that drives nothing but its port. The word and bit settle a cycle before the pulses.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inject_word <= '0;
+      inject_bit <= '0;
+    end else if (write_strobe && command_address == ADDR_INJECT) begin
+      inject_word <= write_data[19:16];
+      inject_bit <= write_data[6:0];
     end
   end
 
@@ -243,7 +257,7 @@ module spi_regs
   // read snapshot
   assign status = {14'b0, mode_sel_sampled, 2'b0, wdog, 1'b0, group_stopped, core_halted,
                    1'b0, active, override_enable, change_pending, mode};
-  assign inject_value = {inject_arm, 5'b0, inject_target, 2'b0, inject_core, inject_word, 9'b0, inject_bit};
+  assign inject_value = {inject_arm, 5'b0, inject_target, 2'b0, inject_core, inject_word_field, 9'b0, inject_bit_field};
 
   always_comb begin
     case (command_address)

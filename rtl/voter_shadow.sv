@@ -27,19 +27,30 @@ module voter_shadow
   logic [6:0]               value_check;
   logic [SHADOW_CODE_W-1:0] pc_code;
   logic [SHADOW_CODE_W-1:0] value_code;
-  logic [3:0]               scrub_index;
   logic                     inject_pending;
   logic [3:0]               inject_target;
   logic [5:0]               inject_position;
   logic                     inject_now;
-  logic [3:0]               modify_index;
-  logic [SHADOW_CODE_W-1:0] modify_read;
-  logic [SHADOW_CODE_W-1:0] modify_corrected;
-  logic                     modify_fail;
   logic [SHADOW_CODE_W-1:0] inject_mask;
-  logic [SHADOW_CODE_W-1:0] modify_code;
+  logic                     inject_late;
+  logic [5:0]               inject_late_position;
+  logic [SHADOW_CODE_W-1:0] inject_late_mask;
+  logic [SHADOW_CODE_W-1:0] pc_flip;
+  logic [SHADOW_CODE_W-1:0] value_flip;
   logic [SHADOW_CODE_W-1:0] pc_write;
   logic [SHADOW_CODE_W-1:0] value_write;
+  logic [15:0]              voted_word;
+
+  logic                     scrub_read;
+  logic [3:0]               scrub_index;
+  logic [3:0]               read_index;
+  logic [SHADOW_CODE_W-1:0] read_word;
+  logic [SHADOW_CODE_W-1:0] read_corrected;
+  logic                     read_fail;
+  logic                     write_back;
+  logic [3:0]               write_index;
+  logic [SHADOW_CODE_W-1:0] write_code;
+  logic                     write_fail;
 
   // encoders
   voter_secded_encode u_encode_pc (
@@ -55,8 +66,16 @@ module voter_shadow
   assign pc_code = {pc_check, next_pc, 2'b00};
   assign value_code = {value_check, value};
 
+  for (genvar index = 0; index < 16; index++) begin : g_voted
+    if (index == 0) begin : g_pc
+      assign voted_word[index] = write_pc;
+    end else begin : g_reg
+      assign voted_word[index] = write_reg && (reg_index == 4'(index));
+    end
+  end
+
   // injection request
-  // An injection waits here while the scrub owns the read path, so it is never lost.
+  // An injection waits here while the scrub runs, so it is never lost.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       inject_pending <= 1'b0;
@@ -73,39 +92,62 @@ module voter_shadow
 
   assign inject_now = inject_pending && !scrub_busy;
 
-  // one read-modify-write path for the scrub and the injection
-  assign modify_index = scrub_busy ? scrub_index : inject_target;
-  assign modify_read = word[modify_index];
-
-  voter_secded_decode u_decode (
-    .codeword      (modify_read),
-    .corrected     (modify_corrected),
-    .uncorrectable (modify_fail)
-  );
-
   // a bit number above 38 shifts the mask out and injects nothing
   assign inject_mask = SHADOW_CODE_W'(1) << inject_position;
-  assign modify_code = scrub_busy ? modify_corrected : (modify_read ^ inject_mask);
+  assign inject_late_mask = SHADOW_CODE_W'(1) << inject_late_position;
 
-  // the pc word is written at almost every vote, so an injection into a word being written flips the new code
-  assign pc_write = pc_code ^ ((inject_now && inject_target == 4'd0) ? inject_mask : '0);
-  assign value_write = value_code ^ ((inject_now && inject_target == reg_index) ? inject_mask : '0);
+  // An injection is read in one cycle and written the next. A vote to its word in either cycle
+  // wins over the write back, so the flip goes into the voted code instead.
+  assign pc_flip = ((inject_now && inject_target == 4'd0) ? inject_mask : '0)
+                   | ((inject_late && write_index == 4'd0) ? inject_late_mask : '0);
+  assign value_flip = ((inject_now && inject_target == reg_index) ? inject_mask : '0)
+                      | ((inject_late && write_index == reg_index) ? inject_late_mask : '0);
+  assign pc_write = pc_code ^ pc_flip;
+  assign value_write = value_code ^ value_flip;
 
-  // scrub
+  // one read and write-back path for the scrub and the injection
+  // The word read is corrected or flipped and registered, and written back a cycle later, so
+  // scrub_busy covers 17 cycles. A word that a vote writes while it is read keeps the vote. A
+  // word read while its write back is still pending, as by two injections in a row, is taken
+  // from the write-back register.
+  assign read_index = scrub_read ? scrub_index : inject_target;
+  assign read_word = (write_back && write_index == read_index) ? write_code : word[read_index];
+
+  voter_secded_decode u_decode (
+    .codeword      (read_word),
+    .corrected     (read_corrected),
+    .uncorrectable (read_fail)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      scrub_busy <= 1'b0;
+      scrub_read <= 1'b0;
       scrub_index <= 4'd0;
+      scrub_busy <= 1'b0;
+      write_back <= 1'b0;
+      write_index <= 4'd0;
+      write_code <= '0;
+      write_fail <= 1'b0;
+      inject_late <= 1'b0;
+      inject_late_position <= 6'd0;
       shadow_error <= 1'b0;
     end else begin
       if (scrub_start) begin
-        scrub_busy <= 1'b1;
+        scrub_read <= 1'b1;
         scrub_index <= 4'd0;
-      end else if (scrub_busy) begin
-        scrub_busy <= scrub_index != 4'd15;
+      end else if (scrub_read) begin
+        scrub_read <= scrub_index != 4'd15;
         scrub_index <= scrub_index + 4'd1;
       end
-      if (scrub_busy && modify_fail) begin
+      scrub_busy <= scrub_start || scrub_read;
+
+      write_back <= (scrub_read || inject_now) && !voted_word[read_index];
+      write_index <= read_index;
+      write_code <= scrub_read ? read_corrected : (read_word ^ inject_mask);
+      write_fail <= scrub_read && read_fail;
+      inject_late <= inject_now && !voted_word[read_index];
+      inject_late_position <= inject_position;
+      if (write_fail) begin
         shadow_error <= 1'b1;
       end
     end
@@ -114,33 +156,25 @@ module voter_shadow
   // shadow words
   for (genvar index = 0; index < 16; index++) begin : g_word
     logic                     write_word;
-    logic                     modify_word;
     logic                     word_clk;
     logic [SHADOW_CODE_W-1:0] code;
 
-    if (index == 0) begin : g_pc
-      assign write_word = write_pc;
-    end else begin : g_reg
-      assign write_word = write_reg && (reg_index == 4'(index));
-    end
-
-    assign modify_word = (scrub_busy || inject_now) && (modify_index == 4'(index));
+    assign write_word = write_back && (write_index == 4'(index));
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_word || modify_word),
+      .enable      (voted_word[index] || write_word),
       .test_enable (scan_en),
       .gated_clk   (word_clk)
     );
 
-    // a voted write is newer than the word the scrub read
     always_ff @(posedge word_clk or negedge rst_n) begin
       if (!rst_n) begin
         code <= '0;
-      end else if (write_word) begin
+      end else if (voted_word[index]) begin
         code <= (index == 0) ? pc_write : value_write;
       end else begin
-        code <= modify_code;
+        code <= write_code;
       end
     end
 
@@ -150,7 +184,7 @@ module voter_shadow
 
 `ifndef SYNTHESIS
   // verilator lint_off SYNCASYNCNET
-  assert property (@(posedge clk) disable iff (!rst_n) write_pc && !(inject_now && inject_target == 4'd0) |=> resync_state[31:0] == {$past(next_pc), 2'b00})
+  assert property (@(posedge clk) disable iff (!rst_n) write_pc && pc_flip == '0 |=> resync_state[31:0] == {$past(next_pc), 2'b00})
     else $error("voter: shadow pc not written at edge 3");
   // verilator lint_on SYNCASYNCNET
 `endif
