@@ -897,7 +897,6 @@ module kunming
     .scan_en(scan_en_core),
     .mode(mode),
     .active(active),
-    .mode_changed(mode_changed),
     .rd_req(rd_req),
     .rd_kind(rd_kind),
     .rd_addr(rd_addr),

@@ -78,7 +78,8 @@ module voter_compare
   assign verdict_store = (group_accept && majority_store ? (group_verdict & ~minority) : 3'b000) | (solo_verdict & has_store);
 
   assign voted = group_accept || (solo_verdict != 3'b000);
-  assign voted_uncached = group_accept && majority[B_UNCACHED];
+  // in independent mode u_cpu0 keeps the memory port's replayed read, so its loads end it too
+  assign voted_uncached = (group_accept && majority[B_UNCACHED]) || (follow_cpu0 && solo_verdict[0] && bundle[0][B_UNCACHED]);
 
   // shadow write, edge 2 side
   assign write_pc = follow_cpu0 ? solo_verdict[0] : group_accept;
