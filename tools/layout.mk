@@ -58,12 +58,14 @@ $(LAYOUT_DIR)/4_scan_stitch.odb: $(LAYOUT_DIR)/4_scan_stitch.md5
 	$(call layout_stage,scan_stitch)
 
 $(LAYOUT_DIR)/5_place.md5: $(LAYOUT_DIR)/4_scan_stitch.odb FORCE_LAYOUT
-	$(call layout_stamp,$< $(LAYOUT_SDC) $(LAYOUT_COMMON) flow/place.tcl flow/picture.tcl)
+	$(call layout_stamp,$< $(LAYOUT_SDC) $(LAYOUT_COMMON) flow/place.tcl flow/place_report.tcl flow/picture.tcl)
 
 # an sdc line that matches nothing is only a warning in the tool (STA-0337 and its kin), so it is made fatal here
 $(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/5_place.md5
 	$(call layout_stage,place)
 	@! grep -E 'STA-03(37|38|39|40|41|42|46|49|50|51|52|53|54|55|56)' $(LAYOUT_DIR)/place.log
+	$(call layout_stage,place_report)
+	cat $(LAYOUT_DIR)/place_timing.rpt
 	cd $(LAYOUT_DIR) && QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) openroad -no_init -exit $(CURDIR)/flow/picture.tcl > picture.log 2>&1
 
 $(LAYOUT_DIR)/placed.def: $(LAYOUT_DIR)/5_place.odb

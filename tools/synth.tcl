@@ -28,6 +28,10 @@ set_thread_count 8
 set_register_policy keep
 set_keep_registers
 
+# Each unit stays a module through synthesis, so every cell of the flat netlist carries its unit's
+# name and the layout can fence it with its unit.
+set_keep_hierarchy cpu voter mode_ctrl mem_port spi_regs fault_monitor clock_reset
+
 read_slang -top kunming -G SQ_DEPTH=$depth {*}$files
 read_sdc -read_dir /opt/signoff $sdc
 
@@ -39,7 +43,7 @@ set_false_path -to [all_outputs]
 
 synthesize -stages $out/stages
 
-write_netlist -flat $out/kunming.v
+write_netlist -flat -paths $out/kunming.v
 report_cell_usage
 report_design_area
 report_wns
