@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 BUILD := build
-SQ_DEPTH ?= 4
+SQ_DEPTH ?= 2
 THREADS ?= 8
 
 RTL_FILES := $(shell python3 scripts/design_files.py rtl)

@@ -61,14 +61,6 @@ set_multicycle_path -hold 2 -end -from $memory_inputs -to [get_clocks clk]
 set_input_delay -clock clk -max 2.0 [get_ports scan_en]
 set_input_delay -clock clk -min 0.0 [get_ports scan_en]
 
-# The pin registers' values also pass through the inout pads back to the sampling registers, which
-# take data only at the rising edge of mem_clk two clk cycles after the falling edge that launched
-# them. The testbench's device holds read data valid only in that phase, so a sample at any other
-# edge fails it.
-set sampling_registers [get_cells {u_mem.u_bus.sampled_*}]
-set_multicycle_path -setup 2 -end -from [get_clocks mem_launch] -to $sampling_registers
-set_multicycle_path -hold 1 -end -from [get_clocks mem_launch] -to $sampling_registers
-
 # spi inputs, 20 ns setup and 10 ns hold at the pins
 set spi_inputs [get_ports {spi_mosi spi_cs_n}]
 set_input_delay -clock spi_sck -max 46.667 $spi_inputs

@@ -82,16 +82,14 @@ global_placement -timing_driven -density $place_density -skip_io
 write_db $::env(LAYOUT_DIR)/5_1_global_place.odb
 write_def $::env(LAYOUT_DIR)/5_1_global_place.def
 
-# design repair; its buffers join the fence of the logic that they serve
+# design repair; its buffers join no group and stand where their nets run
 estimate_parasitics -placement
 repair_design
-puts "place: [add_to_groups $block [cell_owners $block]] repair cells joined a fence or guide"
 detailed_placement
 
-# setup repair at the slow corner, its cells joining the fences as above
+# setup repair at the slow corner
 estimate_parasitics -placement
 repair_timing -setup
-puts "place: [add_to_groups $block [cell_owners $block]] timing repair cells joined a fence or guide"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,7 +1,8 @@
 module kunming
   import kunming_pkg::*;
 #(
-  parameter int SQ_DEPTH = 4
+  // two entries bring the cell count nearest the planned 33,500
+  parameter int SQ_DEPTH = 2
 ) (
   input  wire       clk,
   input  wire       rst_n,
