@@ -16,7 +16,6 @@ lines = [
     "reset_cycles: 4",
     "constants: {scan_en: 0, test_mode: 0}",
     "hints: ['in/stages']",
-    "ignored_cells: [bondpad_70x70]",
     "budget_wall_s: 1500",
     "threads: 8",
 ]

@@ -41,6 +41,11 @@ read_sdc -read_dir /opt/signoff $sdc
 set_false_path -from [all_inputs]
 set_false_path -to [all_outputs]
 
+# This tool also times the bus pin registers through the inout pads back to the sampling registers,
+# a path that the layout and sign-off timers do not trace; the sampling registers take data only at
+# the rising edge of mem_clk, two clk cycles after those pins change.
+set_false_path -through [get_pins {u_pad_mem_ad_*.u_cell/pad u_pad_gpio_*.u_cell/pad}]
+
 synthesize -stages $out/stages
 
 write_netlist -flat -paths $out/kunming.v
