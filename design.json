@@ -73,19 +73,19 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 30,
     "plusargs": [
       "+test=workload +case=workload",
       "+test=program +case=hazards +modes=012",
-      "+test=program +case=boot +modes=012",
+      "+test=program +case=boot +modes=0123",
       "+test=modes +case=modes",
       "+test=inject +case=inject",
       "+test=replay +case=replay",
       "+test=spi",
       "+test=reset +case=reset",
-      "+test=program +case=hazards +modes=12 +long_wait=300 +long_every=3",
-      "+test=gpio",
-      "+test=monitor"
+      "+test=program +case=hazards +modes=12 +long_wait=150 +long_every=4 +wait_first=1 +wait_each=1 +stream_limit=300000",
+      "+test=gpio +case=gpio",
+      "+test=monitor +limit_us=12000"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,1296 @@
+`timescale 1ns / 1ps
+
+module kunming_tb;
+
+  localparam logic [6:0] REG_ID = 7'h00;
+  localparam logic [6:0] REG_STATUS = 7'h01;
+  localparam logic [6:0] REG_CONTROL = 7'h02;
+  localparam logic [6:0] REG_IRQ = 7'h03;
+  localparam logic [6:0] REG_WINDOW = 7'h04;
+  localparam logic [6:0] REG_THRESH0 = 7'h05;
+  localparam logic [6:0] REG_THRESH1 = 7'h06;
+  localparam logic [6:0] REG_THRESH2 = 7'h07;
+  localparam logic [6:0] REG_EVENTS = 7'h08;
+  localparam logic [6:0] REG_LAST_EVENTS = 7'h09;
+  localparam logic [6:0] REG_DISAGREE0 = 7'h0A;
+  localparam logic [6:0] REG_WDOG = 7'h0D;
+  localparam logic [6:0] REG_RELEASE = 7'h0E;
+  localparam logic [6:0] REG_INJECT = 7'h0F;
+  localparam logic [6:0] REG_CYCLE = 7'h10;
+
+  localparam logic [31:0] ID_VALUE = 32'h4B4D_0100;
+  localparam logic [31:0] CONTROL_MONITOR = 32'h8;
+
+  localparam int IRQ_UNCORRECTABLE = 3;
+
+  localparam int INJECT_RETIRE = 0;
+  localparam int INJECT_SHADOW = 1;
+  localparam int INJECT_QUEUE = 2;
+  localparam int INJECT_POINTER = 3;
+
+  localparam int HOLD_ANY = 0;
+  localparam int HOLD_LINE = 1;
+  localparam int HOLD_WORD = 2;
+  localparam int HOLD_STORE = 3;
+
+  // pins
+  logic        clk;
+  logic        rst_n;
+  logic [1:0]  mode_sel;
+  logic        upset_in;
+  logic        scan_en;
+  logic        test_mode;
+  wire         fault_irq;
+  wire         wdog;
+  wire         spi_sck;
+  wire         spi_cs_n;
+  wire         spi_mosi;
+  wire         spi_miso;
+  wire  [15:0] gpio;
+  wire         mem_clk;
+  wire  [7:0]  mem_ad;
+  wire  [1:0]  mem_cs_n;
+  wire         mem_we_n;
+  wire         mem_ale;
+  wire         mem_wait;
+
+  logic [15:0] gpio_drive;
+  logic [15:0] gpio_enable;
+
+  for (genvar i = 0; i < 16; i++) begin : gpio_pin
+    assign gpio[i] = gpio_enable[i] ? gpio_drive[i] : 1'bz;
+  end
+
+  kunming dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .mode_sel  (mode_sel),
+    .upset_in  (upset_in),
+    .fault_irq (fault_irq),
+    .wdog      (wdog),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .spi_sck   (spi_sck),
+    .spi_cs_n  (spi_cs_n),
+    .spi_mosi  (spi_mosi),
+    .spi_miso  (spi_miso),
+    .gpio      (gpio),
+    .mem_clk   (mem_clk),
+    .mem_ad    (mem_ad),
+    .mem_cs_n  (mem_cs_n),
+    .mem_we_n  (mem_we_n),
+    .mem_ale   (mem_ale),
+    .mem_wait  (mem_wait)
+  );
+
+  memory_device device (
+    .rst_n    (rst_n),
+    .mem_clk  (mem_clk),
+    .mem_ad   (mem_ad),
+    .mem_cs_n (mem_cs_n),
+    .mem_we_n (mem_we_n),
+    .mem_ale  (mem_ale),
+    .mem_wait (mem_wait)
+  );
+
+  bus_monitor monitor (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .mem_clk  (mem_clk),
+    .mem_ad   (mem_ad),
+    .mem_cs_n (mem_cs_n),
+    .mem_we_n (mem_we_n),
+    .mem_ale  (mem_ale),
+    .mem_wait (mem_wait)
+  );
+
+  spi_master spi (
+    .spi_sck  (spi_sck),
+    .spi_cs_n (spi_cs_n),
+    .spi_mosi (spi_mosi),
+    .spi_miso (spi_miso)
+  );
+
+  real    period_ns;
+  longint cycle;
+  longint reset_cycle;
+  int     errors;
+  string  test_name;
+  string  case_name;
+  int unsigned symbols [string];
+  string  mode_names [4] = '{"independent", "dual", "triple", "adaptive"};
+
+  // clock
+
+  initial begin
+    period_ns = 8.333;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial cycle = 0;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // failures and the run watchdog
+
+  function automatic void fail(string message);
+    $display("BENCH FAIL %s at %0.1f ns, cycle %0d", message, $realtime, cycle);
+    errors++;
+  endfunction
+
+  function automatic int all_errors();
+    return errors + device.errors + monitor.errors + spi.errors;
+  endfunction
+
+  initial begin
+    bit keep_going;
+    keep_going = $test$plusargs("keep_going");
+    wait (all_errors() > 0 && !keep_going);
+    #2000;
+    $display("BENCH FAIL %0d errors in %s", all_errors(), test_name);
+    $finish;
+  end
+
+  initial begin
+    int limit_us;
+    limit_us = 3000;
+    void'($value$plusargs("limit_us=%d", limit_us));
+    #(limit_us * 1000.0);
+    $display("BENCH FAIL run watchdog expired after %0d us in %s", limit_us, test_name);
+    $finish;
+  end
+
+  task automatic finish_run();
+    clocks(10);
+    $display("bus: %0d line reads, %0d word reads, %0d stores", monitor.line_reads, monitor.word_reads,
+             monitor.stores);
+    $display("FIGURE cycles %0d", cycle);
+    if (all_errors() == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors in %s", all_errors(), test_name);
+    $finish;
+  endtask
+
+  task automatic clocks(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // programs
+
+  function automatic void load_builtin(string name);
+    device.clear_memory();
+    case (name)
+      // j .
+      "spin": device.memory[0] = 32'h0000_006F;
+      // fence.i ; j 0 (every pass refetches line 0)
+      "refetch": begin
+        device.memory[0] = 32'h0000_100F;
+        device.memory[1] = 32'hFFDF_F06F;
+      end
+      // DIR = 0x00FF, then OUT[7:0] follows IN[15:8]
+      "echo": begin
+        device.memory[0] = 32'hFFFF_F0B7;
+        device.memory[1] = 32'h0FF0_0113;
+        device.memory[2] = 32'h0020_A423;
+        device.memory[3] = 32'h0000_A203;
+        device.memory[4] = 32'h0082_5213;
+        device.memory[5] = 32'h0FF2_7213;
+        device.memory[6] = 32'h0040_A223;
+        device.memory[7] = 32'hFF1F_F06F;
+      end
+      // all zero: an illegal instruction at 0 stops every core
+      "zero": ;
+      // every pass loads from a new line: x1 = 0x1000 ; lw x2, 0(x1) ; addi x1, x1, 16 ; j 4
+      "walk": begin
+        device.memory[0] = 32'h0000_10B7;
+        device.memory[1] = 32'h0000_A103;
+        device.memory[2] = 32'h0100_8093;
+        device.memory[3] = 32'hFF9F_F06F;
+      end
+      // the group fetches line 0x40 by a miss, and its first instruction makes the base
+      // of a load that misses: a3 = 0x4100, t0 = [a3] stored to scratch 0x8000_1000
+      "request": begin
+        device.memory[0] = 32'hF140_2573;
+        device.memory[1] = 32'h0605_1E63;
+        device.memory[2] = 32'h0000_44B7;
+        device.memory[3] = 32'h0340_006F;
+        device.memory[16] = 32'h1004_8693;
+        device.memory[17] = 32'h0006_A283;
+        device.memory[18] = 32'h8000_1337;
+        device.memory[19] = 32'h0053_2023;
+        device.memory[20] = 32'h0300_006F;
+        device.memory[32] = 32'h8000_0337;
+        device.memory[33] = 32'h600D_02B7;
+        device.memory[34] = 32'h00A2_E2B3;
+        device.memory[35] = 32'h1053_2023;
+        device.memory[36] = 32'h0000_006F;
+        device.memory[32'h4100 >> 2] = 32'h0D06_0D06;
+        device.memory[32'h4110 >> 2] = 32'hBAD0_BAD0;
+      end
+      default: fail($sformatf("no built-in program %s", name));
+    endcase
+  endfunction
+
+  function automatic string case_path(string name, string suffix);
+    return {"tests/cases/", name, suffix};
+  endfunction
+
+  function automatic void load_case(string name);
+    device.clear_memory();
+    void'(device.load_image(case_path(name, ".hex")));
+  endfunction
+
+  function automatic void read_symbols(string name);
+    int file;
+    string line;
+    string symbol;
+    int unsigned value;
+    symbols.delete();
+    file = $fopen(case_path(name, ".sym"), "r");
+    if (file == 0) return;
+    while ($fgets(line, file)) begin
+      if (line.len() == 0 || line[0] == "#") continue;
+      if ($sscanf(line, "%s %h", symbol, value) == 2) symbols[symbol] = value;
+    end
+    $fclose(file);
+  endfunction
+
+  function automatic int unsigned symbol(string name);
+    if (!symbols.exists(name)) begin
+      fail($sformatf("symbol %s missing from %s", name, case_path(case_name, ".sym")));
+      return 0;
+    end
+    return symbols[name];
+  endfunction
+
+  function automatic int unsigned symbol_or(string name, int unsigned value);
+    return symbols.exists(name) ? symbols[name] : value;
+  endfunction
+
+  function automatic void check_expected(string name, string scenario);
+    int file;
+    int checked;
+    string path;
+    string line;
+    logic [31:0] address;
+    logic [31:0] expected;
+    logic [31:0] actual;
+    path = case_path(name, {".", scenario, ".exp"});
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s", path));
+      return;
+    end
+    checked = 0;
+    while ($fgets(line, file)) begin
+      if (line.len() < 17 || line[0] == "#") continue;
+      if ($sscanf(line, "%h %h", address, expected) != 2) continue;
+      actual = device.read_word(address);
+      checked++;
+      if (actual !== expected)
+        fail($sformatf("%s: word %08h is %08h, expected %08h", path, address, actual, expected));
+    end
+    $fclose(file);
+    if (checked == 0) fail($sformatf("%s holds no expected words", path));
+    else $display("checked %0d words against %s", checked, path);
+  endfunction
+
+  // reset and streams
+
+  task automatic reset_chip(input logic [1:0] select);
+    #(period_ns * 0.37);
+    rst_n = 0;
+    mode_sel = select;
+    device.clear_io();
+    clocks(6);
+    #(period_ns * 0.29);
+    rst_n = 1;
+    reset_cycle = cycle;
+  endtask
+
+  function automatic logic [2:0] streams(int mode);
+    case (mode)
+      0: return 3'b111;
+      1: return 3'b101;
+      default: return 3'b001;
+    endcase
+  endfunction
+
+  // DR-04: a DONE from a hart outside the mode means a member read another mhartid
+  task automatic wait_streams(input int mode, input int limit);
+    longint start;
+    start = cycle;
+    device.allowed_done = streams(mode);
+    while ((device.done_mask & streams(mode)) != streams(mode)) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        logic [31:0] status;
+        logic [31:0] irq;
+        spi.read(REG_STATUS, status);
+        spi.read(REG_IRQ, irq);
+        fail($sformatf("streams of %s mode not done after %0d cycles (DONE mask %b, STATUS %08h, IRQ %08h, last bus address %08h, bus %s, mem_cs_n %b)",
+                       mode_names[mode], limit, device.done_mask, status, irq, device.last.address,
+                       device.phase.name(), mem_cs_n));
+        return;
+      end
+    end
+    if ((device.done_mask & ~streams(mode)) != 0)
+      fail($sformatf("DR-04: DONE mask %b in %s mode", device.done_mask, mode_names[mode]));
+    $display("%s streams done after %0d cycles", mode_names[mode], cycle - reset_cycle);
+  endtask
+
+  task automatic wait_holding(input string what, input int limit);
+    longint start;
+    start = cycle;
+    while (!device.holding) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("timed out waiting for %s", what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_transactions(input int count, input int limit);
+    int target;
+    longint start;
+    target = device.started + count;
+    start = cycle;
+    while (device.started < target) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail("bus stayed idle");
+        return;
+      end
+    end
+  endtask
+
+  // wait until the chip fetches the line that holds address
+  task automatic wait_fetch(input logic [31:0] address, input int limit);
+    longint start;
+    start = cycle;
+    forever begin
+      @(posedge clk);
+      if (device.phase == device.READ && device.current.target == 0 &&
+          device.current.address == {address[31:4], 4'h0})
+        break;
+      if (cycle - start > limit) begin
+        fail($sformatf("no line read of %08h", address));
+        return;
+      end
+    end
+  endtask
+
+  task automatic hold_next(input int kind, input int limit);
+    device.arm_hold(kind);
+    wait_holding("a held bus transaction", limit);
+    clocks(30);
+  endtask
+
+  // registers
+
+  task automatic spi_write(input logic [6:0] address, input logic [31:0] data);
+    spi.write(address, data);
+  endtask
+
+  task automatic spi_read(input logic [6:0] address, output logic [31:0] data);
+    spi.read(address, data);
+  endtask
+
+  task automatic expect_register(input logic [6:0] address, input logic [31:0] mask,
+                                 input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    spi.read(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: register %02h reads %08h, expected %08h under mask %08h", what, address,
+                     value, expected, mask));
+  endtask
+
+  task automatic wait_mode(input int mode, input int limit, input int poll = 0);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    forever begin
+      clocks(poll);
+      spi.read(REG_STATUS, status);
+      if (status[1:0] == mode && !status[2]) break;
+      if (cycle - start > limit) begin
+        fail($sformatf("mode did not become %s (STATUS %08h)", mode_names[mode], status));
+        return;
+      end
+    end
+    $display("%s mode at cycle %0d", mode_names[mode], cycle);
+  endtask
+
+  task automatic expect_irq(input logic [3:0] expected, input string what);
+    logic [31:0] value;
+    spi.read(REG_IRQ, value);
+    if (value[3:0] !== expected)
+      fail($sformatf("%s: IRQ %b, expected %b", what, value[3:0], expected));
+    if (fault_irq !== (value[3:0] != 0))
+      fail($sformatf("%s: fault_irq %b with IRQ %b", what, fault_irq, value[3:0]));
+  endtask
+
+  task automatic clear_irq(input logic [3:0] bits);
+    spi.write(REG_IRQ, {28'h0, bits});
+  endtask
+
+  task automatic read_disagreements(output int counts [3]);
+    logic [31:0] value;
+    for (int core = 0; core < 3; core++) begin
+      spi.read(REG_DISAGREE0 + 7'(core), value);
+      counts[core] = value[15:0];
+    end
+  endtask
+
+  function automatic logic [31:0] inject_word(int target, int core, int word, int bit_number);
+    return 32'h8000_0000 | (target << 24) | (core << 20) | (word << 16) | bit_number;
+  endfunction
+
+  // bus write multisets
+
+  typedef logic [71:0] write_list_t [$];
+
+  function automatic write_list_t collect_writes();
+    write_list_t keys;
+    foreach (device.writes[i])
+      keys.push_back({device.writes[i].target[1:0], device.writes[i].address,
+                      device.writes[i].data, 6'(device.writes[i].bytes)});
+    keys.sort();
+    return keys;
+  endfunction
+
+  function automatic void compare_writes(input write_list_t expected, input string what);
+    write_list_t keys;
+    int i;
+    int j;
+    int shown;
+    keys = collect_writes();
+    i = 0;
+    j = 0;
+    shown = 0;
+    while (i < keys.size() || j < expected.size()) begin
+      if (j >= expected.size() || (i < keys.size() && keys[i] < expected[j])) begin
+        if (shown < 6) fail($sformatf("%s: extra bus write cs%0d %08h %08h", what, keys[i][71:70],
+                                      keys[i][69:38], keys[i][37:6]));
+        shown++;
+        i++;
+      end else if (i >= keys.size() || expected[j] < keys[i]) begin
+        if (shown < 6) fail($sformatf("%s: missing bus write cs%0d %08h %08h", what, expected[j][71:70],
+                                      expected[j][69:38], expected[j][37:6]));
+        shown++;
+        j++;
+      end else begin
+        i++;
+        j++;
+      end
+    end
+  endfunction
+
+  // one program in one mode, checked against its expected memory
+  task automatic run_case(input string name, input int mode, input string scenario, input int limit);
+    load_case(name);
+    reset_chip(2'(mode));
+    if (mode == 3) $display("DR-04: boot with mode_sel 3 in triple mode");
+    wait_streams(mode == 3 ? 2 : mode, limit);
+    expect_irq(4'b0000, {name, " ", scenario});
+    check_expected(name, scenario);
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    int limit;
+    real total;
+    limit = 100000;
+    void'($value$plusargs("stream_limit=%d", limit));
+    read_symbols(case_name);
+    for (int mode = 0; mode < 3; mode++) begin
+      load_case(case_name);
+      reset_chip(2'(mode));
+      $display("DR-04: boot with mode_sel %0d", mode);
+      expect_register(REG_STATUS, 32'h0003_0003, {14'h0, 2'(mode), 14'h0, 2'(mode)}, "STATUS after boot");
+      wait_streams(mode, limit);
+      expect_irq(4'b0000, "workload");
+      check_expected(case_name, mode_names[mode]);
+
+      total = 0;
+      for (int hart = 0; hart < 3; hart++) begin
+        logic [31:0] base;
+        logic [31:0] cycles;
+        logic [31:0] instructions;
+        if (!streams(mode)[hart]) continue;
+        base = symbol_or("results", 32'h3000) + 32'h100 * hart;
+        cycles = device.read_word(base + 32'h10);
+        instructions = device.read_word(base + 32'h14);
+        if (cycles == 0 || instructions == 0 || $isunknown({cycles, instructions})) begin
+          fail($sformatf("hart %0d stored %0d instructions in %0d cycles", hart, instructions, cycles));
+          continue;
+        end
+        $display("hart %0d: %0d instructions in %0d cycles", hart, instructions, cycles);
+        total += 1000.0 * instructions / cycles;
+      end
+      $display("FIGURE retire_pkc_%s %0d", mode_names[mode], int'(total));
+    end
+    if (monitor.fill_cycles == 0) fail("no line read without wait states was seen");
+    $display("FIGURE fill_cycles %0d", monitor.fill_cycles);
+  endtask
+
+  // a case in each mode of +modes, optionally with long wait states; the hazards case
+  // covers DR-01, DR-02 and DR-03 and the boot case DR-04
+  task automatic test_program();
+    string modes;
+    int limit;
+    modes = "012";
+    limit = 100000;
+    void'($value$plusargs("modes=%s", modes));
+    void'($value$plusargs("stream_limit=%d", limit));
+    void'($value$plusargs("long_wait=%d", device.long_wait));
+    void'($value$plusargs("long_every=%d", device.long_every));
+    void'($value$plusargs("wait_first=%d", device.wait_first));
+    void'($value$plusargs("wait_each=%d", device.wait_each));
+    if (case_name == "hazards") $display("DR-01, DR-02, DR-03: store and load interlocks");
+    if (device.long_wait > 0)
+      $display("mem_wait held for %0d bus cycles on every %0d transaction", device.long_wait, device.long_every);
+    for (int i = 0; i < modes.len(); i++) begin
+      int mode;
+      mode = int'(modes[i]) - 48;
+      run_case(case_name, mode, mode_names[mode], limit);
+    end
+    if (device.long_wait >= 100) begin
+      $display("%0d reads and %0d writes held", device.held_reads, device.held_writes);
+      if (device.held_reads == 0 || device.held_writes == 0)
+        fail("long wait states did not reach both a read and a write");
+    end
+  endtask
+
+  // DR-05, DR-14, review case 1: every change of mode with stores and fills in flight
+  task automatic test_modes();
+    int phase_modes [9] = '{0, 2, 1, 2, 0, 2, 0, 1, 0};
+    int limit;
+    limit = 100000;
+    void'($value$plusargs("stream_limit=%d", limit));
+    read_symbols(case_name);
+    load_case(case_name);
+    gpio_enable = 16'hFFFF;
+    gpio_drive = 16'h0001;
+    reset_chip(2'(2));
+    spi_write(REG_RELEASE, symbol("release"));
+
+    for (int phase = 2; phase <= 8; phase++) begin
+      int mode;
+      int previous;
+      longint start;
+      mode = phase_modes[phase];
+      previous = phase_modes[phase - 1];
+
+      // every stream of the current mode reports the previous phase in scratch
+      start = cycle;
+      for (int hart = 0; hart < 3; hart++) begin
+        if (!streams(previous)[hart]) continue;
+        while (device.scratch[hart] != phase - 1) begin
+          @(posedge clk);
+          if (cycle - start > limit) begin
+            fail($sformatf("hart %0d did not report phase %0d", hart, phase - 1));
+            return;
+          end
+        end
+      end
+
+      $display("DR-05: %s to %s with a fill in flight", mode_names[previous], mode_names[mode]);
+      if (previous == 1 && mode == 2) $display("DR-14: triple, dual with stores by the pair, triple again");
+      wait_fetch_any(20000);
+      spi_write(REG_CONTROL, CONTROL_MONITOR | 1 | (mode << 1));
+      wait_mode(mode, 100000);
+      expect_irq(4'b0010, "mode change");
+      clear_irq(4'b0010);
+      expect_irq(4'b0000, "mode change cleared");
+      gpio_drive[7:0] = 8'(phase);
+    end
+
+    $display("review case 1: stale lines after leaving lockstep");
+    wait_streams(0, limit);
+    check_expected(case_name, "phases");
+    for (int hart = 0; hart < 3; hart++)
+      if (device.done_count[hart] != 1) fail($sformatf("hart %0d stored DONE %0d times", hart, device.done_count[hart]));
+  endtask
+
+  task automatic wait_fetch_any(input int limit);
+    longint start;
+    start = cycle;
+    while (!(device.phase == device.READ && device.current.target == 0)) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail("no line read in flight");
+        return;
+      end
+    end
+  endtask
+
+  task automatic start_case(input int mode);
+    load_case(case_name);
+    reset_chip(2'(mode));
+    wait_fetch(symbol("inject_loop"), 100000);
+  endtask
+
+  task automatic finish_case(input int mode, input write_list_t expected, input string what,
+                             input int limit);
+    wait_streams(mode, limit);
+    check_expected(case_name, mode_names[mode]);
+    compare_writes(expected, what);
+  endtask
+
+  task automatic test_inject();
+    write_list_t reference [3];
+    int earlier [3];
+    int later [3];
+    int limit;
+    logic [31:0] status;
+    limit = 100000;
+    void'($value$plusargs("stream_limit=%d", limit));
+    read_symbols(case_name);
+
+    // fault-free references
+    for (int mode = 1; mode < 3; mode++) begin
+      start_case(mode);
+      wait_streams(mode, limit);
+      expect_irq(4'b0000, "fault-free run");
+      check_expected(case_name, mode_names[mode]);
+      reference[mode] = collect_writes();
+    end
+
+    // DR-10: with mode_sel fixed at triple the excluded core must vote again
+    $display("DR-10: triple resync of one core");
+    start_case(2);
+    read_disagreements(earlier);
+    spi_write(REG_INJECT, inject_word(INJECT_RETIRE, 1, 0, 2));
+    finish_case(2, reference[2], "triple resync", limit);
+    read_disagreements(later);
+    if (later[1] != earlier[1] + 1) fail($sformatf("DISAGREE1 went from %0d to %0d", earlier[1], later[1]));
+    spi_read(REG_STATUS, status);
+    if (status[6:4] != 3'b111) fail($sformatf("DR-10: voting members %b after the resync", status[6:4]));
+    expect_irq(4'b0001, "triple resync");
+
+    $display("triple without majority: two cores hit on one instruction");
+    start_case(2);
+    hold_next(HOLD_ANY, 100000);
+    spi_write(REG_INJECT, inject_word(INJECT_RETIRE, 0, 0, 1));
+    spi_write(REG_INJECT, inject_word(INJECT_RETIRE, 1, 0, 3));
+    device.release_hold();
+    finish_case(2, reference[2], "triple rollback", limit);
+    read_disagreements(later);
+    if (later[0] == 0 || later[1] == 0) fail("triple rollback was not counted for both cores");
+    expect_irq(4'b0001, "triple rollback");
+
+    $display("review case 2: dual rollback restarts at the failing instruction");
+    start_case(1);
+    spi_write(REG_INJECT, inject_word(INJECT_RETIRE, 1, 0, 0));
+    finish_case(1, reference[1], "dual rollback", limit);
+    read_disagreements(later);
+    if (later[0] + later[1] == 0) fail("dual rollback was not counted");
+    expect_irq(4'b0001, "dual rollback");
+
+    // s0 (x8) holds the result pointer through the whole loop
+    $display("DR-07: shadow word x8 upset before a rollback");
+    start_case(1);
+    spi_write(REG_INJECT, inject_word(INJECT_SHADOW, 0, 8, 5));
+    spi_write(REG_INJECT, inject_word(INJECT_RETIRE, 1, 0, 1));
+    finish_case(1, reference[1], "shadow upset and rollback", limit);
+    expect_irq(4'b0001, "shadow upset and rollback");
+
+    // DR-11: the bus write after a queue-head upset must be the fault-free one
+    for (int mode = 1; mode < 3; mode++) begin
+      $display("DR-11: store-queue head upset in %s mode", mode_names[mode]);
+      start_case(mode);
+      hold_next(HOLD_STORE, 100000);
+      spi_write(REG_INJECT, inject_word(INJECT_QUEUE, 1, 0, 5));
+      device.release_hold();
+      finish_case(mode, reference[mode], "store-queue head upset", limit);
+      spi_read(REG_IRQ, status);
+      if (status[IRQ_UNCORRECTABLE]) fail("DR-11: a single queue upset was taken as uncorrectable");
+    end
+
+    $display("review case 3: store-queue pointer upset");
+    start_case(1);
+    hold_next(HOLD_STORE, 100000);
+    spi_write(REG_INJECT, inject_word(INJECT_POINTER, 0, 0, 1));
+    device.release_hold();
+    finish_case(1, reference[1], "store-queue pointer upset", limit);
+
+    // DR-06: the built-in program makes a3 = 0x4100 in the first instruction of line 0x40,
+    // and the upset core would ask for line 0x4110
+    for (int mode = 1; mode < 3; mode++) begin
+      $display("DR-06: request disagreement in %s mode", mode_names[mode]);
+      load_builtin("request");
+      device.hold_address = 32'h40;
+      device.arm_hold(HOLD_LINE);
+      reset_chip(2'(mode));
+      earlier = '{0, 0, 0};
+      wait_holding("the fetch of line 0x40", 5000);
+      device.hold_address = '1;
+      clocks(30);
+      spi_write(REG_INJECT, inject_word(INJECT_RETIRE, mode == 1 ? 1 : 2, 0, 4));
+      device.release_hold();
+      wait_streams(mode, 20000);
+      if (device.scratch[0] !== 32'h0D06_0D06)
+        fail($sformatf("DR-06: load through the upset base returned %08h", device.scratch[0]));
+      foreach (device.reads[i])
+        if (device.reads[i] == 32'h4110) fail("DR-06: line 0x4110 of the upset base register was read");
+      read_disagreements(later);
+      if (later[0] + later[1] + later[2] <= earlier[0] + earlier[1] + earlier[2])
+        fail("DR-06: request disagreement was not counted");
+    end
+  endtask
+
+  task automatic wait_for_done(input int hart, input int limit);
+    longint start;
+    start = cycle;
+    while (!device.done_mask[hart]) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("hart %0d not done", hart));
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_replay(input int reads, input int rollbacks, input int limit);
+    int counts [3];
+    wait_streams(1, limit);
+    check_expected(case_name, mode_names[1]);
+    read_disagreements(counts);
+    if (counts[1] < rollbacks) fail($sformatf("%0d rollbacks counted, %0d injected", counts[1], rollbacks));
+    if (device.fifo_reads != reads)
+      fail($sformatf("FIFO read %0d times with rollbacks, %0d times without", device.fifo_reads, reads));
+  endtask
+
+  // DR-07, DR-12, DR-13, review case 4
+  task automatic test_replay();
+    int rounds;
+    int limit;
+    int reads;
+    int earlier [3];
+    int later [3];
+    logic [31:0] status;
+    limit = 100000;
+    rounds = 2;
+    void'($value$plusargs("stream_limit=%d", limit));
+    void'($value$plusargs("rounds=%d", rounds));
+    read_symbols(case_name);
+
+    run_case(case_name, 1, mode_names[1], limit);
+    reads = device.fifo_reads;
+    $display("%0d FIFO reads without faults", reads);
+
+    $display("DR-13: rollbacks of held uncached FIFO loads");
+    load_case(case_name);
+    reset_chip(2'(1));
+    for (int round = 0; round < rounds; round++) begin
+      device.hold_address = 32'h8000_0000;
+      hold_next(HOLD_WORD, 20000);
+      device.hold_address = '1;
+      spi_write(REG_INJECT, inject_word(INJECT_RETIRE, 1, 0, 2));
+      device.release_hold();
+    end
+    check_replay(reads, rounds, limit);
+
+    $display("review case 4: rollbacks after a FIFO load was voted");
+    load_case(case_name);
+    reset_chip(2'(1));
+    for (int round = 0; round < rounds; round++) begin
+      device.hold_address = 32'h8000_0000;
+      hold_next(HOLD_WORD, 20000);
+      device.hold_address = '1;
+      device.release_hold();
+      wait_transactions(1, 10000);
+      spi_write(REG_INJECT, inject_word(INJECT_RETIRE, 1, 0, 1));
+    end
+    check_replay(reads, rounds, limit);
+
+    // hart 2 is done long before the pair, so the join leaves the result unchanged
+    $display("DR-07: shadow word x8 upset before a join");
+    load_case(case_name);
+    reset_chip(2'(1));
+    wait_for_done(2, limit);
+    device.hold_address = 32'h8000_0000;
+    hold_next(HOLD_WORD, 100000);
+    device.hold_address = '1;
+    read_disagreements(earlier);
+    spi_write(REG_INJECT, inject_word(INJECT_SHADOW, 0, 8, 3));
+    spi_write(REG_CONTROL, CONTROL_MONITOR | 1 | (2 << 1));
+    device.release_hold();
+    wait_mode(2, 100000);
+    wait_streams(1, limit);
+    check_expected(case_name, mode_names[1]);
+    read_disagreements(later);
+    for (int core = 0; core < 3; core++)
+      if (later[core] != earlier[core]) fail("DR-07: a core disagreed after the join loaded the shadow state");
+    expect_irq(4'b0010, "shadow upset and join");
+
+    // An uncached load held in W keeps younger instructions in the pipeline, so the
+    // injected bundle retires while the mode change waits for its checkpoint.
+    $display("DR-12: disagreement inside the checkpoint wait");
+    load_case(case_name);
+    reset_chip(2'(2));
+    device.hold_address = 32'h8000_0000;
+    hold_next(HOLD_WORD, 100000);
+    device.hold_address = '1;
+    spi_write(REG_INJECT, inject_word(INJECT_RETIRE, 1, 0, 3));
+    spi_write(REG_CONTROL, CONTROL_MONITOR | 1 | (1 << 1));
+    spi_read(REG_STATUS, status);
+    if (!status[2]) fail("DR-12: no mode change waiting while a load is held");
+    device.release_hold();
+    wait_mode(1, 100000);
+    read_disagreements(later);
+    if (later[1] != 1) fail($sformatf("DR-12: DISAGREE1 is %0d", later[1]));
+    expect_irq(4'b0011, "DR-12");
+    wait_streams(1, limit);
+    check_expected(case_name, mode_names[1]);
+    if (device.fifo_reads != reads)
+      fail($sformatf("DR-12: FIFO read %0d times, %0d without faults", device.fifo_reads, reads));
+  endtask
+
+  // DR-08, DR-09, DR-10, review case 6
+  task automatic test_spi();
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] unused;
+    int counts [3];
+    logic [6:0] read_only [8];
+    real frame_ns;
+    int expected_step;
+
+    read_only = '{REG_ID, REG_STATUS, REG_EVENTS, REG_LAST_EVENTS, REG_DISAGREE0, REG_CYCLE, 7'h11, 7'h7F};
+
+    $display("DR-08: frame sent while rst_n is low is ignored");
+    load_builtin("spin");
+    rst_n = 0;
+    mode_sel = 2;
+    spi_write(REG_RELEASE, 32'h0000_0100);
+    #(period_ns * 0.43);
+    rst_n = 1;
+    reset_cycle = cycle;
+
+    $display("DR-08: frame in the first cycle after the reset ends");
+    @(posedge clk);
+    @(posedge clk);
+    #1;
+    expect_register(REG_ID, '1, ID_VALUE, "ID in the first frame after reset");
+    expect_register(REG_RELEASE, '1, 0, "RELEASE written during reset");
+
+    // reset values
+    expect_register(REG_STATUS, 32'h0003_0F0B, 32'h0002_0002, "STATUS");
+    expect_register(REG_CONTROL, '1, CONTROL_MONITOR, "CONTROL");
+    expect_register(REG_IRQ, '1, 0, "IRQ");
+    expect_register(REG_WINDOW, '1, 32'h000F_FFFF, "WINDOW");
+    expect_register(REG_THRESH0, '1, 1, "THRESH0");
+    expect_register(REG_THRESH1, '1, 4, "THRESH1");
+    expect_register(REG_THRESH2, '1, 16, "THRESH2");
+    expect_register(REG_EVENTS, '1, 0, "EVENTS");
+    expect_register(REG_LAST_EVENTS, '1, 0, "LAST_EVENTS");
+    for (int core = 0; core < 3; core++) expect_register(REG_DISAGREE0 + 7'(core), '1, 0, "DISAGREE");
+    expect_register(REG_WDOG, '1, 0, "WDOG");
+    expect_register(REG_RELEASE, '1, 0, "RELEASE");
+    expect_register(REG_INJECT, '1, 0, "INJECT");
+    expect_register(7'h11, '1, 0, "unused address 0x11");
+    expect_register(7'h7F, '1, 0, "unused address 0x7F");
+
+    // read and write
+    spi_write(REG_WINDOW, 32'h1234_5678);
+    spi_write(REG_THRESH0, 32'h0000_0003);
+    spi_write(REG_THRESH1, 32'h0000_0155);
+    spi_write(REG_THRESH2, 32'h0000_2AAA);
+    spi_write(REG_WDOG, 32'h0001_5A5A);
+    spi_write(REG_RELEASE, 32'hA5A5_5A58);
+    expect_register(REG_WINDOW, '1, 32'h1234_5678, "WINDOW written");
+    expect_register(REG_THRESH0, '1, 32'h0000_0003, "THRESH0 written");
+    expect_register(REG_THRESH1, '1, 32'h0000_0155, "THRESH1 written");
+    expect_register(REG_THRESH2, '1, 32'h0000_2AAA, "THRESH2 written");
+    expect_register(REG_WDOG, '1, 32'h0001_5A5A, "WDOG written");
+    expect_register(REG_RELEASE, '1, 32'hA5A5_5A58, "RELEASE written");
+    spi_write(REG_WINDOW, 32'h000F_FFFF);
+    spi_write(REG_WDOG, 0);
+    spi_write(REG_RELEASE, 0);
+    spi_write(REG_CONTROL, 0);
+    expect_register(REG_CONTROL, '1, 0, "CONTROL cleared");
+    spi_write(REG_CONTROL, CONTROL_MONITOR);
+
+    // read only
+    foreach (read_only[i]) spi_write(read_only[i], 32'hFFFF_FFFF);
+    expect_register(REG_ID, '1, ID_VALUE, "ID after a write");
+    expect_register(REG_STATUS, 32'h0003_0F0B, 32'h0002_0002, "STATUS after a write");
+    expect_register(REG_EVENTS, '1, 0, "EVENTS after a write");
+    expect_register(REG_LAST_EVENTS, '1, 0, "LAST_EVENTS after a write");
+    expect_register(REG_DISAGREE0, '1, 0, "DISAGREE0 after a write");
+    expect_register(7'h11, '1, 0, "address 0x11 after a write");
+    expect_register(7'h7F, '1, 0, "address 0x7F after a write");
+    expect_register(REG_IRQ, '1, 0, "IRQ after the writes");
+
+    $display("DR-08: frames aborted by spi_cs_n");
+    spi.gap_ns = period_ns;
+    spi.frame({1'b0, REG_RELEASE}, 32'h0000_0400, 39, spi.period_ns / 2, unused);
+    expect_register(REG_RELEASE, '1, 0, "RELEASE after a frame aborted at edge 39");
+    spi.gap_ns = period_ns;
+    spi.frame({1'b0, REG_RELEASE}, 32'h0000_0400, 5, spi.period_ns / 2, unused);
+    spi_write(REG_RELEASE, 32'h0000_0800);
+    expect_register(REG_RELEASE, '1, 32'h0000_0800, "RELEASE written after an aborted frame");
+    spi.gap_ns = spi.period_ns / 2;
+
+    $display("review case 6 and DR-10: INJECT with spi_cs_n rising 10 ns after the 40th edge");
+    spi.frame({1'b0, REG_INJECT}, inject_word(INJECT_RETIRE, 1, 0, 0), 40, 10.0, unused);
+    clocks(100);
+    expect_register(REG_INJECT, 32'h833F_007F, inject_word(INJECT_RETIRE, 1, 0, 0) & 32'h7FFF_FFFF,
+                    "INJECT after the injection");
+    wait_mode(2, 20000);
+    read_disagreements(counts);
+    if (counts[1] != 1) fail($sformatf("review case 6: DISAGREE1 is %0d after one frame", counts[1]));
+    if (counts[0] != 0 || counts[2] != 0) fail("a core outside the injection was counted");
+    spi_read(REG_STATUS, value);
+    if (value[6:4] != 3'b111) fail($sformatf("DR-10: voting members %b after the resync", value[6:4]));
+
+    $display("W1C of IRQ");
+    expect_irq(4'b0001, "after the injection");
+    clear_irq(4'b0010);
+    expect_irq(4'b0001, "after clearing another bit");
+    clear_irq(4'b0001);
+    expect_irq(4'b0000, "after clearing");
+
+    $display("DR-09: back-to-back reads of CYCLE at 15 MHz");
+    spi.gap_ns = 2.0 * period_ns;
+    frame_ns = 20.0 + 47.0 * spi.period_ns + spi.period_ns / 2 + spi.gap_ns;
+    expected_step = int'(frame_ns / period_ns);
+    spi_read(REG_CYCLE, previous);
+    for (int i = 0; i < 8; i++) begin
+      int step;
+      spi_read(REG_CYCLE, value);
+      step = int'(value - previous);
+      if (step < expected_step - 3 || step > expected_step + 3)
+        fail($sformatf("CYCLE went from %0d to %0d, expected a step of about %0d", previous, value, expected_step));
+      previous = value;
+    end
+    spi.gap_ns = spi.period_ns / 2;
+  endtask
+
+  // review case 5 and the resets in mid-traffic
+  task automatic test_reset();
+    logic [31:0] value;
+    int limit;
+    int started;
+    string boot_image;
+    limit = 100000;
+    boot_image = {case_name, "_boot"};
+    void'($value$plusargs("stream_limit=%d", limit));
+    void'($value$plusargs("boot_image=%s", boot_image));
+
+    $display("rst_n asserted with the bus busy and an SPI frame running");
+    load_builtin("refetch");
+    reset_chip(2'(0));
+    wait_transactions(3, 5000);
+    fork
+      spi_write(REG_RELEASE, 32'h0000_0200);
+      begin
+        #(25 * spi.period_ns);
+        while (device.phase == device.IDLE) #1;
+        #(period_ns * 0.6);
+        rst_n = 0;
+        #1;
+        if (mem_cs_n !== 2'b11 || mem_ale !== 1'b0) fail("bus still active 1 ns after rst_n fell");
+      end
+    join
+    clocks(4);
+    #(period_ns * 0.3);
+    started = device.started;
+    rst_n = 1;
+    reset_cycle = cycle;
+
+    $display("SPI frame in the first cycle after the reset ends");
+    @(posedge clk);
+    @(posedge clk);
+    #1;
+    expect_register(REG_RELEASE, '1, 0, "RELEASE after a frame cut by reset");
+    wait_transactions(1, 2000);
+    if (device.current.target != 0 || device.current.write || device.current.address[31:4] != 0)
+      fail($sformatf("first transaction after reset is not the fetch of line 0 (%08h)", device.current.address));
+    if (cycle - reset_cycle < 64) fail("fetch started before the tag sweep could finish");
+    wait_transactions(2, 2000);
+
+    $display("access in the first cycle after an aborted frame");
+    spi.gap_ns = period_ns;
+    spi.frame({1'b1, REG_ID}, 0, 20, spi.period_ns / 2, value);
+    expect_register(REG_ID, '1, ID_VALUE, "ID after an aborted read");
+    spi.gap_ns = period_ns;
+    spi.frame({1'b0, REG_RELEASE}, 32'h0000_0300, 12, spi.period_ns / 2, value);
+    spi_write(REG_RELEASE, 32'h0000_0340);
+    expect_register(REG_RELEASE, '1, 32'h0000_0340, "RELEASE after an aborted write");
+    spi.gap_ns = spi.period_ns / 2;
+
+    $display("review case 5: reset with the memory unchanged");
+    read_symbols(case_name);
+    load_case(case_name);
+    reset_chip(2'(2));
+    wait_streams(2, limit);
+    reset_chip(2'(2));
+    wait_streams(2, limit);
+    check_expected(case_name, "again");
+
+    $display("review case 5: new boot code loaded during reset");
+    load_case(case_name);
+    reset_chip(2'(0));
+    wait_streams(0, limit);
+    #(period_ns * 0.37);
+    rst_n = 0;
+    device.clear_io();
+    void'(device.overlay_image(case_path(boot_image, ".hex")));
+    clocks(6);
+    #(period_ns * 0.29);
+    rst_n = 1;
+    reset_cycle = cycle;
+    wait_streams(0, limit);
+    check_expected(case_name, "newboot");
+  endtask
+
+  task automatic test_gpio();
+    logic [31:0] value;
+    int transactions;
+    real held_start;
+    int rise;
+    longint fall;
+    int timeout;
+    logic [7:0] patterns [4];
+
+    $display("GPIO: OUT[7:0] echoes IN[15:8] through the synchronizer");
+    patterns = '{8'hA5, 8'h5A, 8'hFF, 8'h01};
+    gpio_enable = 16'hFF00;
+    gpio_drive = 16'h0000;
+    load_builtin("echo");
+    reset_chip(2'(2));
+    wait_transactions(1, 2000);
+    clocks(400);
+    if (gpio[7:0] !== 8'h00) fail($sformatf("gpio[7:0] is %h before any input", gpio[7:0]));
+    transactions = device.started;
+    foreach (patterns[i]) begin
+      logic [7:0] pattern;
+      int latency;
+      pattern = patterns[i];
+      @(negedge clk);
+      gpio_drive[15:8] = pattern;
+      latency = 0;
+      while (gpio[7:0] !== pattern && latency < 100) begin
+        @(negedge clk);
+        latency++;
+      end
+      if (gpio[7:0] !== pattern) fail($sformatf("gpio[7:0] did not follow IN %h", pattern));
+      else if (latency < 3) fail($sformatf("IN %h reached OUT in %0d cycles, past the synchronizer", pattern, latency));
+      else $display("IN %h reached OUT after %0d cycles", pattern, latency);
+      if (gpio[15:8] !== pattern) fail("gpio[15:8] driven by the chip with DIR clear");
+      clocks(50);
+    end
+    if (device.started != transactions) fail("GPIO accesses made bus cycles");
+
+    // The last bundle before a load miss retires a few cycles before the line read
+    // starts, so the rise is checked from that start with a margin of 20 cycles.
+    $display("watchdog");
+    load_builtin("walk");
+    reset_chip(2'(2));
+    spi_write(REG_WDOG, 400);
+    clocks(1500);
+    if (wdog !== 1'b0) fail("wdog high while bundles are accepted");
+    device.arm_hold(HOLD_LINE);
+    wait_holding("a held fill", 5000);
+    held_start = device.start_time;
+    timeout = 0;
+    while (!wdog && timeout < 1000) begin
+      @(posedge clk);
+      timeout++;
+    end
+    rise = int'(($realtime - held_start) / period_ns);
+    if (!wdog) fail("wdog did not rise during a long fill");
+    else if (rise < 400 - 20 || rise > 400 + 8)
+      fail($sformatf("wdog rose %0d cycles after the stalled fill started, WDOG is 400", rise));
+    else $display("wdog rose %0d cycles after the stalled fill started", rise);
+    clocks(200);
+    spi_read(REG_STATUS, value);
+    if (!value[13]) fail("STATUS.13 clear while wdog is high");
+    if (!wdog) fail("wdog fell while no bundle was accepted");
+    device.release_hold();
+    timeout = 0;
+    while (wdog && timeout < 200) begin
+      @(posedge clk);
+      timeout++;
+    end
+    if (wdog) fail("wdog stayed high after the fill ended");
+    else $display("wdog fell %0d cycles after the hold ended", timeout);
+    spi_write(REG_WDOG, 0);
+
+    $display("GPIO program: pins, wdog after the last bundle, cores stopped by ebreak");
+    gpio_enable = 16'hFF00;
+    gpio_drive = 16'hC300;
+    load_case(case_name);
+    reset_chip(2'(2));
+    spi_write(REG_WDOG, 300);
+    wait_streams(2, 100000);
+    fall = cycle;
+    timeout = 0;
+    while (!wdog && timeout < 400) begin
+      @(posedge clk);
+      timeout++;
+    end
+    if (!wdog) fail("wdog did not rise after the cores stopped");
+    else if (timeout < 200) fail($sformatf("wdog rose %0d cycles after DONE, WDOG is 300", timeout));
+    else $display("wdog rose %0d cycles after the DONE store ended", timeout);
+    if (gpio[7:0] !== 8'h5A) fail($sformatf("gpio[7:0] is %h, the program drives 5a", gpio[7:0]));
+    check_expected(case_name, "triple");
+    expect_irq(4'b0100, "ebreak");
+    spi_read(REG_STATUS, value);
+    if (value[10:8] != 3'b111) fail($sformatf("halted cores %b after ebreak", value[10:8]));
+    clear_irq(4'b0100);
+    expect_irq(4'b0000, "stopped cleared");
+    spi_write(REG_WDOG, 0);
+    gpio_enable = 0;
+
+    $display("fault_irq: stopped cores");
+    load_builtin("zero");
+    reset_chip(2'(0));
+    clocks(300);
+    expect_irq(4'b0100, "illegal instruction at 0");
+    spi_read(REG_STATUS, value);
+    if (value[10:8] != 3'b111) fail($sformatf("halted cores %b after an illegal instruction", value[10:8]));
+    clear_irq(4'b0100);
+    expect_irq(4'b0000, "stopped cleared");
+    clocks(100);
+    if (fault_irq) fail("fault_irq high after IRQ was cleared");
+
+    $display("fault_irq: disagreement and mode change");
+    load_builtin("spin");
+    reset_chip(2'(2));
+    clocks(300);
+    expect_irq(4'b0000, "spin");
+    spi_write(REG_INJECT, inject_word(INJECT_RETIRE, 0, 0, 0));
+    clocks(200);
+    expect_irq(4'b0001, "disagreement");
+    clear_irq(4'b0001);
+    expect_irq(4'b0000, "disagreement cleared");
+    spi_write(REG_CONTROL, CONTROL_MONITOR | 1 | (1 << 1));
+    wait_mode(1, 20000);
+    expect_irq(4'b0010, "mode change");
+    clear_irq(4'b0010);
+    expect_irq(4'b0000, "mode change cleared");
+  endtask
+
+  // upset pulses of 3 cycles at a given spacing
+  int upset_spacing;
+  initial begin
+    upset_in = 0;
+    upset_spacing = 0;
+    forever begin
+      @(posedge clk);
+      if (upset_spacing > 0) begin
+        #(period_ns * 0.3);
+        upset_in = 1;
+        clocks(3);
+        #(period_ns * 0.3);
+        upset_in = 0;
+        clocks(upset_spacing - 4);
+      end
+    end
+  end
+
+  task automatic expect_events(input int low, input int high, input string what);
+    logic [31:0] value;
+    spi.read(REG_LAST_EVENTS, value);
+    if (value < low || value > high)
+      fail($sformatf("%s: LAST_EVENTS %0d, expected %0d to %0d", what, value, low, high));
+  endtask
+
+  task automatic test_monitor();
+    int window;
+    window = 2000;
+    load_builtin("spin");
+    reset_chip(2'(3));
+    expect_register(REG_STATUS, 32'h0003_0003, 32'h0003_0002, "adaptive mode starts triple");
+    spi_write(REG_WINDOW, window - 1);
+
+    // the first window may run its reset length of 2^20 cycles
+    $display("no events: independent");
+    wait_mode(0, 1100000, 20000);
+    expect_events(0, 0, "quiet window");
+    expect_irq(4'b0010, "monitor mode change");
+    clear_irq(4'b0010);
+
+    $display("upset_in every 250 cycles: dual");
+    upset_spacing = 250;
+    wait_mode(1, 6 * window);
+    clocks(window);
+    expect_events(7, 9, "dual window");
+
+    $display("upset_in every 50 cycles: triple");
+    upset_spacing = 50;
+    wait_mode(2, 6 * window);
+    clocks(window);
+    expect_events(39, 41, "triple window");
+
+    $display("upset_in every 1000 cycles: mode kept");
+    upset_spacing = 1000;
+    clocks(2 * window);
+    expect_events(1, 3, "keeping window");
+    clocks(2 * window);
+    expect_register(REG_STATUS, 32'h3, 32'h2, "mode kept between THRESH0 and THRESH1");
+
+    $display("monitor disabled: no pulses, mode kept");
+    upset_spacing = 0;
+    spi_write(REG_CONTROL, 0);
+    clocks(3 * window);
+    expect_register(REG_STATUS, 32'hB, 32'h2, "monitor disabled keeps the mode");
+
+    $display("override wins over the monitor");
+    upset_spacing = 50;
+    spi_write(REG_CONTROL, CONTROL_MONITOR | 1);
+    wait_mode(0, 6 * window);
+    clocks(3 * window);
+    expect_register(REG_STATUS, 32'hB, 32'h8, "override held against a triple request");
+
+    $display("override released: the monitor request takes effect");
+    spi_write(REG_CONTROL, CONTROL_MONITOR);
+    wait_mode(2, 6 * window);
+    upset_spacing = 0;
+  endtask
+
+  // run
+
+  // rst_n starts high for a few cycles so that the reset synchronizer leaves its zero
+  // start value and its output falls with rst_n in a two-state simulator
+  initial begin
+    errors = 0;
+    rst_n = 1;
+    mode_sel = 0;
+    scan_en = 0;
+    test_mode = 0;
+    gpio_enable = 0;
+    gpio_drive = 0;
+    reset_cycle = 0;
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    case_name = test_name;
+    void'($value$plusargs("case=%s", case_name));
+    $display("test %s, case %s, clk period %0.3f ns", test_name, case_name, period_ns);
+    clocks(4);
+    #(period_ns * 0.37);
+    rst_n = 0;
+    clocks(4);
+
+    case (test_name)
+      "workload": test_workload();
+      "program": test_program();
+      "modes": test_modes();
+      "inject": test_inject();
+      "replay": test_replay();
+      "spi": test_spi();
+      "reset": test_reset();
+      "gpio": test_gpio();
+      "monitor": test_monitor();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
