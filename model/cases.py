@@ -178,12 +178,22 @@ def workload_case():
     li   a5, 1
     jal  ra, kernel
 
+    # The measured pass runs twice, so that the second finds its own code in the I-cache. Every
+    # register is in use, so a word of the result area counts the passes; it lies at 0x40 so that
+    # its line never shares a D-cache index with the loop's data.
+measure_pass:
     li   a5, {WORKLOAD_ITERATIONS}
 measure_start:
     csrr t2, cycle
     jal  ra, kernel
 measure_end:
     csrr sp, cycle
+    lw   a5, 0x40(s0)
+    bne  a5, zero, measured
+    li   a5, 1
+    sw   a5, 0x40(s0)
+    j    measure_pass
+measured:
     sub  sp, sp, t2
     sw   sp, 0x10(s0)
     li   t2, {count}
