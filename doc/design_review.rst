@@ -7,9 +7,8 @@ show, each with its failing case (DR-01 to DR-21). A second review of the plan, 
 reading, found six more cases (R2-1 to R2-6). Every fix below is part of the
 specification and the interface chapter.
 
-The last column names the testbench run, flow run or model that covers each case. The
-testbench runs were being written when this table was made, so each is marked
-(planned) until the run exists. No flow run had been recorded yet either.
+The last column names the testbench run (by its plusargs), the flow run or the model
+that covers each case. Each run ends in BENCH PASS only when every check in it held.
 
 .. list-table::
    :header-rows: 1
@@ -26,27 +25,27 @@ testbench runs were being written when this table was made, so each is marked
        is lost. An independent-mode store also writes the tag half in W.
      - serious
      - A load or store waits in D while a store is in E or W.
-     - hazards (planned), D-cache model
+     - ``test=program,case=hazards`` in every mode, and the long-wait run, D-cache model
    * - DR-02
      - ``sw x1,0(x2); lw x3,0(x2)``: the load reads the macro one edge before the store
        writes it, every member returns the same old value and the vote cannot catch it.
      - serious
      - The interlock of DR-01.
-     - hazards (planned), D-cache model
+     - ``test=program,case=hazards`` in every mode, and the long-wait run, D-cache model
    * - DR-03
      - ``lw x5,0(x6); beq x5,x0,L`` resolves on the old ``x5``, and likewise an ALU use
        or store data. Only a base register was interlocked.
      - serious
      - Any instruction waits one cycle in D while an operand is the destination of a
        load in E, then takes the value forwarded from W.
-     - hazards (planned), D-cache model
+     - ``test=program,case=hazards`` in every mode, and the long-wait run, D-cache model
    * - DR-04
      - Triple at reset: boot code reads ``mhartid`` 0, 1 and 2, there is no majority and
        the group rolls back forever. After a join ``instret`` differs.
      - serious
      - In lockstep every member reads the leader's ``mhartid``. ``cycle`` comes from
        one shared counter. ``instret`` is not implemented.
-     - modes (planned): boot in each ``mode_sel`` with a ``mhartid`` read, ``cycle``
+     - ``test=program,case=boot`` in every ``mode_sel``: boot in each ``mode_sel`` with a ``mhartid`` read, ``cycle``
        after a join
    * - DR-05
      - Dual to triple with two voted stores still queued in ``u_cpu2``: the majority
@@ -54,7 +53,7 @@ testbench runs were being written when this table was made, so each is marked
        it is written three times.
      - serious
      - A checkpoint also needs every store queue empty.
-     - modes (planned): change requested while stores wait behind a fill, each pair of
+     - ``test=modes``: change requested while stores wait behind a fill, each pair of
        modes; store-protocol model
    * - DR-06
      - An upset in one member's PC or base register gives two miss addresses. A rule
@@ -63,14 +62,14 @@ testbench runs were being written when this table was made, so each is marked
      - serious
      - A request disagreement is a disagreement: exclusion in triple, rollback in dual.
        Requests are voted over active members only.
-     - inject_dual and inject_triple (planned); store-protocol model
+     - ``test=inject`` (request disagreement in dual and triple); store-protocol model
    * - DR-07
      - One upset in shadow ``x7`` is loaded into two cores at a join, which then outvote
        the good core and release a store to a wrong address.
      - serious
      - SECDED on each shadow word, scrubbed before a join or rollback. INJECT target 1
        flips a stored shadow bit.
-     - inject_triple and inject_dual (planned): injected shadow error before a join
+     - ``test=inject`` (before a rollback) and ``test=replay`` (before a join): injected shadow error before a join
        and before a rollback
    * - DR-08
      - A reset synchronizer on ``spi_sck`` eats the first two rising edges of the first
@@ -78,27 +77,27 @@ testbench runs were being written when this table was made, so each is marked
      - serious
      - Frame logic reset asynchronously by ``rst_n`` low or ``spi_cs_n`` high, released
        by the falling ``spi_cs_n``. No synchronizer on ``spi_sck``.
-     - spi (planned): access in the first frame after reset and after an aborted frame
+     - ``test=spi`` and ``test=reset``: access in the first frame after reset and after an aborted frame
    * - DR-09
      - An SPI read has 33 ns from the last address bit to the first data bit, less than
        a synchronizer and the return path.
      - serious
      - A turnaround byte on reads, with a toggle handshake and a snapshot register.
-     - spi (planned): back-to-back reads of changing counters at 15 MHz; crossing
+     - ``test=spi``: back-to-back reads of changing counters at 15 MHz; crossing
        check in sign-off
    * - DR-10
      - Triple fixed by ``mode_sel``: an excluded core never rejoins because no mode
        change is ever requested.
      - serious
      - An exclusion makes ``u_mode`` take a checkpoint at once.
-     - inject_triple (planned): one injected error, then all three vote again
+     - ``test=inject`` and ``test=spi``: one injected error, then all three vote again
    * - DR-11
      - An upset in a voted store-queue entry in dual mode: the two heads differ and no
        rule releases the store.
      - serious
      - Parity on each entry. Dual sends the head whose parity checks, triple the
        majority of active heads. Two good heads that differ stop the group.
-     - inject_dual and inject_triple (planned): queue-head injection, checking the bus
+     - ``test=inject``: queue-head injection, checking the bus
        write; store-protocol model
    * - DR-12
      - A disagreement on the last bundle before a checkpoint: the mode changes with an
@@ -106,21 +105,21 @@ testbench runs were being written when this table was made, so each is marked
      - serious
      - A disagreement cancels the pending change, and ``u_mode`` waits for it again
        after the recovery.
-     - inject_dual (planned): injection timed into the checkpoint wait; store-protocol
+     - ``test=replay``: injection timed into the checkpoint wait; store-protocol
        model
    * - DR-13
      - A dual rollback re-reads an uncached device with read side effects.
      - serious
      - ``u_mem`` keeps the group's last uncached read and returns it to the first
        re-executed load of that address.
-     - inject_dual (planned): FIFO-like device on ``mem_cs_n[1]``, injection after an
+     - ``test=replay``: FIFO-like device on ``mem_cs_n[1]``, injection after an
        uncached load; store-protocol model
    * - DR-14
      - A line trusted in triple stays trusted in ``u_cpu2`` while the pair updates
        memory in dual. Back in triple all three hit and ``u_cpu2`` returns the old value.
      - serious
      - A core leaving a group clears its trusted bits by the 64-cycle tag sweep.
-     - modes (planned): triple, dual with stores by the pair, triple again, load of
+     - ``test=modes``: triple, dual with stores by the pair, triple again, load of
        the stored word
    * - DR-15
      - The 784.48 µm tag macros do not fit the south regions (about 675 µm) or two
@@ -154,7 +153,7 @@ testbench runs were being written when this table was made, so each is marked
      - minor
      - Multicycle 3 for setup and 2 for hold, with a written reason and a testbench
        assertion of the sampling phase.
-     - sign-off timing; memwait (planned) with the assertion
+     - sign-off timing; the device's read window and the bus assertions in every run
    * - DR-20
      - The uncore fills the channel to about 63% before bus buffers.
      - minor
@@ -166,7 +165,7 @@ testbench runs were being written when this table was made, so each is marked
      - minor
      - The workload loop has at least 64 instructions, and the goal is 95% of the
        nominal rate.
-     - workload (planned)
+     - ``test=workload``
    * - R2-1
      - Independent: a core fills a line untrusted. Lockstep: a store to it misses as a
        group and goes to memory only. Independent again: the old line hits with the old
@@ -174,14 +173,14 @@ testbench runs were being written when this table was made, so each is marked
      - serious
      - A lockstep store that misses as a group invalidates a valid line of the same tag
        in each member.
-     - modes (planned); D-cache model
+     - ``test=modes``; D-cache model
    * - R2-2
      - Bundles already in the voter behind a mismatch are still voted, so the shadow
        state passes the failed instruction and the rollback skips it.
      - serious
      - After a rollback disagreement the voter rejects every later bundle of the group
        until the restart.
-     - inject_dual (planned); store-protocol model
+     - ``test=inject``; store-protocol model
    * - R2-3
      - One upset in a store-queue pointer leaves entries that are never sent, and the
        chip hangs at the next checkpoint.
@@ -189,24 +188,25 @@ testbench runs were being written when this table was made, so each is marked
      - Pointer parity raises a disagreement of that core. Exclusion or rollback empties
        its whole queue, and the others' voted stores drain before the restart. INJECT
        target 3 reaches the pointer.
-     - inject_triple and inject_dual (planned); store-protocol model
+     - ``test=inject`` (pointer injection); store-protocol model
    * - R2-4
      - The uncached replay gives the data of an earlier read to a new load of the same
        address.
      - serious
-     - The kept read is dropped once its load is accepted, when another uncached
-       address is read, or at a mode change. The model adds that it is never replayed
-       before its load's verdict and should survive a mode change (see Model checking).
-     - hazards and inject_dual (planned); store-protocol model
+     - The kept read is dropped once its load is accepted or when its keeper reads
+       another uncached address. It is never replayed before its load's verdict could
+       have come, and it survives a mode change, as the store-protocol model showed it
+       must (see Model checking).
+     - ``test=replay``; store-protocol model
    * - R2-5
      - Cache tags survive a reset, and a line written by a store hit whose store was
        lost with the queue, or left from power-up, hits.
      - serious
      - Every reset starts a 64-cycle valid-bit sweep before the first fetch.
-     - reset (planned); D-cache model
+     - ``test=reset``; D-cache model
    * - R2-6
      - Raising ``spi_cs_n`` right after the last bit resets the SPI request toggle, so
        the access is lost or made twice.
      - serious
      - The toggles and the held address and data are reset by ``rst_n`` only.
-     - spi (planned): frame ended soon after its last bit, checking exactly one access
+     - ``test=spi``: frame ended soon after its last bit, checking exactly one access
