@@ -81,9 +81,9 @@ D     I-cache tag compare and group hit, decode, register read, forwarding,
       macros' address pins.
 E     ALU, branch resolution with redirect, D-cache data and tag read, registered
       at the end of E.
-W     D-cache tag compare and group hit, load alignment, register write, store hit
-      written into the D-cache macros, store entered into the store queue, retire
-      register loaded.
+W     D-cache tag compare and group hit, load alignment, register write, store-hit
+      write request registered (the macros are written in the next cycle), store
+      entered into the store queue, retire register loaded.
 ===== ==========================================================================
 
 Three interlocks each hold an instruction in D for one cycle:
@@ -92,9 +92,19 @@ Three interlocks each hold an instruction in D for one cycle:
    instruction in E, because the address add in D cannot take a result from E.
 2. Any instruction waits while one of its operands is the destination of a load in E.
    It then takes the value forwarded from W.
-3. A load or store waits while a store is in E or W. The D-cache macros have one
-   port, and a store hit writes them at the end of W, so this keeps the write and a
-   later read off the same edge and makes the later access see the new data.
+3. A load or store waits while a store is in E, in W, or in the write cycle after W.
+   The D-cache macros have one port, and a store hit writes them at the end of that
+   write cycle, so this keeps the write and a later read off the same edge and makes
+   the later access see the new data.
+
+The group hits cross the chip twice in one cycle, from a core's tag compare to the
+group logic beside the voter and back into every member. They therefore reach only the
+registers that record an instruction's completion and the registered miss flags,
+never a macro pin, the next-PC logic or a stall. This is why the store-hit write waits
+for the cycle after W. A member can decode a different instruction from a line that
+misses in it alone and stall differently for that cycle, but the registered squash in
+the next cycle discards the same instructions in every member, and no instruction
+changes architectural state before it completes W.
 
 The stalls depend only on the instruction stream, so lockstep members take them in the
 same cycles. A taken branch costs two cycles. The instruction set, the CSR reads and
@@ -109,8 +119,8 @@ address bits 10 to 2. Tags sit in one ``RM_IHPSG13_1P_64x64_c2_bm_bist`` macro, 
 lines a word. Each 32-bit half holds the tag (address bits 31 to 11), a valid bit and a
 trusted bit, and is written alone through its bit mask.
 
-The D-cache is write-through without write allocation. A store in W is written into the
-data macro when the group hit is set. Otherwise a valid line of the same tag is
+The D-cache is write-through without write allocation. A store is written into the
+data macro in the cycle after W when the group hit was set in W. Otherwise a valid line of the same tag is
 invalidated in that core's own tag macro, whatever its trusted bit. A load miss squashes
 the load and every younger instruction, requests the line, and fetch restarts at the
 load once the fill has been written. A core's read waits until its own store queue is
@@ -407,7 +417,9 @@ cell area (estimate)       33,500 × 18.5 µm²        0.62 mm²
 
 The total contains about 600 delay cells for hold at the SRAM inputs. The store-queue
 depth ``SQ_DEPTH`` (2 to 8, planned 4) moves the count by about 600 cells an entry over
-the three cores, one 69-bit entry with its write and read multiplexers in each. The
+the three cores by this estimate, one 69-bit entry with its write and read multiplexers
+in each. The first synthesis measured about 1,100 cells an entry and 36,775 logic cells
+at four entries, so the depth is 2, which gives 34,522 (run record "Cell count and store-queue depth"). The
 count thus ranges from about 32,300 cells at depth 2 to 35,900 at depth 8. After the
 first synthesis the depth is set within its range to come nearest to 33,500. The
 average of 18.5 µm² a cell is an estimate. For scale, the scan flop

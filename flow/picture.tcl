@@ -9,4 +9,4 @@ gui::set_display_controls "Shape Types/Pins" visible false
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Layers/TopMetal1" visible true
 gui::set_display_controls "Layers/TopMetal2" visible true
-save_image -width 1600 $::env(LAYOUT_DIR)/placed.png
+save_image -width 1000 $::env(LAYOUT_DIR)/placed.png

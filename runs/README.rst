@@ -1,0 +1,22 @@
+Runs
+====
+
+Each row is a run that reached the named stage. Slack is at the slow corner with 5% OCV and
+0.25 ns setup uncertainty. Before the clock tree, hold and the forwarded clock's latency are
+not meaningful, and no run has reached global routing, so overflow and DRC count are not
+measured yet.
+
+=========================== ============ ========== ========== ======= ======== ===== ==================
+Run                         Stage        WNS (ns)   TNS (ns)   Hold    Overflow DRC   Area
+=========================== ============ ========== ========== ======= ======== ===== ==================
+first-synthesis             synthesis    n/a        n/a        n/a     n/a      n/a   36,775 logic cells
+store-queue-depth           synthesis    n/a        n/a        n/a     n/a      n/a   34,522 logic cells
+first-placement             placement    -5.53      n/a        n/a     n/a      n/a   56% of the core
+group-hit-registers         placement    -4.94      n/a        n/a     n/a      n/a   56% of the core
+unit-named-cells            placement    +0.66      0.00       n/a     n/a      n/a   56% of the core
+store-queue-two-entries     placement    +0.66      0.00       n/a     n/a      n/a   55% of the core
+=========================== ============ ========== ========== ======= ======== ===== ==================
+
+WNS and TNS are between registers. Paths at the pins are given in each record, because two
+of them are limited by how the board is modelled rather than by the design (see
+store-queue-two-entries).
