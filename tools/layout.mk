@@ -3,9 +3,8 @@
 BUILD ?= build
 LAYOUT_DIR ?= $(BUILD)/layout
 
-# until synthesis gives a netlist, a stand-in of the same top and size is placed with its own clock
-LAYOUT_NETLIST ?= $(if $(wildcard $(BUILD)/synth/kunming.v),$(BUILD)/synth/kunming.v,$(LAYOUT_DIR)/standin/standin.v)
-LAYOUT_SDC ?= $(if $(wildcard $(BUILD)/synth/kunming.v),constraints/func.sdc,$(LAYOUT_DIR)/standin/clock.sdc)
+LAYOUT_NETLIST ?= $(BUILD)/synth/kunming.v
+LAYOUT_SDC ?= constraints/func.sdc
 LAYOUT_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 LAYOUT_SRAM ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 LAYOUT_PYTHON ?= python3
@@ -33,7 +32,7 @@ LAYOUT_COMMON := flow/config.tcl flow/ownership.tcl tools/layout.mk
 .PHONY: floorplan place check-floorplan separation layout_clean FORCE_LAYOUT
 FORCE_LAYOUT:
 
-$(LAYOUT_DIR)/1_floorplan.md5: FORCE_LAYOUT
+$(LAYOUT_DIR)/1_floorplan.md5: $(LAYOUT_NETLIST) FORCE_LAYOUT
 	$(call layout_stamp,$(LAYOUT_NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl flow/pads.tcl flow/pad_ring.txt flow/macros.tcl flow/regions.tcl)
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.md5
