@@ -33,7 +33,7 @@ model:
 
 # sign-off checks that need only the sources
 signoff-fast:
-	signoff run signoff/kunming.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/fast
+	signoff run signoff/kunming.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/fast
 
 # constraints and taps of the placed design
 early: $(BUILD)/layout/placed.def

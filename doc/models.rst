@@ -178,17 +178,16 @@ check.
 Findings
 --------
 
-These findings concern the interface chapters:
+The models found two faults in the first version of the interface chapters, both now
+fixed there and in the RTL:
 
-* Interface chapter, section Redundancy modes: "The kept data is dropped ... at a mode
-  change" lets a rollback followed at once by a waiting mode change read a device a
-  second time (case 5). The kept read should survive the mode change and belong to the
-  requester that contains ``u_cpu0``.
-* The same section does not say that the kept read must not be replayed before the
-  verdict on its load. The RTL waits a fixed eight cycles after the last fill or replay
-  for this, which covers the four or five cycles from the last fill word to the
-  acceptance. The model waits for the verdict itself.
-* Neither chapter says which requester may use the kept read. A core running alone in
-  dual mode (``u_cpu2``) must neither be answered from it nor drop it.
-* Unit interfaces, section ``mode_ctrl``, does not say that an exclusion empties the
-  minority core's whole queue (``sq_clear`` with ``flush``). The RTL does so.
+* The kept uncached read was dropped at a mode change, so a rollback followed at once by
+  a waiting mode change read a device a second time (case 5). It now survives the mode
+  change, and only the group, or ``u_cpu0`` alone in independent mode, keeps it.
+* Nothing said that the kept read must not be replayed before the verdict on its own
+  load could arrive. The RTL waits a fixed eight cycles after the last fill or replay,
+  which covers the four to six cycles from the last fill word to the acceptance; the
+  model waits for the verdict itself.
+
+The unit interfaces now also state that an exclusion empties the minority core's whole
+queue (``sq_clear`` with ``flush``), as the RTL does.
