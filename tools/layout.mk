@@ -67,7 +67,7 @@ $(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/5_place.md5
 	cat $(LAYOUT_DIR)/place_timing.rpt
 	cd $(LAYOUT_DIR) && QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) openroad -no_init -exit $(CURDIR)/flow/picture.tcl > picture.log 2>&1
 
-$(LAYOUT_DIR)/placed.def: $(LAYOUT_DIR)/5_place.odb
+$(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.v $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/5_place.odb
 
 floorplan: $(LAYOUT_DIR)/3_pdn.odb
 
