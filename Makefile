@@ -44,7 +44,7 @@ signoff:
 	signoff run signoff/kunming.toml
 
 # what ci runs on every landing
-ci: cases-check signoff-fast place eqcheck early check-floorplan separation
+ci: cases-check signoff-fast place eqcheck early check-floorplan separation scan-flush xcheck
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/eqcheck $(BUILD)/signoff $(BUILD)/bench
@@ -52,3 +52,4 @@ clean:
 include tools/synth.mk
 include tools/layout.mk
 include tools/eqcheck.mk
+include tools/sim.mk
