@@ -149,7 +149,8 @@ Disagreements:
 * Triple without majority, and dual mismatch: the group rolls back to the shadow
   state, which holds the state after the last accepted instruction. No bundle after
   the disagreement is accepted, and no store after it leaves the chip.
-* A store in dual mode goes out from the queue head whose parity checks. Two heads
+* A store in dual mode goes out from the queue head whose parity checks, and so does a
+  store in triple mode while one core is excluded and two members remain. Two heads
   that both check and differ, and a double error in the shadow state, stop the
   group and set IRQ.uncorrectable until reset.
 

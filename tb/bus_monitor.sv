@@ -12,6 +12,8 @@ module bus_monitor (
 );
 
   int errors;
+  bit checking;
+  int off_edge_changes;
   int line_reads;
   int word_reads;
   int stores;
@@ -43,6 +45,8 @@ module bus_monitor (
 
   initial begin
     errors = 0;
+    checking = 1;
+    off_edge_changes = 0;
     line_reads = 0;
     word_reads = 0;
     stores = 0;
@@ -56,6 +60,7 @@ module bus_monitor (
   end
 
   function automatic void fail(string message);
+    if (!checking) return;
     $display("BENCH FAIL bus: %s at %0.1f ns", message, $realtime);
     errors++;
   endfunction
@@ -79,10 +84,14 @@ module bus_monitor (
     if (reset_seen && reset_cycles > 4) begin
       bit fell;
       fell = previous_mem_clk && !mem_clk;
-      if (!fell && ({mem_cs_n, mem_we_n, mem_ale} != {previous_cs_n, previous_we_n, previous_ale}))
+      if (!fell && ({mem_cs_n, mem_we_n, mem_ale} != {previous_cs_n, previous_we_n, previous_ale})) begin
+        off_edge_changes++;
         fail("bus control output changed away from a falling mem_clk edge");
-      if (!fell && chip_drives && previous_chip_drives && mem_ad != previous_ad)
+      end
+      if (!fell && chip_drives && previous_chip_drives && mem_ad != previous_ad) begin
+        off_edge_changes++;
         fail("mem_ad changed away from a falling mem_clk edge");
+      end
 
       if (mem_ale && !previous_ale && previous_cs_n == 2'b11) ale_rise_cycle = cycle;
       if (mem_cs_n == 2'b11 && previous_cs_n != 2'b11) cs_rise_cycle = cycle;

@@ -19,6 +19,7 @@ module kunming_tb;
   localparam logic [6:0] REG_CYCLE = 7'h10;
 
   localparam logic [31:0] ID_VALUE = 32'h4B4D_0100;
+  localparam logic [31:0] SCRATCH = 32'h8000_1000;
   localparam logic [31:0] CONTROL_MONITOR = 32'h8;
 
   localparam int IRQ_UNCORRECTABLE = 3;
@@ -226,6 +227,26 @@ module kunming_tb;
         device.memory[36] = 32'h0000_006F;
         device.memory[32'h4100 >> 2] = 32'h0D06_0D06;
         device.memory[32'h4110 >> 2] = 32'hBAD0_BAD0;
+      end
+      // every hart stores cycleh to scratch 0x10 + 4 * hart, harts 1 and 2 then park; hart 0
+      // stores the pins to scratch 0 as a5 and, once gpio[0] is high, a5 again to scratch 4
+      "join": begin
+        device.memory[0] = 32'hFFFF_F0B7;
+        device.memory[1] = 32'h8000_11B7;
+        device.memory[2] = 32'hF140_2173;
+        device.memory[3] = 32'hC800_23F3;
+        device.memory[4] = 32'h0021_1213;
+        device.memory[5] = 32'h0032_0233;
+        device.memory[6] = 32'h0072_2823;
+        device.memory[7] = 32'h0201_1063;
+        device.memory[8] = 32'h0000_A783;
+        device.memory[9] = 32'h00F1_A023;
+        device.memory[10] = 32'h0000_A303;
+        device.memory[11] = 32'h0013_7313;
+        device.memory[12] = 32'hFE03_0CE3;
+        device.memory[13] = 32'h00F1_A223;
+        device.memory[14] = 32'h0000_006F;
+        device.memory[15] = 32'h0000_006F;
       end
       default: fail($sformatf("no built-in program %s", name));
     endcase
@@ -447,6 +468,26 @@ module kunming_tb;
     return 32'h8000_0000 | (target << 24) | (core << 20) | (word << 16) | bit_number;
   endfunction
 
+  function automatic int count_writes(logic [31:0] address);
+    int count;
+    count = 0;
+    foreach (device.writes[i])
+      if (device.writes[i].target == 1 && device.writes[i].address == address) count++;
+    return count;
+  endfunction
+
+  task automatic wait_write(input logic [31:0] address, input int limit);
+    longint start;
+    start = cycle;
+    while (count_writes(address) == 0) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("no store to %08h", address));
+        return;
+      end
+    end
+  endtask
+
   // bus write multisets
 
   typedef logic [71:0] write_list_t [$];
@@ -613,6 +654,46 @@ module kunming_tb;
     check_expected(case_name, "phases");
     for (int hart = 0; hart < 3; hart++)
       if (device.done_count[hart] != 1) fail($sformatf("hart %0d stored DONE %0d times", hart, device.done_count[hart]));
+
+    test_join();
+  endtask
+
+  // u_cpu0 reads the pins before the join and stores them after it, with the pins changed in
+  // between, so a group that restarted from any state but u_cpu0's stores other pins
+  task automatic test_join();
+    $display("cycleh in every core after reset");
+    load_builtin("join");
+    gpio_enable = 16'hFFFF;
+    gpio_drive = 16'hA500;
+    reset_chip(2'(0));
+    wait_write(SCRATCH, 5000);
+    for (int hart = 0; hart < 3; hart++) begin
+      wait_write(SCRATCH + 32'h10 + 4 * hart, 2000);
+      if (device.scratch[4 + hart] !== 0)
+        fail($sformatf("hart %0d read cycleh %08h soon after reset", hart, device.scratch[4 + hart]));
+    end
+
+    $display("independent to triple: the group continues from u_cpu0");
+    gpio_drive = 16'h5A00;
+    spi_write(REG_CONTROL, CONTROL_MONITOR | 1 | (2 << 1));
+    wait_mode(2, 20000);
+    expect_irq(4'b0010, "join");
+    clear_irq(4'b0010);
+
+    $display("shadow word x15 upset before a resync");
+    spi_write(REG_INJECT, inject_word(INJECT_SHADOW, 0, 15, 6));
+    spi_write(REG_INJECT, inject_word(INJECT_RETIRE, 1, 0, 2));
+    clocks(300);
+    expect_irq(4'b0001, "x15 upset and resync");
+    clear_irq(4'b0001);
+
+    gpio_drive[0] = 1'b1;
+    wait_write(SCRATCH + 4, 2000);
+    if (device.scratch[1] !== 32'h0000_A500)
+      fail($sformatf("group stored a5 = %08h, u_cpu0 read a500 before the join", device.scratch[1]));
+    if (count_writes(SCRATCH) != 1) fail($sformatf("u_cpu0's pin reading was stored %0d times", count_writes(SCRATCH)));
+    expect_irq(4'b0000, "after the join");
+    gpio_enable = 0;
   endtask
 
   task automatic wait_fetch_any(input int limit);
@@ -848,6 +929,39 @@ module kunming_tb;
     check_expected(case_name, mode_names[1]);
     if (device.fifo_reads != reads)
       fail($sformatf("DR-12: FIFO read %0d times, %0d without faults", device.fifo_reads, reads));
+
+    // The pair waits on the held FIFO read and accepts no bundle, so the PC word keeps its
+    // upset until the rollback scrubs it.
+    $display("shadow PC word upset before a rollback");
+    load_case(case_name);
+    reset_chip(2'(1));
+    device.hold_address = 32'h8000_0000;
+    hold_next(HOLD_WORD, 20000);
+    device.hold_address = '1;
+    spi_write(REG_INJECT, inject_word(INJECT_SHADOW, 0, 0, 4));
+    spi_write(REG_INJECT, inject_word(INJECT_RETIRE, 1, 0, 2));
+    device.release_hold();
+    check_replay(reads, 1, limit);
+    expect_irq(4'b0001, "shadow PC upset and rollback");
+
+    $display("shadow double error stops the pair");
+    load_case(case_name);
+    reset_chip(2'(1));
+    wait_for_done(2, limit);
+    device.hold_address = 32'h8000_0000;
+    hold_next(HOLD_WORD, 20000);
+    device.hold_address = '1;
+    spi_write(REG_INJECT, inject_word(INJECT_SHADOW, 0, 8, 3));
+    spi_write(REG_INJECT, inject_word(INJECT_SHADOW, 0, 8, 10));
+    spi_write(REG_INJECT, inject_word(INJECT_RETIRE, 1, 0, 2));
+    device.release_hold();
+    clocks(2000);
+    if (device.done_mask[0]) fail("the pair finished after a double error in its shadow state");
+    spi_read(REG_STATUS, status);
+    if (!status[11]) fail($sformatf("STATUS %08h without group stopped after a shadow double error", status));
+    expect_irq(4'b1001, "shadow double error");
+    clear_irq(4'b1001);
+    expect_irq(4'b1000, "uncorrectable after a clear");
   endtask
 
   // DR-08, DR-09, DR-10, review case 6
@@ -976,11 +1090,32 @@ module kunming_tb;
     logic [31:0] value;
     int limit;
     int started;
+    int off_edge;
     string boot_image;
     limit = 100000;
     boot_image = {case_name, "_boot"};
     void'($value$plusargs("stream_limit=%d", limit));
     void'($value$plusargs("boot_image=%s", boot_image));
+
+    // The clock gates pass every clk edge while their test enable scan_en is high, so the bus
+    // pin registers no longer wait for the edge at which mem_clk falls. The bus is not checked
+    // in this window, and the program is loaded again after it.
+    $display("scan_en high with test_mode low reaches the clock gates");
+    load_builtin("refetch");
+    monitor.checking = 0;
+    device.checking = 0;
+    off_edge = monitor.off_edge_changes;
+    scan_en = 1;
+    reset_chip(2'(0));
+    clocks(300);
+    #(period_ns * 0.37);
+    rst_n = 0;
+    scan_en = 0;
+    clocks(2);
+    monitor.checking = 1;
+    device.checking = 1;
+    if (monitor.off_edge_changes == off_edge)
+      fail("bus pins changed only where mem_clk falls while scan_en was high");
 
     $display("rst_n asserted with the bus busy and an SPI frame running");
     load_builtin("refetch");

@@ -59,6 +59,7 @@ module memory_device (
   int           held_reads;
   int           held_writes;
   int           errors;
+  bit           checking;
 
   phase_t      phase;
   int          address_count;
@@ -89,11 +90,13 @@ module memory_device (
     started = 0;
     finished = 0;
     errors = 0;
+    checking = 1;
     for (int i = 0; i < WORDS; i++) memory[i] = 0;
     clear_io();
   end
 
   function automatic void fail(string message);
+    if (!checking) return;
     $display("BENCH FAIL memory device: %s at %0.1f ns", message, $realtime);
     errors++;
   endfunction
