@@ -7,6 +7,11 @@ synth = "build/synth/kunming.v"
 def = "build/layout/final.def"
 gds = "build/layout/final.gds"
 
+# the views the layout was built with: the flow's platform, with the bond pad
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+
 # corners, with the pad cells' libraries at the matching core supply
 [[corner]]
 name = "slow_1p08V_125C"
@@ -66,3 +71,20 @@ reason = "the reset pin is asserted asynchronously and released through a two-st
 scheme = "synchroniser"
 from = ["gpio*", "upset_in", "mode_sel*"]
 reason = "board pins with no timing relation to clk"
+
+# spi register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spi.u_frame.read_toggle", "u_spi.u_frame.write_toggle"]
+reason = "each SPI request toggles once a frame and the clk side takes it through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi.u_frame.command_address", "u_spi.u_frame.write_data"]
+reason = "the held address and data change only at a frame's last edge, and the clk side reads them after the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_spi.snapshot"]
+to = ["u_spi.u_frame.spi_miso"]
+reason = "the clk side loads the snapshot during the turnaround byte, 533 ns before the spi side shifts it out, and it holds until the frame ends"
