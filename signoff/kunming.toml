@@ -88,3 +88,9 @@ scheme = "other"
 from = ["u_spi.snapshot"]
 to = ["u_spi.u_frame.spi_miso"]
 reason = "the clk side loads the snapshot during the turnaround byte, 533 ns before the spi side shifts it out, and it holds until the frame ends"
+
+# scan flops and chains come from the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "the layout swaps flops for scan flops and stitches them into eight chains after synthesis; they shift only while scan_en is high"
