@@ -398,8 +398,10 @@ Test
 Full scan uses eight chains: two in each core region and two in the rest. Scan inputs
 are ``gpio[7:0]`` and scan outputs ``gpio[15:8]``, controlled by ``scan_en`` and
 ``test_mode``. Shift runs at 25 MHz. In test mode the SPI domain is clocked from
-``clk`` through ``clock_mux``, reset comes straight from the pad, and the SRAM test
-ports stay idle. Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, and their
+``clk`` through ``clock_mux``, and the SRAM test ports stay idle. The two flops of the
+reset synchronizer stay out of the chains: with ``rst_n`` held high they keep the logic
+out of reset while the chains shift, and the tester resets the chip through ``rst_n``
+and the synchronizer as in use. Every other flop is a scan flop. Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, and their
 test enable is ``scan_en``.
 
 Size

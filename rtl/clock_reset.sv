@@ -35,8 +35,9 @@ module clock_reset (
     .q(reset_released)
   );
 
-  // scan takes reset straight from the pad
-  assign rst_sync_n = test_mode ? rst_n : reset_released;
+  // The synchronizer stays out of the scan chains, so with rst_n held high it keeps the logic out
+  // of reset while the chains shift, and the raw pin never reaches another register.
+  assign rst_sync_n = reset_released;
 
   // spi resets
   assign spi_rst_n = rst_n;
@@ -73,7 +74,7 @@ module clock_reset (
     end
   end
 
-  // scan_en is not needed here because test_mode alone selects the scan clock and reset
+  // scan_en is not needed here because test_mode alone selects the scan clock
   logic unused_scan_en;
   assign unused_scan_en = scan_en;
 
