@@ -46,6 +46,12 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$master getName]
+
+  # the reset synchronizer holds reset released while the chains shift
+  if {[string match u_clkrst.u_reset_sync.* [$inst getName]]} {
+    lappend kept "[$inst getName] ($name)"
+    continue
+  }
   if {![dict exists $scan_twins $name]} {
     lappend kept "[$inst getName] ($name)"
     continue

@@ -363,6 +363,11 @@ def main():
                   if component["master"].startswith("sg13g2_sdf") and name not in stitched]
     if unstitched:
         misses.append("%d scan flops in no chain, such as %s" % (len(unstitched), unstitched[0]))
+    # full scan: every flop but the reset synchronizer's two is a scan flop
+    plain = [name for name, component in components.items()
+             if re.match(r"sg13g2_df", component["master"]) and not name.startswith("u_clkrst.u_reset_sync.")]
+    if plain:
+        misses.append("%d flops are not scan flops, such as %s" % (len(plain), plain[0]))
     report(misses)
 
 

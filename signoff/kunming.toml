@@ -62,6 +62,12 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 # asynchronous pins
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_spi.u_frame.*"]
+reason = "the SPI frame logic and its request toggles are reset straight from rst_n and spi_cs_n, and released by the falling spi_cs_n at least 20 ns before the first spi_sck edge; spi_sck runs only inside a frame, so a release never meets an edge"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
