@@ -15,6 +15,7 @@ first-placement             placement    -5.53      n/a        n/a     n/a      
 group-hit-registers         placement    -4.94      n/a        n/a     n/a      n/a   56% of the core
 unit-named-cells            placement    +0.66      0.00       n/a     n/a      n/a   56% of the core
 store-queue-two-entries     placement    +0.66      0.00       n/a     n/a      n/a   55% of the core
+reset-sync-out-of-scan      placement    -0.03      n/a        n/a     n/a      n/a   55% of the core
 =========================== ============ ========== ========== ======= ======== ===== ==================
 
 WNS and TNS are between registers. Paths at the pins are given in each record, because two
