@@ -39,9 +39,9 @@ signoff-fast:
 early: $(BUILD)/layout/placed.def
 	signoff run signoff/kunming.toml --early $(BUILD)/layout/placed.def --out $(BUILD)/signoff/early
 
-# whole sign-off on the routed chip
-signoff:
-	signoff run signoff/kunming.toml
+# whole sign-off on the routed chip, and the project's own checks
+signoff: gds scan-flush xcheck separation
+	signoff run signoff/kunming.toml -j $(THREADS)
 
 # what ci runs on every landing
 ci: cases-check signoff-fast place eqcheck early check-floorplan separation scan-flush xcheck

@@ -21,7 +21,8 @@ set site CoreSite
 set io_length 180
 set bond_pad_size 70
 set seal_ring_offset 70
-set ring_margin 20
+# two 8 um rings with 3 um between them, 4 um off the core, and 1 um to spare before the pads
+set ring_margin 24
 set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 
 # macros and regions

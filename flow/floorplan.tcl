@@ -42,6 +42,10 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2, core from area %.1f um
 puts [format "floorplan: core %.2f um, die %.1f um, utilization %.3f" \
   $core_size $die_size [expr {($cell_area + $macro_area) / ($core_size * $core_size)}]]
 
+set die_file [open $::env(LAYOUT_DIR)/die_size.txt w]
+puts $die_file $die_size
+close $die_file
+
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_size $die_size] \
   -core_area [list $core_origin_x $core_origin_y [expr {$core_origin_x + $core_size}] [expr {$core_origin_y + $core_size}]]

@@ -1,0 +1,27 @@
+source $::env(FLOW_DIR)/config.tcl
+source $::env(FLOW_DIR)/stages.tcl
+read_db $::env(LAYOUT_DIR)/8_route.odb
+read_built_constraints $::env(SDC)
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers
+
+# every supply pin on its net, fill cells too
+global_connect
+set open_pins 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_pins
+    }
+  }
+}
+if {$open_pins > 0} {
+  error "$open_pins supply pins unconnected"
+}
+
+# The database and DEF are written ahead of any extraction, which would drop the router's patches.
+write_db $::env(LAYOUT_DIR)/9_final.odb
+write_def $::env(LAYOUT_DIR)/9_final.def
+file copy -force $::env(LAYOUT_DIR)/9_final.def $::env(LAYOUT_DIR)/final.def
+write_verilog $::env(LAYOUT_DIR)/final.v
+write_verilog -include_pwr_gnd $::env(LAYOUT_DIR)/final_supplies.v
