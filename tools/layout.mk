@@ -81,3 +81,89 @@ separation: $(LAYOUT_DIR)/5_place.odb
 
 layout_clean:
 	rm -f $(LAYOUT_DIR)/*.odb $(LAYOUT_DIR)/*.def $(LAYOUT_DIR)/*.md5 $(LAYOUT_DIR)/*.log $(LAYOUT_DIR)/*.rpt $(LAYOUT_DIR)/*.png $(LAYOUT_DIR)/scan_chains.txt
+
+# clock tree, routing and GDS
+
+# timing of a saved stage at each corner, one corner to a session
+define layout_report
+	for corner in slow fast; do \
+	  STAGE=$(1) CORNER=$$corner $(LAYOUT_ENV) $(LAYPNR) flow/report.tcl > $(LAYOUT_DIR)/report_$(1)_$$corner.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/report_$(1)_$$corner.log; exit 1; }; \
+	done
+	@paste $(LAYOUT_DIR)/$(1)_slow.rpt $(LAYOUT_DIR)/$(1)_fast.rpt
+endef
+
+LAYOUT_ROUTE_COMMON := $(LAYOUT_SDC) $(LAYOUT_COMMON) flow/stages.tcl flow/report.tcl
+
+$(LAYOUT_DIR)/6_cts.md5: $(LAYOUT_DIR)/5_place.odb FORCE_LAYOUT
+	$(call layout_stamp,$< $(LAYOUT_ROUTE_COMMON) flow/cts.tcl)
+
+$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/6_cts.md5
+	$(call layout_stage,cts)
+	$(call layout_report,6_cts)
+
+$(LAYOUT_DIR)/7_groute.md5: $(LAYOUT_DIR)/6_cts.odb FORCE_LAYOUT
+	$(call layout_stamp,$< $(LAYOUT_ROUTE_COMMON) flow/groute.tcl)
+
+# the stage stops on an overflow and on timing too far off for detailed routing
+$(LAYOUT_DIR)/7_groute.odb: $(LAYOUT_DIR)/7_groute.md5
+	$(call layout_stage,groute)
+	$(call layout_report,7_groute)
+
+$(LAYOUT_DIR)/8_route.md5: $(LAYOUT_DIR)/7_groute.odb FORCE_LAYOUT
+	$(call layout_stamp,$< $(LAYOUT_ROUTE_COMMON) flow/route.tcl)
+
+$(LAYOUT_DIR)/8_route.odb: $(LAYOUT_DIR)/8_route.md5
+	$(call layout_stage,route)
+	@cat $(LAYOUT_DIR)/route_summary.rpt
+
+$(LAYOUT_DIR)/9_final.md5: $(LAYOUT_DIR)/8_route.odb FORCE_LAYOUT
+	$(call layout_stamp,$< $(LAYOUT_ROUTE_COMMON) flow/finish.tcl flow/route_picture.tcl)
+
+$(LAYOUT_DIR)/9_final.odb: $(LAYOUT_DIR)/9_final.md5
+	$(call layout_stage,finish)
+	$(call layout_report,9_final)
+	cd $(LAYOUT_DIR) && QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) openroad -no_init -exit $(CURDIR)/flow/route_picture.tcl > route_picture.log 2>&1
+
+$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/9_final.odb
+
+# markers of the router's checker, antennas and opens fail the routed design; supply markers are listed apart
+route-check: $(LAYOUT_DIR)/8_route.odb
+	@cat $(LAYOUT_DIR)/route_summary.rpt
+	@awk '$$1 != "grid_markers" && $$2 != 0 { bad = 1 } END { exit bad }' $(LAYOUT_DIR)/route_summary.rpt
+
+# seal ring, cells and fill; the GDS is kept when the density check fails, and its stamp is
+# dropped so that the next call checks again
+LAYOUT_KLAYOUT_PATH ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+
+# the die size comes from the floorplan stage
+$(LAYOUT_DIR)/sealring.md5: $(LAYOUT_DIR)/1_floorplan.odb FORCE_LAYOUT
+	@mkdir -p $(@D)
+	@echo $$(cat $(LAYOUT_DIR)/die_size.txt) $(LAYOUT_KLAYOUT_PATH) | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LAYOUT_DIR)/sealring.gds: $(LAYOUT_DIR)/sealring.md5
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(LAYOUT_KLAYOUT_PATH) klayout -n sg13g2 -zz \
+	  -r $(LAYOUT_KLAYOUT_PATH)/tech/scripts/sealring.py \
+	  -rd width=$$(cat $(LAYOUT_DIR)/die_size.txt) -rd height=$$(cat $(LAYOUT_DIR)/die_size.txt) \
+	  -rd output=$(abspath $@) > $(LAYOUT_DIR)/sealring.log 2>&1
+
+$(LAYOUT_DIR)/gds.md5: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/sealring.gds FORCE_LAYOUT
+	$(call layout_stamp,$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/sealring.gds scripts/gds_merge.py scripts/gds_fill.py tools/layout.mk)
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.md5
+	$(LAYOUT_PYTHON) scripts/gds_merge.py --def $(LAYOUT_DIR)/final.def --platform $(LAYOUT_PLATFORM) \
+	  --sram $(LAYOUT_SRAM) --seal $(LAYOUT_DIR)/sealring.gds --out $(LAYOUT_DIR)/merged.gds
+	$(LAYOUT_PYTHON) scripts/gds_fill.py --gds $(LAYOUT_DIR)/merged.gds --platform $(LAYOUT_PLATFORM) --out $@ \
+	  --report $(LAYOUT_DIR)/density.rpt || { cat $(LAYOUT_DIR)/density.rpt; rm -f $(LAYOUT_DIR)/gds.md5; exit 1; }
+	cat $(LAYOUT_DIR)/density.rpt
+
+.PHONY: cts groute route gds route-check
+
+cts: $(LAYOUT_DIR)/6_cts.odb
+
+groute: $(LAYOUT_DIR)/7_groute.odb
+
+route: $(LAYOUT_DIR)/9_final.odb
+
+gds: $(LAYOUT_DIR)/final.gds
