@@ -46,8 +46,9 @@ estimate_parasitics -placement
 # The bus registers sit behind the launch gate and its buffer, about 1 ns later than the mem_clk
 # register at the slow corner, so their outputs reach the pins late against the forwarded clock.
 # Three delay cells ahead of the mem_clk register centre the window (1.0 ns slow, 0.45 ns fast).
-set forward_register [$block findInst {u_clkrst.mem_clk_out$_DFF_PP0_}]
-set forward_clock [get_pins {u_clkrst.mem_clk_out$_DFF_PP0_/CLK}]
+set forward_name [get_full_name [lindex [get_cells {u_clkrst.mem_clk_out*}] 0]]
+set forward_register [$block findInst $forward_name]
+set forward_clock [get_pins $forward_name/CLK]
 lassign [$forward_register getLocation] x y
 foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1} {
   set delay [insert_buffer -buffer_cell $cell -load_pins $forward_clock -buffer_name mem_clk_delay \
