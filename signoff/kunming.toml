@@ -54,6 +54,12 @@ output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 10000
 
+# The pads' Liberty limits on their pad pins lie below the board's 10 pF load, though their
+# tables reach it; the outside pins are held to the tables' range instead.
+[[timing.macro_pin]]
+name = ["u_pad_*.u_cell/pad"]
+reason = "a pad pin drives or receives the 10 pF board load, which the pad's own capacitance and slew limits do not allow for; its delay tables cover it"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
@@ -97,6 +103,6 @@ reason = "the clk side loads the snapshot during the turnaround byte, 533 ns bef
 
 # scan flops and chains come from the layout flow
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
-reason = "the layout swaps flops for scan flops and stitches them into eight chains after synthesis; they shift only while scan_en is high"
+reason = "the layout swaps flops for scan flops and stitches them into eight chains after synthesis, whose ends reach gpio[15:8] through the test muxes; they act only while scan_en or test_mode is high, and the scan flush tests them"
