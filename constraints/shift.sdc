@@ -16,11 +16,11 @@ set_timing_derate -late 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
 set_load 10.0 [all_outputs]
 
-# The tester drives every input and reads every output on clk at the pins. Inputs change a quarter
-# period after the rising edge, and outputs are read a quarter period before the next one.
+# The tester drives every input and reads every output on clk at the pins. Inputs change between 5 ns
+# and a quarter period after the rising edge, and outputs are read a quarter period before the next.
 set tester_inputs [get_ports {rst_n mode_sel[*] upset_in spi_sck spi_cs_n spi_mosi gpio[*] mem_ad[*] mem_wait}]
 set tester [list -clock clk]
 set_input_delay {*}$tester -max 10.0 $tester_inputs
-set_input_delay {*}$tester -min 0.0 $tester_inputs
+set_input_delay {*}$tester -min 5.0 $tester_inputs
 set_output_delay {*}$tester -max 10.0 [all_outputs]
 set_output_delay {*}$tester -min 0.0 [all_outputs]

@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each row is a run that reached the named stage. Slack is at the slow corner with 5% OCV and
-0.25 ns setup uncertainty. Before the clock tree, hold and the forwarded clock's latency are
-not meaningful, and no run has reached global routing, so overflow and DRC count are not
-measured yet.
+Each row is a run that reached the named stage. Slack is between registers at the slow corner
+with 5% OCV and 0.25 ns setup uncertainty; hold is the worse of the slow and fast corners.
+Before the clock tree, hold and the forwarded clock's latency are not meaningful. Overflow is
+global routing's (none means that every edge kept free tracks); DRC is the router checker's
+marker count.
 
 =========================== ============ ========== ========== ======= ======== ===== ==================
 Run                         Stage        WNS (ns)   TNS (ns)   Hold    Overflow DRC   Area
@@ -16,6 +17,8 @@ group-hit-registers         placement    -4.94      n/a        n/a     n/a      
 unit-named-cells            placement    +0.66      0.00       n/a     n/a      n/a   56% of the core
 store-queue-two-entries     placement    +0.66      0.00       n/a     n/a      n/a   55% of the core
 reset-sync-out-of-scan      placement    -0.03      n/a        n/a     n/a      n/a   55% of the core
+first-routed-chip           routed       +0.03      n/a        +0.03   none     4,286 die 2,380 µm
+routed-after-ring-margin    routed       -0.08      n/a        +0.04   none     0     die 2,390 µm
 =========================== ============ ========== ========== ======= ======== ===== ==================
 
 WNS and TNS are between registers. Paths at the pins are given in each record, because two

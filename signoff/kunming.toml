@@ -44,12 +44,12 @@ modes = ["func"]
 period_ns = 25.0
 uncertainty_ns = [0.05, 0.25]
 
-# scan shift: the tester drives inputs a quarter period after the edge and reads outputs a quarter
-# period before the next
+# scan shift: the tester drives inputs 5 ns to a quarter period after the edge and reads outputs a
+# quarter period before the next
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 10.0]
+input_ns = [5.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 10000

@@ -1,0 +1,38 @@
+First sign-off run
+==================
+
+The routed chip of the run "Routed chip with the wider ring margin" went through the whole
+sign-off command in both modes (``signoff run signoff/kunming.toml``). A first run without the
+decks showed three configuration faults, which were mended before the recorded run: the
+comparisons with the RTL held only ``scan_en`` low, so the test muxes that bring the chain ends
+to ``gpio[15:8]`` differed (now ``test_mode`` is held too); the pads' pad pins were judged by
+their own Liberty limits under the 10 pF board load (now listed as pins facing the board); and
+the shift-mode tester delays counted from the mean clock arrival instead of the pin edge.
+
+What passes: lock, design, size, structure, crossings, bench, coverage, mutants, equivalence
+with the synthesized netlist and with the RTL, grid, antenna, parasitics, corners, macros,
+constrained, exceptions, sdc, power and static IR drop (0.38%, limit 3%).
+
+What misses, with its figure (each has a row in ``signoff/pending`` or ``tb/pending``):
+
+================================= ======================= =============================================
+Item                              Figure                  Cause
+================================= ======================= =============================================
+setup, func, every corner         -19.7 ns slow           inout pins under the port model (10 pF driven
+                                                          by sg13g2_buf_4); -0.08 ns between registers
+electrical capacitance            10.4 pF on 1.2 pF       the same port model on gpio and mem_ad
+output hold, func slow and typ    -1.53 ns, -0.29 ns      mem_ad enable arcs through the pad differ by
+                                                          2.5 ns against a 3.0 ns window
+output setup, func slow           -0.060 ns               mem_we_n against the falling mem_clk
+recovery, func slow               -0.026 ns               reset synchronizer to three SPI clears
+hold, shift                       up to -0.31 ns          SPI frame registers on clk in shift; the
+                                                          flow repairs hold in func only
+clock port skew                   0.555 ns (0.5)          memory bus sampling registers
+clock slew at typical             414 ps (150)            clock gates driving up to 205 flops
+placement legal                   255 fill cells          fill straddles the region edges
+routing top layer                 43 pad pin shapes       bond pads' TopMetal2 pins (tool)
+gatesim, final netlist            reset run               the bench's scan_en window assumes RTL
+================================= ======================= =============================================
+
+Figures from ``build/signoff/kunming/report.json`` of the recorded run; the first run without
+decks gave the same timing figures in the functional mode.
