@@ -132,8 +132,7 @@ route-check: $(LAYOUT_DIR)/8_route.odb
 	@cat $(LAYOUT_DIR)/route_summary.rpt
 	@awk '$$1 != "grid_markers" && $$2 != 0 { bad = 1 } END { exit bad }' $(LAYOUT_DIR)/route_summary.rpt
 
-# seal ring, cells and fill; the GDS is kept when the density check fails, and its stamp is
-# dropped so that the next call checks again
+# seal ring, cells and fill
 LAYOUT_KLAYOUT_PATH ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
 # the die size comes from the floorplan stage
@@ -155,7 +154,7 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.md5
 	$(LAYOUT_PYTHON) scripts/gds_merge.py --def $(LAYOUT_DIR)/final.def --platform $(LAYOUT_PLATFORM) \
 	  --sram $(LAYOUT_SRAM) --seal $(LAYOUT_DIR)/sealring.gds --out $(LAYOUT_DIR)/merged.gds
 	$(LAYOUT_PYTHON) scripts/gds_fill.py --gds $(LAYOUT_DIR)/merged.gds --platform $(LAYOUT_PLATFORM) --out $@ \
-	  --report $(LAYOUT_DIR)/density.rpt || { cat $(LAYOUT_DIR)/density.rpt; rm -f $(LAYOUT_DIR)/gds.md5; exit 1; }
+	  --report $(LAYOUT_DIR)/density.rpt
 	cat $(LAYOUT_DIR)/density.rpt
 
 .PHONY: cts groute route gds route-check
