@@ -11,7 +11,8 @@ the shift-mode tester delays counted from the mean clock arrival instead of the 
 
 What passes: lock, design, size, structure, crossings, bench, coverage, mutants, equivalence
 with the synthesized netlist and with the RTL, grid, antenna, parasitics, corners, macros,
-constrained, exceptions, sdc, power and static IR drop (0.38%, limit 3%).
+constrained, exceptions, sdc, power (90.1 mW on the workload), static IR drop (0.38%, limit
+3%) and LVS.
 
 What misses, with its figure (each has a row in ``signoff/pending`` or ``tb/pending``):
 
@@ -32,6 +33,8 @@ clock slew at typical             414 ps (150)            clock gates driving up
 placement legal                   255 fill cells          fill straddles the region edges
 routing top layer                 43 pad pin shapes       bond pads' TopMetal2 pins (tool)
 gatesim, final netlist            reset run               the bench's scan_en window assumes RTL
+DRC, kit deck                     1,119 + 11 density      fill too close to the pads (Pad.fR), fill
+                                                          rules, densities of GatPoly and Metal1-3
 ================================= ======================= =============================================
 
 Figures from ``build/signoff/kunming/report.json`` of the recorded run; the first run without
