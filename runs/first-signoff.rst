@@ -33,9 +33,13 @@ clock slew at typical             414 ps (150)            clock gates driving up
 placement legal                   255 fill cells          fill straddles the region edges
 routing top layer                 43 pad pin shapes       bond pads' TopMetal2 pins (tool)
 gatesim, final netlist            reset run               the bench's scan_en window assumes RTL
-DRC, kit deck                     1,119 + 11 density      fill too close to the pads (Pad.fR), fill
-                                                          rules, densities of GatPoly and Metal1-3
+DRC, kit deck                     11 density markers      global GatPoly 13.0%, Metal1 31.7%, Metal2
+                                                          27.7%; 800 µm windows of Metal2 and Metal3
 ================================= ======================= =============================================
 
-Figures from ``build/signoff/kunming/report.json`` of the recorded run; the first run without
-decks gave the same timing figures in the functional mode.
+The kit deck also marks 1,119 places where a bond pad meets its I/O cell (Pad.fR on Metal2 to
+TopMetal2), inside the pad cells, which the command does not count. The deck took 44 minutes.
+
+Figures from the recorded run (``runs/signoff.csv``); the first run without decks gave the same
+timing figures in the functional mode. The shift-mode tester window was widened to 5 to 10 ns
+after this run, and the timing checks were recorded again with it.
