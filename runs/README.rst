@@ -19,8 +19,10 @@ store-queue-two-entries     placement    +0.66      0.00       n/a     n/a      
 reset-sync-out-of-scan      placement    -0.03      n/a        n/a     n/a      n/a   55% of the core
 first-routed-chip           routed       +0.03      n/a        +0.03   none     4,286 die 2,380 µm
 routed-after-ring-margin    routed       -0.08      n/a        +0.04   none     0     die 2,390 µm
+first-signoff               sign-off     -0.08      n/a        -0.31   none     11    die 2,390 µm
 =========================== ============ ========== ========== ======= ======== ===== ==================
 
-WNS and TNS are between registers. Paths at the pins are given in each record, because two
+WNS and TNS are between registers; the sign-off row's hold is the scan-shift miss in the SPI
+registers, and its DRC count is the kit deck's. Paths at the pins are given in each record, because two
 of them are limited by how the board is modelled rather than by the design (see
 store-queue-two-entries).

@@ -9,7 +9,7 @@ kunming,core_area_um2,2.87984e+06
 kunming,die_area_um2,5.7121e+06
 kunming,excepted_endpoints,1162
 kunming,exceptions,18
-kunming,hold_slack_ns,-2.37669
+kunming,hold_slack_ns,-1.52787
 kunming,max_delays_ns,8.333
 kunming,multicycles,7
 kunming,period_ns,8.333
