@@ -43,3 +43,44 @@ TopMetal2), inside the pad cells, which the command does not count. The deck too
 Figures from the recorded run (``runs/signoff.csv``); the first run without decks gave the same
 timing figures in the functional mode. The shift-mode tester window was widened to 5 to 10 ns
 after this run, and the timing checks were recorded again with it.
+
+Verdict lines of the recorded run, which ran before its misses were listed, so it ends in
+FAIL rather than OPEN:
+
+::
+
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  size         2 of 2 items passed, 7 s
+  PASS  structure    6 of 6 items passed, 23 s
+  PASS  bench        15 of 15 items passed, 61 s
+  PASS  crossings    8 of 8 items passed, 85 s
+  FAIL  placement    2 of 3 items passed, 123 s
+  PASS  equiv        6 of 6 items passed, 139 s
+  PASS  coverage     3 of 3 items passed, 160 s
+  PASS  grid         11 of 11 items passed, 166 s
+  PASS  antenna      1 of 1 items passed, 166 s
+  PASS  parasitics   3 of 3 items passed, 169 s
+  FAIL  electrical   13 of 19 items passed, 170 s
+  PASS  corners      12 of 12 items passed, 171 s
+  FAIL  slack        29 of 42 items passed, 171 s
+  PASS  rtl          6 of 6 items passed, 250 s
+  PASS  constrained  19 of 19 items passed, 287 s
+  FAIL  clocks       13 of 16 items passed, 287 s
+  PASS  sdc          23 of 23 items passed, 287 s
+  PASS  exceptions   3 of 3 items passed, 287 s
+  PASS  power        4 of 4 items passed, 405 s
+  FAIL  routing      5 of 6 items passed, 538 s
+  PASS  macros       11 of 11 items passed, 538 s
+  FAIL  gatesim      21 of 22 items passed, 639 s
+  PASS  ir           2 of 2 items passed, 732 s
+  PASS  mutants      2 of 2 items passed, 1118 s
+  PASS  lvs          25 of 25 items passed, 1390 s
+  FAIL  drc          3 of 8 items passed, 2617 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL kunming (not signed off): 22 passed; failed: gatesim, placement, routing, drc, slack, clocks, electrical; not applicable: frozen, rebuilt
