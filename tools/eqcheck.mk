@@ -5,7 +5,7 @@ KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 EQ_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
 	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
-EQ_PADS := sg13g2_IOPadInOut30mA sg13g2_IOPadOut30mA sg13g2_IOPadVdd sg13g2_IOPadVss sg13g2_IOPadIOVdd sg13g2_IOPadIOVss
+EQ_PADS := sg13g2_IOPadInOut30mA sg13g2_IOPadInOut16mA sg13g2_IOPadOut30mA sg13g2_IOPadVdd sg13g2_IOPadVss sg13g2_IOPadIOVdd sg13g2_IOPadIOVss
 
 # The output and inout pads are compared as boxes at their pins, so the top's inout pins, which only
 # the pad boxes drive, are read as outputs in both designs; input pads pass their pin through. The

@@ -5,6 +5,7 @@ LAYOUT_DIR ?= $(BUILD)/layout
 
 LAYOUT_NETLIST ?= $(BUILD)/synth/kunming.v
 LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_SHIFT_SDC ?= constraints/shift.sdc
 LAYOUT_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 LAYOUT_SRAM ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 LAYOUT_PYTHON ?= python3
@@ -12,7 +13,8 @@ LAYOUT_PYTHON ?= python3
 # four threads, whatever the machine has
 LAYPNR := laypnr -threads 4 -exit
 LAYOUT_ENV := FLOW_DIR=$(CURDIR)/flow LAYOUT_DIR=$(CURDIR)/$(LAYOUT_DIR) NETLIST=$(abspath $(LAYOUT_NETLIST)) \
-  SDC=$(abspath $(LAYOUT_SDC)) PLATFORM_DIR=$(LAYOUT_PLATFORM) SRAM_DIR=$(LAYOUT_SRAM)
+  SDC=$(abspath $(LAYOUT_SDC)) SHIFT_SDC=$(abspath $(LAYOUT_SHIFT_SDC)) TOOL_HOOKS=$(CURDIR)/tools/hooks \
+  PLATFORM_DIR=$(LAYOUT_PLATFORM) SRAM_DIR=$(LAYOUT_SRAM)
 
 # a stage reruns when the content of its inputs changes, not their dates
 define layout_stamp
@@ -93,14 +95,24 @@ define layout_report
 	@paste $(LAYOUT_DIR)/$(1)_slow.rpt $(LAYOUT_DIR)/$(1)_fast.rpt
 endef
 
-LAYOUT_ROUTE_COMMON := $(LAYOUT_SDC) $(LAYOUT_COMMON) flow/stages.tcl flow/report.tcl
+# latency, skew and clock-pin slew of every branch of the clk tree, at each corner
+define clock_report
+	for corner in slow typ fast; do \
+	  STAGE=$(1) CORNER=$$corner $(LAYOUT_ENV) $(LAYPNR) flow/clock_report.tcl > $(LAYOUT_DIR)/clock_$(1)_$$corner.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/clock_$(1)_$$corner.log; exit 1; }; \
+	  tail -1 $(LAYOUT_DIR)/clock_$(1)_$$corner.rpt; \
+	done
+endef
+
+LAYOUT_ROUTE_COMMON := $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(LAYOUT_COMMON) flow/stages.tcl flow/report.tcl
 
 $(LAYOUT_DIR)/6_cts.md5: $(LAYOUT_DIR)/5_place.odb FORCE_LAYOUT
-	$(call layout_stamp,$< $(LAYOUT_ROUTE_COMMON) flow/cts.tcl)
+	$(call layout_stamp,$< $(LAYOUT_ROUTE_COMMON) flow/cts.tcl flow/clock_report.tcl)
 
 $(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/6_cts.md5
 	$(call layout_stage,cts)
 	$(call layout_report,6_cts)
+	$(call clock_report,6_cts)
 
 $(LAYOUT_DIR)/7_groute.md5: $(LAYOUT_DIR)/6_cts.odb FORCE_LAYOUT
 	$(call layout_stamp,$< $(LAYOUT_ROUTE_COMMON) flow/groute.tcl)
@@ -111,26 +123,35 @@ $(LAYOUT_DIR)/7_groute.odb: $(LAYOUT_DIR)/7_groute.md5
 	$(call layout_report,7_groute)
 
 $(LAYOUT_DIR)/8_route.md5: $(LAYOUT_DIR)/7_groute.odb FORCE_LAYOUT
-	$(call layout_stamp,$< $(LAYOUT_ROUTE_COMMON) flow/route.tcl)
+	$(call layout_stamp,$< $(LAYOUT_ROUTE_COMMON) flow/route.tcl tools/hooks/routed_repair.tcl tools/hooks/wiring_check.tcl)
 
 $(LAYOUT_DIR)/8_route.odb: $(LAYOUT_DIR)/8_route.md5
 	$(call layout_stage,route)
 	@cat $(LAYOUT_DIR)/route_summary.rpt
 
-$(LAYOUT_DIR)/9_final.md5: $(LAYOUT_DIR)/8_route.odb FORCE_LAYOUT
-	$(call layout_stamp,$< $(LAYOUT_ROUTE_COMMON) flow/finish.tcl flow/route_picture.tcl)
+# last repairs of slew, load and timing on the routed wires, with incremental routing
+$(LAYOUT_DIR)/8_eco.md5: $(LAYOUT_DIR)/8_route.odb FORCE_LAYOUT
+	$(call layout_stamp,$< $(LAYOUT_ROUTE_COMMON) flow/eco.tcl tools/hooks/wiring_check.tcl)
+
+$(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_DIR)/8_eco.md5
+	$(call layout_stage,eco)
+	@cat $(LAYOUT_DIR)/eco_summary.rpt
+
+$(LAYOUT_DIR)/9_final.md5: $(LAYOUT_DIR)/8_eco.odb FORCE_LAYOUT
+	$(call layout_stamp,$< $(LAYOUT_ROUTE_COMMON) flow/finish.tcl flow/route_picture.tcl flow/clock_report.tcl)
 
 $(LAYOUT_DIR)/9_final.odb: $(LAYOUT_DIR)/9_final.md5
 	$(call layout_stage,finish)
 	$(call layout_report,9_final)
+	$(call clock_report,9_final)
 	cd $(LAYOUT_DIR) && QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) openroad -no_init -exit $(CURDIR)/flow/route_picture.tcl > route_picture.log 2>&1
 
 $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/9_final.odb
 
 # markers of the router's checker, antennas and opens fail the routed design; supply markers are listed apart
-route-check: $(LAYOUT_DIR)/8_route.odb
-	@cat $(LAYOUT_DIR)/route_summary.rpt
-	@awk '$$1 != "grid_markers" && $$2 != 0 { bad = 1 } END { exit bad }' $(LAYOUT_DIR)/route_summary.rpt
+route-check: $(LAYOUT_DIR)/8_eco.odb
+	@cat $(LAYOUT_DIR)/eco_summary.rpt
+	@awk '$$1 != "grid_markers" && $$2 != 0 { bad = 1 } END { exit bad }' $(LAYOUT_DIR)/eco_summary.rpt
 
 # seal ring, cells and fill
 LAYOUT_KLAYOUT_PATH ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout

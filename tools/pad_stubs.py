@@ -8,6 +8,7 @@ import sys
 BOXES = {
     "sg13g2_IOPadOut30mA": "output wire pad, input wire c2p",
     "sg13g2_IOPadInOut30mA": "output wire pad, input wire c2p, input wire c2p_en, output wire p2c",
+    "sg13g2_IOPadInOut16mA": "output wire pad, input wire c2p, input wire c2p_en, output wire p2c",
     "sg13g2_IOPadVdd": "",
     "sg13g2_IOPadVss": "",
     "sg13g2_IOPadIOVdd": "",

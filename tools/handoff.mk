@@ -1,0 +1,69 @@
+# hand-off views of the routed chip, written by the place-and-route tool laypnr
+
+BUILD ?= build
+LAYOUT_DIR ?= $(BUILD)/layout
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_RUN ?=
+HANDOFF_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+HANDOFF_SRAM ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+HANDOFF_PYTHON ?= python3
+
+HANDOFF_LAYPNR := laypnr -threads 4 -exit
+HANDOFF_ENV := FLOW_DIR=$(CURDIR)/flow LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+  SDC=$(abspath constraints/func.sdc) PLATFORM_DIR=$(HANDOFF_PLATFORM) SRAM_DIR=$(HANDOFF_SRAM)
+
+# The flow's own folder is brought up to date first. Any other folder, such as a kept copy of a run,
+# is taken as it stands, so that make never writes into it.
+ifeq ($(abspath $(LAYOUT_DIR)),$(abspath $(BUILD)/layout))
+HANDOFF_LAYOUT := $(LAYOUT_DIR)/9_final.odb $(LAYOUT_DIR)/final.gds
+endif
+
+define handoff_session
+	$(2) $(HANDOFF_ENV) $(HANDOFF_LAYPNR) flow/$(1).tcl > $(HANDOFF_DIR)/$(1)$(3).log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/$(1)$(3).log; exit 1; }
+	@! grep -E '^\[ERROR|^Error' $(HANDOFF_DIR)/$(1)$(3).log
+endef
+
+.PHONY: handoff handoff_clean FORCE_HANDOFF
+FORCE_HANDOFF:
+
+# the routed database and GDS by content, so that a new run or another folder redoes the views
+$(HANDOFF_DIR)/layout.md5: $(HANDOFF_LAYOUT) FORCE_HANDOFF
+	@mkdir -p $(@D)
+	@md5sum $(abspath $(LAYOUT_DIR))/9_final.odb $(abspath $(LAYOUT_DIR))/final.gds > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HANDOFF_DIR)/kunming.gds: $(HANDOFF_DIR)/layout.md5
+	cp $(LAYOUT_DIR)/final.gds $@
+
+$(HANDOFF_DIR)/kunming.lef $(HANDOFF_DIR)/kunming.v $(HANDOFF_DIR)/kunming_supplies.v &: $(HANDOFF_DIR)/layout.md5 \
+  flow/handoff_layout.tcl flow/config.tcl
+	$(call handoff_session,handoff_layout)
+
+$(HANDOFF_DIR)/kunming_typ.spef: $(HANDOFF_DIR)/layout.md5 flow/handoff_spef.tcl flow/config.tcl
+	$(call handoff_session,handoff_spef)
+
+$(HANDOFF_DIR)/kunming_slow.spef $(HANDOFF_DIR)/kunming_fast.spef: $(HANDOFF_DIR)/kunming_%.spef: \
+  $(HANDOFF_DIR)/kunming_typ.spef scripts/spef_scale.py
+	$(HANDOFF_PYTHON) scripts/spef_scale.py --spef $< --corner $* --out $@
+
+# one session a corner
+$(HANDOFF_DIR)/kunming_%.lib: $(HANDOFF_DIR)/kunming_%.spef $(HANDOFF_DIR)/layout.md5 flow/handoff_timing.tcl \
+  flow/config.tcl constraints/func.sdc
+	$(call handoff_session,handoff_timing,CORNER=$*,_$*)
+
+$(HANDOFF_DIR)/kunming_%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,kunming.gds kunming.lef kunming.v kunming_supplies.v \
+  kunming_slow.lib kunming_typ.lib kunming_fast.lib kunming_slow.spef kunming_typ.spef kunming_fast.spef \
+  kunming_func.sdc kunming_shift.sdc)
+
+$(HANDOFF_DIR)/manifest.csv: $(HANDOFF_VIEWS) scripts/handoff_manifest.py FORCE_HANDOFF
+	$(HANDOFF_PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --layout $(LAYOUT_DIR) --run "$(HANDOFF_RUN)" --out $@
+
+handoff: $(HANDOFF_DIR)/manifest.csv
+
+handoff_clean:
+	rm -rf $(HANDOFF_DIR)

@@ -1,0 +1,41 @@
+# reports on the routed chip: bus plan, separation of the routed cells, picture by unit
+
+# These read the layout folder as it stands and rerun no stage, so they also serve a copied layout.
+BUS_PLAN_DIR ?= $(BUILD)/busplan
+BUS_PLAN_SPEF ?= $(BUILD)/signoff/kunming/parasitics
+BUS_PLAN_DEF ?= $(LAYOUT_DIR)/final.def
+BUS_PLAN_DOC ?= doc/bus_plan.rst
+BUS_PLAN_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
+BUS_PLAN_SPEF_FILES = $(foreach corner,$(BUS_PLAN_CORNERS),$(BUS_PLAN_SPEF)/$(lastword $(subst :, ,$(corner))).spef)
+UNIT_PICTURE ?= doc/layout_units.png
+UNIT_PICTURE_SMALL ?= doc/layout_units_small.png
+REPORT_ENV := PLATFORM_DIR=$(LAYOUT_PLATFORM) SRAM_DIR=$(LAYOUT_SRAM)
+
+.PHONY: bus-plan separation-routed picture-units
+
+# one timing session a corner on the sign-off extraction of the routed database
+bus-plan:
+	@mkdir -p $(BUS_PLAN_DIR)
+	@for file in $(LAYOUT_DIR)/9_final.odb $(BUS_PLAN_DEF) $(BUS_PLAN_SPEF_FILES); do \
+	  test -f $$file || { echo "bus-plan: $$file is missing"; exit 1; }; \
+	done
+	$(REPORT_ENV) $(LAYOUT_PYTHON) scripts/bus_plan.py stages --def $(BUS_PLAN_DEF) --out $(BUS_PLAN_DIR)/stages.txt \
+	  --chains $(BUS_PLAN_DIR)/chains.txt
+	@for corner in $(BUS_PLAN_CORNERS); do \
+	  name=$${corner%%:*}; \
+	  echo "bus-plan: stage timing at the $$name corner"; \
+	  CORNER=$$name SPEF=$(abspath $(BUS_PLAN_SPEF))/$${corner#*:}.spef STAGES=$(abspath $(BUS_PLAN_DIR))/stages.txt \
+	    CHAINS=$(abspath $(BUS_PLAN_DIR))/chains.txt \
+	    OUT=$(abspath $(BUS_PLAN_DIR))/timing_$$name.txt $(LAYOUT_ENV) $(LAYPNR) flow/bus_timing.tcl \
+	    > $(BUS_PLAN_DIR)/bus_timing_$$name.log 2>&1 || { tail -20 $(BUS_PLAN_DIR)/bus_timing_$$name.log; exit 1; }; \
+	  ! grep -E '^\[ERROR|^Error' $(BUS_PLAN_DIR)/bus_timing_$$name.log || exit 1; \
+	done
+	$(REPORT_ENV) $(LAYOUT_PYTHON) scripts/bus_plan.py report --def $(BUS_PLAN_DEF) \
+	  --timing $(BUS_PLAN_DIR)/timing_slow.txt $(BUS_PLAN_DIR)/timing_fast.txt --out $(BUS_PLAN_DOC)
+
+separation-routed:
+	$(REPORT_ENV) $(LAYOUT_PYTHON) scripts/separation.py --def $(LAYOUT_DIR)/final.def --routed
+
+picture-units:
+	$(REPORT_ENV) $(LAYOUT_PYTHON) scripts/unit_picture.py --def $(LAYOUT_DIR)/final.def \
+	  --out $(UNIT_PICTURE) --small $(UNIT_PICTURE_SMALL)
