@@ -30,10 +30,22 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # board drive and load
-set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
+set bidirectional_pins [get_ports {mem_ad[*] gpio[*]}]
+set input_pins [get_ports {clk rst_n upset_in mode_sel[*] scan_en test_mode spi_sck spi_mosi spi_cs_n mem_wait}]
+set_driving_cell -lib_cell sg13g2_buf_4 $input_pins
 set_load 10.0 [all_outputs]
 
-source /opt/signoff/sdc.tcl
+# The bidirectional pins are driven on the board by a part like the chip's own output pad, so they
+# get that pad's edge into 10 pF (sg13g2_IOPadInOut30mA, slower of rise and fall) at each corner. A
+# session that loads several corners takes the slow edge.
+set board_edges [dict create slow 2.50 typical 1.64 fast 1.20]
+set corner_role slow
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+  set corner_role $::env(SIGNOFF_ROLE)
+} elseif {[info exists ::env(CORNER)] && $::env(CORNER) in {typ fast}} {
+  set corner_role [dict get {typ typical fast fast} $::env(CORNER)]
+}
+set_input_transition [dict get $board_edges $corner_role] $bidirectional_pins
 
 # memory bus outputs, within 1.5 ns of the falling mem_clk edge at the pins
 set memory_outputs [get_ports {mem_ad[*] mem_cs_n[*] mem_we_n mem_ale}]
@@ -45,6 +57,15 @@ set_output_delay -clock mem_clk -clock_fall -min 1.5 $memory_outputs
 # testbench asserts that the bus outputs change only at falling edges of mem_clk.
 set_multicycle_path -setup 0 -from [get_clocks mem_launch] -to $memory_outputs
 set_multicycle_path -hold -1 -from [get_clocks mem_launch] -to $memory_outputs
+
+# The pad enable of mem_ad is the OR of ad_drive and ad_release, which load the same value at the
+# same edge, ad_release through a delay chain of about 2 ns. An RTL assertion holds both registers
+# equal at every clk edge.
+set bus_enables [get_pins {u_pad_mem_ad_*.u_cell/c2p_en}]
+# The enable never falls with ad_drive, because ad_release still holds it high.
+set_false_path -from [get_cells {u_mem.u_bus.ad_drive*}] -fall_through $bus_enables -to [get_ports {mem_ad[*]}]
+# The enable never rises with ad_release, because ad_drive has raised it already.
+set_false_path -from [get_cells {u_mem.u_bus.ad_release*}] -rise_through $bus_enables -to [get_ports {mem_ad[*]}]
 
 # memory bus inputs, valid 16 ns after the rising mem_clk edge at its pin
 set memory_inputs [get_ports {mem_ad[*] mem_wait}]

@@ -13,8 +13,20 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # board drive and load
-set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
+set bidirectional_pins [get_ports {mem_ad[*] gpio[*]}]
+set input_pins [get_ports {clk rst_n upset_in mode_sel[*] scan_en test_mode spi_sck spi_mosi spi_cs_n mem_wait}]
+set_driving_cell -lib_cell sg13g2_buf_4 $input_pins
 set_load 10.0 [all_outputs]
+
+# the bidirectional pins, scan data on gpio among them, get the edge of a 30 mA output pad into 10 pF
+set board_edges [dict create slow 2.50 typical 1.64 fast 1.20]
+set corner_role slow
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+  set corner_role $::env(SIGNOFF_ROLE)
+} elseif {[info exists ::env(CORNER)] && $::env(CORNER) in {typ fast}} {
+  set corner_role [dict get {typ typical fast fast} $::env(CORNER)]
+}
+set_input_transition [dict get $board_edges $corner_role] $bidirectional_pins
 
 # The tester drives every input and reads every output on clk at the pins. Inputs change between 5 ns
 # and a quarter period after the rising edge, and outputs are read a quarter period before the next.

@@ -52,7 +52,6 @@ name = "mem_ad*"
 modes = ["func"]
 input_ns = [2.0, 16.0]
 output_ns = [1.5, -1.5]
-driver = "sg13g2_buf_4"
 load_ff = 10000
 against = "pin"
 
@@ -89,10 +88,15 @@ driver = "sg13g2_buf_4"
 load_ff = 10000
 against = "pin"
 
-# board drive and load everywhere else
+# board drive on every input-only pin
+[[timing.port]]
+name = ["clk", "rst_n", "upset_in", "mode_sel*", "scan_en", "test_mode", "spi_sck", "spi_mosi", "spi_cs_n", "mem_wait"]
+driver = "sg13g2_buf_4"
+
+# Board load on every pin. The bidirectional pins (mem_ad, gpio) get no driver model, because
+# their windows are given at the pin and a driver would be loaded with their own 10 pF.
 [[timing.port]]
 name = "*"
-driver = "sg13g2_buf_4"
 load_ff = 10000
 
 # retired instructions of distinct streams per 1,000 cycles on hits, 95% of three, two and one a cycle
@@ -112,3 +116,8 @@ min = 950
 [[goal]]
 figure = "bench_fill_cycles"
 max = 63
+
+# the outline at RTL freeze: 50% utilization of cells and macros, square die with pads and seal ring
+[[goal]]
+figure = "die_area_um2"
+max = 5712100

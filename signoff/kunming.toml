@@ -44,15 +44,23 @@ modes = ["func"]
 period_ns = 25.0
 uncertainty_ns = [0.05, 0.25]
 
-# scan shift: the tester drives inputs 5 ns to a quarter period after the edge and reads outputs a
-# quarter period before the next
+# Scan shift: the tester drives inputs 5 ns to a quarter period after the edge and reads outputs a
+# quarter period before the next. The input-only pins keep the limits' driver model; the scan pins on
+# gpio, like every bidirectional pin, get the board's input edge from the constraints instead.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [5.0, 10.0]
 output_ns = [0.0, 10.0]
-driver = "sg13g2_buf_4"
 load_ff = 10000
+
+# The read data reach the pins 16 ns after the forwarded clock's rising edge, which trails clk by the
+# tree, the forwarding register, its delay cells and the output pad. The sampling registers' clock
+# passes three delay cells and a buffer (about 2.6 ns slow, 1.2 ns fast), so that they sample inside
+# the 16 to 27 ns window at every corner.
+[[timing.offset]]
+name = ["u_mem.u_bus.sampled_data*", "u_mem.u_bus.sampled_wait*"]
+reason = "sampling registers of the memory bus read data and wait, clocked about 2.6 ns late at the slow corner so that they sample inside the window in which the board holds the data valid"
 
 # The pads' Liberty limits on their pad pins lie below the board's 10 pF load, though their
 # tables reach it; the outside pins are held to the tables' range instead.
