@@ -10,6 +10,7 @@
     "rtl/test_mux.sv",
     "rtl/pad_in.sv",
     "rtl/pad_inout.sv",
+    "rtl/pad_bus.sv",
     "rtl/pad_iovdd.sv",
     "rtl/pad_iovss.sv",
     "rtl/pad_out.sv",

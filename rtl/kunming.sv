@@ -44,7 +44,7 @@ module kunming
   logic                        mem_we_n_core;
   logic                        mem_ale_core;
   logic [7:0]                  mem_ad_out;
-  logic                        mem_ad_oe;
+  logic [7:0]                  mem_ad_oe;
   logic [7:0]                  mem_ad_in;
   logic [15:0]                 gpio_in;
   logic [15:0]                 gpio_out;
@@ -264,59 +264,59 @@ module kunming
   );
 
   // memory bus pads
-  pad_inout u_pad_mem_ad_0 (
+  pad_bus u_pad_mem_ad_0 (
     .pad(mem_ad[0]),
     .from_core(mem_ad_out[0]),
-    .output_enable(mem_ad_oe),
+    .output_enable(mem_ad_oe[0]),
     .to_core(mem_ad_in[0])
   );
 
-  pad_inout u_pad_mem_ad_1 (
+  pad_bus u_pad_mem_ad_1 (
     .pad(mem_ad[1]),
     .from_core(mem_ad_out[1]),
-    .output_enable(mem_ad_oe),
+    .output_enable(mem_ad_oe[1]),
     .to_core(mem_ad_in[1])
   );
 
-  pad_inout u_pad_mem_ad_2 (
+  pad_bus u_pad_mem_ad_2 (
     .pad(mem_ad[2]),
     .from_core(mem_ad_out[2]),
-    .output_enable(mem_ad_oe),
+    .output_enable(mem_ad_oe[2]),
     .to_core(mem_ad_in[2])
   );
 
-  pad_inout u_pad_mem_ad_3 (
+  pad_bus u_pad_mem_ad_3 (
     .pad(mem_ad[3]),
     .from_core(mem_ad_out[3]),
-    .output_enable(mem_ad_oe),
+    .output_enable(mem_ad_oe[3]),
     .to_core(mem_ad_in[3])
   );
 
-  pad_inout u_pad_mem_ad_4 (
+  pad_bus u_pad_mem_ad_4 (
     .pad(mem_ad[4]),
     .from_core(mem_ad_out[4]),
-    .output_enable(mem_ad_oe),
+    .output_enable(mem_ad_oe[4]),
     .to_core(mem_ad_in[4])
   );
 
-  pad_inout u_pad_mem_ad_5 (
+  pad_bus u_pad_mem_ad_5 (
     .pad(mem_ad[5]),
     .from_core(mem_ad_out[5]),
-    .output_enable(mem_ad_oe),
+    .output_enable(mem_ad_oe[5]),
     .to_core(mem_ad_in[5])
   );
 
-  pad_inout u_pad_mem_ad_6 (
+  pad_bus u_pad_mem_ad_6 (
     .pad(mem_ad[6]),
     .from_core(mem_ad_out[6]),
-    .output_enable(mem_ad_oe),
+    .output_enable(mem_ad_oe[6]),
     .to_core(mem_ad_in[6])
   );
 
-  pad_inout u_pad_mem_ad_7 (
+  pad_bus u_pad_mem_ad_7 (
     .pad(mem_ad[7]),
     .from_core(mem_ad_out[7]),
-    .output_enable(mem_ad_oe),
+    .output_enable(mem_ad_oe[7]),
     .to_core(mem_ad_in[7])
   );
 

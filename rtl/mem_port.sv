@@ -39,7 +39,7 @@ module mem_port
 
   // bus pins
   output logic [7:0]                  mem_ad_out,
-  output logic                        mem_ad_oe,
+  output logic [7:0]                  mem_ad_oe,
   input  logic [7:0]                  mem_ad_in,
   output logic [1:0]                  mem_cs_n,
   output logic                        mem_we_n,

@@ -22,7 +22,7 @@ module mem_port_bus (
 
   // pins
   output logic [7:0]  mem_ad_out,
-  output logic        mem_ad_oe,
+  output logic [7:0]  mem_ad_oe,
   input  logic [7:0]  mem_ad_in,
   output logic [1:0]  mem_cs_n,
   output logic        mem_we_n,
@@ -48,6 +48,8 @@ module mem_port_bus (
   logic [23:0] word_low;
   logic [7:0]  sampled_data;
   logic        sampled_wait;
+  logic [7:0]  ad_drive;
+  logic [7:0]  ad_release;
 
   logic [1:0]  first_lane;
   logic [1:0]  last_lane;
@@ -201,7 +203,7 @@ module mem_port_bus (
   // next pin values, taken at the falling mem_clk edge
   always_comb begin
     next_ad_out = mem_ad_out;
-    next_ad_oe = mem_ad_oe;
+    next_ad_oe = ad_drive[0];
     next_cs_n = mem_cs_n;
     next_we_n = mem_we_n;
     next_ale = mem_ale;
@@ -253,18 +255,35 @@ module mem_port_bus (
   always_ff @(posedge launch_clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_ad_out <= '0;
-      mem_ad_oe <= 1'b0;
+      ad_drive <= '0;
       mem_cs_n <= 2'b11;
       mem_we_n <= 1'b1;
       mem_ale <= 1'b0;
     end else begin
       mem_ad_out <= next_ad_out;
-      mem_ad_oe <= next_ad_oe;
+      ad_drive <= {8{next_ad_oe}};
       mem_cs_n <= next_cs_n;
       mem_we_n <= next_we_n;
       mem_ale <= next_ale;
     end
   end
+
+  // The pad turns its driver off about 2 ns sooner than it turns it on or changes the data, more
+  // than the output window allows. The release therefore comes from copies of the enable registers
+  // whose outputs the layout delays: each pad enable rises with ad_drive and falls only with
+  // ad_release, which holds the old value until its delayed output falls. Every pad has its own
+  // pair, placed next to it, so that no enable net runs along the whole bus.
+  always_ff @(posedge launch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ad_release <= '0;
+    end else begin
+      ad_release <= {8{next_ad_oe}};
+    end
+  end
+
+  assign mem_ad_oe = ad_drive | ad_release;
+
+  assert property (@(posedge clk) disable iff (!rst_n) ad_release == ad_drive);
 
   assign busy = pending || (state != STATE_IDLE);
 
