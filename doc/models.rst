@@ -162,7 +162,8 @@ check.
 5. Dual mode, an SPI override to independent written while an uncached load of that
    device is in flight, with INJECT timed so that a rollback discards the load before
    its verdict. Check that the device is read once and that ``u_cpu0``, now alone,
-   loads the first value.
+   loads the first value. The run ``test=replay,case=replay`` covers it, checked
+   against the replay case's scenario ``override``.
 6. ``lw t0, 0(a0)`` followed at once by ``lw t1, 0(t0)``, ``addi t0, t0, 4`` followed
    by ``lw t1, 0(t0)``, and ``lw t0, 0(a0)`` followed by ``sw t0, 0(a1)``, by an ALU use
    and by a branch on ``t0``, in every mode. Check the loaded and stored values.

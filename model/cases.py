@@ -1,5 +1,5 @@
 from asm import assemble
-from modes import DUAL, INDEPENDENT, MODE_NAMES, TRIPLE, Segment, all_of, at_done, scratch_equals
+from modes import DUAL, INDEPENDENT, MODE_NAMES, TRIPLE, Segment, all_of, at_done, retired, scratch_equals
 from rv32e import (DONE_CODE, DONE_MAILBOX, FAIL_MAILBOX, FIFO, GPIO_DIR, GPIO_IN, GPIO_OUT, SCRATCH_BASE,
                    ModelError)
 
@@ -370,6 +370,23 @@ inject_here:
             "inject a retire value (INJECT target 0) into u_cpu0 as it reaches inject_here, or anywhere in the loop",
             "the memory below is the same with or without the injection",
         ], sweep=kinds))
+
+    # models chapter, case 5: the pair rolls back the first FIFO load before its verdict and the
+    # change to independent waits behind the rollback, so u_cpu0 alone repeats the load
+    first_load = assemble(source, EQUATES).symbols["read_fifo"] // 4
+    rolled_back = Segment(DUAL, until=lambda machine: machine.system.fifo_next > 1,
+                          faults=[("dual_rollback", first_load)])
+    later = Segment(DUAL, until=retired(first_load + 3), faults=[("dual_rollback", first_load)])
+    scenarios.append(Scenario("override", [rolled_back, Segment(INDEPENDENT)], [
+        "mode_sel = 1, RELEASE keeps its reset value 0",
+        "hold the first FIFO read on the bus, and while it is held inject a retire value (INJECT",
+        "target 0) into u_cpu1 and write CONTROL = 0x09 (override to independent), then release it",
+        "the pair rolls back the load before its verdict, and the change follows the recovery",
+        f"the FIFO is read {REPLAY_COUNT} times in all: u_cpu0 takes the kept read whether it repeats",
+        "the load before or after the change",
+        "u_cpu1 restarts at RELEASE and stores DONE as hart 1",
+        "ends when DONE has been stored by harts 0, 1, 2",
+    ], variants=[("change after the repeated load", [later, Segment(INDEPENDENT)])]))
     return Case("replay", source, scenarios, symbols=["read_fifo", "inject_here"], free=BOOT_FREE,
                 checked=[(RESULTS, RESULTS + 3 * RESULT_STRIDE), (DATA, DATA + 4 * REPLAY_COUNT + 16)])
 

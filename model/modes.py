@@ -200,10 +200,9 @@ class Machine:
                     core.pc = self.release
                     core.halted = None
 
+        # the kept uncached read survives the change, since a rollback may have come just before it
         self.mode = new_mode
         self.streams = [Stream([self.cores[n] for n in group]) for group in new_groups]
-        self.system.kept_read = None
-        self.system.replay_armed = False
 
     def reset(self, mode, load):
         for address, word in load.items():

@@ -277,15 +277,17 @@ def execute(members, system, hart_id, lockstep, cycle):
         elif kind == "gpio":
             data = system.read_gpio(address)
         else:
-            if lockstep and system.replay_armed and system.kept_read and system.kept_read[0] == address & ~3:
+            # only the requester that contains u_cpu0 keeps, replays and drops the last uncached read
+            keeper = members[0].number == 0
+            if keeper and system.replay_armed and system.kept_read and system.kept_read[0] == address & ~3:
                 data = system.kept_read[1]
             else:
                 data = system.read_io(address)
-                if lockstep:
+                if keeper:
                     system.kept_read = (address & ~3, data)
-            if lockstep:
+            if keeper:
                 system.replay_armed = False
-            result.uncached = (address & ~3, data, lockstep)
+            result.uncached = (address & ~3, data, keeper)
         data = (data >> (8 * (address & 3))) & ((1 << (8 * size)) - 1)
         write(data if funct3 & 4 or size == 4 else sign_extend(data, 8 * size))
     elif opcode == 0x23:

@@ -13,7 +13,6 @@ module bus_monitor (
 
   int errors;
   bit checking;
-  int off_edge_changes;
   int line_reads;
   int word_reads;
   int stores;
@@ -46,7 +45,6 @@ module bus_monitor (
   initial begin
     errors = 0;
     checking = 1;
-    off_edge_changes = 0;
     line_reads = 0;
     word_reads = 0;
     stores = 0;
@@ -84,14 +82,10 @@ module bus_monitor (
     if (reset_seen && reset_cycles > 4) begin
       bit fell;
       fell = previous_mem_clk && !mem_clk;
-      if (!fell && ({mem_cs_n, mem_we_n, mem_ale} != {previous_cs_n, previous_we_n, previous_ale})) begin
-        off_edge_changes++;
+      if (!fell && ({mem_cs_n, mem_we_n, mem_ale} != {previous_cs_n, previous_we_n, previous_ale}))
         fail("bus control output changed away from a falling mem_clk edge");
-      end
-      if (!fell && chip_drives && previous_chip_drives && mem_ad != previous_ad) begin
-        off_edge_changes++;
+      if (!fell && chip_drives && previous_chip_drives && mem_ad != previous_ad)
         fail("mem_ad changed away from a falling mem_clk edge");
-      end
 
       if (mem_ale && !previous_ale && previous_cs_n == 2'b11) ale_rise_cycle = cycle;
       if (mem_cs_n == 2'b11 && previous_cs_n != 2'b11) cs_rise_cycle = cycle;

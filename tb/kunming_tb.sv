@@ -119,6 +119,7 @@ module kunming_tb;
   string  test_name;
   string  case_name;
   int unsigned symbols [string];
+  logic [31:0] saved_memory [65536];
   string  mode_names [4] = '{"independent", "dual", "triple", "adaptive"};
 
   // clock
@@ -247,6 +248,55 @@ module kunming_tb;
         device.memory[13] = 32'h00F1_A223;
         device.memory[14] = 32'h0000_006F;
         device.memory[15] = 32'h0000_006F;
+      end
+      // x4 counts down from 1000 in a loop that shares its line with two stores to scratch 0x40
+      // and 0x44, then a third store to 0x48 and DONE from hart 0
+      "choice": begin
+        device.memory[0] = 32'h8000_10B7;
+        device.memory[1] = 32'h0400_8093;
+        device.memory[2] = 32'h5101_0137;
+        device.memory[3] = 32'h0011_0113;
+        device.memory[4] = 32'h5202_01B7;
+        device.memory[5] = 32'h0021_8193;
+        device.memory[6] = 32'h5303_02B7;
+        device.memory[7] = 32'h0032_8293;
+        device.memory[8] = 32'h3E80_0213;
+        device.memory[9] = 32'h00C0_006F;
+        device.memory[12] = 32'h0020_A023;
+        device.memory[13] = 32'h0030_A223;
+        device.memory[14] = 32'hFFF2_0213;
+        device.memory[15] = 32'hFE02_1EE3;
+        device.memory[16] = 32'h0050_A423;
+        device.memory[17] = 32'h600D_0337;
+        device.memory[18] = 32'h8000_03B7;
+        device.memory[19] = 32'h1003_8393;
+        device.memory[20] = 32'h0063_A023;
+        device.memory[21] = 32'h0000_006F;
+      end
+      // every hart stores cycleh to scratch 0x50 + 4 * hart, then reads CSR 0x340 and would
+      // store it to scratch 0x60 + 4 * hart
+      "csr": begin
+        device.memory[0] = 32'h8000_10B7;
+        device.memory[1] = 32'hF140_2173;
+        device.memory[2] = 32'h0021_1193;
+        device.memory[3] = 32'h0030_80B3;
+        device.memory[4] = 32'hC800_2273;
+        device.memory[5] = 32'h0440_A823;
+        device.memory[6] = 32'h3400_22F3;
+        device.memory[7] = 32'h0650_A023;
+        device.memory[8] = 32'h0000_006F;
+      end
+      // x1 = FIFO ; lw x6 ; j over a nop, so no bundle retires for two cycles ; x5 = x6 ;
+      // lw x7 from the next line ; j .
+      "vote": begin
+        device.memory[0] = 32'h8000_00B7;
+        device.memory[1] = 32'h00C0_006F;
+        device.memory[4] = 32'h0000_A303;
+        device.memory[5] = 32'h0080_006F;
+        device.memory[6] = 32'h0000_0013;
+        device.memory[7] = 32'h0003_0293;
+        device.memory[8] = 32'h0000_A383;
+        device.memory[9] = 32'h0000_006F;
       end
       default: fail($sformatf("no built-in program %s", name));
     endcase
@@ -722,6 +772,7 @@ module kunming_tb;
   endtask
 
   task automatic test_inject();
+    logic [31:0] choice_stores [3] = '{32'h5101_0001, 32'h5202_0002, 32'h5303_0003};
     write_list_t reference [3];
     int earlier [3];
     int later [3];
@@ -798,6 +849,34 @@ module kunming_tb;
     device.release_hold();
     finish_case(1, reference[1], "store-queue pointer upset", limit);
 
+    // The first store is held on the bus while the loop runs, so u_cpu1 is excluded with the
+    // second store still queued, and that store must leave from u_cpu2's head.
+    $display("triple with u_cpu1 excluded: store choice with a parity error in u_cpu0's head");
+    load_builtin("choice");
+    device.arm_hold(HOLD_STORE);
+    reset_chip(2'(2));
+    wait_holding("the first store", 5000);
+    clocks(30);
+    read_disagreements(earlier);
+    spi_write(REG_INJECT, inject_word(INJECT_RETIRE, 1, 0, 2));
+    spi_write(REG_INJECT, inject_word(INJECT_QUEUE, 0, 0, 5));
+    spi_read(REG_STATUS, status);
+    if (status[6:4] != 3'b101) fail($sformatf("voting members %b while the first store is held", status[6:4]));
+    device.release_hold();
+    wait_streams(2, 20000);
+    foreach (choice_stores[i]) begin
+      if (count_writes(SCRATCH + 32'h40 + 4 * i) != 1)
+        fail($sformatf("store %0d went out %0d times", i, count_writes(SCRATCH + 32'h40 + 4 * i)));
+      if (device.scratch[16 + i] !== choice_stores[i])
+        fail($sformatf("store %0d wrote %08h, expected %08h", i, device.scratch[16 + i], choice_stores[i]));
+    end
+    read_disagreements(later);
+    if (later[1] != earlier[1] + 1) fail($sformatf("DISAGREE1 went from %0d to %0d", earlier[1], later[1]));
+    spi_read(REG_STATUS, status);
+    if (status[11] || status[6:4] != 3'b111)
+      fail($sformatf("STATUS %08h after the resync, the group should vote with all three", status));
+    expect_irq(4'b0001, "store choice with one core excluded");
+
     // DR-06: the built-in program makes a3 = 0x4100 in the first instruction of line 0x40,
     // and the upset core would ask for line 0x4110
     for (int mode = 1; mode < 3; mode++) begin
@@ -843,6 +922,68 @@ module kunming_tb;
     if (counts[1] < rollbacks) fail($sformatf("%0d rollbacks counted, %0d injected", counts[1], rollbacks));
     if (device.fifo_reads != reads)
       fail($sformatf("FIFO read %0d times with rollbacks, %0d times without", device.fifo_reads, reads));
+  endtask
+
+  // The first FIFO load of "vote" is released at a fixed mem_clk edge, and a shadow upset of one
+  // word is sent offset cycles later. A second upset of another bit follows while the next load
+  // is held, and a rollback without majority on that load scrubs the word, so the group stops
+  // exactly when the first upset outlived the votes to its word.
+  task automatic shadow_vote_attempt(input int word, input int offset, output bit stopped);
+    logic [31:0] irq;
+    load_builtin("vote");
+    device.hold_address = 32'h8000_0000;
+    device.arm_hold(HOLD_WORD);
+    reset_chip(2'(2));
+    wait_holding("the first FIFO read", 5000);
+    clocks(30);
+    @(posedge mem_clk);
+    #1;
+    device.arm_hold(HOLD_WORD);
+    fork
+      begin
+        #((60 + offset) * period_ns);
+        spi_write(REG_INJECT, inject_word(INJECT_SHADOW, 0, word, 2));
+      end
+      begin
+        #(360 * period_ns);
+        device.release_hold();
+      end
+    join
+    wait_holding("the second FIFO read", 5000);
+    device.hold_address = '1;
+    clocks(30);
+    spi_write(REG_INJECT, inject_word(INJECT_SHADOW, 0, word, 9));
+    spi_write(REG_INJECT, inject_word(INJECT_RETIRE, 0, 0, 1));
+    spi_write(REG_INJECT, inject_word(INJECT_RETIRE, 1, 0, 3));
+    device.release_hold();
+    clocks(300);
+    spi_read(REG_IRQ, irq);
+    stopped = irq[IRQ_UNCORRECTABLE];
+  endtask
+
+  // The PC word is written by every bundle and x5 by one, two cycles after the last bundle
+  // before it, so both words must keep or lose the first upset at the same offsets.
+  task automatic test_shadow_vote();
+    int first;
+    int count;
+    bit seen [2];
+    first = 1;
+    count = 6;
+    void'($value$plusargs("vote_first=%d", first));
+    void'($value$plusargs("vote_count=%d", count));
+    seen = '{0, 0};
+    for (int offset = first; offset < first + count; offset++) begin
+      bit pc_stopped;
+      bit x5_stopped;
+      shadow_vote_attempt(0, offset, pc_stopped);
+      shadow_vote_attempt(5, offset, x5_stopped);
+      $display("shadow upset at offset %0d: PC word %s, x5 %s", offset, pc_stopped ? "stopped" : "corrected",
+               x5_stopped ? "stopped" : "corrected");
+      if (pc_stopped != x5_stopped)
+        fail($sformatf("shadow upset at offset %0d stopped the group for one word only", offset));
+      seen[pc_stopped] = 1;
+    end
+    if (!seen[0] || !seen[1]) fail("the shadow upsets did not fall on both sides of the vote");
   endtask
 
   // DR-07, DR-12, DR-13, review case 4
@@ -930,6 +1071,28 @@ module kunming_tb;
     if (device.fifo_reads != reads)
       fail($sformatf("DR-12: FIFO read %0d times, %0d without faults", device.fifo_reads, reads));
 
+    // models chapter, case 5: the change to independent waits behind the rollback, and u_cpu0
+    // alone must take the kept read whether it repeats the load before or after the change
+    $display("model case 5: dual rollback of a held FIFO load with a change to independent waiting");
+    load_case(case_name);
+    reset_chip(2'(1));
+    device.hold_address = 32'h8000_0000;
+    hold_next(HOLD_WORD, 20000);
+    device.hold_address = '1;
+    spi_write(REG_INJECT, inject_word(INJECT_RETIRE, 1, 0, 2));
+    spi_write(REG_CONTROL, CONTROL_MONITOR | 1);
+    spi_read(REG_STATUS, status);
+    if (!status[2]) fail("model case 5: no mode change waiting while the load is held");
+    device.release_hold();
+    wait_mode(0, 100000);
+    read_disagreements(later);
+    if (later[0] + later[1] == 0) fail("model case 5: the rollback was not counted");
+    expect_irq(4'b0011, "model case 5");
+    wait_streams(0, limit);
+    check_expected(case_name, "override");
+    if (device.fifo_reads != reads)
+      fail($sformatf("model case 5: FIFO read %0d times, %0d without faults", device.fifo_reads, reads));
+
     // The pair waits on the held FIFO read and accepts no bundle, so the PC word keeps its
     // upset until the rollback scrubs it.
     $display("shadow PC word upset before a rollback");
@@ -962,6 +1125,9 @@ module kunming_tb;
     expect_irq(4'b1001, "shadow double error");
     clear_irq(4'b1001);
     expect_irq(4'b1000, "uncorrectable after a clear");
+
+    $display("two shadow upsets of one word around the vote that writes it");
+    test_shadow_vote();
   endtask
 
   // DR-08, DR-09, DR-10, review case 6
@@ -1085,37 +1251,65 @@ module kunming_tb;
     spi.gap_ns = spi.period_ns / 2;
   endtask
 
+  // every SPI register at its reset value, after a triple boot without faults
+  task automatic expect_reset_state();
+    expect_register(REG_STATUS, 32'h0003_0F7B, 32'h0002_0072, "STATUS after reset");
+    expect_register(REG_CONTROL, '1, CONTROL_MONITOR, "CONTROL after reset");
+    expect_register(REG_IRQ, '1, 0, "IRQ after reset");
+    expect_register(REG_WINDOW, '1, 32'h000F_FFFF, "WINDOW after reset");
+    expect_register(REG_THRESH0, '1, 1, "THRESH0 after reset");
+    expect_register(REG_THRESH1, '1, 4, "THRESH1 after reset");
+    expect_register(REG_THRESH2, '1, 16, "THRESH2 after reset");
+    for (int core = 0; core < 3; core++) expect_register(REG_DISAGREE0 + 7'(core), '1, 0, "DISAGREE after reset");
+    expect_register(REG_WDOG, '1, 0, "WDOG after reset");
+    expect_register(REG_RELEASE, '1, 0, "RELEASE after reset");
+    expect_register(REG_INJECT, '1, 0, "INJECT after reset");
+  endtask
+
   // review case 5 and the resets in mid-traffic
   task automatic test_reset();
     logic [31:0] value;
     int limit;
     int started;
-    int off_edge;
     string boot_image;
     limit = 100000;
     boot_image = {case_name, "_boot"};
     void'($value$plusargs("stream_limit=%d", limit));
     void'($value$plusargs("boot_image=%s", boot_image));
 
-    // The clock gates pass every clk edge while their test enable scan_en is high, so the bus
-    // pin registers no longer wait for the edge at which mem_clk falls. The bus is not checked
-    // in this window, and the program is loaded again after it.
-    $display("scan_en high with test_mode low reaches the clock gates");
-    load_builtin("refetch");
+    // Nothing at the pins is specified while scan_en is high, and the bus may write anything
+    // to the memory then, so the image is put back during the reset that follows.
+    $display("scan_en high with test_mode low between two boots, then a reset");
+    read_symbols(case_name);
+    load_case(case_name);
+    reset_chip(2'(2));
+    wait_streams(2, limit);
+    saved_memory = device.memory;
     monitor.checking = 0;
     device.checking = 0;
-    off_edge = monitor.off_edge_changes;
     scan_en = 1;
-    reset_chip(2'(0));
     clocks(300);
     #(period_ns * 0.37);
     rst_n = 0;
-    scan_en = 0;
-    clocks(2);
+    clocks(1);
     monitor.checking = 1;
     device.checking = 1;
-    if (monitor.off_edge_changes == off_edge)
-      fail("bus pins changed only where mem_clk falls while scan_en was high");
+    clocks(2);
+    scan_en = 0;
+    device.memory = saved_memory;
+    device.clear_io();
+    clocks(3);
+    #(period_ns * 0.29);
+    rst_n = 1;
+    reset_cycle = cycle;
+    wait_transactions(1, 2000);
+    if (device.current.target != 0 || device.current.write || device.current.address[31:4] != 0)
+      fail($sformatf("first transaction after the scan_en window is not the fetch of line 0 (%08h)",
+                     device.current.address));
+    if (cycle - reset_cycle < 64) fail("fetch started before the tag sweep could finish");
+    wait_streams(2, limit);
+    check_expected(case_name, "again");
+    expect_reset_state();
 
     $display("rst_n asserted with the bus busy and an SPI frame running");
     load_builtin("refetch");
@@ -1294,6 +1488,20 @@ module kunming_tb;
     expect_irq(4'b0000, "stopped cleared");
     clocks(100);
     if (fault_irq) fail("fault_irq high after IRQ was cleared");
+
+    $display("fault_irq: a read of an unknown CSR stops every core");
+    load_builtin("csr");
+    reset_chip(2'(0));
+    for (int hart = 0; hart < 3; hart++) wait_write(SCRATCH + 32'h50 + 4 * hart, 2000);
+    clocks(100);
+    expect_irq(4'b0100, "unknown CSR");
+    spi_read(REG_STATUS, value);
+    if (value[10:8] != 3'b111) fail($sformatf("halted cores %b after an unknown CSR", value[10:8]));
+    for (int hart = 0; hart < 3; hart++) begin
+      if (device.scratch[20 + hart] !== 0) fail($sformatf("hart %0d read cycleh %08h", hart, device.scratch[20 + hart]));
+      if (count_writes(SCRATCH + 32'h60 + 4 * hart) != 0) fail($sformatf("hart %0d went on after an unknown CSR", hart));
+    end
+    clear_irq(4'b0100);
 
     $display("fault_irq: disagreement and mode change");
     load_builtin("spin");

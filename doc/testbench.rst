@@ -1,0 +1,211 @@
+Testbench
+=========
+
+The testbench ``kunming_tb`` holds one ``kunming`` with the board around it: a memory
+device on the bus, a monitor of the bus pins and an SPI master. It drives ``clk`` at
+8.333 ns (``+period_ns``), ``rst_n``, ``mode_sel``, ``upset_in``, the GPIO inputs and the
+two test pins, and it judges only what is seen at the pins and in the SPI registers.
+Each run is one line of plusargs in ``design.json`` (``bench.plusargs``, repeated in
+``tb/runs.txt``). A passing run ends with ``BENCH PASS``. Every error prints a ``BENCH
+FAIL`` line, and the first ends the run 2 µs later unless ``+keep_going`` is given. A
+run watchdog of ``+limit_us`` (3,000 µs by default) fails a run that hangs.
+
+Test programs
+-------------
+
+The programs of ``tests/cases`` and their expected memory come from the reference model
+(``model/gen_cases.py``, ``make cases``). Each case has an image (``.hex``), the
+addresses the bench needs (``.sym``) and one ``.exp`` file for each scenario, which
+lists every word that the model says the run leaves in memory and in the device's
+scratch area, with the bench's procedure in its header. The model runs every scenario
+under several schedules and fault positions and fails when a checked word depends on
+them. ``make cases-check`` fails when a file in ``tests/cases`` is out of date. A few
+short programs (``spin``, ``refetch``, ``echo``, ``zero``, ``walk``, ``request``,
+``join``, ``choice``, ``csr`` and ``vote``) are written into the device by the bench
+itself.
+
+Checkers
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Checker
+     - Checks
+   * - ``memory_device``
+     - External memory of 64K words on ``mem_cs_n[0]``, and on ``mem_cs_n[1]`` a FIFO at
+       0x8000_0000 that returns a new value at each read, the DONE and FAIL mailboxes at
+       0x8000_0100 and 0x8000_0104 and 4 KB of scratch at 0x8000_1000. Read data and
+       ``mem_wait`` are valid only from 16 ns after a rising ``mem_clk`` edge to 2 ns
+       after the next one and inverted outside, so a chip that samples in another phase
+       reads wrong data. Wait states, long waits and holds of a chosen transaction are
+       set by the bench. A DONE store from a hart that has no stream in the mode fails.
+   * - ``bus_monitor``
+     - Outputs change only at a falling ``mem_clk`` edge. ``mem_clk`` is high for one
+       ``clk`` cycle in three. Both chip selects are high and ``mem_ale`` is low while
+       ``rst_n`` is low. Framing, lengths without wait states (line read 21 bus cycles,
+       word read 9, store 4 plus its bytes), alignment, the target of each chip select,
+       the idle cycle between transactions, and 63 ``clk`` cycles for a line read at the
+       pins.
+   * - ``spi_master``
+     - Mode 0 frames. ``spi_mosi`` is valid only within setup and hold of its edge and
+       inverted outside. ``spi_miso`` is 0 outside a read's data bits.
+   * - ``kunming_tb``
+     - Memory and scratch words against the ``.exp`` files, the bus writes of a faulty
+       run against those of the fault-free run (as a multiset), the number of FIFO
+       reads, register values, IRQ with ``fault_irq``, DISAGREE counters and STATUS
+       fields.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Run
+     - What it checks
+   * - ``test=workload,case=workload``
+     - The workload in each fixed mode against its expected memory, and the figures
+       ``retire_pkc_*`` and ``fill_cycles``.
+   * - ``test=program,case=hazards,modes=012``
+     - Store and load interlocks (DR-01 to DR-03) in each fixed mode.
+   * - ``test=program,case=boot,modes=0123``
+     - Boot in each ``mode_sel`` setting, DONE only from the mode's streams (DR-04).
+   * - ``test=modes,case=modes``
+     - Every mode change with a fill in flight (DR-05, DR-14, review case 1), then
+       ``cycleh`` read by every core and a join that continues from ``u_cpu0``.
+   * - ``test=inject,case=inject``
+     - Resync, rollbacks, shadow and queue upsets and request disagreements in dual and
+       triple mode (DR-06, DR-07, DR-10, DR-11, review cases 2 and 3), and the store
+       choice with one core excluded.
+   * - ``test=replay,case=replay``
+     - Held FIFO loads with rollbacks, joins and mode changes (DR-07, DR-12, DR-13,
+       review case 4, model case 5), shadow double errors, and two shadow upsets of one
+       word around its vote.
+   * - ``test=spi``
+     - Register reset values, read and write, aborted frames, frames in and just after
+       reset, IRQ clearing and back-to-back CYCLE reads (DR-08 to DR-10, review case 6).
+   * - ``test=reset,case=reset``
+     - The ``scan_en`` window below, ``rst_n`` with the bus busy and an SPI frame
+       running, and boots again with the memory unchanged and with new boot code (review
+       case 5).
+   * - ``test=program,case=hazards,modes=12,long_wait=150,...``
+     - The hazards case in dual and triple mode with ``mem_wait`` held for 150 bus
+       cycles on every fourth transaction, reaching both a read and a write.
+   * - ``test=gpio,case=gpio``
+     - GPIO through the synchronizers, the watchdog, cores stopped by EBREAK, by an
+       illegal instruction and by an unknown CSR, and ``fault_irq``.
+   * - ``test=monitor,limit_us=12000``
+     - The fault-rate monitor's windows and thresholds with ``upset_in`` pulses, and the
+       override against it.
+
+Model case 5 (chapter Model checking, section Testbench cases) is a scenario of the
+replay case. The pair's first FIFO load is held on the bus while a retire injection
+into ``u_cpu1`` and an override to independent are written. The rollback discards the
+load before its verdict and the change follows the recovery. The run checks
+``replay.override.exp``, which holds the FIFO values 1 to 8 in order, and that the FIFO
+was read exactly 8 times.
+
+Running
+-------
+
+The sign-off command builds the bench and runs every line on the RTL (``signoff run
+signoff/kunming.toml --only bench``). It also judges coverage and mutants on the RTL
+(``--only coverage,mutants``), and in a whole run it repeats every line on the
+synthesized and the final netlist from three random starts and from all ones (gatesim).
+The simulator and its options are named in ``tools/``. A single run can be repeated from
+the ``.cmd`` file beside its log in the sign-off's output folder.
+
+The bench keeps to what the sign-off requires of it: at most twelve runs, no access
+inside ``dut``, no files written, and every judgement after reset has acted.
+
+The scan_en window of the reset run
+-----------------------------------
+
+The reset run first checked ``scan_en`` raised with ``test_mode`` low against the RTL,
+where ``scan_en`` only forces the clock gates' test enable. The bench raised it for 300
+cycles and required that the bus pins changed away from a falling ``mem_clk`` edge at
+least once, because the gated clock of the bus pin registers then passes every edge.
+In the scanned netlist ``scan_en`` also switches every flop to its scan input, and the
+first whole sign-off run failed there from all four starts:
+
+.. code-block:: text
+
+   kunming:gatesim:final/test=reset,case=reset
+   BENCH FAIL bus pins changed only where mem_clk falls while scan_en was high at 2629.4 ns, cycle 315
+
+The check held the chip to a property of one implementation that no user relies on.
+The specification (section Test) now states what the chip does and guarantees, and the
+run checks that instead, on the RTL and on every netlist alike. The first boot of the
+memory-unchanged case runs to DONE, ``scan_en`` is raised for 300 cycles with nothing
+at the pins judged, and ``rst_n`` falls while ``scan_en`` is still high. From the next
+cycle the monitor again requires an idle bus in reset. ``scan_en`` then falls, the
+memory image is restored and the reset is released. The first transaction must be the
+fetch of line 0, no sooner than the 64-cycle tag sweep, the second boot must leave the
+memory of ``reset.again.exp``, and every SPI register must read its reset value.
+
+Without the reset pulse the same check fails on the final netlist of that run
+(STATUS reads 0x00000070, mode 0 and ``mode_sel`` 0, against 0x00020072), while the
+RTL passes it.
+
+Mutants
+-------
+
+The mutant run of the first whole sign-off left five mutants alive. Two now have tests
+that catch them, and three are equivalent at the pins. Mutant 22 was caught by the old
+``scan_en`` check of the reset run and survives the new one. With these tests the
+mutant run catches 27 of 30 drawn mutants and 19 of 20 in control logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - Test, or why no test at the pins can see it
+   * - 10
+     - ``rtl/voter_shadow.sv:103``, a shadow upset read in the cycle in which a vote
+       writes its word is lost
+     - Caught by the two shadow upsets in the replay run. The vote program releases a
+       held FIFO load at a fixed edge, and x5 is written alone two cycles after the
+       last bundle before it. A first upset is sent at six successive offsets around
+       that vote, a second upset of another bit of the same word follows while the next
+       load is held, and a rollback without majority scrubs it. The group stops exactly
+       when the first upset survived. The PC word, written by every bundle, is the
+       reference, and both words must stop at the same offsets.
+   * - 16
+     - ``rtl/mem_port_store_choice.sv:36``, ``parity_ok[2]`` stuck at 0
+     - Caught by the store choice in the inject run. In triple mode ``u_cpu1`` is
+       excluded while the first store is held on the bus, and the queued second store
+       is upset in ``u_cpu0``'s head. It must leave once, with its data from
+       ``u_cpu2``'s head, and the group must not stop.
+   * - 6
+     - ``rtl/mode_ctrl.sv:274``, ``sweep_trusted[0]`` inverted when the group stops
+       during a drain
+     - Equivalent. The core reads ``sweep_trusted`` only in a cycle in which
+       ``sweep_start`` is high, and every assignment that raises ``sweep_start`` also
+       writes ``sweep_trusted``. Once the group has stopped, no disagreement is
+       accepted and no mode change is started, so no sweep starts before the next reset,
+       which clears the bit.
+   * - 18
+     - ``rtl/mem_port_replay.sv:34``, ``age`` not reset
+     - Equivalent. ``age`` is read only through ``ready``, which matters only while a
+       kept read is valid. Reset clears the kept read, and the fill that makes a kept
+       read valid clears ``age`` on the same edge.
+   * - 22
+     - ``rtl/pad_in.sv:11``, ``scan_en`` stuck at 0 at its pad
+     - Not visible under the specification. In the RTL ``scan_en`` reaches only the
+       clock gates' test enable, which acts only while ``scan_en`` is high, and no
+       output is specified then. The scan chains that ``scan_en`` drives exist only in
+       the netlist after layout, where the scan flush shifts all eight.
+   * - 103
+     - ``rtl/cpu.sv:412``, bit 21 of the default CSR value in ``u_cpu2``
+     - Equivalent. The default is taken only for a CSR that the interface chapter does
+       not list, which stops the core in W without a register write or a bundle. The
+       value can reach the next instruction only by forwarding, and that instruction
+       is cancelled when the core stops. A stopped core leaves that state only by
+       reset, a restart or a state load, each of which sets its PC anew. The gpio run
+       reads ``cycleh`` and an unknown CSR on each core, ``u_cpu2`` included, and
+       checks the stop and that nothing after it is stored.
