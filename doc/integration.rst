@@ -1,126 +1,182 @@
 Integration notes
 =================
 
-``kunming`` is a complete die of 2.35 mm square with its own pad ring, seal ring and
-fill, for a ceramic quad flat pack of 72 leads. It is signed off flat as one level.
-The pinout keeps the memory bus of the earlier single-core part on the south edge, so
-boards of that part can be reused.
+``kunming`` is a complete die of 2,390 µm square with its own pad ring, seal ring and
+fill, for a ceramic quad flat pack of 72 leads. It is signed off flat as one level. The
+pinout keeps the memory bus of the earlier single-core part on the south edge, so boards
+of that part can be reused. The views that are handed over, and what each leaves out, are
+described in the chapter "Hand-off views".
 
-Pads
-----
+Pins and pads
+-------------
 
-Each edge holds 18 pads between two ``sg13g2_Corner`` cells. Signal pads are
-``sg13g2_IOPadIn`` for inputs, ``sg13g2_IOPadOut30mA`` for outputs and
-``sg13g2_IOPadInOut30mA`` for ``mem_ad`` and ``gpio``, each with a 70 µm bond pad.
-South and north count from west to east, west and east from south to north.
+The pins and their functions are specified in the interface chapter ("Kunming-MCU
+interface", section "Pins"). The position of every pad, with its cell, drive and bond pad
+centre, is given in the chapter "Pad list", which is generated from the floorplan and
+checked against that pin table.
 
-==== ================= =============== ================= =================
-Slot South             West            North             East
-==== ================= =============== ================= =================
-0    ``mem_ad[0]``     ``gpio[0]``     VDD               ``gpio[8]``
-1    ``mem_ad[1]``     ``gpio[1]``     VSS               ``gpio[9]``
-2    ``mem_ad[2]``     VDD             ``spi_sck``       VDD
-3    ``mem_ad[3]``     VSS             ``spi_cs_n``      VSS
-4    ``mem_ad[4]``     ``gpio[2]``     ``spi_mosi``      ``gpio[10]``
-5    ``mem_ad[5]``     ``gpio[3]``     ``spi_miso``      ``gpio[11]``
-6    ``mem_ad[6]``     IOVDD           IOVDD             IOVDD
-7    ``mem_ad[7]``     IOVSS           IOVSS             IOVSS
-8    ``mem_clk``       ``gpio[4]``     ``clk``           ``gpio[12]``
-9    ``mem_cs_n[0]``   ``gpio[5]``     ``rst_n``         ``gpio[13]``
-10   ``mem_cs_n[1]``   VDD             VDD               VDD
-11   ``mem_we_n``      VSS             VSS               VSS
-12   ``mem_ale``       ``gpio[6]``     ``fault_irq``     ``gpio[14]``
-13   ``mem_wait``      ``gpio[7]``     ``wdog``          ``gpio[15]``
-14   IOVDD             IOVDD           ``test_mode``     IOVDD
-15   IOVSS             IOVSS           VDD               IOVSS
-16   VDD               ``mode_sel[0]`` VSS               ``upset_in``
-17   VSS               ``mode_sel[1]`` VSS (spare)       ``scan_en``
-==== ================= =============== ================= =================
+Each edge holds 18 pads between two ``sg13g2_Corner`` cells. The signal pads are the
+kit's input, output and bidirectional pad cells, each with a 70 µm bond pad, and the pad
+list gives the cell and drive of each. ``clk``, ``rst_n``, the SPI pins and the monitor outputs are placed on the north edge,
+facing the north core and the junction where the voter, the mode control and the SPI
+registers sit. ``mode_sel``, ``upset_in`` and ``scan_en`` are placed at the north ends
+of the west and east edges, next to the gap that leads to the junction. The GPIO pins are
+split between west and east, so in test mode the scan inputs (``gpio[7:0]``) enter on the
+west and the scan outputs (``gpio[15:8]``) leave on the east.
 
-The south edge keeps the order of the single-core part. ``clk``, ``rst_n``, the SPI
-pins and the monitor outputs face the north core and the junction where the voter, the
-mode control and the SPI registers sit. ``mode_sel``, ``upset_in`` and ``scan_en`` sit
-at the north ends of the west and east edges, next to the gap that leads to the
-junction. The GPIO pins are split between west and east, so in test mode the scan
-inputs (``gpio[7:0]``) enter on the west and the scan outputs (``gpio[15:8]``) leave on
-the east.
+============ ======= ========
+Supply       Pairs   Voltage
+============ ======= ========
+VDD, VSS     8       1.2 V
+IOVDD, IOVSS 6       3.3 V
+spare VSS    1 pad   0 V
+============ ======= ========
 
-Supplies
---------
-
-============ ======= ========================================= ========
-Supply       Pairs   Pads                                      Voltage
-============ ======= ========================================= ========
-VDD, VSS     8       south 1, west 2, north 3, east 2          1.2 V
-IOVDD, IOVSS 6       south 1, west 2, north 1, east 2          3.3 V
-spare VSS    1 pad   north edge, slot 17, next to the corner   0 V
-============ ======= ========================================= ========
-
-The core supply is timed at 1.08 V (slow corner) and 1.32 V (fast corner). Static IR drop stays
-within 3% on each core rail. The chip has one core supply domain and no power
+The core supply is timed at 1.08 V (slow corner) and 1.32 V (fast corner). Static IR drop
+stays within 3% on each core rail. The chip has one core supply domain and no power
 switches.
+
+Board timing at the pads
+------------------------
+
+The board timing is constrained at the pins, in the functional constraints
+(``constraints/func.sdc``). Every output is loaded with 10 pF. The edges that arrive at
+the inputs are a board assumption. An input-only pin is driven by a model buffer
+(``sg13g2_buf_4``). The bidirectional pins ``mem_ad`` and ``gpio`` are given an input
+transition equal to the edge that the kit's 30 mA bidirectional pad
+(``sg13g2_IOPadInOut30mA``) gives into 10 pF, about 2.5 ns at the slow corner by its
+Liberty, as if the board's devices were built like the chip. They must drive edges at
+least as fast.
+
+========================================================= =========================================
+Pins                                                      Requirement at the pins
+========================================================= =========================================
+``mem_ad`` (out), ``mem_cs_n``, ``mem_we_n``, ``mem_ale`` change within 1.5 ns of the falling edge
+                                                          of ``mem_clk``
+``mem_ad`` (in), ``mem_wait``                             valid from 16 ns to 27 ns after a rising
+                                                          edge of ``mem_clk``, sampled at the next
+                                                          rising edge
+``spi_mosi``, ``spi_cs_n``                                20 ns setup and 10 ns hold at the rising
+                                                          ``spi_sck`` edge
+``spi_miso``                                              valid 25 ns after the falling ``spi_sck``
+                                                          edge
+``gpio``, ``rst_n``, ``upset_in``, ``mode_sel``           asynchronous, synchronized on chip
+``scan_en``, ``test_mode``                                held at 0 in use
+========================================================= =========================================
+
+The exceptions in the constraints each carry their reason beside them.
+
+Power-up and reset
+------------------
+
+The registers hold unknown values at power-up until ``rst_n`` is low. ``rst_n`` must
+therefore be held low until both supplies are stable, and ``clk`` must run when it is
+released. Each reset is described below as it acts alone.
+
+``rst_n`` is low active and may be asserted at any time. It resets every register on
+``clk`` at once, without a clock edge. While it is low, ``mem_clk`` is low, both chip
+selects are high, ``mem_ad`` is released, the GPIO pins are inputs and an SPI frame is
+ignored. Stores still queued when it falls are lost. It is released through a two-stage
+synchronizer, so the logic leaves reset on the second rising ``clk`` edge after
+``rst_n`` rises. ``mode_sel`` must be stable while ``rst_n`` is low and in the cycle after
+the release.
+
+The first access after ``rst_n`` can be an SPI frame, which may begin in the first
+``clk`` cycle after the reset ends. The memory port accepts requests from that cycle on,
+but the cores first clear their cache tags for 64 cycles. The first bus transaction is
+therefore a line read from 0x0000_0000 that starts no earlier than 64 ``clk`` cycles
+after the release.
+
+``spi_cs_n`` high resets the SPI frame logic (bit counter and command) and aborts a frame
+in progress. A write whose 40th rising ``spi_sck`` edge has not come is not performed, and
+nothing else changes. The next frame starts at the falling ``spi_cs_n``, at least 20 ns
+before its first rising ``spi_sck`` edge.
 
 Clocks
 ------
 
-================ ================ ============================================================
-Clock            Pin              Board requirement
-================ ================ ============================================================
-``clk``          ``clk``          120 MHz (8.333 ns) in use, 25 MHz (40 ns) in scan shift
-``mem_clk``      ``mem_clk``      output, ``clk`` divided by 3, high one ``clk`` cycle in three
-``spi_sck``      ``spi_sck``      up to 15 MHz, SPI mode 0, asynchronous to ``clk``
-================ ================ ============================================================
+============= ======== ==================== ================================================
+Clock         Pin      Frequency            Use
+============= ======== ==================== ================================================
+``clk``       in       120 MHz (8.333 ns)   every register except the SPI frame logic
+``mem_clk``   out      40 MHz (25 ns)       ``clk`` divided by 3, high one ``clk`` cycle in
+                                            three, forwarded with the memory bus
+``spi_sck``   in       up to 15 MHz         SPI mode 0, asynchronous to ``clk``, running
+                                            only inside a frame
+``clk``       in       25 MHz (40 ns)       scan shift
+============= ======== ==================== ================================================
 
-The board timing is constrained at the pins, with 10 pF on every output:
+``mem_clk`` is made from ``clk`` on chip, so the board gives it no clock of its own. The
+memory outputs change at its falling edge and the chip samples ``mem_ad`` and ``mem_wait``
+at its rising edge.
 
-* Memory outputs (``mem_ad``, ``mem_cs_n``, ``mem_we_n``, ``mem_ale``) change within
-  1.5 ns of the falling edge of ``mem_clk`` at the pins.
-* Read data (``mem_ad``, ``mem_wait``) must be valid from 16 ns to 27 ns after a rising
-  edge of ``mem_clk`` at its pin. The chip samples it at the next rising edge.
-* ``spi_mosi`` and ``spi_cs_n`` need 20 ns of setup and 10 ns of hold at the rising
-  ``spi_sck`` edge, and ``spi_cs_n`` falls at least 20 ns before the first rising edge.
-  ``spi_miso`` is valid 25 ns after the falling edge.
-* ``gpio``, ``rst_n``, ``upset_in`` and ``mode_sel`` are asynchronous and synchronized
-  on chip.
-* ``scan_en`` and ``test_mode`` are held at 0 in use. In scan shift the tester drives
-  inputs 10 ns after the rising ``clk`` edge and reads outputs 10 ns before the next.
+SPI registers
+-------------
 
-The constraints for the two timing modes are ``constraints/func.sdc`` and
-``constraints/shift.sdc``. Their exceptions each carry their reason beside them.
+The SPI frames and the register map are specified in the interface chapter ("Kunming-MCU
+interface", sections "SPI port" and "Registers"). A write frame takes 40 ``spi_sck``
+cycles and a read frame 48, with the 8 turnaround clocks between the command byte and the
+data.
 
-Reset
------
+Test mode and scan
+------------------
 
-``rst_n`` is low active and may be asserted at any time. The chip releases it through a
-two-stage synchronizer, so the logic leaves reset on the second rising ``clk`` edge
-after ``rst_n`` rises, and ``clk`` must run for that. ``mode_sel`` must be stable while
-``rst_n`` is low and in the cycle after its release. After the release the cores spend
-64 cycles clearing their cache tags, then fetch from 0x0000_0000 in external memory.
-While ``rst_n`` is low ``mem_clk`` is low, both chip selects are high, ``mem_ad`` is
-released, the GPIO pins are inputs and an SPI frame is ignored. Stores still queued
-when ``rst_n`` falls are lost.
+Full scan uses eight chains. ``test_mode`` high selects ``clk`` for the SPI logic, and
+``scan_en`` high shifts every chain by one flop on each rising ``clk`` edge. Chain n
+enters on ``gpio[n]`` and leaves on ``gpio[n+8]``. The tester drives the inputs 5 ns to
+10 ns after the rising ``clk`` edge and reads the outputs 10 ns before the next, at 25 MHz.
+``rst_n`` is held high while the chains shift, because the two flops of the reset
+synchronizer are not in the chains and keep the logic out of reset. The SRAM test ports
+stay idle.
 
-Hand-off views
---------------
+========= ================== ============= =============
+Chain     Flops of           Scan in       Length
+========= ================== ============= =============
+0         ``u_cpu0``         ``gpio[0]``   827
+1         ``u_cpu0``         ``gpio[1]``   826
+2         ``u_cpu1``         ``gpio[2]``   827
+3         ``u_cpu1``         ``gpio[3]``   826
+4         ``u_cpu2``         ``gpio[4]``   827
+5         ``u_cpu2``         ``gpio[5]``   826
+6         the rest           ``gpio[6]``   1,260
+7         the rest           ``gpio[7]``   1,260
+========= ================== ============= =============
 
-============== ================================================ ==========================
-View           Content                                          Made by
-============== ================================================ ==========================
-netlist        gate-level Verilog of ``kunming``                ``make synth``
-SDC            timing constraints, one file a mode              ``constraints/``, as
-                                                                written
-placed DEF     placed design, used by the early sign-off        ``make place``
-GDS            merged layout with pad ring, seal ring and fill  routing stages, not yet in
-                                                                the Makefile
-LEF            abstract of the die with its pad pins            routing stages, not yet in
-                                                                the Makefile
-Liberty        timing of the pins at the slow and fast corners  routing stages, not yet in
-                                                                the Makefile
-SPEF           parasitics of the routed design                  routing stages, not yet in
-                                                                the Makefile
-============== ================================================ ==========================
+The chains hold 7,479 flops. A full load takes 1,260 shift cycles, 50.4 µs at 25 MHz.
+The order of the flops in each chain is written by the layout flow with the routed
+database. The chains are tested by a flush simulation through all eight, and no test
+patterns are handed over.
 
-``make synth`` writes the netlist to ``build/synth/kunming.v`` and ``make place`` the
-placed design to ``build/layout/``. ``make signoff`` checks the routed chip. The views
-that follow routing will be written by the Makefile once its routing stages exist, and
-until then this table lists them as missing.
+Known misses
+------------
+
+The chip is not signed off. The misses of the first whole sign-off run, with their
+figures, are listed below. These figures will be replaced by those of the release run.
+
+================================= ======================= =============================================
+Item                              Figure                  Cause
+================================= ======================= =============================================
+setup, func, every corner         -19.7 ns slow,          inout pins under the port model (10 pF driven
+                                  -8.6 ns typical,        by ``sg13g2_buf_4``), and -0.08 ns between
+                                  -2.9 ns fast            registers at the slow corner
+electrical capacitance            10.4 pF on 1.2 pF       the same port model on ``gpio`` and ``mem_ad``
+output hold, func slow and typ    -1.53 ns, -0.29 ns      ``mem_ad`` enable arcs through the pad differ
+                                                          by 2.5 ns against a 3.0 ns window
+output setup, func slow           -0.060 ns               ``mem_we_n`` against the falling ``mem_clk``
+recovery, func slow               -0.026 ns               reset synchronizer to three SPI clears
+hold, shift                       up to -0.31 ns          SPI frame registers on ``clk`` in shift, where
+                                                          the flow repairs no hold
+clock port skew, func slow        0.555 ns (limit 0.5)    memory bus sampling registers
+clock slew at typical             414 ps (limit 150)      clock gates driving up to 205 flops
+placement legal                   255 fill cells          fill straddles the region edges
+routing top layer                 43 pad pin shapes       the bond pads' TopMetal2 pins, counted as
+                                                          signal wiring
+gate-level simulation             reset run               the testbench's ``scan_en`` window assumes
+                                                          the RTL
+DRC, kit deck                     11 density markers      global GatPoly 13.0%, Metal1 31.7%, Metal2
+                                                          27.7%, and 800 µm windows of Metal2 and Metal3
+================================= ======================= =============================================
+
+The setup miss and the capacitance miss at the inout pins come from the port model that
+drove their 10 pF load with ``sg13g2_buf_4``. The input transition described under
+"Board timing at the pads" replaces that model for ``mem_ad`` and ``gpio``.

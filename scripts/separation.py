@@ -7,6 +7,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from bus_plan import resolve, stage_list, unit_of
 from check_floorplan import bbox, box_distance, inside, lef_paths, read_def, read_lef_sizes
 
 MIN_SEPARATION = 50.0
@@ -48,9 +49,47 @@ def closest_cells(first, second, cell=130.0):
     return best
 
 
+def core_of(name, member_of):
+    """The core that owns a cell, by its name or by the group that holds it."""
+    match = re.match(r"(u_cpu[0-2])[./]", name)
+    if match:
+        return match.group(1)
+    group = member_of.get(name)
+    return group if group in CORES else None
+
+
+def routed_buses(components, boxes, fences, regions):
+    """Where each core's bus registers sit, by the stages of the bus plan, and the misses."""
+    misses = []
+    registers = sorted(name for name, c in components.items() if re.match(r"sg13g2_(s?df|dll)", c["master"]))
+    print()
+    print("%-9s %-7s %6s  %s" % ("bus", "core", "flops", "places (unit in region)"))
+    for stage in stage_list():
+        if stage["kind"] == "group":
+            continue
+        owner = stage["owner"]
+        names = resolve(stage["launch"], registers) + resolve(stage["capture"], registers)
+        places = {}
+        for name in names:
+            where = place_of(boxes[name], fences)
+            if where == "channel and gaps":
+                where = place_of(boxes[name], regions)
+            unit = unit_of(name)
+            places[(unit, where)] = places.get((unit, where), 0) + 1
+            if where in CORES and where != (unit if unit in CORES else owner):
+                misses.append("%s of the bus %s sits in the region of %s" % (name, stage["name"], where))
+        text = ", ".join("%s in %s %d" % (unit, where, count) for (unit, where), count in sorted(places.items()))
+        print("%-9s %-7s %6d  %s" % (stage["name"], owner or "shared", len(names), text or "none found"))
+        if not names:
+            misses.append("no register matches the bus %s" % stage["name"])
+    return misses
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--routed", action="store_true",
+                        help="a routed DEF: cells by owner, SRAMs included, bus registers by stage")
     args = parser.parse_args()
 
     misses = []
@@ -67,15 +106,26 @@ def main():
     if sorted(fences) != list(CORES):
         misses.append("the DEF holds the regions %s, not the three cores" % sorted(fences))
 
+    # cells of each core: at placement the fence groups, after routing every cell the core owns,
+    # SRAMs too, and no filler or decap
+    if args.routed:
+        owned = {core: [] for core in CORES}
+        for name, c in components.items():
+            core = core_of(name, member_of)
+            if core and not re.match(r"sg13g2_(fill|decap)", c["master"]):
+                owned[core].append(boxes[name])
+    else:
+        owned = {core: [boxes[n] for n in boxes if member_of.get(n) == core] for core in CORES}
+
     # regions and their cells
-    print("%-8s %-8s %12s %12s" % ("region", "region", "fence (um)", "cells (um)"))
+    cells_title = "cells, SRAMs (um)" if args.routed else "cells (um)"
+    print("%-8s %-8s %12s %12s" % ("region", "region", "fence (um)", cells_title))
     for index, first in enumerate(CORES):
         for second in CORES[index + 1:]:
             if first not in fences or second not in fences:
                 continue
             fence_distance = min(box_distance(a, b) for a in fences[first]["boxes"] for b in fences[second]["boxes"])
-            cell_distance = closest_cells([boxes[n] for n in boxes if member_of.get(n) == first],
-                                          [boxes[n] for n in boxes if member_of.get(n) == second])
+            cell_distance = closest_cells(owned[first], owned[second])
             cells = "%.1f" % cell_distance if cell_distance < math.inf else "over 130"
             print("%-8s %-8s %12.1f %12s" % (first, second, fence_distance, cells))
             if min(fence_distance, cell_distance) < MIN_SEPARATION:
@@ -92,20 +142,23 @@ def main():
         if owner and where != owner:
             misses.append("%s sits outside the region of %s" % (name, owner))
 
-    # bus registers by place
-    print()
-    print("%-34s %6s  %s" % ("bus", "flops", "places"))
-    for bus, pattern in BUSES:
-        places = {}
-        for name in registers:
-            if re.search(pattern, name):
-                where = place_of(boxes[name], design["regions"])
-                places[where] = places.get(where, 0) + 1
-        count = sum(places.values())
-        text = ", ".join("%s %d" % item for item in sorted(places.items())) or "none found"
-        print("%-34s %6d  %s" % (bus, count, text))
-        if count == 0:
-            misses.append("no register matches the %s" % bus)
+    if args.routed:
+        misses += routed_buses(components, boxes, fences, design["regions"])
+    else:
+        # bus registers by place
+        print()
+        print("%-34s %6s  %s" % ("bus", "flops", "places"))
+        for bus, pattern in BUSES:
+            places = {}
+            for name in registers:
+                if re.search(pattern, name):
+                    where = place_of(boxes[name], design["regions"])
+                    places[where] = places.get(where, 0) + 1
+            count = sum(places.values())
+            text = ", ".join("%s %d" % item for item in sorted(places.items())) or "none found"
+            print("%-34s %6d  %s" % (bus, count, text))
+            if count == 0:
+                misses.append("no register matches the %s" % bus)
 
     for miss in misses[:40]:
         print("MISS %s" % miss)

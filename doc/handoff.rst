@@ -1,0 +1,151 @@
+Hand-off views
+==============
+
+The views of ``kunming`` that chip integration, package and board work need are written
+from the routed database of one layout run into ``build/handoff/``. None of them is
+committed. A manifest names each file with its corner or mode, its size and checksum, the
+commit it was built from and the run whose database it was written from. The pad list is
+part of the hand-off too, and is kept as a chapter of its own.
+
+Views
+-----
+
+============================ ================================= ==================================
+File                         View                              Corner or mode
+============================ ================================= ==================================
+``kunming.gds``              layout with seal ring and fill    all
+``kunming.lef``              abstract of the die               all
+``kunming.v``                netlist                           all
+``kunming_supplies.v``       netlist with supply connections   all
+``kunming_slow.lib``         timing model                      slow_1p08V_125C, func
+``kunming_typ.lib``          timing model                      typ_1p20V_25C, func
+``kunming_fast.lib``         timing model                      fast_1p32V_m40C, func
+``kunming_slow.spef``        parasitics                        slow_1p08V_125C
+``kunming_typ.spef``         parasitics                        typ_1p20V_25C
+``kunming_fast.spef``        parasitics                        fast_1p32V_m40C
+``kunming_func.sdc``         constraints                       func
+``kunming_shift.sdc``        constraints                       shift
+``manifest.csv``             list of the views                 --
+============================ ================================= ==================================
+
+Building
+--------
+
+``make handoff`` builds every view and the manifest. The layout folder is given by
+``LAYOUT_DIR`` (default ``build/layout``) and the output folder by ``HANDOFF_DIR`` (default
+``build/handoff``). ``HANDOFF_RUN`` names the run in the manifest, for example the title of
+its run record.
+
+In the flow's own folder the routed database and the GDS are brought up to date first.
+Any other folder, such as a kept copy of a run, is read as it stands and is never written.
+A view is rebuilt when the content of the routed database or of the GDS changes, or when
+a script that writes it changes. On the reference run every view was built in about
+17 seconds, and the views took 551 MB.
+
+The manifest (``manifest.csv``) has one row a view with the columns file, view, corner or
+mode, bytes, sha256, commit and run. The commit is that of the work tree, with ``-dirty``
+appended when the tree holds changes or files that are not committed. The run gives the
+layout folder, the date of its routed database and the start of that database's sha256.
+
+Layout
+------
+
+``kunming.gds`` is a copy of the GDS that the layout flow streams from the routed DEF,
+with the kit's cell layouts, the seal ring and the metal fill merged in. The density
+markers that the kit's DRC deck still finds in it are listed with the known misses in the
+integration notes.
+
+``kunming.lef`` is an abstract of the whole die (2,390 µm square) written from the routed
+database. Its 43 signal pins are 70 µm squares on TopMetal2 at the bond pads. The four
+supply pins hold the bond pads of their supply pads and, for VDD and VSS, the rings and
+stripes of the core grid on TopMetal1 and TopMetal2. Every layer from Metal1 to TopMetal2
+is blocked where the chip has metal. The pins carry the
+metal antenna area of the bond pad only. Gate and diffusion antenna areas are left out,
+because the pad cells give none.
+
+Netlists
+--------
+
+``kunming.v`` and ``kunming_supplies.v`` are written from the routed database, the second
+with the supply nets connected to every cell. Both hold every instance of the layout,
+including the 72 bond pads, the I/O fillers and corner cells and about 95,000 core fill
+cells. The supplies are written as constants in the netlist without supply connections.
+The scan chains are part of both netlists. The order of each chain's flops is in
+``scan_chains.txt`` of the layout folder.
+
+Timing models
+-------------
+
+Each timing model is written in a session of its own, with only that corner's libraries
+loaded (standard cells, I/O cells and both SRAMs at the corner). With several corners
+loaded, a model takes the clock-to-output delay of another corner, and the fast model
+then hides hold misses at the board. Each session reads the functional constraints
+(``constraints/func.sdc``) with propagated clocks and the corner's SPEF below, and writes
+the chip as one cell.
+
+============ ====================== ===================== ============================
+Corner       Standard cells         I/O cells             SRAMs
+============ ====================== ===================== ============================
+slow         1.08 V, 125 °C         1.08 V, 3.0 V, 125 °C 1.08 V, 125 °C
+typical      1.20 V, 25 °C          1.2 V, 3.3 V, 25 °C   1.20 V, 25 °C
+fast         1.32 V, -40 °C         1.32 V, 3.6 V, -40 °C 1.32 V, -55 °C
+============ ====================== ===================== ============================
+
+The arcs are tables of the transition and load at each pin. The model buffer and the
+10 pF load of the constraints do not enter them. At the slow corner, a model written from
+the constraints without the model buffer was the same file. What a model leaves out:
+
+* Path exceptions with ``-to`` or ``-through``. The memory bus outputs therefore appear as
+  plain arcs from the rising ``clk`` edge, and the same-edge check against the falling
+  ``mem_clk`` must be made from the ``clk`` to ``mem_clk`` arc by the reader. The bound of
+  one ``clk`` period on the asynchronous outputs is left out as well.
+* The scan shift mode. ``scan_en`` and ``test_mode`` are held at 0, so they have no arcs.
+* Power. The models hold no leakage or switching power, and their voltage map gives the
+  I/O supply the core voltage of the corner.
+* The board load. The output pins carry the pad cells' own capacitance limit (2.6 pF at
+  the slow corner), which lies below the 10 pF board load, while their tables reach 30 pF.
+
+Parasitics
+----------
+
+The SPEF files are extracted by the router's own extraction, from the routed database,
+with the kit's one set of extraction rules. Those rules hold a single model, of nominal
+interconnect, so ``kunming_typ.spef`` is the extraction as it stands. The technology LEF
+gives a resistance for contacts only, so the via cuts are given the kit's high-resistance
+values (20 Ω for Via1 to Via4, 4 Ω for TopVia1 and 2.2 Ω for TopVia2). The slow and fast
+files are copies of the typical one whose capacitance unit is scaled by 1.12 and 0.88.
+This is how the sign-off command forms its own max-RC and min-RC corners from the same
+rules, so the hand-off is timed as the chip was judged. Resistance is the same at every
+corner.
+
+The sign-off command's own files were not chosen, because only a sign-off run of the
+configured layout folder makes them, and make could not rebuild them for another folder.
+On the reference run the two extractions agree closely:
+
+======================================== ==================== ========================
+Figure                                   Hand-off (typical)   Sign-off (typical)
+======================================== ==================== ========================
+nets                                     52,339               52,296
+total capacitance of the common nets     1,147.7 pF           1,131.0 pF
+median ratio of a net's capacitance      1.03                 1
+======================================== ==================== ========================
+
+Constraints
+-----------
+
+``kunming_func.sdc`` and ``kunming_shift.sdc`` are copies of the committed constraints of
+the two timing modes. They choose the input edge of the bidirectional pins by the corner
+that the session names (``SIGNOFF_ROLE``, or ``CORNER`` as the layout flow sets it) and take
+the slow corner's edge when neither is set.
+
+Pad list
+--------
+
+``make pad-list`` writes the chapter "Pad list" from the floorplan DEF of the layout folder
+(``1_floorplan.def``) and the pad cells' LEF. It first checks the ring against the pin
+table of the interface chapter: every signal pin must have exactly one pad of the same
+direction, on the same side where the table gives a side, and no pad may carry a signal
+that the table lacks. It also checks 18 pads a side, the south order of the previous part,
+8 core and 6 I/O supply pairs and the one spare. On any difference it writes nothing and
+fails. ``make pad-list-check`` writes the list into the output folder and fails if it
+differs from the committed chapter.
