@@ -123,7 +123,7 @@ $(LAYOUT_DIR)/7_groute.odb: $(LAYOUT_DIR)/7_groute.md5
 	$(call layout_report,7_groute)
 
 $(LAYOUT_DIR)/8_route.md5: $(LAYOUT_DIR)/7_groute.odb FORCE_LAYOUT
-	$(call layout_stamp,$< $(LAYOUT_ROUTE_COMMON) flow/route.tcl tools/hooks/routed_repair.tcl tools/hooks/wiring_check.tcl)
+	$(call layout_stamp,$< $(LAYOUT_ROUTE_COMMON) flow/route.tcl flow/fill.tcl tools/hooks/routed_repair.tcl tools/hooks/wiring_check.tcl)
 
 $(LAYOUT_DIR)/8_route.odb: $(LAYOUT_DIR)/8_route.md5
 	$(call layout_stage,route)
@@ -131,7 +131,7 @@ $(LAYOUT_DIR)/8_route.odb: $(LAYOUT_DIR)/8_route.md5
 
 # last repairs of slew, load and timing on the routed wires, with incremental routing
 $(LAYOUT_DIR)/8_eco.md5: $(LAYOUT_DIR)/8_route.odb FORCE_LAYOUT
-	$(call layout_stamp,$< $(LAYOUT_ROUTE_COMMON) flow/eco.tcl tools/hooks/wiring_check.tcl)
+	$(call layout_stamp,$< $(LAYOUT_ROUTE_COMMON) flow/eco.tcl flow/fill.tcl tools/hooks/wiring_check.tcl)
 
 $(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_DIR)/8_eco.md5
 	$(call layout_stage,eco)
@@ -174,8 +174,8 @@ $(LAYOUT_DIR)/gds.md5: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/sealring.gds FORCE_
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.md5
 	$(LAYOUT_PYTHON) scripts/gds_merge.py --def $(LAYOUT_DIR)/final.def --platform $(LAYOUT_PLATFORM) \
 	  --sram $(LAYOUT_SRAM) --seal $(LAYOUT_DIR)/sealring.gds --out $(LAYOUT_DIR)/merged.gds
-	$(LAYOUT_PYTHON) scripts/gds_fill.py --gds $(LAYOUT_DIR)/merged.gds --platform $(LAYOUT_PLATFORM) --out $@ \
-	  --report $(LAYOUT_DIR)/density.rpt
+	$(LAYOUT_PYTHON) scripts/gds_fill.py --gds $(LAYOUT_DIR)/merged.gds --out $@ --report $(LAYOUT_DIR)/density.rpt \
+	  || { cat $(LAYOUT_DIR)/density.rpt; rm -f $@; exit 1; }
 	cat $(LAYOUT_DIR)/density.rpt
 
 .PHONY: cts groute route gds route-check
