@@ -15,7 +15,7 @@ define stamp
 endef
 
 .PHONY: FORCE
-.PHONY: all ci cases cases-check model bench synth place eqcheck early check-floorplan separation signoff-fast signoff clean
+.PHONY: all ci cases cases-check model bench synth place eqcheck early check-floorplan separation signoff-fast signoff clean pad-list pad-list-check top-layer port-nets
 
 all: place
 
@@ -40,16 +40,40 @@ early: $(BUILD)/layout/placed.def
 	signoff run signoff/kunming.toml --early $(BUILD)/layout/placed.def --out $(BUILD)/signoff/early
 
 # whole sign-off on the routed chip, and the project's own checks
-signoff: gds scan-flush xcheck separation
-	signoff run signoff/kunming.toml -j $(THREADS)
+# the bus plan reads the sign-off's extraction, so it runs after the command, whatever its verdict
+signoff: gds scan-flush xcheck separation separation-routed top-layer port-nets
+	signoff run signoff/kunming.toml -j $(THREADS); status=$$?; $(MAKE) bus-plan || status=1; exit $$status
 
 # what ci runs on every landing
 ci: cases-check signoff-fast place eqcheck early check-floorplan separation scan-flush xcheck
+
+# The sign-off counts the bond pads' TopMetal2 port pins as signal wiring above Metal5. This lists
+# every signal shape above Metal5 in the routed DEF and fails on any that is not a port pin.
+top-layer: $(LAYOUT_DIR)/final.def
+	python3 scripts/top_layer.py --def $(LAYOUT_DIR)/final.def > $(BUILD)/top_layer.txt || { tail -5 $(BUILD)/top_layer.txt; exit 1; }
+	@tail -1 $(BUILD)/top_layer.txt
+
+# the bond pads meet their pad cells without a wire, so the load of every port is the board's alone
+port-nets: $(LAYOUT_DIR)/final.def
+	python3 scripts/port_nets.py --def $(LAYOUT_DIR)/final.def
+
+# pad list from the floorplan, checked against the pin table of the interface chapter
+PAD_LIST_ARGS = --def $(LAYOUT_DIR)/1_floorplan.def --lef $(LAYOUT_PLATFORM)/lef/sg13g2_io.lef \
+  --lef $(LAYOUT_PLATFORM)/lef/bondpad_70x70.lef --pins doc/interface.rst
+
+pad-list: $(LAYOUT_DIR)/1_floorplan.odb
+	python3 scripts/pad_list.py $(PAD_LIST_ARGS) --out doc/pad_list.rst
+
+pad-list-check: $(LAYOUT_DIR)/1_floorplan.odb
+	@mkdir -p $(BUILD)/handoff
+	python3 scripts/pad_list.py $(PAD_LIST_ARGS) --out $(BUILD)/handoff/pad_list.rst --compare doc/pad_list.rst
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/eqcheck $(BUILD)/signoff $(BUILD)/bench
 
 include tools/synth.mk
 include tools/layout.mk
+include tools/handoff.mk
+include tools/reports.mk
 include tools/eqcheck.mk
 include tools/sim.mk

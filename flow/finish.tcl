@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/config.tcl
 source $::env(FLOW_DIR)/stages.tcl
-read_db $::env(LAYOUT_DIR)/8_route.odb
+read_db $::env(LAYOUT_DIR)/8_eco.odb
 read_built_constraints $::env(SDC)
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers

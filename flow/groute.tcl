@@ -5,7 +5,7 @@ read_built_constraints $::env(SDC)
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells
-free_for_repair
+set_repair_margins
 set block [ord::get_db_block]
 
 # Metal2 holds the cells' pin access and Metal3 the short hops above it, so both keep spare tracks
@@ -33,6 +33,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -skip_cell_moves
 repair_timing -hold -hold_margin 0.1 -skip_cell_moves
+center_bus_outputs $block 3
 join_regions $block $fences
 close_fences $fences
 detailed_placement

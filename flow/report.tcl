@@ -10,6 +10,7 @@ set_routing_layers -signal $signal_layers
 # wires as far as the stage has them
 if {[string match {[89]_*} $stage]} {
   extract_parasitics -for_timing -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  clear_port_parasitics
 } elseif {[string match 7_* $stage]} {
   estimate_parasitics -global_routing
 } else {

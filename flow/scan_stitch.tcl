@@ -70,10 +70,35 @@ proc first_stage {inst} {
   return [regexp {[./]stage1([[$.]|$)} [$inst getName]]
 }
 
+# A flop on the falling clock edge takes its scan input half a cycle after the flop before it has
+# shifted, so inside or at the end of a chain it would lose a bit. Such flops go to the start of
+# their chain, where they take the tester's bit half a cycle before the first rising-edge flop.
+set falling {}
+foreach pin [all_registers -fall_clock [all_clocks] -edge_triggered] {
+  lappend falling [get_full_name $pin]
+}
+
 set record [open $::env(LAYOUT_DIR)/scan_chains.txt w]
 puts $record "# chain  position  flop"
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set members [lindex $chains $chain]
+  set rising {}
+  set first {}
+  foreach flop $members {
+    if {[$flop getName] in $falling} {
+      lappend first $flop
+    } else {
+      lappend rising $flop
+    }
+  }
+  set members [concat $first $rising]
+
+  # The forwarding register of mem_clk drives the clock pin, a net on which no hold buffer can go,
+  # and its clock is delayed, so it ends its chain instead of feeding the next flop.
+  set forward [lsearch -glob [lmap flop $members {$flop getName}] u_clkrst.mem_clk_out*]
+  if {$forward >= 0} {
+    set members [concat [lreplace $members $forward $forward] [list [lindex $members $forward]]]
+  }
   set last [expr {[llength $members] - 1}]
   for {set i $last} {$i >= 0 && [first_stage [lindex $members $i]]} {incr i -1} {}
   if {$i != $last} {

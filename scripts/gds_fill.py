@@ -1,25 +1,87 @@
 import argparse
-import json
-import pathlib
+import sys
+import time
 
 import klayout.db as db
 
-# Activ and GatPoly fill, from the kit's rules AFil and GFil: squares at least 1.1 um from Activ,
-# GatPoly, Cont and NWell. Outside the cells, pads and SRAMs the die has none of these, so keeping
-# 1.2 um from every cell outline covers them. The metal layers take the platform's fill.json.
-FRONT_END_SPACE = 1.2
-FRONT_END = {
-    "Activ": {"layer": (1, 0), "fill": (1, 22), "size": (4.6, 4.8), "space": 1.2},
-    "GatPoly": {"layer": (5, 0), "fill": (5, 22), "size": (1.6, 1.6), "space": 1.2},
+# distances from the seal ring (Seal.b) and, for Activ and GatPoly, from the bond pad openings (Pad.d1R)
+SEAL_SPACE = 4.9
+PAD_OPENING_SPACE = 11.2
+
+# Sign-off allows no device layer over a cell, so Activ and GatPoly fill stay 1.2 um outside every
+# cell outline. That also covers AFil.c, AFil.d, GFil.d and GFil.e, whose shapes all lie in cells.
+CELL_SPACE = 1.2
+
+# Front-end fill unit of 5 um: a 4 um Activ square crossed by two 1.3 um GatPoly bars 0.8 um apart
+# (GFil.c) that overhang it by 0.5 um (GFil.j). Units abut, so the bars join into columns. GatPoly
+# fill is this dense because the little room outside the cells must make up 2% of the die.
+FRONT_UNIT = 5.0
+FRONT_ACTIV = [(0.0, 0.5, 4.0, 4.5)]
+FRONT_GATPOLY = [(0.3, 0.0, 1.6, 5.0), (2.4, 0.0, 3.7, 5.0)]
+
+# Metal tiles are 1 to 5 um (MFil.a1, MFil.a2), 0.42 um from drawn metal (MFil.c) and from each other
+# (MFil.b). A pass is (width, height, space, origin), the origin an offset from the die's lower left
+# corner, or None to let each free polygon take the origin that fits it best.
+METAL_SPACE = 0.42
+
+# Between the wires of the core the free strips are 1.35, 1.83 and 2.31 um wide (tracks at 0.48 um,
+# less the wire and twice the spacing), and only tiles cut to those widths fill them.
+STRIPS = (2.3, 1.8, 1.35, 1.0)
+
+
+def strip_passes(vertical):
+    passes = []
+    for width in STRIPS:
+        passes.append((width, 5.0, METAL_SPACE, None) if vertical else (5.0, width, METAL_SPACE, None))
+    passes.append((1.0, 2.0, METAL_SPACE, None) if vertical else (2.0, 1.0, METAL_SPACE, None))
+    passes.append((1.0, 1.0, METAL_SPACE, None))
+    return passes
+
+
+# Metal1 is free only between the rails, a 2.5 um band in each row, so its passes keep to the rows.
+ROW_HEIGHT = 3.78
+ROW_BAND = 0.69
+
+METALS = {
+    "Metal1": {"layer": 8, "sram": True, "passes": [
+        (5.0, 5.0, 0.6, (0.0, 0.0)),
+        (4.4, 2.4, 0.6, (0.0, ROW_BAND), ROW_HEIGHT),
+        (1.0, 2.4, 0.6, (0.0, ROW_BAND), ROW_HEIGHT),
+        (1.0, 2.4, 0.6, (0.8, ROW_BAND), ROW_HEIGHT),
+    ]},
+    "Metal2": {"layer": 10, "sram": True, "passes": [(5.0, 2.0, 0.6, (0.0, 0.0))] + strip_passes(True)},
+    "Metal3": {"layer": 30, "sram": True, "passes": [(2.0, 5.0, 1.2, (0.0, 0.0))] + strip_passes(False)},
+    "Metal4": {"layer": 50, "sram": True, "passes": [(5.0, 2.0, 1.2, (0.0, 0.0))] + strip_passes(True)},
+    "Metal5": {"layer": 67, "sram": False, "passes": [(2.0, 5.0, 1.2, (0.0, 0.0))] + strip_passes(False)},
 }
 
-SMALL_FILL = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
-SMALL_SIZE = 2.0
-SMALL_SPACE = 0.6
+# TopMetal tiles are 5 by 10 um (TMnFil.a, a1), 3 um from drawn metal (TMnFil.c) and 3.05 um apart,
+# because exactly 3 um (TMnFil.b) is known to give spurious markers.
+TOP_SPACE = 3.0
+TOP_FILL_SPACE = 3.05
+TOP_METALS = {
+    "TopMetal1": {"layer": 126, "passes": [(10.0, 5.0, TOP_FILL_SPACE, (0.0, 0.0))]},
+    "TopMetal2": {"layer": 134, "passes": [(5.0, 10.0, TOP_FILL_SPACE, (0.0, 0.0))]},
+}
 
-REPORTED = ("Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
+# the deck's density limits: global low and high, window low and high (AFil.g to g3, GFil.g, M1.j and
+# k, Mn.j and k, MFil.h and k, TM1.c and d, TM2.c and d)
 WINDOW = 800.0
 WINDOW_STEP = 400.0
+LIMITS = {
+    "Activ": (1, 0.35, 0.55, 0.25, 0.65),
+    "GatPoly": (5, 0.15, None, None, None),
+    "Metal1": (8, 0.35, 0.60, 0.25, 0.75),
+    "Metal2": (10, 0.35, 0.60, 0.25, 0.75),
+    "Metal3": (30, 0.35, 0.60, 0.25, 0.75),
+    "Metal4": (50, 0.35, 0.60, 0.25, 0.75),
+    "Metal5": (67, 0.35, 0.60, 0.25, 0.75),
+    "TopMetal1": (126, 0.25, 0.70, None, None),
+    "TopMetal2": (134, 0.25, 0.70, None, None),
+}
+
+PAD_CELLS = ("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")
+SRAM_CELLS = ("RM_IHPSG13",)
 
 
 def um(layout, value):
@@ -31,14 +93,27 @@ STORE = db.DeepShapeStore()
 STORE.threads = 4
 
 
-def layer_region(layout, top, layer):
-    index = layout.find_layer(*layer)
+def layer_region(layout, top, layer, datatype):
+    index = layout.find_layer(layer, datatype)
     if index is None:
         return db.Region()
     return db.Region(top.begin_shapes_rec(index), STORE)
 
 
-def instance_boxes(layout, top, kinds):
+def flat(region):
+    result = db.Region()
+    result.insert(region)
+    return result
+
+
+def top_region(layout, top, layer, datatype):
+    index = layout.find_layer(layer, datatype)
+    if index is None:
+        return db.Region()
+    return db.Region(top.shapes(index))
+
+
+def instance_boxes(top, kinds):
     region = db.Region()
     for instance in top.each_inst():
         if kinds(instance.cell.name):
@@ -47,103 +122,199 @@ def instance_boxes(layout, top, kinds):
     return region
 
 
-def fill(layout, top, fill_layer, size, space, blocked, area_box):
-    # Candidate tiles on a fixed grid, kept where they touch nothing blocked. The blocked shapes are
-    # grown by the spacing beforehand, which is far quicker than filling a region with many holes.
-    width, height = um(layout, size[0]), um(layout, size[1])
-    gap = um(layout, space)
-    tiles = db.Region()
-    for y in range(area_box.bottom, area_box.top - height, height + gap):
-        for x in range(area_box.left, area_box.right - width, width + gap):
-            tiles.insert(db.Box(x, y, x + width, y + height))
-    for region in blocked:
-        tiles = tiles.not_interacting(region)
-    top.shapes(layout.layer(*fill_layer)).insert(tiles)
-    return tiles
+def fill_cell(layout, name, shapes):
+    cell = layout.create_cell(name)
+    for (layer, datatype), boxes in shapes.items():
+        for box in boxes:
+            cell.shapes(layout.layer(layer, datatype)).insert(db.DBox(*box))
+    return cell
 
 
-def density(layout, top, layers, area_box):
-    material = layer_region(layout, top, layers[0])
-    for layer in layers[1:]:
-        material += layer_region(layout, top, layer)
+def fill_passes(layout, top, zone, layer, name, passes, origin):
+    # Each pass places tiles where they fit whole, and leaves the rest of the zone, less the tiles grown
+    # by the spacing, to the next one. Where a pass sets the origin per polygon, tiles of neighbouring
+    # polygons can come closer than the spacing, so of two such tiles only the first is kept.
+    cell = layout.create_cell(f"fill_{name}")
+    shapes = cell.shapes(layout.layer(layer, 22))
+    for width, height, space, offset, *row_step in passes:
+        box = db.Box(0, 0, um(layout, width), um(layout, height))
+        step_y = row_step[0] if row_step else height + space
+        start = None if offset is None else origin + db.Vector(um(layout, offset[0]), um(layout, offset[1]))
+        scratch = layout.create_cell(f"fill_{name}_pass")
+        scratch.fill_region(flat(zone), layout.create_cell(f"fill_{name}_tile").cell_index(), box,
+                            db.Vector(um(layout, width + space), 0), db.Vector(0, um(layout, step_y)), start,
+                            None, db.Vector(0, 0), None)
+        tiles = [box.transformed(trans) for instance in scratch.each_inst() for trans in instance.cell_inst.each_trans()]
+        kept = spaced(tiles, um(layout, space))
+        layout.delete_cell_rec(scratch.cell_index())
+        for tile in kept:
+            shapes.insert(tile)
+        zone = zone - db.Region(kept).sized(um(layout, space))
+    if shapes.is_empty():
+        layout.delete_cell(cell.cell_index())
+        return 0
+    top.insert(db.CellInstArray(cell.cell_index(), db.Trans()))
+    return shapes.size()
+
+
+def spaced(tiles, space):
+    # Tiles go into buckets of 10 um, and each is checked against the kept tiles of the buckets it reaches.
+    bucket = 10000
+    kept, grid = [], {}
+    for tile in sorted(tiles, key=lambda tile: (tile.bottom, tile.left)):
+        low_x, low_y = (tile.left - space) // bucket, (tile.bottom - space) // bucket
+        high_x, high_y = (tile.right + space) // bucket, (tile.top + space) // bucket
+        near = tile.enlarged(space, space)
+        if any(near.overlaps(other) for x in range(low_x, high_x + 1) for y in range(low_y, high_y + 1)
+               for other in grid.get((x, y), ())):
+            continue
+        kept.append(tile)
+        for x in range(tile.left // bucket, tile.right // bucket + 1):
+            for y in range(tile.bottom // bucket, tile.top // bucket + 1):
+                grid.setdefault((x, y), []).append(tile)
+    return kept
+
+
+def tile_count(top, cell):
+    count = 0
+    for instance in top.each_inst():
+        if instance.cell_index == cell.cell_index():
+            count += instance.size()
+    return count
+
+
+def density(layout, top, layer, die):
+    material = layer_region(layout, top, layer, 0) + layer_region(layout, top, layer, 22)
+    material -= layer_region(layout, top, layer, 24)
     material.merge()
-    area = area_box.width() * area_box.height()
-    windows = []
     size, step = um(layout, WINDOW), um(layout, WINDOW_STEP)
-    for y in range(area_box.bottom, area_box.top - size + 1, step):
-        for x in range(area_box.left, area_box.right - size + 1, step):
-            windows.append((material & db.Region(db.Box(x, y, x + size, y + size))).area() / (size * size))
-    return material.area() / area, min(windows), max(windows)
+
+    # windows on the step grid from the lower left corner, and a last row and column against the far edges
+    def starts(low, high):
+        places = list(range(low, high - size + 1, step))
+        if places[-1] != high - size:
+            places.append(high - size)
+        return places
+
+    windows = [material.area(db.Box(x, y, x + size, y + size)) / (size * size)
+               for y in starts(die.bottom, die.top) for x in starts(die.left, die.right)]
+    return material.area() / die.area(), min(windows), max(windows)
+
+
+def add_fill(layout, top):
+    die = top.bbox()
+    origin = db.Vector(die.left, die.bottom)
+    started = time.time()
+
+    # the area inside the seal ring, less its margin
+    seal = layer_region(layout, top, 39, 0).merged()
+    inside = flat(seal.holes().sized(-um(layout, SEAL_SPACE)))
+    if inside.is_empty():
+        sys.exit("gds_fill: no seal ring (39/0) with an opening found")
+
+    pads = instance_boxes(top, lambda name: name.startswith(PAD_CELLS))
+    srams = instance_boxes(top, lambda name: name.startswith(SRAM_CELLS))
+    cells = instance_boxes(top, lambda name: not name.startswith(("sealring", "VIA_", "via")))
+    trans = layer_region(layout, top, 26, 0)
+    no_metal = layer_region(layout, top, 160, 0)
+    added = {}
+
+    # Activ and GatPoly, with their exclusion layers (AFil.e and GFil.f for TRANS)
+    front = inside - cells.sized(um(layout, CELL_SPACE)) - trans.sized(um(layout, CELL_SPACE))
+    front -= layer_region(layout, top, 41, 0).sized(um(layout, PAD_OPENING_SPACE))
+    front -= layer_region(layout, top, 1, 23) + layer_region(layout, top, 5, 23)
+    for layer in (1, 5, 6, 7, 14, 28, 31, 32, 46):
+        front -= top_region(layout, top, layer, 0).sized(um(layout, CELL_SPACE))
+    unit = fill_cell(layout, "fill_front", {(1, 22): FRONT_ACTIV, (5, 22): FRONT_GATPOLY})
+    top.fill_region(flat(front), unit.cell_index(), db.Box(0, 0, um(layout, FRONT_UNIT), um(layout, FRONT_UNIT)), origin)
+    added["Activ"] = added["GatPoly"] = tile_count(top, unit)
+    print(f"gds_fill: front end {added['Activ']} units, {time.time() - started:.0f} s", flush=True)
+
+    # metals, kept out of the pads and, below Metal5, out of the SRAMs
+    for name, rule in METALS.items():
+        layer = rule["layer"]
+        drawn = layer_region(layout, top, layer, 0) + layer_region(layout, top, layer, 2)
+        zone = inside - pads.sized(um(layout, 1.0)) - drawn.sized(um(layout, METAL_SPACE))
+        zone -= trans.sized(um(layout, 1.0)) + no_metal
+        zone -= layer_region(layout, top, layer, 23) + layer_region(layout, top, layer, 24)
+        if rule["sram"]:
+            zone -= srams
+        added[name] = fill_passes(layout, top, zone, layer, name, rule["passes"], origin)
+        print(f"gds_fill: {name} {added[name]} tiles, {time.time() - started:.0f} s", flush=True)
+
+    for name, rule in TOP_METALS.items():
+        layer = rule["layer"]
+        drawn = layer_region(layout, top, layer, 0) + layer_region(layout, top, layer, 2)
+        zone = inside - pads.sized(um(layout, TOP_SPACE)) - drawn.sized(um(layout, TOP_SPACE))
+        zone -= trans.sized(um(layout, 4.9)) + no_metal
+        zone -= layer_region(layout, top, layer, 23) + layer_region(layout, top, layer, 24)
+        added[name] = fill_passes(layout, top, zone, layer, name, rule["passes"], origin)
+        print(f"gds_fill: {name} {added[name]} tiles, {time.time() - started:.0f} s", flush=True)
+
+    # The kit's rules put every shape on a 5 nm grid, fill included.
+    grid = um(layout, 0.005)
+    for instance in top.each_inst():
+        if not instance.cell.name.startswith("fill_"):
+            continue
+        corners = [instance.trans.disp.x, instance.trans.disp.y]
+        if instance.is_regular_array():
+            corners += [instance.a.x, instance.a.y, instance.b.x, instance.b.y]
+        for index in layout.layer_indexes():
+            for shape in instance.cell.shapes(index).each():
+                box = shape.bbox()
+                corners += [box.left, box.bottom, box.right, box.top]
+        if any(value % grid for value in corners):
+            sys.exit(f"gds_fill: {instance.cell.name} has shapes off the 5 nm grid")
+    return added
+
+
+def write_report(layout, top, added, path):
+    # densities over the die, as the kit's deck measures them
+    die = top.bbox()
+    failed = []
+    with open(path, "w") as report:
+        report.write(f"{'layer':10s} {'tiles':>8s} {'global':>7s} {'limits':>11s} {'window min':>10s} {'window max':>10s} {'limits':>11s}  result\n")
+        for name, (layer, low, high, window_low, window_high) in LIMITS.items():
+            value, lowest, highest = density(layout, top, layer, die)
+            bad = (value < low or (high is not None and value > high)
+                   or (window_low is not None and lowest < window_low)
+                   or (window_high is not None and highest > window_high))
+            if bad:
+                failed.append(name)
+            report.write(f"{name:10s} {added.get(name, '-'):>8} {value:7.1%} {span(low, high):>11s} {lowest:10.1%} {highest:10.1%} "
+                         f"{span(window_low, window_high):>11s}  {'FAIL' if bad else 'pass'}\n")
+    return failed
+
+
+def span(low, high):
+    if low is None:
+        return "-"
+    return f">={low:.0%}" if high is None else f"{low:.0%}-{high:.0%}"
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Add density fill to the merged chip GDS in its own top cell.")
+    parser = argparse.ArgumentParser(description="Add density fill to the merged chip GDS, in cells placed in its top cell, "
+                                                 "and report the densities reached.")
     parser.add_argument("--gds", required=True)
-    parser.add_argument("--platform", required=True)
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out", help="the filled GDS; without it the input is only measured")
     parser.add_argument("--report", required=True)
-    parser.add_argument("--seal_margin", type=float, default=70.0)
     args = parser.parse_args()
+    started = time.time()
 
     layout = db.Layout()
     layout.read(args.gds)
     top = layout.top_cell()
-    die = top.bbox()
-    inside = db.Region(die.enlarged(-um(layout, args.seal_margin), -um(layout, args.seal_margin)))
-
-    # keep-outs: pads everywhere, SRAMs below Metal5, standard cells for the front end and Metal1
-    pads = instance_boxes(layout, top, lambda name: name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")))
-    srams = instance_boxes(layout, top, lambda name: name.startswith("RM_IHPSG13"))
-    cells = instance_boxes(layout, top, lambda name: name.startswith("sg13g2_") and not name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler")))
-    outside = db.Region(die) - inside
-    area_box = inside.bbox()
-
     added = {}
-    rules = json.loads((pathlib.Path(args.platform) / "fill.json").read_text())["layers"]
-    for name, rule in rules.items():
-        shape = rule["non-opc"]
-        drawn = layer_region(layout, top, (rule["layer"], rule["datatype"]))
-        blocked = [outside, pads, layer_region(layout, top, (rule["layer"], 23)),
-                   drawn.sized(um(layout, shape["space_to_non_fill"]))]
-        if name in ("Metal1", "Metal2", "Metal3", "Metal4"):
-            blocked.append(srams)
-        if name == "Metal1":
-            blocked.append(cells)
-        tiles = fill(layout, top, (rule["layer"], shape["datatype"]), (shape["width"][0], shape["height"][0]),
-                     shape["space_to_fill"], blocked, area_box)
-        added[name] = tiles.count()
+    if args.out:
+        added = add_fill(layout, top)
+        layout.write(args.out)
+        print(f"gds_fill: written to {args.out} in {time.time() - started:.0f} s", flush=True)
 
-        # Between the wires of the core only small squares fit: the kit's least filler (MFil.a1, 2 um)
-        # at its filler and metal spacings (MFil.b 0.6, MFil.c 0.42, rounded up to 0.6).
-        if name in SMALL_FILL:
-            blocked[3] = drawn.sized(um(layout, SMALL_SPACE))
-            blocked.append(tiles.sized(um(layout, SMALL_SPACE)))
-            small = fill(layout, top, (rule["layer"], shape["datatype"]), (SMALL_SIZE, SMALL_SIZE), SMALL_SPACE,
-                         blocked, area_box)
-            added[name] += small.count()
-        print(f"gds_fill: {name} {added[name]} tiles", flush=True)
+    failed = write_report(layout, top, added, args.report)
+    print(f"gds_fill: densities measured in {time.time() - started:.0f} s", flush=True)
+    if failed:
+        sys.exit(f"gds_fill: density limits missed on {', '.join(failed)}, see {args.report}")
 
-    # GatPoly keeps away from the Activ fill too
-    clear = (srams + cells).sized(um(layout, FRONT_END_SPACE))
-    placed = db.Region()
-    for name, rule in FRONT_END.items():
-        blocked = [outside, pads, clear, layer_region(layout, top, (rule["layer"][0], 23)),
-                   placed.sized(um(layout, FRONT_END_SPACE))]
-        tiles = fill(layout, top, rule["fill"], rule["size"], rule["space"], blocked, area_box)
-        placed += tiles
-        added[name] = tiles.count()
-        print(f"gds_fill: {name} {added[name]} tiles", flush=True)
 
-    layout.write(args.out)
-
-    # densities over the die, drawn and fill together, as a record of the fill; the density rules
-    # are judged by the kit's deck at sign-off
-    layers = {name: [(rule["layer"], rule["datatype"]), (rule["layer"], rule["non-opc"]["datatype"])]
-              for name, rule in rules.items()}
-    layers.update({name: [rule["layer"], rule["fill"]] for name, rule in FRONT_END.items()})
-    with open(args.report, "w") as report:
-        report.write(f"{'layer':10s} {'tiles':>8s} {'global':>7s} {'window min':>10s} {'window max':>10s}\n")
-        for name in REPORTED:
-            value, window_low, window_high = density(layout, top, layers[name], die)
-            report.write(f"{name:10s} {added[name]:8d} {value:7.1%} {window_low:10.1%} {window_high:10.1%}\n")
-    print(f"gds_fill: written to {args.out}")
+if __name__ == "__main__":
+    main()

@@ -139,6 +139,10 @@ def main():
         shifts = shift_cycles(edges)
         print("%5d  %5d  %12d  %6d" % (chain, len(edges), edges.count(0), shifts))
         lines.append("+shifts_%d=%d" % (chain, shifts))
+        if shifts != len(edges):
+            problems.append("chain %d shifts in %d cycles for %d flops, so a falling-edge flop sits inside it" % (chain, shifts, len(edges)))
+    if problems:
+        sys.exit("scan_flush: %s" % "; ".join(problems))
     with open(options.args, "w") as plusargs:
         plusargs.write("\n".join(lines) + "\n")
 

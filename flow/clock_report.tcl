@@ -1,0 +1,91 @@
+source $::env(FLOW_DIR)/config.tcl
+source $::env(FLOW_DIR)/stages.tcl
+set stage $::env(STAGE)
+set corner $::env(CORNER)
+read_db $::env(LAYOUT_DIR)/$stage.odb
+read_built_constraints $::env(SDC)
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers
+if {[string match {[89]_*} $stage]} {
+  extract_parasitics -for_timing -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  clear_port_parasitics
+} elseif {[string match 7_* $stage]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+set block [ord::get_db_block]
+
+# The branch of a clock pin is the clock gate or delay chain that it hangs on, found by walking
+# back through the tree's buffers; pins reached from the port through buffers alone are "clk".
+proc branch_of {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return "open"
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp* $master] || [string match sg13g2_dlygate* $master] || [string match sg13g2_mux2* $master] || [string match sg13g2_IOPad* $master]} {
+      set name [$inst getName]
+      if {[string match sg13g2_dlygate* $master]} {
+        regsub {_[0-9]+$} $name "" name
+      }
+      if {[string match sg13g2_IOPad* $master]} {
+        set name clk
+      }
+      return $name
+    }
+    set input [lindex [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+    set iterm $input
+  }
+  return "deep"
+}
+
+# The bus pin registers run on mem_launch, whose edge is the clk edge at which mem_clk falls, so
+# their latency counts from that clk edge.
+set table [dict create]
+foreach clock {clk mem_launch} {
+  set edge [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -digits 4 $pin]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    dict lappend table [branch_of $iterm] [list [expr {($early + $late) / 2.0 - $edge}] $slew]
+  }
+}
+
+set report [open $::env(LAYOUT_DIR)/clock_${stage}_$corner.rpt w]
+puts $report [format "%-56s %6s %8s %8s %8s %8s %9s" branch sinks min_ns mean_ns max_ns skew_ns slew_ps]
+set all_latency {}
+set worst_slew 0
+dict for {branch entries} $table {
+  set latencies [lsort -real [lmap entry $entries {lindex $entry 0}]]
+  set slews [lmap entry $entries {lindex $entry 1}]
+  set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  set slew [expr {1000.0 * [tcl::mathfunc::max {*}$slews]}]
+  set worst_slew [expr {max($worst_slew, $slew)}]
+  lappend all_latency {*}$latencies
+  puts $report [format "%-56s %6d %8.3f %8.3f %8.3f %8.3f %9.1f" $branch [llength $latencies] \
+    [lindex $latencies 0] $mean [lindex $latencies end] [expr {[lindex $latencies end] - [lindex $latencies 0]}] $slew]
+}
+set all_latency [lsort -real $all_latency]
+puts $report [format "all %d sinks: latency %.3f to %.3f ns, largest clock-pin slew %.1f ps" \
+  [llength $all_latency] [lindex $all_latency 0] [lindex $all_latency end] $worst_slew]
+close $report
