@@ -62,6 +62,12 @@ load_ff = 10000
 name = ["u_mem.u_bus.sampled_data*", "u_mem.u_bus.sampled_wait*"]
 reason = "sampling registers of the memory bus read data and wait, clocked about 2.6 ns late at the slow corner so that they sample inside the window in which the board holds the data valid"
 
+# The forwarding register of mem_clk is clocked behind three delay cells, which place the memory
+# bus outputs in the middle of their window around the falling mem_clk edge.
+[[timing.offset]]
+name = ["u_clkrst.mem_clk_out*"]
+reason = "forwarding register of mem_clk, clocked about 1.2 ns late at the slow corner to centre the memory bus output window on the forwarded clock"
+
 # The pads' Liberty limits on their pad pins lie below the board's 10 pF load, though their
 # tables reach it; the outside pins are held to the tables' range instead.
 [[timing.macro_pin]]
