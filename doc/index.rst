@@ -12,5 +12,9 @@ SG13G2 for 120 MHz.
    interface
    units
    integration
+   pad_list
+   bus_plan
+   handoff
    models
+   testbench
    design_review

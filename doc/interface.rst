@@ -64,6 +64,11 @@ the ``clk`` domain are reset by ``rst_n`` alone, so a frame ending soon after it
 last bit still makes exactly one access. An SPI frame started while ``rst_n`` is
 low is ignored, and a frame may begin in the first cycle after the reset ends.
 
+``scan_en`` must stay low in functional use. Raised there, it shifts the scan chains:
+no output is specified while it is high, the bus may write the external memory, and
+only a reset released with ``scan_en`` low returns the chip to a known state (chapter
+Kunming-MCU specification, section Test).
+
 Memory bus
 ----------
 

@@ -404,6 +404,21 @@ out of reset while the chains shift, and the tester resets the chip through ``rs
 and the synchronizer as in use. Every other flop is a scan flop. Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, and their
 test enable is ``scan_en``.
 
+In the application ``scan_en`` and ``test_mode`` are held low. Raising ``scan_en`` while
+``test_mode`` is low is not a mode of operation. Every scan flop then takes its scan
+input and every clock gate passes every edge, so the state shifts along the chains. The
+registers, SPI registers included, the store queues, the shadow state and the cache
+contents become undefined. The bus and GPIO outputs may change at any ``clk`` edge, and
+the bus may carry transactions that no program made, stores included, so the external
+memory and devices can be written. No output is specified while ``scan_en`` is high.
+
+The damage ends at the next reset. While ``rst_n`` is low the reset holds as in use,
+whatever ``scan_en`` is: both chip selects are high and ``mem_ale`` is low. A reset
+released with ``scan_en`` low returns the chip to its reset state. The SPI registers read
+their reset values, the tag sweep clears the caches before the first fetch, and the first
+transaction is the fetch of the line at 0x0000_0000. From then on the chip runs as after
+any reset, provided the program and data in external memory are intact.
+
 Size
 ----
 
@@ -493,12 +508,82 @@ interface registers and the register file of each core sit at its region's inner
 The north core's request, fill and store buses run down the central channel, where
 pipeline registers may sit.
 
+.. image:: layout_units.png
+   :width: 600
+
+The picture shows the routed chip with its cells coloured by unit, the three fences, the
+guides of the voter and the memory port, the central channel and the twelve SRAMs.
+
+Bus routes
+~~~~~~~~~~
+
+Each bus between the units is one stage from register to register, except the group hits,
+which are combinational. Each core's end of a bus sits at the inner edge of its region, and
+the shared end sits at the junction or in the channel.
+
+============ ======================= ==========================================================
+Bus          Width a core            Route as planned
+============ ======================= ==========================================================
+retire       104                     from the retire register of each core to its voter input
+                                     register at the junction, the south cores' buses from the
+                                     sides of the channel and the north core's across the
+                                     northern gap
+verdict      3                       from the verdict registers of ``u_voter`` back to the
+                                     verdict register in each core, over the same distance
+shadow write 68, shared              inside ``u_voter``, from the voted-bundle registers to the
+                                     16 shadow words
+resync       512 and ``load_state``  from the shadow words and ``u_mode`` at the junction to
+                                     each core's register file and PC
+request      35                      from each core to ``u_mem`` in the channel above the tag
+                                     pairs, the north core's down the length of the channel
+store        69 and the head valid   the same way as the request
+fill         36, data shared         from the fill registers of ``u_mem`` straight to the SRAM
+                                     write pins of each core, the north core's up the channel
+group hit    2 out, 2 back           from each core's tag compare to ``u_mode`` at the junction
+                                     and back to the completion registers of the other members
+                                     within the same cycle
+============ ======================= ==========================================================
+
+A bus wire may cross another core's region and may be buffered there, but no register of
+a core's bus stands in another core's region. Over another core's SRAMs a wire runs on
+Metal5, the only signal layer that the macros leave free. The voter path keeps to the
+register edges of the section Voter and checker, counted from the retire register to the
+verdict register in every core and to the shadow write. The chapter Bus plan lists every
+stage of the routed chip with its registers, wire by layer and slack at the slow and fast
+corners, and checks these rules.
+
 Pad edges
 ~~~~~~~~~
 
 The south edge carries the memory bus in the order inherited from the single-core part
 and one I/O supply pair and one core supply pair. The other signals sit on the edge
 nearest their logic. The full list is in the chapter Integration notes.
+
+Clock tree
+~~~~~~~~~~
+
+One tree carries ``clk`` to about 7,400 registers and the 12 SRAMs. Each clock gate has its own
+subtree below it, and every buffer of the tree and every gate is placed at the middle of the
+loads that it drives, so that no leaf drives a long wire. The rows of the gaps between the
+regions are full of the shared units' logic, so a buffer whose loads lie there is placed just
+inside the nearest region, up to 80 µm away. A leaf that still stands more than 60 µm from one
+of its registers is made a ``sg13g2_buf_8``. Each SRAM clock pin has its own buffer 4 µm from
+the pin. The tree is balanced to within the skew that the timing
+repair allows, and a report of the layout flow gives latency, skew and clock-pin slew for each
+gate's subtree and for the free registers at the slow, typical and fast corners.
+
+Three groups of registers are clocked or launched apart on purpose, for timing at the pins:
+
+* the ``mem_clk`` register, behind three delay cells, which set the output window of the memory
+  bus against the bus registers behind the launch gate;
+* the sampling registers of ``mem_ad`` and ``mem_wait``, behind three delay cells and a buffer
+  (section Ports of the chapter Timing budgets);
+* the release registers of ``mem_ad``, whose outputs pass a delay chain of about 1.7 ns.
+
+Every output path of the memory bus ends in a delay chain and a buffer next to its register.
+After the clock tree, and again after routing, each chain is lengthened or shortened by one
+delay cell at a time until its output lies within 0.06 ns of the middle of the window at the
+worse corner.
 
 Power grid
 ~~~~~~~~~~
@@ -569,11 +654,11 @@ Ports
    * - ``mem_ad`` (out), ``mem_cs_n``, ``mem_we_n``, ``mem_ale``
      - within 1.5 ns of the falling ``mem_clk`` edge at the pins: output delay -max
        -1.5 and -min 1.5 on that edge, checked against the same edge
-     - about 0.7 ns each way
+     - about 0.2 to 0.4 ns each way at the slow corner
    * - ``mem_ad`` (in), ``mem_wait``
      - valid 16 to 27 ns after the rising ``mem_clk`` edge at its pin: input delay
        -max 16 and -min 2, multicycle 3 for setup and 2 for hold
-     - setup about 2.4 ns, hold about 5.7 ns
+     - setup about 0.3 ns, hold about 6 ns at the slow corner
    * - ``spi_mosi``, ``spi_cs_n``
      - 20 ns setup and 10 ns hold at the pins: input delay -max 46.667 and -min 10 on
        ``spi_sck``
@@ -589,21 +674,47 @@ Ports
      - static in each mode
      - case analysis
 
-Board loads are 10 pF. The 30 mA output pads take about 4.0 to 4.2 ns to drive 10 pF at
-the slow corner, rising or falling, and the input pads 0.13 to 0.97 ns.
+Board loads are 10 pF. At the slow corner the pads take these times into 10 pF, by the kit's
+Liberty with a 0.1 ns input edge:
 
-For the memory outputs, ``mem_clk`` and the outputs leave registers on the same edge
-through the same pad type. The pad's rise and fall times differ by about 0.2 ns, the
-5% derates on about 4 ns of pad add 0.4 ns and local skew about 0.1 ns. The mismatch
-of about 0.8 ns leaves about 0.7 ns of the 1.5 ns window.
+=================================== ============================= ==================
+Pad and arc                         Used for                      Slow corner
+=================================== ============================= ==================
+``sg13g2_IOPadOut30mA``, data       ``mem_clk``, control pins     4.0 to 4.7 ns
+``sg13g2_IOPadInOut16mA``, data     ``mem_ad`` out                4.2 to 4.3 ns
+``sg13g2_IOPadInOut16mA``, enable   ``mem_ad`` driven             4.1 to 4.3 ns
+``sg13g2_IOPadInOut16mA``, disable  ``mem_ad`` released           2.0 to 2.6 ns
+``sg13g2_IOPadIn``                  every input, 2.5 ns edge      2.6 ns
+=================================== ============================= ==================
 
-For read data, the device launches from the ``mem_clk`` edge at the pin, which trails
-the ``clk`` edge by the tree, the forwarding register and the output pad (about 6 ns).
-Data then arrives at the capture register by 6 + 16 + 1 = 23 ns plus derates, against
-the capture edge 25 ns after the launching ``clk`` edge less setup, uncertainty and
-derate. Without a multicycle, ``clk`` would capture one cycle after launch and fail by about
-14 ns. This is the written reason for the multicycle of 3 for setup and 2 for hold, and
-the testbench asserts that read data is sampled in this phase.
+For the memory outputs, ``mem_clk`` and the outputs leave registers on the same ``clk`` edge.
+The window of 3.0 ns at the pins loses the 0.3 ns of setup and hold uncertainty and the 5%
+derates on the two paths from the common clock buffer to the pins, about 7 ns each, which
+leaves about 1.5 ns for the spread of one output's arcs and wires. The disable arc of the
+bidirectional pad ends about 1.9 ns before its enable and data arcs, more than that. The bus
+is therefore released by a copy of the enable register whose output passes a delay chain of
+about 1.7 ns before the OR gate that drives the pad enable (section Memory bus of the
+interface chapter gives the protocol, which this does not change). With the 30 mA
+bidirectional pad, whose disable arcs differ by 1.2 ns between rise and fall, the release
+would have no margin left, and the 16 mA pad (0.6 ns) is used.
+
+Each ``mem_ad`` pad has its own data, enable and release registers. They stand in the slot of
+the memory port, 100 to 800 µm from their pads, so every output path ends in a delay chain
+whose last cell, a buffer, drives the wire to the pad. The layout sizes each chain so that
+its output lands in the middle of the window (section Clock tree of the chapter
+Floorplan), three delay cells ahead of the ``mem_clk`` register set the window, and the
+figures of each run are in its run record.
+
+For read data, the device launches from the ``mem_clk`` edge at the pin, which trails the
+``clk`` edge by the clock pad, the tree, the forwarding register, its delay cells and the
+output pad (about 8 ns at the slow corner). Data then reaches the sampling register
+16 + 2.6 + 0.3 ns later, about 27 ns after the launching ``clk`` edge, and stays valid
+11 ns longer. The sampling registers are clocked through three delay cells and a buffer,
+about 2.6 ns after the other registers at the slow corner and 1.2 ns at the fast corner, so
+they sample at about 25 + 2.6 + 2.6 = 30 ns, inside that window at every corner. Without a
+multicycle, ``clk`` would capture one cycle after launch and fail by about 14 ns. This is
+the written reason for the multicycle of 3 for setup and 2 for hold, and the testbench
+asserts that read data is sampled in this phase.
 
 For ``spi_miso``, the clock pad, the SPI tree, the register and the output pad take
 about 6.4 ns after the falling ``spi_sck`` edge, against the 25 ns that the board
