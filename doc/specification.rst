@@ -566,7 +566,7 @@ One tree carries ``clk`` to about 7,400 registers and the 12 SRAMs. Each clock g
 subtree below it, and every buffer of the tree and every gate is placed at the middle of the
 loads that it drives, so that no leaf drives a long wire. The rows of the gaps between the
 regions are full of the shared units' logic, so a buffer whose loads lie there is placed just
-inside the nearest region, up to 80 µm away. A leaf that still stands more than 60 µm from one
+inside the nearest region, up to 80 µm away. A leaf that still stands more than 40 µm from one
 of its registers is made a ``sg13g2_buf_8``. Each SRAM clock pin has its own buffer 4 µm from
 the pin. The tree is balanced to within the skew that the timing
 repair allows, and a report of the layout flow gives latency, skew and clock-pin slew for each

@@ -54,7 +54,7 @@ proc branch_of {iterm} {
 # The bus pin registers run on mem_launch, whose edge is the clk edge at which mem_clk falls, so
 # their latency counts from that clk edge.
 set table [dict create]
-foreach clock {clk mem_launch} {
+foreach clock {clk mem_launch spi_sck} {
   set edge [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set name [get_full_name $pin]

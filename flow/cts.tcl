@@ -145,7 +145,7 @@ center_bus_outputs $block 3
 
 # The first repair round moves some clock cells away from their loads again.
 place_clock_cells $block
-size_far_clock_buffers $block 60
+size_far_clock_buffers $block 40
 join_regions $block $fences
 close_fences $fences
 detailed_placement

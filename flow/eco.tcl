@@ -54,7 +54,7 @@ repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 0.3 -skip_cell_moves
 repair_timing -hold -hold_margin 0.05 -skip_cell_moves
 center_bus_outputs $block 2
-size_far_clock_buffers $block 60
+size_far_clock_buffers $block 40
 join_regions $block $fences
 close_fences $fences
 detailed_placement

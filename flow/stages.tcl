@@ -71,6 +71,14 @@ proc set_repair_margins {} {
   set_mode func
   set_output_delay -clock mem_clk -clock_fall -max -1.15 [get_ports {mem_cs_n[*] mem_we_n mem_ale}]
 
+  # Above about 1 ns of slew at the slow corner a gate's delay grows fast with its load, and the
+  # sign-off's wires at that corner are about 11% heavier than this session's. The repair keeps
+  # every slew under 1 ns so that such paths keep their margin there.
+  foreach mode $::modes {
+    set_mode $mode
+    set_max_transition 1.0 [current_design]
+  }
+
   foreach mode $::modes {
     set_mode $mode
     set sram_clocks [get_pins -of [get_cells * -filter "ref_name =~ RM_IHPSG13*"] -filter "name == A_CLK"]
