@@ -47,6 +47,17 @@ signoff: gds scan-flush xcheck separation separation-routed top-layer port-nets
 # what ci runs on every landing
 ci: cases-check signoff-fast place eqcheck early check-floorplan separation scan-flush xcheck
 
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/eqcheck $(BUILD)/signoff $(BUILD)/bench
+
+include tools/synth.mk
+include tools/layout.mk
+include tools/handoff.mk
+include tools/reports.mk
+include tools/eqcheck.mk
+include tools/sim.mk
+
+# These rules name layout files, so they follow the includes that set LAYOUT_DIR.
 # The sign-off counts the bond pads' TopMetal2 port pins as signal wiring above Metal5. This lists
 # every signal shape above Metal5 in the routed DEF and fails on any that is not a port pin.
 top-layer: $(LAYOUT_DIR)/final.def
@@ -67,13 +78,3 @@ pad-list: $(LAYOUT_DIR)/1_floorplan.odb
 pad-list-check: $(LAYOUT_DIR)/1_floorplan.odb
 	@mkdir -p $(BUILD)/handoff
 	python3 scripts/pad_list.py $(PAD_LIST_ARGS) --out $(BUILD)/handoff/pad_list.rst --compare doc/pad_list.rst
-
-clean:
-	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/eqcheck $(BUILD)/signoff $(BUILD)/bench
-
-include tools/synth.mk
-include tools/layout.mk
-include tools/handoff.mk
-include tools/reports.mk
-include tools/eqcheck.mk
-include tools/sim.mk
