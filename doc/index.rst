@@ -15,6 +15,7 @@ SG13G2 for 120 MHz.
    pad_list
    bus_plan
    handoff
+   release_notes
    models
    testbench
    design_review

@@ -150,33 +150,27 @@ patterns are handed over.
 Known misses
 ------------
 
-The chip is not signed off. The misses of the first whole sign-off run, with their
-figures, are listed below. These figures will be replaced by those of the release run.
+Release 1.0 is not signed off. These items of its sign-off run fail (run record "Release 1.0
+sign-off"):
 
 ================================= ======================= =============================================
 Item                              Figure                  Cause
 ================================= ======================= =============================================
-setup, func, every corner         -19.7 ns slow,          inout pins under the port model (10 pF driven
-                                  -8.6 ns typical,        by ``sg13g2_buf_4``), and -0.08 ns between
-                                  -2.9 ns fast            registers at the slow corner
-electrical capacitance            10.4 pF on 1.2 pF       the same port model on ``gpio`` and ``mem_ad``
-output hold, func slow and typ    -1.53 ns, -0.29 ns      ``mem_ad`` enable arcs through the pad differ
-                                                          by 2.5 ns against a 3.0 ns window
-output setup, func slow           -0.060 ns               ``mem_we_n`` against the falling ``mem_clk``
-recovery, func slow               -0.026 ns               reset synchronizer to three SPI clears
-hold, shift                       up to -0.31 ns          SPI frame registers on ``clk`` in shift, where
-                                                          the flow repairs no hold
-clock port skew, func slow        0.555 ns (limit 0.5)    memory bus sampling registers
-clock slew at typical             414 ps (limit 150)      clock gates driving up to 205 flops
-placement legal                   255 fill cells          fill straddles the region edges
-routing top layer                 43 pad pin shapes       the bond pads' TopMetal2 pins, counted as
-                                                          signal wiring
-gate-level simulation             reset run               the testbench's ``scan_en`` window assumes
-                                                          the RTL
-DRC, kit deck                     11 density markers      global GatPoly 13.0%, Metal1 31.7%, Metal2
-                                                          27.7%, and 800 µm windows of Metal2 and Metal3
+setup, func, slow corner          -0.171 ns, 1 endpoint   a path of 21 cells in the fault monitor,
+                                                          whose logic stands in the full rows between
+                                                          the fences; other corners pass
+clock-pin slew at typical         177 ps on 18 pins       one leaf buffer of the fault monitor in the
+                                  (limit 150)             same rows
+shapes above Metal5               43 port pins            the bond pads' TopMetal2 port pins, counted
+                                                          as signal wiring by the check
+capacitance at the inout pads     10.39 pF (limit 10)     the check adds the pad pin's own capacitance
+                                                          to the 10 pF board load
 ================================= ======================= =============================================
 
-The setup miss and the capacitance miss at the inout pins come from the port model that
-drove their 10 pF load with ``sg13g2_buf_4``. The input transition described under
-"Board timing at the pads" replaces that model for ``mem_ad`` and ``gpio``.
+The setup miss lies in the fault monitor's event-window logic (``u_monitor.last_events``). At
+the slow corner and 120 MHz that register can take a wrong value, so the monitor's counts are
+not assured there until the path is closed; the memory bus, the voter path and the cores meet
+their timing at every corner. The last two items are faults of the sign-off check, and the
+project's own checks (``make top-layer``, ``make port-nets``) show that no signal wire lies
+above Metal5 and that the port nets carry no wire, so that each pad sees the board's 10 pF
+alone.

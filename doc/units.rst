@@ -185,6 +185,9 @@ requests over its active members and reports a request disagreement
 send from the members' queue heads, runs the bus, delivers fills to every active
 member in the same cycle, keeps the group's last uncached read for replay, and holds
 the GPIO registers. ``mem_idle`` is high when no transaction is running or waiting.
+Every bus pin leaves it from a register on the launch clock. Each ``mem_ad`` pad has its
+own data, drive and release register, and its enable ``mem_ad_oe[i]`` is the OR of the
+drive and release registers, which hold the same value at every ``clk`` edge.
 
 ``spi_regs`` (``u_spi``), ``fault_monitor`` (``u_monitor``), ``clock_reset`` (``u_clkrst``)
 -------------------------------------------------------------------------------------------

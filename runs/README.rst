@@ -20,9 +20,15 @@ reset-sync-out-of-scan      placement    -0.03      n/a        n/a     n/a      
 first-routed-chip           routed       +0.03      n/a        +0.03   none     4,286 die 2,380 µm
 routed-after-ring-margin    routed       -0.08      n/a        +0.04   none     0     die 2,390 µm
 first-signoff               sign-off     -0.08      n/a        -0.31   none     11    die 2,390 µm
+corrected-port-model        sign-off     -0.08      n/a        -0.31   none     n/a   die 2,390 µm
+clock-tree-by-loads         clock tree   +0.25      0.00       -0.17   n/a      n/a   58% of the core
+memory-bus-window           routed       -0.20      n/a        -0.04   none     0     die 2,390 µm
+release-1.0                 sign-off     -0.17      -0.17      +0.06   none     0     die 2,390 µm
 =========================== ============ ========== ========== ======= ======== ===== ==================
 
-WNS and TNS are between registers; the sign-off row's hold is the scan-shift miss in the SPI
-registers, and its DRC count is the kit deck's. Paths at the pins are given in each record, because two
-of them are limited by how the board is modelled rather than by the design (see
-store-queue-two-entries).
+WNS and TNS are between registers; the first sign-off row's hold is the scan-shift miss in the
+SPI registers, and the sign-off rows' DRC count is the kit deck's. The rows from
+corrected-port-model on are the sign-off command's figures, apart from clock-tree-by-loads,
+which is the flow's own at the clock tree stage with placement estimates. Paths at the pins
+are given in each record. The records port-nets-and-top-layer and scan-falling-edge-flop
+decided checks rather than a layout and have no row.

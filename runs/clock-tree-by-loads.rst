@@ -31,27 +31,31 @@ legalization. Where that middle lies in the full rows of a gap between regions (
 monitor's registers between the south and north fences), the buffer goes just inside the
 nearest region, up to 80 µm away. The first repair round moves some buffers away again, so they
 are placed by their loads once more after the repairs, and a leaf that still stands more than
-60 µm from one of its registers is made a ``sg13g2_buf_8``. The median leaf now stands 42 µm from
-its farthest register.
+40 µm from one of its registers is made a ``sg13g2_buf_8``. The median leaf now stands about
+42 µm from its farthest register.
 
-Results on the routed chip, from the clock report of the flow (the flow's extraction):
+Results on the routed chip, from the clock report of the flow (the flow's extraction), before
+on the first sign-off run and after on the release run:
 
 ============================ ========================= =========================
-Corner                       first sign-off run        now
+Corner                       first sign-off run        release 1.0
 ============================ ========================= =========================
-slow, latency                4.01 to 6.29 ns           2.13 to 4.50 ns
-slow, gated subtrees         4.31 to 6.29 ns           2.33 to 2.82 ns
-slow, largest clock slew     628 ps                    199 ps
-typical, largest clock slew  410 ps (limit 150)        137 ps
-fast, largest clock slew     266 ps                    107 ps
+slow, latency                4.01 to 6.29 ns           2.08 to 4.49 ns
+slow, largest clock slew     628 ps                    239 ps
+typical, largest clock slew  410 ps (limit 150)        160 ps
+fast, largest clock slew     266 ps                    112 ps
 ============================ ========================= =========================
 
-The latency up to 4.50 ns at the slow corner is the sampling registers of the memory bus, which
-are clocked 2.6 ns late on purpose (run record "Memory bus window at the pins"); without them it
-ends at 3.72 ns. The registers on ``clk`` without a gate still spread over 1.6 ns at the slow
-corner, because the timing repair delays some leaves for setup; the limits judge skew only at
-the port registers, and the sign-off's figures are in the record of the sign-off run.
+The sign-off's own figure at the typical corner went from 414 ps on 2,205 pins to 177 ps on 18
+pins, all on one leaf buffer of the fault monitor in the full rows between the south and north
+fences (run record "Release 1.0 sign-off", which lists the three attempts on it).
+
+The latency up to 4.49 ns at the slow corner is the sampling registers of the memory bus, which
+are clocked 2.6 ns late on purpose (run record "Memory bus window at the pins"). The registers
+on ``clk`` without a gate still spread over about 1.6 ns at the slow corner, because the timing
+repair delays some leaves for setup; the limits judge skew only at the port registers, which
+pass at every corner in the release run.
 
 The bus pin registers behind the launch gate (28 of them) arrive within 5 ps of each other at
-every corner. The gates were not split or copied: each gate's subtree now has its buffers among
+every corner (27 ps in the release run's sign-off). The gates were not split or copied: each gate's subtree now has its buffers among
 its registers, and no gate drives more than two buffers.
