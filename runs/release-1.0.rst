@@ -94,13 +94,14 @@ leaves moved into the nearest region and
 strengthened beyond 40 µm (this run)
 ECO with 0.5 ns of setup margin, leaves     -0.164 ns          172 ps, 3 pins
 over 0.2 ns at the slow corner enlarged
+the same with 0.8 ns and 0.18 ns            -0.143 ns          172 ps, 3 pins
 =========================================== ================== ==================
 
 The first row is an intermediate routed chip (run record "Memory bus window at the pins"), the
-second this run, and the third an ECO stage rerun on this run's routed database with those two
+second this run, and the last two an ECO stage rerun on this run's routed database with those
 changes (``signoff run --only slack,clocks,electrical`` on a copy of the configuration that names
-that DEF). The third did not close either item and was not kept: the flow stays that of the
-release. What limits both is the fault monitor's place in the rows between the fences, which are
+that DEF). Neither closed an item, and neither was kept: the flow stays that of the release. The
+flow's own timing of the ECO read the fault monitor's path as met in every case. What limits both is the fault monitor's place in the rows between the fences, which are
 filled by the shared units' logic, so that its cells sit far apart and its clock leaves stand
 away from their registers. Moving it into a region of its own, or giving its threshold compare a
 pipeline register, are the next steps.
