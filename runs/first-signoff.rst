@@ -14,7 +14,7 @@ with the synthesized netlist and with the RTL, grid, antenna, parasitics, corner
 constrained, exceptions, sdc, power (90.1 mW on the workload), static IR drop (0.38%, limit
 3%) and LVS.
 
-What misses, with its figure (each has a row in ``signoff/pending`` or ``tb/pending``):
+What misses, with its figure (each had a row in ``signoff/pending``):
 
 ================================= ======================= =============================================
 Item                              Figure                  Cause
