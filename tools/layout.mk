@@ -104,7 +104,7 @@ define clock_report
 	done
 endef
 
-LAYOUT_ROUTE_COMMON := $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(LAYOUT_COMMON) flow/stages.tcl flow/report.tcl
+LAYOUT_ROUTE_COMMON := $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(LAYOUT_COMMON) flow/stages.tcl flow/report.tcl flow/timing_session.tcl
 
 $(LAYOUT_DIR)/6_cts.md5: $(LAYOUT_DIR)/5_place.odb FORCE_LAYOUT
 	$(call layout_stamp,$< $(LAYOUT_ROUTE_COMMON) flow/cts.tcl flow/clock_report.tcl)
