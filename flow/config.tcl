@@ -51,6 +51,9 @@ set rail_width 0.44
 
 # routing
 set signal_layers Metal2-Metal5
+set route_args [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1]
+# fill cells alone, since decap cells break rule M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set supply_layers {TopMetal1 TopMetal2}
 
 # scan

@@ -8,8 +8,6 @@ set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells
 set_repair_margins
 set block [ord::get_db_block]
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set route_args [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1]
 set extract_args [list -ext_model_file $platform_dir/IHP_rcx_patterns.rules]
 
 # The port nets join a bond pad to its pad cell without a wire, so no repair may buffer them.

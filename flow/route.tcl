@@ -7,11 +7,8 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells
 set_repair_margins
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set route_args [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1]
 
-# Fill cells go in before routing, so that the router sees their pins. Decap cells are left out
-# because they break rule M1.b.
+# Fill cells go in before routing, so that the router sees their pins.
 fill_regions $fill_cells
 join_regions [ord::get_db_block]
 global_connect

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Writes the pad list of kunming from the floorplan DEF and checks it against the pin table."""
 import argparse
 import difflib
 import os
 import re
 import sys
+
+from check_floorplan import read_lef_sizes
 
 SIDES = ("south", "west", "north", "east")
 PADS_PER_SIDE = 18
@@ -24,17 +25,6 @@ SUPPLY_CELLS = {
 CELL_DIRECTIONS = {"sg13g2_IOPadIn": "in", "sg13g2_IOPadOut": "out", "sg13g2_IOPadInOut": "inout"}
 DEF_DIRECTIONS = {"INPUT": "in", "OUTPUT": "out", "INOUT": "inout"}
 ROTATED = {"W", "E", "FW", "FE"}
-
-
-def read_lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        text = open(path).read()
-        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
-            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
-            if size:
-                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
-    return sizes
 
 
 def section(text, name):
@@ -94,14 +84,14 @@ def build_pads(def_path, lef_paths):
     for inst, (master, x, y, orient) in components.items():
         if not master.startswith("sg13g2_IOPad"):
             continue
-        width, height = sizes[master]
+        width, height, _ = sizes[master]
         if orient in ROTATED:
             width, height = height, width
         centre = (x + width / 2, y + height / 2)
         bond = components.get("IO_BOND_" + inst)
         if bond is None:
             raise ValueError(f"pad {inst} has no bond pad")
-        bond_width, bond_height = sizes[bond[0]]
+        bond_width, bond_height, _ = sizes[bond[0]]
         kind, drive = cell_kind(master)
         signal = bond_nets.get(inst)
         if kind == "supply":
