@@ -21,14 +21,23 @@ first-routed-chip           routed       +0.03      n/a        +0.03   none     
 routed-after-ring-margin    routed       -0.08      n/a        +0.04   none     0     die 2,390 µm
 first-signoff               sign-off     -0.08      n/a        -0.31   none     11    die 2,390 µm
 corrected-port-model        sign-off     -0.08      n/a        -0.31   none     n/a   die 2,390 µm
+bus-release-1               clock tree   n/a        n/a        n/a     n/a      n/a   stopped, ODB-1200
+bus-release-2               global route -0.10      n/a        -1.64   none     n/a   stopped at the gate
+bus-release-3               clock tree   +0.58      0.00       -0.07   n/a      n/a   stopped by hand
+bus-centred-1               global route -0.34      n/a        -0.33   none     n/a   stopped at the gate
+bus-centred-2               routed       -0.01      n/a        +0.01   none     0     stopped at finish
+bus-centred-3               routed       +0.08      n/a        -0.02   none     0     stopped in the ECO
 clock-tree-by-loads         clock tree   +0.25      0.00       -0.17   n/a      n/a   58% of the core
 memory-bus-window           routed       -0.20      n/a        -0.04   none     0     die 2,390 µm
+release-attempt-1           routed       +0.45      0.00       +0.06   none     0     stopped in make
 release-1.0                 sign-off     -0.17      -0.17      +0.06   none     0     die 2,390 µm
+eco-trials-on-release       sign-off     -0.14      -0.14      n/a     none     n/a   not kept
 =========================== ============ ========== ========== ======= ======== ===== ==================
 
 WNS and TNS are between registers; the first sign-off row's hold is the scan-shift miss in the
-SPI registers, and the sign-off rows' DRC count is the kit deck's. The rows from
-corrected-port-model on are the sign-off command's figures, apart from clock-tree-by-loads,
-which is the flow's own at the clock tree stage with placement estimates. Paths at the pins
-are given in each record. The records port-nets-and-top-layer and scan-falling-edge-flop
-decided checks rather than a layout and have no row.
+SPI registers, and the sign-off rows' DRC count is the kit deck's. The sign-off rows
+are the sign-off command's figures; the others are the flow's own, and for the runs stopped at
+global route they are the gate's worst over all endpoints, pins included. Paths at the pins
+are given in each record. The runs that stopped are in the record closure-iterations, the ECO
+trials in release-1.0; port-nets-and-top-layer and scan-falling-edge-flop decided checks
+rather than a layout and have no row.

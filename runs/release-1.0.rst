@@ -58,6 +58,16 @@ via of a signal net above Metal5; 43 port nets without wire; bus plan 28 stages,
 Misses
 ------
 
+The failing lines of the run:
+
+::
+
+  fail setup/func/slow_1p08V_125C: -0.17109 ns (at least 0), u_monitor.events[6]$_DFF_PN0_/Q to u_monitor.last_events[14]$_DFFE_PN0P_/D; 1 of 16280 endpoints miss
+  fail slew/func/typ_1p20V_25C: 177.26 ps (at most 150), u_monitor.thresh_equal[6]$_DFFE_PN0P_/CLK; 18 of 7496 pins over
+  fail capacitance/func/slow_1p08V_125C: 24 pins over; worst u_pad_gpio_0.u_cell/pad 1.039e+04 fF (at most 1e+04) [open: tool: ...]
+  fail top_layer: 43 nets above Metal5: clk on TopMetal2 at 1144.000 2285.000 um, ... [open: tool: ...]
+  fail cell_area_um2: 8.9439e+05, recorded as 9.1292e+05 (within 1.83e+04)
+
 Four items fail. Two are faults of the command, each with the project's own check standing in
 (run record "Port nets and shapes above Metal5"):
 
