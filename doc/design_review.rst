@@ -134,7 +134,8 @@ that covers each case. Each run ends in BENCH PASS only when every check in it h
      - A 2.3 mm die cannot hold a 1.67 mm core, because each side needs 320 µm of I/O
        cell, bond pad and seal ring.
      - minor
-     - Die about 2.35 mm, derived from the core.
+     - Die derived from the core, about 2.35 mm, and 2,390 µm once the core ring's
+       margin was widened (run record "Routed chip with the wider ring margin").
      - floorplan run
    * - DR-17
      - The SRAM output margin is about 0.8 ns, not 1.3 ns, after OCV and scan setup.

@@ -39,8 +39,8 @@ its run record.
 In the flow's own folder the routed database and the GDS are brought up to date first.
 Any other folder, such as a kept copy of a run, is read as it stands and is never written.
 A view is rebuilt when the content of the routed database or of the GDS changes, or when
-a script that writes it changes. On the reference run every view was built in about
-17 seconds, and the views took 551 MB.
+a script that writes it changes. In the release run every view was built in 20 s, and the
+views took 576 MB.
 
 The manifest (``manifest.csv``) has one row a view with the columns file, view, corner or
 mode, bytes, sha256, commit and run. The commit is that of the work tree, with ``-dirty``
@@ -51,9 +51,10 @@ Layout
 ------
 
 ``kunming.gds`` is a copy of the GDS that the layout flow streams from the routed DEF,
-with the kit's cell layouts, the seal ring and the metal fill merged in. The density
-markers that the kit's DRC deck still finds in it are listed with the known misses in the
-integration notes.
+with the kit's cell layouts, the seal ring and the metal fill merged in. The kit's DRC deck,
+density rules included, found no marker in the GDS of the release run. The kit's pad, corner,
+filler and SRAM cells are not checked inside, and the 1,095 markers where a bond pad meets its
+I/O cell (rules ``Pad.fR``) lie within them and are not counted.
 
 ``kunming.lef`` is an abstract of the whole die (2,390 µm square) written from the routed
 database. Its 43 signal pins are 70 µm squares on TopMetal2 at the bond pads. The four
@@ -68,7 +69,7 @@ Netlists
 
 ``kunming.v`` and ``kunming_supplies.v`` are written from the routed database, the second
 with the supply nets connected to every cell. Both hold every instance of the layout,
-including the 72 bond pads, the I/O fillers and corner cells and about 95,000 core fill
+including the 72 bond pads, the I/O fillers and corner cells and about 97,000 core fill
 cells. The supplies are written as constants in the netlist without supply connections.
 The scan chains are part of both netlists. The order of each chain's flops is in
 ``scan_chains.txt`` of the layout folder.
@@ -120,14 +121,14 @@ corner.
 
 The sign-off command's own files were not chosen, because only a sign-off run of the
 configured layout folder makes them, and make could not rebuild them for another folder.
-On the reference run the two extractions agree closely:
+In the release run the two extractions agree to within a few percent:
 
 ======================================== ==================== ========================
 Figure                                   Hand-off (typical)   Sign-off (typical)
 ======================================== ==================== ========================
-nets                                     52,339               52,296
-total capacitance of the common nets     1,147.7 pF           1,131.0 pF
-median ratio of a net's capacitance      1.03                 1
+nets                                     50,237               50,194
+total capacitance of the common nets     1,069.4 pF           1,052.9 pF
+median ratio of a net's capacitance      1.05                 1
 ======================================== ==================== ========================
 
 Constraints

@@ -138,11 +138,11 @@ Chain     Flops of           Scan in       Length
 3         ``u_cpu1``         ``gpio[3]``   826
 4         ``u_cpu2``         ``gpio[4]``   827
 5         ``u_cpu2``         ``gpio[5]``   826
-6         the rest           ``gpio[6]``   1,260
-7         the rest           ``gpio[7]``   1,260
+6         the rest           ``gpio[6]``   1,268
+7         the rest           ``gpio[7]``   1,267
 ========= ================== ============= =============
 
-The chains hold 7,479 flops. A full load takes 1,260 shift cycles, 50.4 µs at 25 MHz.
+The chains hold 7,494 flops. A full load takes 1,268 shift cycles, 50.7 µs at 25 MHz.
 The order of the flops in each chain is written by the layout flow with the routed
 database. The chains are tested by a flush simulation through all eight, and no test
 patterns are handed over.

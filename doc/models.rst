@@ -116,24 +116,24 @@ Writing the models needed these choices, which the specification now states:
 Counterexamples
 ---------------
 
-Each rule below was turned off alone. The last column names the testbench run that
-must contain the case, as a test of its own.
+Each rule below was turned off alone. The last column names the testbench run, by its
+plusargs, that must contain the case as a test of its own.
 
-========================================= ============================================= ===============
+========================================= ============================================= ==============================
 Rule turned off                           Failure found                                 Testbench run
-========================================= ============================================= ===============
-voter rejects bundles after a mismatch    accepted bundle is not the next instruction   inject_dual
-store-queue pointer parity                deadlock at the next checkpoint               inject_triple
-exclusion empties the whole queue         deadlock at the resync checkpoint             inject_triple
-replay only after the verdict             second load gets the first load's data        hazards
-replay dropped when its load is accepted  later load gets the first load's data         hazards
-kept read survives a mode change          the device is read twice                      inject_dual
-base-register interlock                   address add uses the result of E              hazards
-load-use interlock                        store writes a stale register value           hazards
-store interlock                           macro read and written at one edge            hazards
-group store miss invalidates the line     load after the group returns an old value     modes
-tag sweep at reset                        load hits a line left from before reset       reset
-========================================= ============================================= ===============
+========================================= ============================================= ==============================
+voter rejects bundles after a mismatch    accepted bundle is not the next instruction   ``test=inject``
+store-queue pointer parity                deadlock at the next checkpoint               ``test=inject``
+exclusion empties the whole queue         deadlock at the resync checkpoint             ``test=inject``
+replay only after the verdict             second load gets the first load's data        ``test=replay``
+replay dropped when its load is accepted  later load gets the first load's data         ``test=replay``
+kept read survives a mode change          the device is read twice                      ``test=replay``
+base-register interlock                   address add uses the result of E              ``test=program,case=hazards``
+load-use interlock                        store writes a stale register value           ``test=program,case=hazards``
+store interlock                           macro read and written at one edge            ``test=program,case=hazards``
+group store miss invalidates the line     load after the group returns an old value     ``test=modes``
+tag sweep at reset                        load hits a line left from before reset       ``test=reset``
+========================================= ============================================= ==============================
 
 Testbench cases
 ---------------
