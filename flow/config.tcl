@@ -70,3 +70,14 @@ set place_density 0.62
 set setup_uncertainty 0.25
 set derate_early 0.95
 set derate_late 1.05
+
+# ECO
+# On one routed database, the flow's timing on the sign-off's parasitics came within 2 ps of sign-off's
+# at every one of the 20 worst setup endpoints (slow) and hold endpoints (fast), and within 0.3 ps of
+# its clock-pin slew (run record "Timing on the sign-off's parasitics"). The ECO keeps that
+# difference, rounded up to the 10 ps that the reports resolve, in hand.
+set eco_setup_margin 0.01
+set eco_hold_margin 0.01
+set eco_slew_margin 10
+set eco_cap_margin 10
+set eco_rounds 3

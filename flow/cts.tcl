@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/config.tcl
 source $::env(FLOW_DIR)/stages.tcl
 read_db $::env(LAYOUT_DIR)/5_place.odb
 read_constraints $::env(SDC)
-source $platform_dir/setRC.tcl
+source $::env(FLOW_DIR)/wire_values.tcl
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells
 set_repair_margins

@@ -3,18 +3,25 @@ source $::env(FLOW_DIR)/stages.tcl
 source $::env(FLOW_DIR)/fill.tcl
 read_db $::env(LAYOUT_DIR)/8_route.odb
 read_built_constraints $::env(SDC)
-source $platform_dir/setRC.tcl
+source $::env(FLOW_DIR)/wire_values.tcl
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells
 set_repair_margins
+source $::env(TOOL_HOOKS)/repair_scope.tcl
 set block [ord::get_db_block]
-set extract_args [list -ext_model_file $platform_dir/IHP_rcx_patterns.rules]
 
 # The port nets join a bond pad to its pad cell without a wire, so no repair may buffer them.
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {SIGNAL CLOCK}} {
     set_dont_touch [get_nets [[$bterm getNet] getName]]
   }
+}
+
+# The forwarded clock's wire to its pad was given its buffers after the tree, and the memory bus
+# window is centred on the latency that they give. Slew repair on the extracted wires strung eight
+# more buffers on it in one run, 1.3 ns later, which broke the read window.
+foreach pin [get_pins {u_clkrst.mem_clk_out*/Q u_pad_mem_clk.u_cell/c2p}] {
+  set_dont_touch [get_nets -of $pin]
 }
 
 # where every net's pins stand, to find the nets that the repair changes
@@ -34,52 +41,71 @@ proc pin_places {block} {
   return $places
 }
 
-extract_parasitics -for_timing {*}$extract_args
-clear_port_parasitics
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_worst_slack -max
-report_worst_slack -min
-set before [pin_places $block]
-
-# slew, load and timing repair on the extracted wires, with the cells that it adds legalized
-# between the routed ones
-remove_fillers
-set fences [open_fences $block]
-global_route -start_incremental
-# The sign-off extracts the slow corner with its maximum wire values, about 11% above those of
-# this session, so slew keeps 15% and setup 0.3 ns in hand.
-repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -setup_margin 0.3 -skip_cell_moves
-repair_timing -hold -hold_margin 0.05 -skip_cell_moves
-center_bus_outputs $block 2
-size_far_clock_buffers $block 40
-join_regions $block $fences
-close_fences $fences
-detailed_placement
-check_placement -verbose
-
-# the wires of every net whose pins changed are routed again
-set after [pin_places $block]
-set changed 0
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+# Each round reads the wires as sign-off extracts them, repairs slew, load, setup and hold with the
+# margins of the settings, legalizes the new cells between the routed ones and routes the changed
+# nets again. Rounds end when nothing is left to repair.
+proc violations {} {
+  set count 0
+  foreach side {max min} {
+    foreach scene $::scenes {
+      set paths [find_timing_paths -path_delay $side -scenes $scene -slack_max 0 -group_path_count 1000]
+      incr count [llength $paths]
     }
-    incr changed
   }
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+/\S+)\s.*\(VIOLATED\)} $line -> pin] && ![string match */pad $pin]} {
+      incr count
+    }
+  }
+  return $count
 }
-puts "eco: $changed nets changed"
-global_route -end_incremental
-fill_regions $fill_cells
-join_regions $block
-global_connect
-check_placement -verbose
-detailed_route -output_drc $::env(LAYOUT_DIR)/eco_drc.rpt {*}$route_args
 
-extract_parasitics -for_timing {*}$extract_args
-clear_port_parasitics
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  read_signoff_parasitics eco_round$round
+  report_worst_slack -max
+  report_worst_slack -min
+  set left [violations]
+  puts "eco: round $round starts with $left violations"
+  if {$left == 0} {
+    break
+  }
+  set before [pin_places $block]
+
+  remove_fillers
+  set fences [open_fences $block]
+  global_route -start_incremental
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+  center_bus_outputs $block 2
+  size_far_clock_buffers $block 40
+  join_regions $block $fences
+  close_fences $fences
+  detailed_placement
+  check_placement -verbose
+
+  # the wires of every net whose pins changed are routed again
+  set after [pin_places $block]
+  set changed 0
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr changed
+    }
+  }
+  puts "eco: round $round changed $changed nets"
+  global_route -end_incremental
+  fill_regions $fill_cells
+  join_regions $block
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $::env(LAYOUT_DIR)/eco_drc.rpt {*}$route_args
+}
+read_signoff_parasitics eco_final
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max
 report_worst_slack -min

@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/config.tcl
 source $::env(FLOW_DIR)/stages.tcl
 read_db $::env(LAYOUT_DIR)/8_eco.odb
 read_built_constraints $::env(SDC)
-source $platform_dir/setRC.tcl
+source $::env(FLOW_DIR)/wire_values.tcl
 set_routing_layers -signal $signal_layers
 
 # every supply pin on its net, fill cells too

@@ -5,7 +5,7 @@ foreach lib $slow_libs {
 }
 read_db $::env(LAYOUT_DIR)/4_scan_stitch.odb
 read_sdc $::env(SDC)
-source $platform_dir/setRC.tcl
+source $::env(FLOW_DIR)/wire_values.tcl
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]

@@ -4,7 +4,7 @@ foreach lib $slow_libs {
 }
 read_db $::env(LAYOUT_DIR)/5_place.odb
 read_sdc $::env(SDC)
-source $platform_dir/setRC.tcl
+source $::env(FLOW_DIR)/wire_values.tcl
 set_routing_layers -signal $signal_layers
 
 # slow corner with 5% on-chip variation

@@ -71,9 +71,8 @@ proc set_repair_margins {} {
   set_mode func
   set_output_delay -clock mem_clk -clock_fall -max -1.15 [get_ports {mem_cs_n[*] mem_we_n mem_ale}]
 
-  # Above about 1 ns of slew at the slow corner a gate's delay grows fast with its load, and the
-  # sign-off's wires at that corner are about 11% heavier than this session's. The repair keeps
-  # every slew under 1 ns so that such paths keep their margin there.
+  # Above about 1 ns of slew at the slow corner a gate's delay grows fast with its load, so the
+  # repair keeps every slew under 1 ns.
   foreach mode $::modes {
     set_mode $mode
     set_max_transition 1.0 [current_design]
@@ -391,6 +390,28 @@ proc center_bus_outputs {block rounds} {
     }
   }
   puts "bus window: $moved changes"
+}
+
+# Wires of a routed design as sign-off reads them: the nominal extraction of flow/extract.tcl, run by
+# OpenROAD on the design as it stands, with each scene reading its corner's SPEF.
+proc read_signoff_parasitics {name} {
+  set base $::env(LAYOUT_DIR)/$name
+  write_def $base.def
+  set ::env(DEF) $base.def
+  set ::env(SPEF) ${base}_typ.spef
+  file delete ${base}_typ.spef
+  exec openroad -no_init -threads 4 -exit $::env(FLOW_DIR)/extract.tcl > ${base}_extract.log 2>@1
+  if {![file exists ${base}_typ.spef]} {
+    error "the extraction of $name wrote no SPEF (${base}_extract.log)"
+  }
+  foreach corner {slow fast} {
+    exec python3 $::env(FLOW_DIR)/../scripts/spef_scale.py --spef ${base}_typ.spef --corner $corner --out ${base}_$corner.spef
+  }
+  foreach scene $::scenes {
+    read_spef -corner $scene ${base}_[lindex [split $scene _] end].spef
+  }
+  file delete $base.def
+  clear_port_parasitics
 }
 
 # The port nets have no wire, since each bond pad overlaps its pad cell's pin, but the extraction
