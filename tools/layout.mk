@@ -29,7 +29,7 @@ define layout_stage
 	@! grep -E '^\[ERROR|^Error' $(LAYOUT_DIR)/$(1).log
 endef
 
-LAYOUT_COMMON := flow/config.tcl flow/ownership.tcl tools/layout.mk
+LAYOUT_COMMON := flow/config.tcl flow/ownership.tcl flow/wire_values.tcl tools/layout.mk
 
 .PHONY: floorplan place check-floorplan separation layout_clean FORCE_LAYOUT
 FORCE_LAYOUT:
@@ -95,6 +95,17 @@ define layout_report
 	@paste $(LAYOUT_DIR)/$(1)_slow.rpt $(LAYOUT_DIR)/$(1)_fast.rpt
 endef
 
+# the routed wires as sign-off extracts them, by OpenROAD, and the corners formed from them
+define signoff_extraction
+	DEF=$(CURDIR)/$(LAYOUT_DIR)/$(1).def SPEF=$(CURDIR)/$(LAYOUT_DIR)/$(1)_typ.spef $(LAYOUT_ENV) \
+	  openroad -no_init -threads 4 -exit flow/extract.tcl > $(LAYOUT_DIR)/$(1)_extract.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/$(1)_extract.log; exit 1; }
+	for corner in slow fast; do \
+	  $(LAYOUT_PYTHON) scripts/spef_scale.py --spef $(LAYOUT_DIR)/$(1)_typ.spef --corner $$corner \
+	    --out $(LAYOUT_DIR)/$(1)_$$corner.spef || exit 1; \
+	done
+endef
+
 # latency, skew and clock-pin slew of every branch of the clk tree, at each corner
 define clock_report
 	for corner in slow typ fast; do \
@@ -104,7 +115,8 @@ define clock_report
 	done
 endef
 
-LAYOUT_ROUTE_COMMON := $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(LAYOUT_COMMON) flow/stages.tcl flow/report.tcl flow/timing_session.tcl
+LAYOUT_ROUTE_COMMON := $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(LAYOUT_COMMON) flow/stages.tcl flow/report.tcl flow/timing_session.tcl \
+  flow/extract.tcl scripts/spef_scale.py
 
 $(LAYOUT_DIR)/6_cts.md5: $(LAYOUT_DIR)/5_place.odb FORCE_LAYOUT
 	$(call layout_stamp,$< $(LAYOUT_ROUTE_COMMON) flow/cts.tcl flow/clock_report.tcl)
@@ -123,7 +135,7 @@ $(LAYOUT_DIR)/7_groute.odb: $(LAYOUT_DIR)/7_groute.md5
 	$(call layout_report,7_groute)
 
 $(LAYOUT_DIR)/8_route.md5: $(LAYOUT_DIR)/7_groute.odb FORCE_LAYOUT
-	$(call layout_stamp,$< $(LAYOUT_ROUTE_COMMON) flow/route.tcl flow/fill.tcl tools/hooks/routed_repair.tcl tools/hooks/wiring_check.tcl)
+	$(call layout_stamp,$< $(LAYOUT_ROUTE_COMMON) flow/route.tcl flow/fill.tcl tools/hooks/wiring_check.tcl)
 
 $(LAYOUT_DIR)/8_route.odb: $(LAYOUT_DIR)/8_route.md5
 	$(call layout_stage,route)
@@ -131,7 +143,7 @@ $(LAYOUT_DIR)/8_route.odb: $(LAYOUT_DIR)/8_route.md5
 
 # last repairs of slew, load and timing on the routed wires, with incremental routing
 $(LAYOUT_DIR)/8_eco.md5: $(LAYOUT_DIR)/8_route.odb FORCE_LAYOUT
-	$(call layout_stamp,$< $(LAYOUT_ROUTE_COMMON) flow/eco.tcl flow/fill.tcl tools/hooks/wiring_check.tcl)
+	$(call layout_stamp,$< $(LAYOUT_ROUTE_COMMON) flow/eco.tcl flow/fill.tcl tools/hooks/wiring_check.tcl tools/hooks/repair_scope.tcl)
 
 $(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_DIR)/8_eco.md5
 	$(call layout_stage,eco)
@@ -142,6 +154,7 @@ $(LAYOUT_DIR)/9_final.md5: $(LAYOUT_DIR)/8_eco.odb FORCE_LAYOUT
 
 $(LAYOUT_DIR)/9_final.odb: $(LAYOUT_DIR)/9_final.md5
 	$(call layout_stage,finish)
+	$(call signoff_extraction,9_final)
 	$(call layout_report,9_final)
 	$(call clock_report,9_final)
 	cd $(LAYOUT_DIR) && QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) openroad -no_init -exit $(CURDIR)/flow/route_picture.tcl > route_picture.log 2>&1

@@ -2,10 +2,10 @@
 
 # These read the layout folder as it stands and rerun no stage, so they also serve a copied layout.
 BUS_PLAN_DIR ?= $(BUILD)/busplan
-BUS_PLAN_SPEF ?= $(BUILD)/signoff/kunming/parasitics
+BUS_PLAN_SPEF ?= $(LAYOUT_DIR)
 BUS_PLAN_DEF ?= $(LAYOUT_DIR)/final.def
 BUS_PLAN_DOC ?= doc/bus_plan.rst
-BUS_PLAN_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
+BUS_PLAN_CORNERS := slow:9_final_slow fast:9_final_fast
 BUS_PLAN_SPEF_FILES = $(foreach corner,$(BUS_PLAN_CORNERS),$(BUS_PLAN_SPEF)/$(lastword $(subst :, ,$(corner))).spef)
 UNIT_PICTURE ?= doc/layout_units.png
 UNIT_PICTURE_SMALL ?= doc/layout_units_small.png
@@ -13,7 +13,7 @@ REPORT_ENV := PLATFORM_DIR=$(LAYOUT_PLATFORM) SRAM_DIR=$(LAYOUT_SRAM)
 
 .PHONY: bus-plan separation-routed picture-units
 
-# one timing session a corner on the sign-off extraction of the routed database
+# one timing session a corner on the routed database's extraction, the sign-off's own
 bus-plan:
 	@mkdir -p $(BUS_PLAN_DIR)
 	@for file in $(LAYOUT_DIR)/9_final.odb $(BUS_PLAN_DEF) $(BUS_PLAN_SPEF_FILES); do \
