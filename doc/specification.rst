@@ -494,13 +494,60 @@ Region      Place                                        Macros
 Each region is a fence for its core's cells and four SRAMs. The regions stand at least
 60 µm apart (50 µm required, with margin for legalization), so one strike cannot upset
 two copies. The south regions narrow above their tag pairs and open a central channel
-of about 250 µm. The voter and ``u_mode`` sit at the junction of the channel and the
-northern gap, the monitor and SPI registers along the channel, and the memory port in
-the channel just above the tag pairs. The memory pads' nets and output registers use
-the 70 µm slot between the two south tag pairs. Pad-side logic (synchronizers, GPIO,
-the SPI front end) sits in the gaps and the channel near its pads. About 7,500 uncore
-cells (0.14 mm², estimate) share the channel and the junction with the bus pipeline
-registers, and the channel width is set from their area at the first placement.
+of about 250 µm, and a gap about 160 µm tall runs between them and the north region. The voter
+and ``u_mode`` sit at the junction of the channel and the gap, the fault monitor and the
+SPI registers in the gap on either side of the voter, and the memory port in the channel
+just above the tag pairs. The memory pads' nets and output registers use the 70 µm slot
+between the two south tag pairs. About 7,500 uncore cells (0.14 mm², estimate) share the
+channel and the gap with the bus pipeline registers, and the channel width is set from
+their area at the first placement.
+
+Guides of the shared units
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every shared unit has a guide: a box that holds its cells, and the gates that drive only
+that unit, while other cells may stand in it too. The voter's guide is the 700 µm of the
+gap at the junction and the top 250 µm of the channel below it, and the memory port's is
+the channel's lowest 400 µm and the slot. The other guides are sized from their cells'
+area at the floorplan, at a density of 0.60, and placed by their connections:
+
+- The fault monitor takes the mismatch events of the voter and ``u_mode``, ``upset_in``
+  from the east edge and its thresholds from the SPI registers, and drives ``fault_irq``
+  on the north edge at x = 1,528 µm. Its guide fills the gap east of the voter, from the
+  voter's edge (x = 1,545 µm) eastwards, below ``fault_irq``.
+- The SPI registers talk to the SPI pads on the north edge (x = 568 to 856 µm), to the
+  monitor and to ``u_mode``. Their guide fills the gap west of the voter, from its edge
+  (x = 844 µm) westwards, below the SPI pads.
+- The clock and reset logic holds the memory port's phase counter and forwarded-clock
+  register, which time the bus registers, the reset synchronizer, whose output feeds
+  the whole die, and the SPI clock's multiplexer, which selects the core clock in test mode. Its guide sits at the top of the
+  memory port's guide, at the die's centre line. Its cells are joined there by the leaves
+  of their clock tree, the forwarded clock's delay cells and the first buffers of the
+  reset tree, about twice their own area, so it is sized at a density of 0.25 and eight
+  rows tall.
+
+The gap was widened from 120 µm to 160 µm to give the monitor and SPI guides a shape of
+about 1.5 to 1 and 2 to 1. The south regions lost the 40 µm at their top, which held
+neither SRAMs nor, at release 1.0, more than a few cells. Figures from the floorplan of
+the run "Shared units in guides" (cell area of each unit's cells and the gates that drive
+only it, the fences with their SRAMs):
+
+============== =============== =============== ========= ====================================
+Region         Area (µm²)      Cell area (µm²) Density   Outline
+============== =============== =============== ========= ====================================
+``u_cpu0``     768,983         407,540         0.53      fence, south-west
+``u_cpu1``     768,983         407,473         0.53      fence, south-east
+``u_cpu2``     846,635         407,388         0.48      fence, north
+``u_voter``    176,220         101,280         0.57      700 × 163 µm and 250 × 250 µm
+``u_mem``      115,461         60,184          0.52      250 × 401 µm and 70 × 219 µm
+``u_monitor``  39,166          23,155          0.59      241 × 163 µm
+``u_spi``      49,152          29,067          0.59      302 × 163 µm
+``u_clkrst``   1,408           350             0.25      47 × 30 µm
+============== =============== =============== ========= ====================================
+
+The voter's guide holds ``u_voter`` and ``u_mode``. The floorplan check holds every unit
+to its fence or guide: at least 99% of its cells inside, and their span within the
+guide's outline and 20 µm.
 
 A net may cross another core's region and may be buffered there, but no register of
 one core or of its buses sits in another core's region. The retire register, the bus

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/timing_session.tcl
+source $::env(FLOW_DIR)/ownership.tcl
 set block [ord::get_db_block]
 
 # The branch of a clock pin is the clock gate or delay chain that it hangs on, found by walking
@@ -73,4 +74,52 @@ dict for {branch entries} $table {
 set all_latency [lsort -real $all_latency]
 puts $report [format "all %d sinks: latency %.3f to %.3f ns, largest clock-pin slew %.1f ps" \
   [llength $all_latency] [lindex $all_latency 0] [lindex $all_latency end] $worst_slew]
+close $report
+
+# every leaf of the tree: its registers' unit, where the leaf stands, how far its registers spread
+# and the largest slew at their clock pins
+set leaves [dict create]
+foreach pin [all_registers -clock_pins] {
+  set iterm [$block findITerm [get_full_name $pin]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set driver ""
+  foreach term [[$iterm getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  dict lappend leaves [$driver getName] [list [$iterm getInst] [get_property $pin slew_max]]
+}
+set report [open $::env(LAYOUT_DIR)/clock_${stage}_${corner}_leaves.rpt w]
+puts $report [format "%-40s %-20s %-10s %-10s %5s %8s %8s %8s" leaf cell unit group sinks reach_um span_um slew_ps]
+dict for {name sinks} $leaves {
+  set leaf [$block findInst $name]
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set units {}
+  set xs {}
+  set ys {}
+  set reach 0
+  set slew 0.0
+  foreach sink $sinks {
+    lassign $sink inst pin_slew
+    lappend units [expr {[unit_of_name [$inst getName]] eq "" ? "top" : [unit_of_name [$inst getName]]}]
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    set reach [expr {max($reach, abs($x - $leaf_x) + abs($y - $leaf_y))}]
+    set slew [expr {max($slew, $pin_slew)}]
+  }
+  set units [lsort -unique $units]
+  set unit [expr {[llength $units] == 1 ? [lindex $units 0] : "mixed"}]
+  set group [$leaf getGroup]
+  set group_name [expr {$group eq "NULL" ? "-" : [$group getName]}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  puts $report [format "%-40s %-20s %-10s %-10s %5d %8.1f %8.1f %8.1f" $name [[$leaf getMaster] getName] $unit $group_name \
+    [llength $sinks] [ord::dbu_to_microns $reach] [ord::dbu_to_microns $span] [expr {1000.0 * $slew}]]
+}
 close $report

@@ -37,7 +37,12 @@ set tag_slot 70
 set central_channel 250
 set region_spacing 60
 set tag_band_margin 40
-set north_gap 120
+set north_gap 160
+# cell area over guide area of the shared units that get a guide from their size
+set guide_density 0.60
+# The clock and reset logic is joined in its guide by the leaves of its clock tree, the forwarded
+# clock's delay cells and the first buffers of the reset tree, twice its own area.
+set clkrst_density 0.25
 
 # power grid
 set ring_width 8

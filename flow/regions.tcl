@@ -47,13 +47,44 @@ set fences [dict create \
 set channel_left [expr {$x_mid - $central_channel / 2.0}]
 set channel_right [expr {$x_mid + $central_channel / 2.0}]
 set gap_top [expr {$y1 - $north_depth}]
+set mem_top [expr {$y0 + $tag_band + 400}]
 set guides [dict create \
   u_voter [list \
     [list [expr {$x_mid - 350}] $south_top [expr {$x_mid + 350}] $gap_top] \
     [list $channel_left [expr {$south_top - 250}] $channel_right $south_top]] \
   u_mem [list \
-    [list $channel_left [expr {$y0 + $tag_band}] $channel_right [expr {$y0 + $tag_band + 400}]] \
+    [list $channel_left [expr {$y0 + $tag_band}] $channel_right $mem_top] \
     [list [expr {$x_mid - $tag_slot / 2.0}] $y0 [expr {$x_mid + $tag_slot / 2.0}] [expr {$y0 + $tag_band}]]]]
+
+# u_mode shares the junction with the voter
+set owner [cell_owners $block]
+set owner [dict map {name unit} $owner {
+  expr {$unit eq "u_mode" ? "u_voter" : $unit}
+}]
+set cell_area [dict create]
+dict for {name unit} $owner {
+  set master [[$block findInst $name] getMaster]
+  if {![dict exists $cell_area $unit]} {
+    dict set cell_area $unit 0.0
+  }
+  dict set cell_area $unit [expr {[dict get $cell_area $unit] + \
+    [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+# The monitor and the SPI registers fill the gap rows beside the voter, towards the pads that they
+# serve, each as wide as its cells need at the guide density. The clock and reset logic sits at the
+# top of the memory port's guide, beside the bus registers that its phase counter times.
+set gap_height [expr {$gap_top - $south_top}]
+set monitor_width [expr {[dict get $cell_area u_monitor] / ($guide_density * $gap_height)}]
+set spi_width [expr {[dict get $cell_area u_spi] / ($guide_density * $gap_height)}]
+set clkrst_height [expr {8 * 3.78}]
+set clkrst_width [expr {[dict get $cell_area u_clkrst] / ($clkrst_density * $clkrst_height)}]
+dict set guides u_monitor [list \
+  [list [expr {$x_mid + 350}] $south_top [expr {$x_mid + 350 + $monitor_width}] $gap_top]]
+dict set guides u_spi [list \
+  [list [expr {$x_mid - 350 - $spi_width}] $south_top [expr {$x_mid - 350}] $gap_top]]
+dict set guides u_clkrst [list \
+  [list [expr {$x_mid - $clkrst_width / 2.0}] $mem_top [expr {$x_mid + $clkrst_width / 2.0}] [expr {$mem_top + $clkrst_height}]]]
 
 dict for {unit boxes} $fences {
   set region [make_region $block $unit EXCLUSIVE $boxes]
@@ -64,12 +95,13 @@ dict for {unit boxes} $guides {
   odb::dbGroup_create $region $unit
 }
 
-# u_mode shares the junction with the voter
-set owner [cell_owners $block]
-set owner [dict map {name unit} $owner {
-  expr {$unit eq "u_mode" ? "u_voter" : $unit}
-}]
 puts "regions: [add_to_groups $block $owner] cells in fences and guides"
 foreach group [$block getGroups] {
-  puts "regions: [$group getName] holds [llength [$group getInsts]] cells"
+  set unit [$group getName]
+  set area 0.0
+  foreach box [[$group getRegion] getBoundaries] {
+    set area [expr {$area + [ord::dbu_to_microns [expr {[$box xMax] - [$box xMin]}]] * [ord::dbu_to_microns [expr {[$box yMax] - [$box yMin]}]]}]
+  }
+  puts [format "regions: %-10s %6d cells, cell area %9.0f um2 in %9.0f um2, density %.3f" $unit \
+    [llength [$group getInsts]] [dict get $cell_area $unit] $area [expr {[dict get $cell_area $unit] / $area}]]
 }

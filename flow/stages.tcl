@@ -149,7 +149,8 @@ proc join_regions {block {fences {}}} {
 # The tree builder places its buffers legally as it goes, which keeps them outside the regions, a
 # median 450 um from their loads.
 # Each buffer of the tree, and each clock gate, is moved to the middle of its loads, leaves first,
-# so that the next legalization puts it among them.
+# so that the next legalization puts it among them. One whose loads all belong to one unit joins
+# that unit's group, so that a leaf stays inside the guide of its registers.
 proc place_clock_cells {block} {
   set cells {}
   foreach inst [$block getInsts] {
@@ -167,10 +168,12 @@ proc place_clock_cells {block} {
       set sum_x 0.0
       set sum_y 0.0
       set loads 0
+      set groups {}
       foreach term [$net getITerms] {
         if {![$term isInputSignal]} {
           continue
         }
+        set groups [lsort -unique [concat $groups [list [[$term getInst] getGroup]]]]
         set box [[$term getInst] getBBox]
         set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
         set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
@@ -178,6 +181,9 @@ proc place_clock_cells {block} {
       }
       if {$loads == 0} {
         continue
+      }
+      if {[$inst getGroup] eq "NULL" && [llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
+        [lindex $groups 0] addInst $inst
       }
       set box [$inst getBBox]
       set width [expr {[$box xMax] - [$box xMin]}]

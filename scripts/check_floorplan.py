@@ -7,6 +7,11 @@ import re
 import sys
 
 MIN_SEPARATION = 50.0
+# the region that holds each unit's cells; mode control shares the voter's guide
+UNIT_REGIONS = {"u_cpu0": "u_cpu0", "u_cpu1": "u_cpu1", "u_cpu2": "u_cpu2", "u_voter": "u_voter", "u_mode": "u_voter",
+                "u_mem": "u_mem", "u_monitor": "u_monitor", "u_spi": "u_spi", "u_clkrst": "u_clkrst"}
+UNIT_SHARE = 0.99
+UNIT_SPAN_SLACK = 20.0
 CORES = ("u_cpu0", "u_cpu1", "u_cpu2")
 CHAIN_REGIONS = ("u_cpu0", "u_cpu0", "u_cpu1", "u_cpu1", "u_cpu2", "u_cpu2", None, None)
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
@@ -230,6 +235,37 @@ def main():
         named = re.match(r"(u_cpu[0-2])[./]", name)
         if named and kind[name] == "BLOCK" and owner != named.group(1):
             misses.append("macro %s is not in the group of %s" % (name, named.group(1)))
+
+    # every unit held to its fence or guide: the share of its named cells inside, and their span
+    unit_cells = {}
+    for name, box in boxes.items():
+        match = re.match(r"(u_[a-z0-9]+)[./]", name)
+        if match and match.group(1) in UNIT_REGIONS and kind[name] == "CORE" \
+                and not re.match(r"sg13g2_(fill|decap|antenna)", components[name]["master"]):
+            unit_cells.setdefault(match.group(1), []).append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    for unit, region_name in UNIT_REGIONS.items():
+        centres = unit_cells.get(unit, [])
+        if not centres:
+            misses.append("%s has no placed cells" % unit)
+            continue
+        xs = [x for x, _ in centres]
+        ys = [y for _, y in centres]
+        span = (max(xs) - min(xs), max(ys) - min(ys))
+        region = design["regions"].get(region_name)
+        if region is None:
+            print("unit %-9s %5d cells, no region, span %.0f x %.0f um" % (unit, len(centres), span[0], span[1]))
+            misses.append("%s has no fence or guide; its %d cells span %.0f x %.0f um" % (unit, len(centres), span[0], span[1]))
+            continue
+        outline = (min(b[0] for b in region["boxes"]), min(b[1] for b in region["boxes"]),
+                   max(b[2] for b in region["boxes"]), max(b[3] for b in region["boxes"]))
+        share = sum(1 for x, y in centres if inside((x, y, x, y), region["boxes"])) / len(centres)
+        print("unit %-9s %5d cells in %-9s %.3f inside, span %.0f x %.0f um in a %.0f x %.0f um outline"
+              % (unit, len(centres), region_name, share, span[0], span[1], outline[2] - outline[0], outline[3] - outline[1]))
+        if share < UNIT_SHARE:
+            misses.append("%s has %.1f%% of its cells inside %s, less than %.0f%%" % (unit, 100 * share, region_name, 100 * UNIT_SHARE))
+        if span[0] > outline[2] - outline[0] + UNIT_SPAN_SLACK or span[1] > outline[3] - outline[1] + UNIT_SPAN_SLACK:
+            misses.append("%s spans %.0f x %.0f um, over the %.0f x %.0f um outline of %s by more than %.0f um"
+                          % (unit, span[0], span[1], outline[2] - outline[0], outline[3] - outline[1], region_name, UNIT_SPAN_SLACK))
 
     # macros and their keep-out
     halo = float(settings["macro_halo"])
