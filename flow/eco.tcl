@@ -44,6 +44,21 @@ proc pin_places {block} {
 # Each round reads the wires as sign-off extracts them, repairs slew, load, setup and hold with the
 # margins of the settings, legalizes the new cells between the routed ones and routes the changed
 # nets again. Rounds end when nothing is left to repair.
+# The constraints hold scan_en at 0 in the functional mode and at 1 in shift, which leaves its
+# buffer tree out of the slew repair, while sign-off still holds its pins to their limits. The tree
+# is freed for the count and repair of slew and load.
+proc free_scan_enable {free} {
+  foreach mode $::modes {
+    set_mode $mode
+    if {$free} {
+      unset_case_analysis [get_ports scan_en]
+    } else {
+      set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+    }
+  }
+  set_mode func
+}
+
 proc violations {} {
   set count 0
   foreach side {max min} {
@@ -52,7 +67,9 @@ proc violations {} {
       incr count [llength $paths]
     }
   }
+  free_scan_enable 1
   with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  free_scan_enable 0
   foreach line [split $text "\n"] {
     if {[regexp {^(\S+/\S+)\s.*\(VIOLATED\)} $line -> pin] && ![string match */pad $pin]} {
       incr count
@@ -75,7 +92,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   remove_fillers
   set fences [open_fences $block]
   global_route -start_incremental
+  free_scan_enable 1
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  free_scan_enable 0
   repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
   repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
   center_bus_outputs $block 2
@@ -106,7 +125,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   detailed_route -output_drc $::env(LAYOUT_DIR)/eco_drc.rpt {*}$route_args
 }
 read_signoff_parasitics eco_final
+free_scan_enable 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+free_scan_enable 0
 report_worst_slack -max
 report_worst_slack -min
 

@@ -52,7 +52,8 @@ puts $summary [format "clk_latency_p90 %.3f" [lindex $arrivals [expr {$count * 9
 puts $summary [format "clk_latency_max %.3f" [lindex $arrivals end]]
 
 # limits inside the core; the pads' outside pins carry the 10 pF board load, which sign-off holds to
-# the pads' tables instead
+# the pads' tables instead. The scan_en tree is freed, since sign-off holds its pins too.
+unset_case_analysis [get_ports scan_en]
 foreach kind {max_slew max_capacitance max_fanout} {
   with_output_to_variable text [list report_check_types -$kind -violators]
   set core 0
