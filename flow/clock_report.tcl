@@ -123,3 +123,8 @@ dict for {name sinks} $leaves {
     [llength $sinks] [ord::dbu_to_microns $reach] [ord::dbu_to_microns $span] [expr {1000.0 * $slew}]]
 }
 close $report
+
+# the sign-off limit, less the flow's difference from it
+if {$corner eq "typ" && [string match {[89]_*} $stage] && $worst_slew > $clock_slew_limit_ps} {
+  error [format "clock-pin slew %.1f ps at the typical corner is over %.1f ps" $worst_slew $clock_slew_limit_ps]
+}

@@ -76,6 +76,12 @@ set setup_uncertainty 0.25
 set derate_early 0.95
 set derate_late 1.05
 
+# clock tree
+# Sign-off holds every clock pin to 150 ps of slew at the typical corner. The flow's figure, on the
+# same extraction, came within 0.3 ps of sign-off's (run record "Timing on the sign-off's
+# parasitics"), so the routed stages are held to 150 ps less that.
+set clock_slew_limit_ps 149.7
+
 # ECO
 # On one routed database, the flow's timing on the sign-off's parasitics came within 2 ps of sign-off's
 # at every one of the 20 worst setup endpoints (slow) and hold endpoints (fast), and within 0.3 ps of
