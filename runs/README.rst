@@ -32,6 +32,11 @@ memory-bus-window           routed       -0.20      n/a        -0.04   none     
 release-attempt-1           routed       +0.45      0.00       +0.06   none     0     stopped in make
 release-1.0                 sign-off     -0.17      -0.17      +0.06   none     0     die 2,390 µm
 eco-trials-on-release       sign-off     -0.14      -0.14      n/a     none     n/a   not kept
+signoff-parasitics          sign-off     -0.17      n/a        +0.06   none     n/a   release 1.0 layout
+shared-guides-1             routed       +0.29      n/a        -0.15   none     0     stopped in the ECO
+shared-guides-2             routed       +0.46      0.00       +0.05   none     0     read window -1.10
+shared-guides-3             routed       +0.46      0.00       +0.07   none     0     scan_en tree slew
+shared-guides-4             sign-off     +0.26      0.00       +0.07   none     n/a   slack, clocks only
 =========================== ============ ========== ========== ======= ======== ===== ==================
 
 WNS and TNS are between registers; the first sign-off row's hold is the scan-shift miss in the
@@ -40,4 +45,7 @@ are the sign-off command's figures; the others are the flow's own, and for the r
 global route they are the gate's worst over all endpoints, pins included. Paths at the pins
 are given in each record. The runs that stopped are in the record closure-iterations, the ECO
 trials in release-1.0; port-nets-and-top-layer and scan-falling-edge-flop decided checks
-rather than a layout and have no row.
+rather than a layout and have no row. The row signoff-parasitics times the release 1.0 layout
+again with the flow's new extraction (equal to sign-off's); the rows shared-guides-1 to -4 are
+in the record shared-unit-guides, the first with the figures at the start of its ECO, over all
+endpoints.
