@@ -41,7 +41,7 @@ early: $(BUILD)/layout/placed.def
 
 # whole sign-off on the routed chip, and the project's own checks
 # the bus plan reads the sign-off's extraction, so it runs after the command, whatever its verdict
-signoff: gds scan-flush xcheck separation separation-routed top-layer port-nets
+signoff: gds scan-flush xcheck check-floorplan separation separation-routed top-layer port-nets
 	signoff run signoff/kunming.toml -j $(THREADS); status=$$?; $(MAKE) bus-plan || status=1; exit $$status
 
 # what ci runs on every landing
