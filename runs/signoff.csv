@@ -4,17 +4,17 @@ kunming,bench_fill_cycles,63
 kunming,bench_retire_pkc_dual,1938
 kunming,bench_retire_pkc_independent,2907
 kunming,bench_retire_pkc_triple,969
-kunming,cell_area_um2,894387
+kunming,cell_area_um2,892046
 kunming,core_area_um2,2.87984e+06
 kunming,die_area_um2,5.7121e+06
-kunming,excepted_endpoints,1182
+kunming,excepted_endpoints,1124
 kunming,exceptions,20
-kunming,hold_slack_ns,0.055302
+kunming,hold_slack_ns,0.067416
 kunming,max_delays_ns,8.333
 kunming,multicycles,7
 kunming,period_ns,8.333
-kunming,power_mw,83.5798
-kunming,setup_slack_ns,-0.17109
+kunming,power_mw,81.3968
+kunming,setup_slack_ns,0.256238
 kunming,synth_cells,37068
-kunming,timed_endpoints,41620
-kunming,wire_length_um,5.57897e+06
+kunming,timed_endpoints,41621
+kunming,wire_length_um,5.82956e+06
