@@ -109,27 +109,21 @@ the constraints without the model buffer was the same file. What a model leaves 
 Parasitics
 ----------
 
-The SPEF files are extracted by the router's own extraction, from the routed database,
-with the kit's one set of extraction rules. Those rules hold a single model, of nominal
-interconnect, so ``kunming_typ.spef`` is the extraction as it stands. The technology LEF
-gives a resistance for contacts only, so the via cuts are given the kit's high-resistance
-values (20 Ω for Via1 to Via4, 4 Ω for TopVia1 and 2.2 Ω for TopVia2). The slow and fast
-files are copies of the typical one whose capacitance unit is scaled by 1.12 and 0.88.
-This is how the sign-off command forms its own max-RC and min-RC corners from the same
-rules, so the hand-off is timed as the chip was judged. Resistance is the same at every
-corner.
+The SPEF files come from the extraction that the sign-off command makes: OpenROAD's
+extraction of the routed DEF with the kit's one set of extraction rules and the technology
+LEF's resistance of each cut (22 Ω for Cont, 20 Ω for Via1 to Via4, 4 Ω for TopVia1 and
+2.2 Ω for TopVia2). The rules hold a single model, of nominal interconnect, so
+``kunming_typ.spef`` is that extraction as it stands. The slow and fast files are copies of
+it whose capacitance unit is scaled by 1.12 and 0.88, resistance unchanged, which is how the
+sign-off command forms its corners: its help on timing gives them as "slow with max RC, fast
+with min RC" and, for IHP, "its flow's (both about 11% from nominal)", and its SPEF of the
+slow and fast corners differ from its typical one in ``*C_UNIT 1.12 PF`` and
+``*C_UNIT 0.88 PF`` alone.
 
-The sign-off command's own files were not chosen, because only a sign-off run of the
-configured layout folder makes them, and make could not rebuild them for another folder.
-In the release run the two extractions agree to within a few percent:
-
-======================================== ==================== ========================
-Figure                                   Hand-off (typical)   Sign-off (typical)
-======================================== ==================== ========================
-nets                                     50,237               50,194
-total capacitance of the common nets     1,069.4 pF           1,052.9 pF
-median ratio of a net's capacitance      1.05                 1
-======================================== ==================== ========================
+The same extraction times the routed stages of the layout flow. On the routed database of
+release 1.0 it was the sign-off's own file, with the same capacitance and resistance on all
+50,194 nets (run record "Timing on the sign-off's parasitics"). The router's own extraction,
+which wrote these files up to release 1.0, gave each net about a fifth of that resistance.
 
 Constraints
 -----------
