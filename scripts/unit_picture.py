@@ -18,6 +18,9 @@ UNITS = [
     ("u_cpu2", "u_cpu2", 0xe38b12),
     ("voter", "u_voter and u_mode", 0xc0306a),
     ("mem", "u_mem", 0x7b3fc4),
+    ("monitor", "u_monitor", 0x17a8b8),
+    ("spi", "u_spi", 0x8c564b),
+    ("clkrst", "u_clkrst", 0xe060b0),
     ("other", "other cells", 0xb4b4b4),
 ]
 CACHES = {"u_icache": "I-cache", "u_dcache": "D-cache"}
@@ -31,8 +34,8 @@ def unit_colour(name):
         return unit
     if unit in ("u_voter", "u_mode"):
         return "voter"
-    if unit == "u_mem":
-        return "mem"
+    if unit in ("u_mem", "u_monitor", "u_spi", "u_clkrst"):
+        return unit[2:]
     return "other"
 
 
@@ -140,11 +143,16 @@ def main():
     x = die[0] + 40
     y = die[1] - 130
     for unit, title, _ in UNITS:
+        width = 80 + 36 * 0.62 * len(title) + 70
+        if x + width > die[2]:
+            x = die[0] + 40
+            y -= 100
         top.shapes(layers["key_" + unit]).insert(db.DBox(x, y, x + 60, y + 60))
         add_text(legend, title, x + 80, y + 14, 36, dbu)
-        x += 80 + 36 * 0.62 * len(title) + 70
+        x += width
     add_text(legend, "outlined: core fences (solid), unit guides (dashed), SRAM macros and the central channel",
              die[0] + 40, y - 80, 30, dbu)
+    bottom = y - 130
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -180,8 +188,8 @@ def main():
     show("legend", 0x000000, 0x000000, solid)
 
     view.max_hier()
-    view.zoom_box(db.DBox(die[0] - 20, die[1] - 260, die[2] + 20, die[3] + 20))
-    height = int(args.width * (die[3] - die[1] + 280) / (die[2] - die[0] + 40))
+    view.zoom_box(db.DBox(die[0] - 20, bottom, die[2] + 20, die[3] + 20))
+    height = int(args.width * (die[3] + 20 - bottom) / (die[2] - die[0] + 40))
     view.save_image(args.out, args.width, height)
     if args.small:
         view.save_image(args.small, args.small_width, int(height * args.small_width / args.width))
