@@ -458,13 +458,14 @@ Floorplan
 Core and die
 ~~~~~~~~~~~~
 
-At 50% utilization the core is √((0.62 + 0.781) mm² / 0.5) = 1.674 mm square. The
-south edge must also hold two south regions of at least 800 µm with the 70 µm slot
-between them, 1,670 µm, so the area sets the core at 1.674 mm. Each side adds 180 µm of
-I/O cell, 70 µm of bond pad, 70 µm of seal ring and 20 µm for the core ring, so the die
-is 1.674 + 2 × 0.34 = 2.354 mm, about 2.35 mm square. The ring has 18 pads a side,
-18 × 80 µm plus two 180 µm corners, 1,800 µm, which fits within the 2,074 µm between
-the bond pad rows.
+At 50% utilization the core is √((0.62 + 0.781) mm² / 0.5) = 1.674 mm square by the
+estimate. The south edge must also hold two south regions of at least 800 µm with the
+70 µm slot between them, 1,670 µm, so the area sets the core. The floorplan takes the
+synthesized netlist's own area (0.656 mm² of cells at release 1.1), which gives a core of
+1,696.8 × 1,697.2 µm. Each side adds 180 µm of I/O cell, 70 µm of bond pad, 70 µm of seal
+ring and 24 µm for the core ring, so the die is 1.697 + 2 × 0.344 = 2.385 mm, and 2,390 µm
+square on the placement grid. The ring has 18 pads a side, 18 × 80 µm plus two 180 µm
+corners, 1,800 µm, which fits within the 2,110 µm between the bond pad rows.
 
 Macro pairs
 ~~~~~~~~~~~
@@ -604,7 +605,7 @@ Pad edges
 
 The south edge carries the memory bus in the order inherited from the single-core part
 and one I/O supply pair and one core supply pair. The other signals sit on the edge
-nearest their logic. The full list is in the chapter Integration notes.
+nearest their logic. The full list is in the chapter Pad list.
 
 Clock tree
 ~~~~~~~~~~
