@@ -39,3 +39,24 @@ separation-routed:
 picture-units:
 	$(REPORT_ENV) $(LAYOUT_PYTHON) scripts/unit_picture.py --def $(LAYOUT_DIR)/final.def \
 	  --out $(UNIT_PICTURE) --small $(UNIT_PICTURE_SMALL)
+
+# the flow's timing of the routed layout beside a sign-off run's on the same layout, with the
+# router's own extraction (before) and the sign-off's (after)
+CORRELATION_RUN ?= $(BUILD)/signoff/kunming
+CORRELATION_DIR ?= $(BUILD)/correlation
+
+.PHONY: correlation
+correlation:
+	@mkdir -p $(CORRELATION_DIR)
+	$(LAYOUT_PYTHON) scripts/correlation.py endpoints --run $(CORRELATION_RUN) --out $(CORRELATION_DIR)
+	@for way in router spef; do \
+	  for corner in slow fast typ; do \
+	    endpoints=$(abspath $(CORRELATION_DIR))/endpoints_$$corner.txt; \
+	    test $$corner = typ && endpoints=/dev/null; \
+	    PARASITICS=$$way STAGE=9_final CORNER=$$corner ENDPOINTS=$$endpoints \
+	      OUT=$(abspath $(CORRELATION_DIR))/$${way}_$$corner.tsv $(LAYOUT_ENV) $(LAYPNR) flow/correlation.tcl \
+	      > $(CORRELATION_DIR)/$${way}_$$corner.log 2>&1 || { tail -20 $(CORRELATION_DIR)/$${way}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	$(LAYOUT_PYTHON) scripts/correlation.py table --run $(CORRELATION_RUN) --out $(CORRELATION_DIR) \
+	  --way "router=flow before" --way "spef=flow after"
