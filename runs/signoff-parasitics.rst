@@ -55,8 +55,9 @@ Comparison
 
 On the routed database of release 1.0, timed in one session a corner as sign-off does
 (``flow/correlation.tcl``), beside the release run's sign-off tables, by
-``scripts/correlation.py``. Before is the router's extraction at nominal capacitance, after
-the sign-off's extraction with the corner's factor.
+``scripts/correlation.py`` (``make correlation`` with ``CORRELATION_RUN`` set to the sign-off
+run's folder). Before is the router's extraction at nominal capacitance, after the sign-off's
+extraction with the corner's factor.
 
 Setup at the slow corner, the sign-off's 20 worst endpoints (ns):
 
