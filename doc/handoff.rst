@@ -39,8 +39,8 @@ its run record.
 In the flow's own folder the routed database and the GDS are brought up to date first.
 Any other folder, such as a kept copy of a run, is read as it stands and is never written.
 A view is rebuilt when the content of the routed database or of the GDS changes, or when
-a script that writes it changes. In the release run every view was built in 20 s, and the
-views took 576 MB.
+a script that writes it changes. In the release 1.1 run every view was built in 33 s, and the
+views took 422 MB.
 
 The manifest (``manifest.csv``) has one row a view with the columns file, view, corner or
 mode, bytes, sha256, commit and run. The commit is that of the work tree, with ``-dirty``
@@ -52,7 +52,7 @@ Layout
 
 ``kunming.gds`` is a copy of the GDS that the layout flow streams from the routed DEF,
 with the kit's cell layouts, the seal ring and the metal fill merged in. The kit's DRC deck,
-density rules included, found no marker in the GDS of the release run. The kit's pad, corner,
+density rules included, found no marker in the GDS of the release 1.1 run. The kit's pad, corner,
 filler and SRAM cells are not checked inside, and the 1,095 markers where a bond pad meets its
 I/O cell (rules ``Pad.fR``) lie within them and are not counted.
 
@@ -69,7 +69,7 @@ Netlists
 
 ``kunming.v`` and ``kunming_supplies.v`` are written from the routed database, the second
 with the supply nets connected to every cell. Both hold every instance of the layout,
-including the 72 bond pads, the I/O fillers and corner cells and about 97,000 core fill
+including the 72 bond pads, the I/O fillers and corner cells and about 99,000 core fill
 cells. The supplies are written as constants in the netlist without supply connections.
 The scan chains are part of both netlists. The order of each chain's flops is in
 ``scan_chains.txt`` of the layout folder.

@@ -150,27 +150,19 @@ patterns are handed over.
 Known misses
 ------------
 
-Release 1.0 is not signed off. These items of its sign-off run fail (run record "Release 1.0
-sign-off"):
+Release 1.1 is not signed off: its sign-off run gave SIGNOFF OPEN, with every target met and two
+items open, both faults of the sign-off check (run record "Release 1.1 sign-off"):
 
 ================================= ======================= =============================================
 Item                              Figure                  Cause
 ================================= ======================= =============================================
-setup, func, slow corner          -0.171 ns, 1 endpoint   a path of 21 cells in the fault monitor,
-                                                          whose logic stands in the full rows between
-                                                          the fences; other corners pass
-clock-pin slew at typical         177 ps on 18 pins       one leaf buffer of the fault monitor in the
-                                  (limit 150)             same rows
 shapes above Metal5               43 port pins            the bond pads' TopMetal2 port pins, counted
                                                           as signal wiring by the check
 capacitance at the inout pads     10.39 pF (limit 10)     the check adds the pad pin's own capacitance
                                                           to the 10 pF board load
 ================================= ======================= =============================================
 
-The setup miss lies in the fault monitor's event-window logic (``u_monitor.last_events``). At
-the slow corner and 120 MHz that register can take a wrong value, so the monitor's counts are
-not assured there until the path is closed; the memory bus, the voter path and the cores meet
-their timing at every corner. The last two items are faults of the sign-off check, and the
-project's own checks (``make top-layer``, ``make port-nets``) show that no signal wire lies
-above Metal5 and that the port nets carry no wire, so that each pad sees the board's 10 pF
-alone.
+The project's own checks (``make top-layer``, ``make port-nets``) show that no signal wire or via
+lies above Metal5 and that the port nets carry no wire, so that each pad sees the board's 10 pF
+alone. The fault monitor's setup miss and clock-slew miss of release 1.0 are closed (setup
++0.256 ns at the slow corner over the whole chip, clock-pin slew 97.8 ps at the typical corner).

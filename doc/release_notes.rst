@@ -1,6 +1,46 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is commit a5ec8f3, tagged ``v1.1``. Its figures come from one ``make signoff`` and
+one ``make handoff`` on a clean checkout of that commit (run record "Release 1.1 sign-off").
+
+The chip is routed and streamed to GDS with seal ring and fill. The sign-off command gave
+SIGNOFF OPEN with 28 checks passing and none failing. Two items stay open, each a fault of the
+command with the project's own check standing in:
+
+================================= ======================= ==========================================
+Item                              Figure                  Status
+================================= ======================= ==========================================
+shapes above Metal5               43 port pins            fault of the command, ``make top-layer``
+capacitance at the inout pads     10.39 pF on 10 pF       fault of the command, ``make port-nets``
+================================= ======================= ==========================================
+
+The two targets that release 1.0 missed now pass: setup at the slow corner (-0.171 to
++0.256 ns) and clock-pin slew at the typical corner (177 to 97.8 ps).
+
+Changes since release 1.0:
+
+* Every timing step of the layout flow reads the wires as sign-off does. Routed stages are
+  extracted with OpenROAD and the kit's rules and cut resistances, and each corner takes the
+  sign-off's factor on capacitance (1.12 slow, 0.88 fast); the estimates before routing are
+  scaled alike. The ECO stage works in rounds on that extraction, with margins set from the
+  flow's measured difference from sign-off (2 ps), and repairs the scan_en tree's slew too.
+* The fault monitor and the SPI registers have guides in the gap beside the voter, and the clock
+  and reset logic one at the top of the memory port's guide; the gap between the fences grew
+  from 120 to 160 µm. The floorplan check holds every unit to its fence or guide.
+* Clock-tree leaves join the guide of their registers, the clock report lists every leaf, and
+  routed stages are held to 149.7 ps of clock-pin slew at the typical corner.
+* The hand-off SPEF files are the sign-off's own extraction.
+* The RTL is unchanged.
+
+Hand-off views of release 1.1, with a manifest: the GDS with seal ring and fill (171.1 MB), the
+LEF abstract (0.36 MB), Liberty models at three corners (0.13 MB each), the netlist without and
+with supply connections (10.6 and 14.4 MB), SPEF at three corners (75.2 MB each, against 127 MB
+from the router's extraction in release 1.0) and the SDC of both modes.
+
 Release 1.0
 -----------
 
@@ -46,6 +86,6 @@ Hand-off views
 
 ``make handoff`` writes, with a manifest: the GDS with seal ring and fill (168.6 MB), the LEF
 abstract (0.41 MB), Liberty models at the slow, typical and fast corners (0.13 MB each), the
-netlist with and without supply connections (10.6 and 14.4 MB), SPEF at three corners (127 MB
+netlist without and with supply connections (10.6 and 14.4 MB), SPEF at three corners (127 MB
 each) and the SDC of both modes. The chapter "Hand-off views" says how each is made and what it
 leaves out.

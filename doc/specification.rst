@@ -559,8 +559,8 @@ pipeline registers may sit.
 .. image:: layout_units.png
    :width: 600
 
-The picture shows the routed chip with its cells coloured by unit, the three fences, the
-guides of the voter and the memory port, the central channel and the twelve SRAMs.
+The picture shows the routed chip of release 1.1 with its cells coloured by unit, the three
+fences, the guides of the shared units, the central channel and the twelve SRAMs.
 
 Bus routes
 ~~~~~~~~~~

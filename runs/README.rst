@@ -37,6 +37,7 @@ shared-guides-1             routed       +0.29      n/a        -0.15   none     
 shared-guides-2             routed       +0.46      0.00       +0.05   none     0     read window -1.10
 shared-guides-3             routed       +0.46      0.00       +0.07   none     0     scan_en tree slew
 shared-guides-4             sign-off     +0.26      0.00       +0.07   none     n/a   slack, clocks only
+release-1.1                 sign-off     +0.26      0.00       +0.07   none     0     die 2,390 µm
 =========================== ============ ========== ========== ======= ======== ===== ==================
 
 WNS and TNS are between registers; the first sign-off row's hold is the scan-shift miss in the
