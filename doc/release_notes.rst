@@ -48,7 +48,8 @@ Release 1.0 is commit 9eace99, tagged ``v1.0``. Its figures come from one ``make
 one ``make handoff`` on a clean checkout of that commit (run record "Release 1.0 sign-off").
 
 The chip is routed and streamed to GDS with seal ring and fill. It is not signed off: the
-sign-off command gave SIGNOFF FAIL with 25 checks passing, and four items fail.
+sign-off command gave SIGNOFF FAIL with 25 checks passing, and four items fail. The record check
+failed as well, because ``runs/signoff.csv`` still held the first sign-off run's figures.
 
 ================================= ======================= ==========================================
 Item                              Figure                  Status
