@@ -80,20 +80,11 @@ close $report
 # and the largest slew at their clock pins
 set leaves [dict create]
 foreach pin [all_registers -clock_pins] {
-  set iterm [$block findITerm [get_full_name $pin]]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    continue
-  }
-  set driver ""
-  foreach term [[$iterm getNet] getITerms] {
-    if {[$term isOutputSignal]} {
-      set driver [$term getInst]
-    }
-  }
+  set driver [driver_of $pin]
   if {$driver eq ""} {
     continue
   }
-  dict lappend leaves [$driver getName] [list [$iterm getInst] [get_property $pin slew_max]]
+  dict lappend leaves [get_full_name $driver] [list [$block findInst [get_full_name [$pin instance]]] [get_property $pin slew_max]]
 }
 set report [open $::env(LAYOUT_DIR)/clock_${stage}_${corner}_leaves.rpt w]
 puts $report [format "%-40s %-20s %-10s %-10s %5s %8s %8s %8s" leaf cell unit group sinks reach_um span_um slew_ps]

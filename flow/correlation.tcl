@@ -3,7 +3,6 @@
 # corner, hold at the fast one) and, at the typical corner, the slew at every register clock pin with
 # the tree cell that drives it. PARASITICS names how the wires are read (timing_session.tcl).
 source $::env(FLOW_DIR)/timing_session.tcl
-set block [ord::get_db_block]
 set out [open $::env(OUT) w]
 set side [expr {$corner eq "fast" ? "min" : "max"}]
 set list [open $::env(ENDPOINTS)]
@@ -20,16 +19,8 @@ while {[gets $list name] >= 0} {
 close $list
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
-  set iterm [$block findITerm $name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    continue
-  }
-  set driver "-"
-  foreach term [[$iterm getNet] getITerms] {
-    if {[$term isOutputSignal]} {
-      set driver [[$term getInst] getName]
-    }
-  }
+  set driver [driver_of $pin]
+  set driver [expr {$driver eq "" ? "-" : [get_full_name $driver]}]
   puts $out [format "slew\t%s\t%s\t%.4f" $name $driver [get_property $pin slew_max]]
 }
 close $out
