@@ -56,8 +56,7 @@ write_def $::env(LAYOUT_DIR)/7_groute.def
 write_guides $::env(LAYOUT_DIR)/7_groute.guide
 
 # Detailed routing starts only with setup within 3% of the period and hold within 0.05 ns, which the
-# repair on extracted wires closes; on this kit setup reads a few tenths of a ns worse on global
-# routes than once extracted.
+# ECO's repair on the extracted wires closes.
 if {$setup < -0.25 || $hold < -0.05} {
   error "timing on global routes is too far off for detailed routing"
 }

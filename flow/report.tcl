@@ -64,6 +64,7 @@ foreach kind {max_slew max_capacitance max_fanout} {
   }
   puts $summary "${kind}_violations $core"
 }
+set_case_analysis 0 [get_ports scan_en]
 close $summary
 
 # details

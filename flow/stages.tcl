@@ -420,9 +420,9 @@ proc read_signoff_parasitics {name} {
   clear_port_parasitics
 }
 
-# The port nets have no wire, since each bond pad overlaps its pad cell's pin, but the extraction
-# counts the bond pad's 70 um pin on six layers as 1.6 pF of wire. The sign-off extraction writes
-# nothing for these nets, so after an extraction they are given no wire here as well.
+# The port nets have no wire, since each bond pad overlaps its pad cell's pin, and the extraction
+# writes nothing for them. A net that a SPEF file lacks keeps the session's estimate, so after
+# reading one they are given no wire here.
 proc clear_port_parasitics {} {
   set file $::env(LAYOUT_DIR)/port_nets.spef
   set spef [open $file w]
