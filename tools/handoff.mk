@@ -1,5 +1,4 @@
-# hand-off views of the routed chip, written by the place-and-route tool laypnr and, for the
-# parasitics, by OpenROAD
+# hand-off views of the routed chip, written by the place-and-route tool laypnr
 
 BUILD ?= build
 LAYOUT_DIR ?= $(BUILD)/layout
@@ -41,15 +40,9 @@ $(HANDOFF_DIR)/kunming.lef $(HANDOFF_DIR)/kunming.v $(HANDOFF_DIR)/kunming_suppl
   flow/handoff_layout.tcl flow/config.tcl
 	$(call handoff_session,handoff_layout)
 
-# the sign-off's own extraction, by OpenROAD, of the routed DEF
-$(HANDOFF_DIR)/kunming_typ.spef: $(HANDOFF_DIR)/layout.md5 flow/extract.tcl flow/config.tcl
-	DEF=$(abspath $(LAYOUT_DIR))/9_final.def SPEF=$(abspath $@) $(HANDOFF_ENV) \
-	  openroad -no_init -threads 4 -exit flow/extract.tcl > $(HANDOFF_DIR)/extract.log 2>&1 \
-	  || { tail -20 $(HANDOFF_DIR)/extract.log; exit 1; }
-
-$(HANDOFF_DIR)/kunming_slow.spef $(HANDOFF_DIR)/kunming_fast.spef: $(HANDOFF_DIR)/kunming_%.spef: \
-  $(HANDOFF_DIR)/kunming_typ.spef scripts/spef_scale.py
-	$(HANDOFF_PYTHON) scripts/spef_scale.py --spef $< --corner $* --out $@
+# the layout flow's extraction of the routed chip, the sign-off's own, at each corner
+$(HANDOFF_DIR)/kunming_%.spef: $(HANDOFF_DIR)/layout.md5
+	cp $(LAYOUT_DIR)/9_final_$*.spef $@
 
 # one session a corner
 $(HANDOFF_DIR)/kunming_%.lib: $(HANDOFF_DIR)/kunming_%.spef $(HANDOFF_DIR)/layout.md5 flow/handoff_timing.tcl \
