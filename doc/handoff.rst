@@ -120,7 +120,8 @@ with min RC" and, for IHP, "its flow's (both about 11% from nominal)", and its S
 slow and fast corners differ from its typical one in ``*C_UNIT 1.12 PF`` and
 ``*C_UNIT 0.88 PF`` alone.
 
-The same extraction times the routed stages of the layout flow. On the routed database of
+The layout flow makes that extraction of its final stage, and ``make handoff`` copies its three
+files. The same extraction times the routed stages of the layout flow. On the routed database of
 release 1.0 it was the sign-off's own file, with the same capacitance and resistance on all
 50,194 nets (run record "Timing on the sign-off's parasitics"). The router's own extraction,
 which wrote these files up to release 1.0, gave each net about a fifth of that resistance.

@@ -59,6 +59,17 @@ still fail the same way:
   fail top_layer: 43 nets above Metal5: clk on TopMetal2 at 1144.000 2285.000 um, ... [open: tool: ...]
   fail capacitance/func/slow_1p08V_125C: 24 pins over; worst u_pad_gpio_0.u_cell/pad 1.039e+04 fF (at most 1e+04) [open: tool: ...]
 
+The items of the two targets that release 1.0 missed, and the tightest of the others, as the
+command wrote them in its report (items of the slack and clocks checks):
+
+::
+
+  pass setup/func/slow_1p08V_125C: 0.27665 ns (at least 0), mem_ad[0] to u_mem.u_bus.sampled_data[0]$_DFFE_PN0P_/D
+  pass output_setup/func/slow_1p08V_125C: 0.25624 ns (at least 0), u_mem.u_bus.ad_release[1]$_DFF_PN0_/Q to mem_ad[1]
+  pass output_hold/func/slow_1p08V_125C: 0.20918 ns (at least 0), u_mem.u_bus.mem_cs_n[1]$_DFFE_PN1P_/Q to mem_cs_n[1]
+  pass hold/func/fast_1p32V_m40C: 0.067416 ns (at least 0), u_cpu0.u_w_payload.q[153]$_DFF_P_/Q to u_cpu0.data_miss_pc[14]$_DFF_P_/D
+  pass slew/func/typ_1p20V_25C: 97.769 ps (at most 150), u_cpu1.u_regfile.g_word[12].word[21]$_DFF_PN0_/CLK; 0 of 7496 pins over
+
 The project's checks in the same run: router markers, antenna nets and wiring faults 0 after
 routing and after the ECO; scan flush 8 of 8 chains; four-state check 10 of 10 signals in each
 ``mode_sel``; floorplan check passed, every unit with all its cells in its fence or guide
@@ -93,7 +104,11 @@ mutants, drawn and control      27 of 30, 19 of 20                       the sam
 =============================== ======================================== ==================
 
 The record check passed: ``runs/signoff.csv`` had been renewed by ``--record`` on the working
-tree's layout of run "shared-guides-4", which this run rebuilt exactly.
+tree's layout of run "shared-guides-4", which this run rebuilt exactly. A first release run,
+started at 04:16 on commit 07a4fff, was stopped by hand during synthesis, before any stage, when
+it was seen that the file still held release 1.0's figures and that its setup slack (-0.171 ns
+against +0.256 ns, more than 2% of the period apart) would fail the record check. The file was
+renewed (commit 84ef12b) and this run started afresh.
 
 What changed since release 1.0
 ------------------------------
