@@ -4,7 +4,8 @@
 BUS_PLAN_DIR ?= $(BUILD)/busplan
 BUS_PLAN_SPEF ?= $(LAYOUT_DIR)
 BUS_PLAN_DEF ?= $(LAYOUT_DIR)/final.def
-BUS_PLAN_DOC ?= doc/bus_plan.rst
+# written into the build folder; the sign-off compares it with the committed chapter
+BUS_PLAN_OUT ?= $(BUS_PLAN_DIR)/bus_plan.rst
 BUS_PLAN_CORNERS := slow:9_final_slow fast:9_final_fast
 BUS_PLAN_SPEF_FILES = $(foreach corner,$(BUS_PLAN_CORNERS),$(BUS_PLAN_SPEF)/$(lastword $(subst :, ,$(corner))).spef)
 UNIT_PICTURE ?= doc/layout_units.png
@@ -31,7 +32,7 @@ bus-plan:
 	  ! grep -E '^\[ERROR|^Error' $(BUS_PLAN_DIR)/bus_timing_$$name.log || exit 1; \
 	done
 	$(REPORT_ENV) $(LAYOUT_PYTHON) scripts/bus_plan.py report --def $(BUS_PLAN_DEF) \
-	  --timing $(BUS_PLAN_DIR)/timing_slow.txt $(BUS_PLAN_DIR)/timing_fast.txt --out $(BUS_PLAN_DOC)
+	  --timing $(BUS_PLAN_DIR)/timing_slow.txt $(BUS_PLAN_DIR)/timing_fast.txt --out $(BUS_PLAN_OUT)
 
 separation-routed:
 	$(REPORT_ENV) $(LAYOUT_PYTHON) scripts/separation.py --def $(LAYOUT_DIR)/final.def --routed
