@@ -39,13 +39,17 @@ signoff-fast:
 early: $(BUILD)/layout/placed.def
 	signoff run signoff/kunming.toml --early $(BUILD)/layout/placed.def --out $(BUILD)/signoff/early
 
-# whole sign-off on the routed chip, and the project's own checks
-# the bus plan reads the sign-off's extraction, so it runs after the command, whatever its verdict
+# Whole sign-off of the release and of its engineering change, with the project's own checks of
+# each chip. The bus plans are written into the build folder, where the sign-off compares them with
+# the committed chapters, so that a run leaves the checkout as it was.
 signoff: gds scan-flush xcheck check-floorplan separation separation-routed top-layer port-nets
-	signoff run signoff/kunming.toml -j $(THREADS); status=$$?; $(MAKE) bus-plan || status=1; exit $$status
+	$(MAKE) bus-plan
+	$(MAKE) eco1-gds eco1-checks eco1-bus-plan
+	signoff run signoff/kunming.toml -j $(THREADS); status=$$?; \
+	  signoff run signoff/kunming-eco1.toml -j $(THREADS) || status=1; exit $$status
 
 # what ci runs on every landing
-ci: cases-check signoff-fast place eqcheck early check-floorplan separation scan-flush xcheck
+ci: cases-check signoff-fast eco1-signoff-fast place eqcheck early check-floorplan separation scan-flush xcheck
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/eqcheck $(BUILD)/signoff $(BUILD)/bench
@@ -56,6 +60,7 @@ include tools/handoff.mk
 include tools/reports.mk
 include tools/eqcheck.mk
 include tools/sim.mk
+include tools/eco.mk
 
 # These rules name layout files, so they follow the includes that set LAYOUT_DIR.
 # The sign-off counts the bond pads' TopMetal2 port pins as signal wiring above Metal5. This lists

@@ -118,6 +118,20 @@ interface", sections "SPI port" and "Registers"). A write frame takes 40 ``spi_s
 cycles and a read frame 48, with the 8 turnaround clocks between the command byte and the
 data.
 
+Register change in ECO 1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 1 lets software clear the per-core disagreement counters DISAGREE0 to DISAGREE2. A
+write frame of any data to DISAGREEn sets the counter of core n to 0 and leaves every
+other register as it was, so a core's disagreement rate can be measured over an interval
+of the program's choosing, and a saturated counter (65,535) can be restarted without a
+reset. A disagreement of that core counted in the cycle in which the write takes effect
+is counted after the clear, and the counter then reads 1. Reads, reset values and every
+other register are as in release 1.1, where writes to the three counters are ignored and
+only ``rst_n`` clears them. The ID register reads 0x4B4D0100 in both, so software cannot
+tell by ID whether the clear is present. The interface chapter, sections "Registers" and
+"Ordering", gives the rule.
+
 Test mode and scan
 ------------------
 

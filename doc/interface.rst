@@ -196,7 +196,7 @@ Registers
 ======= ============ ==== ========== ==============================================
 Address Name         Acc  Reset      Fields
 ======= ============ ==== ========== ==============================================
-0x00    ID           RO   0x4B4D0100 design identifier
+0x00    ID           RO   0x4B4D0100 design identifier, unchanged by ECO 1
 0x01    STATUS       RO   --         1:0 mode, 2 mode change waiting for a
                                      checkpoint, 3 override active, 6:4 active
                                      voting members, 10:8 halted cores, 11 group
@@ -213,9 +213,9 @@ Address Name         Acc  Reset      Fields
 0x07    THRESH2      RW   16         at or above: triple
 0x08    EVENTS       RO   0          events in the current window
 0x09    LAST_EVENTS  RO   0          events in the last complete window
-0x0A    DISAGREE0    RO   0          15:0 disagreements of ``u_cpu0``, saturating
-0x0B    DISAGREE1    RO   0          of ``u_cpu1``
-0x0C    DISAGREE2    RO   0          of ``u_cpu2``
+0x0A    DISAGREE0    WC   0          15:0 disagreements of ``u_cpu0``, saturating
+0x0B    DISAGREE1    WC   0          of ``u_cpu1``
+0x0C    DISAGREE2    WC   0          of ``u_cpu2``
 0x0D    WDOG         RW   0          watchdog timeout in cycles, 0 off
 0x0E    RELEASE      RW   0          release vector
 0x0F    INJECT       RW   0          31 arm, 25:24 target (0 retire value, 1
@@ -225,7 +225,17 @@ Address Name         Acc  Reset      Fields
 0x10    CYCLE        RO   --         bits 31:0 of the shared cycle counter
 ======= ============ ==== ========== ==============================================
 
-Other addresses read 0 and ignore writes.
+Other addresses read 0 and ignore writes. WC marks a register that reads like RO and is
+cleared by a write of any data.
+
+A write of any data to DISAGREEn clears the counter of core n. The other two counters,
+EVENTS, LAST_EVENTS, WINDOW, the thresholds and the IRQ bits keep their values. A
+counter takes a disagreement one cycle after the disagreement sets IRQ bit 0. A
+disagreement of core n that is counted in the cycle in which the write takes effect is
+counted after the clear, so the counter then reads 1. As in IRQ, no event is lost to a
+clear. The clear came with ECO 1. In release 1.1 the three counters are read only, writes
+to them are ignored, and only ``rst_n`` clears them. ID reads the same value in both, and
+software cannot tell the two apart by it.
 
 An event is a disagreement (a retire or request disagreement counts once) or a
 rising edge of ``upset_in``. At the end of each window the monitor compares the
@@ -266,8 +276,12 @@ a fill and another core's store   order free; caches are not coherent between co
 to its line                       
 store hit and later load, one     the load waits in D while a store is in E or W,
 core                              and reads the new value
-SPI write and a monitor or        the SPI write takes effect; IRQ: a same-cycle
-hardware update of one register   event wins over the clear
+SPI write and a monitor or        the SPI write takes effect, except in IRQ (a
+hardware update of one register   same-cycle event sets its bit again) and in
+                                  DISAGREEn (next row)
+SPI write to DISAGREEn and a      the counter is cleared and then counts the
+disagreement of that core in the  disagreement, so it reads 1
+same cycle
 SPI override and monitor request  the override wins while enabled
 mode change and a disagreement    the disagreement cancels the change; the change
                                   is taken after the recovery

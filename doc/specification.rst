@@ -42,7 +42,7 @@ Units
      - 500
    * - ``fault_monitor``
      - ``u_monitor``
-     - event counter, window, thresholds, watchdog
+     - event counter, window, thresholds, disagreement counter of each core, watchdog
      - 500
    * - ``mem_port``
      - ``u_mem``
@@ -307,6 +307,14 @@ thresholds, which play the roles of the tiers of the reference document (section
 Registers. The monitor also drives ``wdog``, which rises when no bundle has been
 accepted for WDOG cycles.
 
+Beside the window count the monitor keeps a 16-bit disagreement counter for each core,
+read as DISAGREE0 to DISAGREE2, which saturates at 65,535. A counter takes a disagreement
+one cycle after ``u_mode`` reports it on ``disagree_event``, from a registered copy of the
+event and its cores (``disagree_seen``). Since ECO 1 a write to DISAGREEn clears the
+counter of core n through ``disagree_clear[n]``, and a disagreement of that core taken in
+the same cycle is counted after the clear, so the counter reads 1. The other counters are
+not touched. In release 1.1 the counters are read only and cleared by ``rst_n`` alone.
+
 SPI port
 --------
 
@@ -320,6 +328,10 @@ synchronizer, 1 for the register read and 2 more for the snapshot to settle (abo
 ``spi_cs_n`` is high. The toggles and the held address and data are reset by
 ``rst_n`` only, so a frame that ends soon after its last bit still makes exactly one
 access.
+
+The disagreement counters are held in ``u_monitor``. ``u_spi`` decodes a write to
+DISAGREEn into ``disagree_clear[n]``, which is high for one cycle, the cycle in which any
+other register write from the port would take effect. The clear adds no register.
 
 Memory port and bus
 -------------------

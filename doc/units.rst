@@ -192,10 +192,38 @@ drive and release registers, which hold the same value at every ``clk`` edge.
 ``spi_regs`` (``u_spi``), ``fault_monitor`` (``u_monitor``), ``clock_reset`` (``u_clkrst``)
 -------------------------------------------------------------------------------------------
 
-``u_spi`` holds the SPI-visible registers of doc/interface.rst and drives the
-configuration of the other units. ``u_monitor`` counts events and drives the
+``u_spi`` holds the SPI-visible registers of the interface chapter (section Registers)
+and drives the configuration of the other units. ``u_monitor`` counts events and drives the
 monitor's mode request and the watchdog. ``u_clkrst`` synchronizes ``rst_n``,
 generates the ``mem_clk`` phase (``bus_launch`` is high in the cycle whose ending
 edge is the falling edge of ``mem_clk``, ``bus_sample`` in the cycle whose ending
 edge is its rising edge), drives the forwarded clock register, and selects the SPI
 clock (``clk`` in test mode).
+
+The signals of ``u_monitor`` are listed below, with their direction at ``u_monitor``.
+Those marked ``u_spi`` are ports of ``u_spi`` in the opposite direction.
+
+====================== ===== ======================================================
+Signal                 Dir   Meaning
+====================== ===== ======================================================
+``disagree_event``     in    one cycle: a disagreement, from ``u_mode``
+``disagree_cores``     in    with ``disagree_event``: the cores that disagreed
+``upset``              in    ``upset_in`` after its synchronizer
+``voted``              in    one cycle: ``u_voter`` accepted a bundle
+``disagree_clear``     in    *comb*, ``u_spi``: one bit per core, high in the cycle
+                             in which a write to DISAGREEn takes effect, and
+                             clears that core's counter (ECO 1)
+``window``             in    ``u_spi``: WINDOW
+``thresh0..2``         in    ``u_spi``: THRESH0 to THRESH2
+``wdog_timeout``       in    ``u_spi``: WDOG
+``monitor_mode``       out   the monitor's mode request, to ``u_mode``
+``events``             out   ``u_spi``: EVENTS
+``last_events``        out   ``u_spi``: LAST_EVENTS
+``disagree_count``     out   ``u_spi``: three 16-bit counters, DISAGREE0 to
+                             DISAGREE2
+``wdog``               out   ``u_spi`` (STATUS.13) and the ``wdog`` pin
+====================== ===== ======================================================
+
+A disagreement reaches ``disagree_count`` one cycle after ``disagree_event``, through a
+registered copy (``disagree_seen``). When it arrives in the cycle of a
+``disagree_clear`` of the same core, the counter is loaded with 1.

@@ -7,9 +7,9 @@ Before the clock tree, hold and the forwarded clock's latency are not meaningful
 global routing's (none means that every edge kept free tracks); DRC is the router checker's
 marker count.
 
-=========================== ============ ========== ========== ======= ======== ===== ==================
+=========================== ============ ========== ========== ======= ======== ===== ===========================
 Run                         Stage        WNS (ns)   TNS (ns)   Hold    Overflow DRC   Area
-=========================== ============ ========== ========== ======= ======== ===== ==================
+=========================== ============ ========== ========== ======= ======== ===== ===========================
 first-synthesis             synthesis    n/a        n/a        n/a     n/a      n/a   36,775 logic cells
 store-queue-depth           synthesis    n/a        n/a        n/a     n/a      n/a   34,522 logic cells
 first-placement             placement    -5.53      n/a        n/a     n/a      n/a   56% of the core
@@ -23,7 +23,7 @@ first-signoff               sign-off     -0.08      n/a        -0.31   none     
 corrected-port-model        sign-off     -0.08      n/a        -0.31   none     n/a   die 2,390 µm
 bus-release-1               clock tree   n/a        n/a        n/a     n/a      n/a   stopped, ODB-1200
 bus-release-2               global route -0.10      n/a        -1.64   none     n/a   stopped at the gate
-bus-release-3               clock tree   +0.58      0.00       -0.07   n/a      n/a   stopped by hand
+bus-release-3               clock tree   +0.58      0.00       -0.07   n/a      n/a   stopped, no cause recorded
 bus-centred-1               global route -0.34      n/a        -0.33   none     n/a   stopped at the gate
 bus-centred-2               routed       -0.01      n/a        +0.01   none     0     stopped at finish
 bus-centred-3               routed       +0.08      n/a        -0.02   none     0     stopped in the ECO
@@ -38,7 +38,7 @@ shared-guides-2             routed       +0.46      0.00       +0.05   none     
 shared-guides-3             routed       +0.46      0.00       +0.07   none     0     scan_en tree slew
 shared-guides-4             sign-off     +0.26      0.00       +0.07   none     n/a   slack, clocks only
 release-1.1                 sign-off     +0.26      0.00       +0.07   none     0     die 2,390 µm
-=========================== ============ ========== ========== ======= ======== ===== ==================
+=========================== ============ ========== ========== ======= ======== ===== ===========================
 
 WNS and TNS are between registers; the first sign-off row's hold is the scan-shift miss in the
 SPI registers, and the sign-off rows' DRC count is the kit deck's. The sign-off rows

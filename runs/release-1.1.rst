@@ -105,10 +105,10 @@ mutants, drawn and control      27 of 30, 19 of 20                       the sam
 
 The record check passed: ``runs/signoff.csv`` had been renewed by ``--record`` on the working
 tree's layout of run "shared-guides-4", which this run rebuilt exactly. A first release run,
-started at 04:16 on commit 07a4fff, was stopped by hand during synthesis, before any stage, when
-it was seen that the file still held release 1.0's figures and that its setup slack (-0.171 ns
-against +0.256 ns, more than 2% of the period apart) would fail the record check. The file was
-renewed (commit 84ef12b) and this run started afresh.
+started at 04:16 on commit 07a4fff, was stopped during synthesis, before any stage, because the
+file still held release 1.0's figures, and their setup slack (-0.171 ns against +0.256 ns, more
+than 2% of the period apart) would have failed the record check. The file was renewed (commit
+84ef12b) and this run started afresh.
 
 What changed since release 1.0
 ------------------------------
