@@ -143,6 +143,19 @@ proc clear_changed_wires {block before} {
   return $changed
 }
 
+# The router rips up and reroutes the neighbours of the changed nets to make way for them. Every
+# net that still has its wire is routed first and gives way last, which halved that.
+proc route_changed {block} {
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      lappend held [$net getName]
+    }
+  }
+  puts "patch: [llength $held] nets keep their wires"
+  detailed_route -output_drc $::env(LAYOUT_DIR)/patch_drc.rpt {*}$::route_args -first_nets $held
+}
+
 # the patch
 set fill [take_fill $block]
 global_route -start_incremental
@@ -317,7 +330,7 @@ put_back_fill $block $fill
 set changed [clear_changed_wires $block $start_pins]
 puts "patch: $changed nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $::env(LAYOUT_DIR)/patch_drc.rpt {*}$route_args
+route_changed $block
 
 # antennas of the new wires get diodes, and the router runs again
 for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
@@ -327,7 +340,7 @@ for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
   legalize_changed $block
   put_back_fill $block $fill
   clear_changed_wires $block $before
-  detailed_route -output_drc $::env(LAYOUT_DIR)/patch_drc.rpt {*}$route_args
+  route_changed $block
 }
 
 # Timing repair in rounds on the wires as sign-off extracts them, with the margins of the layout's
@@ -377,16 +390,28 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set before [pin_places $block]
   set fill [take_fill $block]
   global_route -start_incremental
+
+  # the cells of the start stay where they are during the repair too, which otherwise moved buffers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_cells [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   free_scan_enable 1
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   free_scan_enable 0
   repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
   repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   legalize_changed $block
   put_back_fill $block $fill
   puts "patch: timing round $round changed [clear_changed_wires $block $before] nets"
   global_route -end_incremental
-  detailed_route -output_drc $::env(LAYOUT_DIR)/patch_drc.rpt {*}$route_args
+  route_changed $block
 }
 read_signoff_parasitics patch_final
 free_scan_enable 1

@@ -365,7 +365,7 @@ def main():
         inverted = False
         for _ in range(50):
             drivers = [instance for instance, pin in pins_of.get(net, [])
-                       if pin in ("X", "Y") and re.match(r"sg13g2_(buf|dlygate|inv)_", components.get(instance, {}).get("master", ""))]
+                       if pin in ("X", "Y") and re.match(r"sg13g2_(buf_|dlygate|inv_)", components.get(instance, {}).get("master", ""))]
             if not drivers:
                 return None if inverted else net
             inverted ^= components[drivers[0]]["master"].startswith("sg13g2_inv_")

@@ -77,8 +77,9 @@ max = 155
 figure = "cells_moved"
 max = 10
 
-# Rerouted nets: the cones' own nets (about 215), the 65 register outputs that they read and the
-# changed registers' inputs, with a fifth more for repair.
+# Rerouted nets: the nets that the cones drive (213), the 65 nets that they read and the nets of
+# the 127 dead gates, which go with them, with a fifth more for repair. First set at 400, a count
+# that left out the dead gates' nets.
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 490
