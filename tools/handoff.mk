@@ -2,6 +2,8 @@
 
 BUILD ?= build
 LAYOUT_DIR ?= $(BUILD)/layout
+# the chip as it is now: release 1.1 with engineering change 1
+HANDOFF_LAYOUT_DIR ?= $(BUILD)/eco1/layout
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_RUN ?=
 HANDOFF_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -9,13 +11,16 @@ HANDOFF_SRAM ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 HANDOFF_PYTHON ?= python3
 
 HANDOFF_LAYPNR := laypnr -threads 4 -exit
-HANDOFF_ENV := FLOW_DIR=$(CURDIR)/flow LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+HANDOFF_ENV := FLOW_DIR=$(CURDIR)/flow LAYOUT_DIR=$(abspath $(HANDOFF_LAYOUT_DIR)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
   SDC=$(abspath constraints/func.sdc) PLATFORM_DIR=$(HANDOFF_PLATFORM) SRAM_DIR=$(HANDOFF_SRAM)
 
 # The flow's own folder is brought up to date first. Any other folder, such as a kept copy of a run,
 # is taken as it stands, so that make never writes into it.
-ifeq ($(abspath $(LAYOUT_DIR)),$(abspath $(BUILD)/layout))
-HANDOFF_LAYOUT := $(LAYOUT_DIR)/9_final.odb $(LAYOUT_DIR)/final.gds
+ifeq ($(abspath $(HANDOFF_LAYOUT_DIR)),$(abspath $(BUILD)/layout))
+HANDOFF_LAYOUT := $(HANDOFF_LAYOUT_DIR)/9_final.odb $(HANDOFF_LAYOUT_DIR)/final.gds
+endif
+ifeq ($(abspath $(HANDOFF_LAYOUT_DIR)),$(abspath $(BUILD)/eco1/layout))
+HANDOFF_LAYOUT := $(HANDOFF_LAYOUT_DIR)/9_final.odb $(HANDOFF_LAYOUT_DIR)/final.gds
 endif
 
 define handoff_session
@@ -30,11 +35,11 @@ FORCE_HANDOFF:
 # the routed database and GDS by content, so that a new run or another folder redoes the views
 $(HANDOFF_DIR)/layout.md5: $(HANDOFF_LAYOUT) FORCE_HANDOFF
 	@mkdir -p $(@D)
-	@md5sum $(abspath $(LAYOUT_DIR))/9_final.odb $(abspath $(LAYOUT_DIR))/final.gds > $@.new
+	@md5sum $(abspath $(HANDOFF_LAYOUT_DIR))/9_final.odb $(abspath $(HANDOFF_LAYOUT_DIR))/final.gds > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(HANDOFF_DIR)/kunming.gds: $(HANDOFF_DIR)/layout.md5
-	cp $(LAYOUT_DIR)/final.gds $@
+	cp $(HANDOFF_LAYOUT_DIR)/final.gds $@
 
 $(HANDOFF_DIR)/kunming.lef $(HANDOFF_DIR)/kunming.v $(HANDOFF_DIR)/kunming_supplies.v &: $(HANDOFF_DIR)/layout.md5 \
   flow/handoff_layout.tcl flow/config.tcl
@@ -42,7 +47,7 @@ $(HANDOFF_DIR)/kunming.lef $(HANDOFF_DIR)/kunming.v $(HANDOFF_DIR)/kunming_suppl
 
 # the layout flow's extraction of the routed chip, the sign-off's own, at each corner
 $(HANDOFF_DIR)/kunming_%.spef: $(HANDOFF_DIR)/layout.md5
-	cp $(LAYOUT_DIR)/9_final_$*.spef $@
+	cp $(HANDOFF_LAYOUT_DIR)/9_final_$*.spef $@
 
 # one session a corner
 $(HANDOFF_DIR)/kunming_%.lib: $(HANDOFF_DIR)/kunming_%.spef $(HANDOFF_DIR)/layout.md5 flow/handoff_timing.tcl \
@@ -58,7 +63,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,kunming.gds kunming.lef kunming.v k
   kunming_func.sdc kunming_shift.sdc)
 
 $(HANDOFF_DIR)/manifest.csv: $(HANDOFF_VIEWS) scripts/handoff_manifest.py FORCE_HANDOFF
-	$(HANDOFF_PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --layout $(LAYOUT_DIR) --run "$(HANDOFF_RUN)" --out $@
+	$(HANDOFF_PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --layout $(HANDOFF_LAYOUT_DIR) --run "$(HANDOFF_RUN)" --out $@
 
 handoff: $(HANDOFF_DIR)/manifest.csv
 
