@@ -32,8 +32,9 @@ Building
 --------
 
 ``make handoff`` builds every view and the manifest. The layout folder is given by
-``LAYOUT_DIR`` (default ``build/layout``) and the output folder by ``HANDOFF_DIR`` (default
-``build/handoff``). ``HANDOFF_RUN`` names the run in the manifest, for example the title of
+``HANDOFF_LAYOUT_DIR``, by default ``build/eco1/layout``, the chip with engineering change 1
+(release 1.2). ``build/layout`` gives release 1.1's chip. The output folder is given by
+``HANDOFF_DIR`` (default ``build/handoff``). ``HANDOFF_RUN`` names the run in the manifest, for example the title of
 its run record.
 
 In the flow's own folder the routed database and the GDS are brought up to date first.

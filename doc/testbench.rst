@@ -100,6 +100,13 @@ Runs
    * - ``test=monitor,limit_us=12000``
      - The fault-rate monitor's windows and thresholds with ``upset_in`` pulses, and the
        override against it.
+   * - ``test=disagree_clear,limit_us=4000``
+     - Engineering change 1 only (its bench patch in ``eco/eco1/``): the clear of
+       DISAGREEn by a write in mid-traffic in each mode, at the edge at which the counter
+       takes a disagreement (the SPI frame stepped in single cycles against the rise of
+       ``fault_irq``), of one counter beside the other two, after 255 counts, and in the
+       first cycle after reset. The patched SPI run writes DISAGREE0 and DISAGREE1 as
+       clearable registers.
 
 Model case 5 (chapter Model checking, section Testbench cases) is a scenario of the
 replay case. The pair's first FIFO load is held on the bus while a retire injection

@@ -23,9 +23,9 @@ bus-centred-2       finish        202,862 supply pins unconnected: the ECO had  
                                   held every port net, supplies too, against        its extraction is read by the timer
                                   change; its extraction was not read for timing    (``-for_timing``)
 bus-centred-3       ECO           ``mem_we_n``'s pad pin was driven by a repair     the centring walks back through repair
-                                  buffer, not its delay chain; by hand the ECO      buffers; port nets get no wire after
-                                  then read -2.27 ns at ``mem_wait``, 1.62 pF of    every extraction, as in the sign-off
-                                  bond pad counted as wire
+                                  buffer, not its delay chain; run again with that  buffers; port nets get no wire after
+                                  mended, the ECO read -2.27 ns at ``mem_wait``,    every extraction, as in the sign-off
+                                  1.62 pF of bond pad counted as wire
 release-attempt-1   make          ``No rule to make target '/final.def'``: the      the layout-file rules follow the
                                   rules for top-layer and port-nets named           includes
                                   ``LAYOUT_DIR`` before it was set

@@ -107,20 +107,30 @@ missed. The stage clears the wires of 282 nets, but the router rips up and rerou
 wired nets beside them to make way, most of them top-level and voter nets in the rows between
 the SPI unit and the fault monitor, which the three clear signals cross. The target was first
 set at 400 from a count that left out the nets of the dead gates; counted with them it is 405,
-and 490 with the margin. Three attempts at different causes, each a whole stage run:
+and 490 with the margin. Four attempts at three causes, each a whole stage run:
 
 ============================================== =============== ===============================
 Attempt                                        Rerouted nets   Outcome
 ============================================== =============== ===============================
 first run                                      1,313           clean route
-global route of the patch accepting congestion about 1,310    no change (neighbours rerouted
+global route of the patch accepting congestion about 1,310     no change (neighbours rerouted
                                                                by the detailed router)
 every wired net routed first, giving way last  908             clean route, kept
 every wired net held as special wiring         n/a             no access to 91 pins of the new
                                                                cells; with the nets over new
                                                                cells set free, the repair
                                                                buffers found none
+held as special wiring, nets near the pins of  about 867       clean route, not kept: the
+every cell on a changed net left free (2,579)                  freed long top-level nets that
+                                                               cross the patch's rows were
+                                                               rerouted (514 existing nets in
+                                                               all), and the detours raised the
+                                                               first repair round's slew and
+                                                               load misses from 29 to 49
 ============================================== =============== ===============================
 
-The miss stands in ``signoff/pending`` with its figure and cause. Holding the neighbours' wiring
-outright needs room at the new cells' pins, found before routing, which was not done.
+The counts given as "about" are the stage's own (nets whose wiring or pins differ from the
+start, with the new and removed ones), not the sign-off's. The miss stands in
+``signoff/pending`` with its figure and cause. Holding the neighbours' wiring outright needs
+room at the new cells' pins, found before routing (sites whose lower layers are free, or only
+the nets that block a pin set free), which was not done.
