@@ -43,8 +43,23 @@ simulator, passed on the patched RTL, not run on release 1.1); the bench run sto
 
 On the patched copy (sign-off run ``eco1-src``): bench 16 of 16 runs, coverage 95.0% of lines
 and 93.5% of branches, none of the patched lines among the uncovered ones, and the mutants check
-passing with the same four survivors as release 1.1 (drawn 6, 18 and 22, control 103), none of
-them in the patched code.
+passing with the same four survivors as release 1.1 (drawn 6, 18 and 22, control 103). The
+check's draw put no mutant into the patched lines, so five were made there by hand and run with
+the new bench run:
+
+=============================================================== =================================
+Mutant of the patched RTL                                       New run
+=============================================================== =================================
+a clear loads 0 even when the core's disagreement is counted    fail, 1 error
+a clear leaves the low byte's all-ones flag                     fail, 2 errors
+every write to DISAGREE0..2 clears counter 0 only               fail, 12 errors
+a clear loads 1 when any core's disagreement is counted         pass at first, fail, 1 error
+the decode takes the address without the write strobe           fail, 23 errors
+=============================================================== =================================
+
+The fourth survived the first version of the run, which cleared DISAGREE1 only beside a
+disagreement of core 1. The run now also clears DISAGREE0 at that edge and expects it to read 0
+while DISAGREE1 reads 1.
 
 Functional patch
 ----------------
@@ -98,6 +113,12 @@ Cells and nets against the start, from the stage's report and the sign-off's fro
 223 cells added (213 of the cones, 10 repair buffers), 126 removed (125 old counter gates and a
 repair buffer of the release on them), none moved or resized; 191 fill cells added and 221
 removed where the new cells stand. The sign-off counts 908 nets rerouted.
+
+The frozen check holds ports, pins, pin order, outline, clock tree and placement (with the dead
+gates excepted by name) and the layers TopMetal1 and TopMetal2, and all of them passed. The
+stage's wiring reaches every layer from Metal1 to Metal5: a trial configuration that froze them
+too found 503, 781, 788, 457 and 296 nets changed on Metal1 to Metal5, so only the two top
+layers are frozen.
 
 Rerouted nets
 -------------

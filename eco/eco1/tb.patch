@@ -42,7 +42,7 @@ diff -ruN a/tb/kunming_tb.sv b/tb/kunming_tb.sv
      $display("W1C of IRQ");
      expect_irq(4'b0001, "after the injection");
      clear_irq(4'b0010);
-@@ -1598,6 +1605,327 @@
+@@ -1598,6 +1605,346 @@
      upset_spacing = 0;
    endtask
  
@@ -187,15 +187,20 @@ diff -ruN a/tb/kunming_tb.sv b/tb/kunming_tb.sv
 +  // frame start, since the release moves in steps of 3. Each offset is run twice, clearing IRQ.0
 +  // and clearing DISAGREE1. Each follows the rule of IRQ at the edge where it takes the
 +  // disagreement: a disagreement taken before the clear is cleared, one taken at the same edge or
-+  // later is kept. The counter takes it one edge after IRQ.0 does.
++  // later is kept. The counter takes it one edge after IRQ.0 does. Where the counter takes it at
++  // the edge of the clear, DISAGREE0 is cleared in a third run instead. Only core 1 disagrees, so
++  // DISAGREE0 must stay at 0 while DISAGREE1 counts.
 +  task automatic test_same_edge();
 +    int latency;
 +    int settle;
 +    int rise_edge;
 +    int irq_rise_edge;
 +    int hits;
++    int other_rise_edge;
 +    logic [31:0] value;
 +    logic [31:0] irq;
++    logic [31:0] disagree0;
++    logic [31:0] disagree1;
 +
 +    $display("clear of DISAGREE1 at the edge of a disagreement");
 +    same_edge_attempt(300, 0, 0, REG_IRQ, rise_edge, value);
@@ -222,7 +227,6 @@ diff -ruN a/tb/kunming_tb.sv b/tb/kunming_tb.sv
 +      counted = rise_edge + 1 >= write_edge;
 +      $display("same edge: disagreement at edge %0d, clear at edge %0d (offset %0d), IRQ.0 reads %0d, DISAGREE1 reads %0d",
 +               rise_edge, write_edge, rise_edge - write_edge, irq[0], value);
-+      if (rise_edge + 1 == write_edge) hits++;
 +      if (irq_rise_edge != rise_edge || attempt_latency != latency)
 +        fail($sformatf("offset %0d: the attempts disagree on the edges (%0d and %0d, latency %0d and %0d)", offset,
 +                       irq_rise_edge, rise_edge, latency, attempt_latency));
@@ -232,6 +236,21 @@ diff -ruN a/tb/kunming_tb.sv b/tb/kunming_tb.sv
 +      if (value !== 32'(counted))
 +        fail($sformatf("disagreement %0d edges after the clear: DISAGREE1 reads %0d, IRQ.0 at the same edges %0d",
 +                       rise_edge - write_edge, value, irq[0]));
++
++      // clear of the other core
++      if (rise_edge + 1 == write_edge) begin
++        hits++;
++        same_edge_attempt(release_edge, frame_edge, 1, REG_DISAGREE0, other_rise_edge, disagree0);
++        spi_read(REG_DISAGREE0 + 7'd1, disagree1);
++        $display("same edge: core 1 disagrees at edge %0d, DISAGREE0 cleared at edge %0d, DISAGREE0 reads %0d, DISAGREE1 reads %0d",
++                 other_rise_edge, write_edge, disagree0, disagree1);
++        if (other_rise_edge != rise_edge)
++          fail($sformatf("the disagreement moved from edge %0d to %0d with the clear of DISAGREE0", rise_edge,
++                         other_rise_edge));
++        if (disagree0 !== 0 || disagree1 !== 1)
++          fail($sformatf("clear of DISAGREE0 beside a disagreement of core 1: DISAGREE0 reads %0d, DISAGREE1 %0d",
++                         disagree0, disagree1));
++      end
 +    end
 +    if (hits == 0) fail("no disagreement fell on the edge of the clear");
 +  endtask
@@ -370,7 +389,7 @@ diff -ruN a/tb/kunming_tb.sv b/tb/kunming_tb.sv
    // run
  
    // rst_n starts high for a few cycles so that the reset synchronizer leaves its zero
-@@ -1631,6 +1959,7 @@
+@@ -1631,6 +1978,7 @@
        "reset": test_reset();
        "gpio": test_gpio();
        "monitor": test_monitor();
