@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Bus plan of kunming from the routed DEF and the stage timing of each corner."""
 import argparse
+import math
 import os
 import re
 import sys
@@ -321,27 +322,32 @@ def report(args):
             if where is not None and where != (unit if unit in CORES else stage["owner"]):
                 misses.append("%s: %s stands in the region of %s" % (name, register, where))
 
-        # wires by layer, inside other cores' fences, and over their SRAMs below Metal5
-        lengths = {}
-        inside_others = 0.0
-        over_srams = 0.0
+        # wires by layer, inside other cores' fences, and over their SRAMs below Metal5; the sums are
+        # exact (math.fsum) and the nets taken in sorted order, so that the figures do not depend on
+        # the order in which Python happens to iterate a set
+        layer_parts = {}
+        inside_parts = []
+        over_parts = []
         missing = sorted(net for net in nets if net not in segments)
         if missing:
             misses.append("%s: %d nets of the paths have no routed wires in the DEF (%s)"
                           % (name, len(missing), missing[0]))
-        for net in nets:
+        for net in sorted(nets):
             served = {unit_of(instance) for instance in layout.net_instances.get(net, ())}
             for segment in segments.get(net, []):
                 length = abs(segment[3] - segment[1]) + abs(segment[4] - segment[2])
-                lengths[segment[0]] = lengths.get(segment[0], 0.0) + length
+                layer_parts.setdefault(segment[0], []).append(length)
                 for core in others:
                     if core in served:
                         continue
-                    inside_others += sum(overlap_length(segment, box) for box in layout.fences.get(core, []))
-                    over = sum(overlap_length(segment, box) for box in core_srams[core])
-                    over_srams += over
+                    inside_parts.extend(overlap_length(segment, box) for box in layout.fences.get(core, []))
+                    over = math.fsum(overlap_length(segment, box) for box in core_srams[core])
+                    over_parts.append(over)
                     if over > 0 and segment[0] != OVER_SRAM_LAYER:
                         misses.append("%s: net %s crosses an SRAM of %s on %s" % (name, net, core, segment[0]))
+        lengths = {layer: math.fsum(parts) for layer, parts in layer_parts.items()}
+        inside_others = math.fsum(inside_parts)
+        over_srams = math.fsum(over_parts)
         results[name] = dict(stage=stage, launch=launch, started=sorted(starts & set(launch)), capture=capture,
                              figures=figures, lengths=lengths, inside_others=inside_others,
                              over_srams=over_srams, nets=len(nets))
