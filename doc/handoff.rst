@@ -41,7 +41,7 @@ In the flow's own folder the routed database and the GDS are brought up to date 
 Any other folder, such as a kept copy of a run, is read as it stands and is never written.
 A view is rebuilt when the content of the routed database or of the GDS changes, or when
 a script that writes it changes. In the release 1.1 run every view was built in 33 s, and the
-views took 422 MB.
+views took 422 MB; in the release 1.2 run, of the patched chip, 28 s and 425 MB.
 
 The manifest (``manifest.csv``) has one row a view with the columns file, view, corner or
 mode, bytes, sha256, commit and run. The commit is that of the work tree, with ``-dirty``
@@ -53,7 +53,8 @@ Layout
 
 ``kunming.gds`` is a copy of the GDS that the layout flow streams from the routed DEF,
 with the kit's cell layouts, the seal ring and the metal fill merged in. The kit's DRC deck,
-density rules included, found no marker in the GDS of the release 1.1 run. The kit's pad, corner,
+density rules included, found no marker in the GDS of the release 1.1 run, nor in the patched
+chip's GDS of the release 1.2 run. The kit's pad, corner,
 filler and SRAM cells are not checked inside, and the 1,095 markers where a bond pad meets its
 I/O cell (rules ``Pad.fR``) lie within them and are not counted.
 

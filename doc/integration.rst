@@ -164,6 +164,14 @@ patterns are handed over.
 Known misses
 ------------
 
+Release 1.2, the chip with engineering change 1, is not signed off: its sign-off run gave
+SIGNOFF OPEN for the patched chip and for release 1.1 beneath it (run record "Release 1.2
+sign-off"). The patched chip has the two items of release 1.1 below open, and misses one target
+of the change itself: the patch stage rerouted 908 nets against its target of 490, because the
+router rips up and reroutes wired nets beside the patch's own (run record "Engineering change
+1"). That target bears on how far the patch disturbed the frozen layout, not on the chip's
+function or timing, which pass.
+
 Release 1.1 is not signed off: its sign-off run gave SIGNOFF OPEN, with every target met and two
 items open, both faults of the sign-off check (run record "Release 1.1 sign-off"):
 

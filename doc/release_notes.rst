@@ -1,6 +1,53 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with engineering change 1, commit 0fed90b, tagged ``v1.2``.
+Its figures come from one ``make signoff`` and one ``make handoff`` on a clean checkout of that
+commit (run record "Release 1.2 sign-off").
+
+The change lets software clear a core's DISAGREE counter by writing DISAGREEn with any data. A
+disagreement of that core counted at the edge of the clear is kept, so the counter then reads 1.
+Reads, reset values, the ID register and every other register are as in release 1.1, so
+software cannot tell the two releases apart by ID.
+
+The change was made on release 1.1's routed chip. The RTL, bench and model changes are patches
+in ``eco/eco1/``, applied to a copy of the sources. The patched sources were synthesized with
+the release's script, the 51 register inputs whose function changed (the three counters and
+their low-byte flags) were found by comparing the two netlists, and their cones were copied into
+the routed database by the patch stage (``make eco1``): 223 cells added, 126 removed, none moved
+or resized, and the nets with changed pins routed again. Release 1.1's sources, constraints and
+layout scripts are unchanged, and ``make signoff`` rebuilds its routed database byte for byte.
+
+The sign-off command gave SIGNOFF OPEN for both chips. Release 1.1 (``kunming``) had 29 checks
+passing (its release run's 28 and the new check of its bus plan), and the patched chip (``kunming-eco1``) 29, frozen among them. Open items:
+
+================================= ======================= ==========================================
+Item                              Figure                  Status
+================================= ======================= ==========================================
+shapes above Metal5               43 port pins            fault of the command, ``make top-layer``
+capacitance at the inout pads     10.39 pF on 10 pF       fault of the command, ``make port-nets``
+nets rerouted by the patch stage  908, target 490         missed, patched chip only, four attempts
+================================= ======================= ==========================================
+
+The router rips up and reroutes about 560 wired nets beside the patch's own to make way for
+them (run record "Engineering change 1"). Timing, clock slew, DRC and LVS of the patched chip
+pass, and its timing is that of release 1.1 within a few picoseconds.
+
+Other changes since release 1.1:
+
+* The bus plan is written into the build folder, and the sign-off compares it with the committed
+  chapter, so a release run leaves the checkout as it was. The patched chip has its own bus plan
+  chapter.
+* The bus plan's wire lengths no longer depend on Python's hash seed: it sums them exactly, over
+  the nets in sorted order. A first release run failed on a figure that rounded either way
+  (run record "Release 1.2 sign-off").
+* The floorplan check follows delay cells between the flops of a scan chain, so that it also
+  reads a routed DEF.
+* ``make handoff`` builds the views of the patched chip.
+
 Release 1.1
 -----------
 

@@ -38,6 +38,13 @@ shared-guides-2             routed       +0.46      0.00       +0.05   none     
 shared-guides-3             routed       +0.46      0.00       +0.07   none     0     scan_en tree slew
 shared-guides-4             sign-off     +0.26      0.00       +0.07   none     n/a   slack, clocks only
 release-1.1                 sign-off     +0.26      0.00       +0.07   none     0     die 2,390 µm
+eco1-first                  patch stage  +0.46      0.00       +0.07   none     0     1,313 nets rerouted
+eco1-congestion             patch stage  n/a        n/a        n/a     none     0     about 1,310 rerouted
+eco1-first-nets             sign-off     +0.26      0.00       +0.07   none     n/a   908 rerouted, kept
+eco1-held                   patch stage  n/a        n/a        n/a     n/a      n/a   stopped, DRT-0073
+eco1-held-near-pins         patch stage  n/a        n/a        n/a     none     n/a   about 867 rerouted
+release-1.2-first           sign-off     +0.26      0.00       +0.07   none     0     bus plan rounding, stopped
+release-1.2                 sign-off     +0.26      0.00       +0.07   none     0     die 2,390 µm, change 1
 =========================== ============ ========== ========== ======= ======== ===== ===========================
 
 WNS and TNS are between registers; the first sign-off row's hold is the scan-shift miss in the
@@ -49,4 +56,8 @@ trials in release-1.0; port-nets-and-top-layer and scan-falling-edge-flop decide
 rather than a layout and have no row. The row signoff-parasitics times the release 1.0 layout
 again with the flow's new extraction (equal to sign-off's); the rows shared-guides-1 to -4 are
 in the record shared-unit-guides, the first with the figures at the start of its ECO, over all
-endpoints.
+endpoints. The rows eco1-* are runs of the patch stage of engineering change 1 on release 1.1's
+routed database (record eco1); eco1-first-nets is the kept one, with the sign-off command's
+figures from a run without DRC and LVS, and the held runs were stopped or not kept. The rows
+release-1.2-first and release-1.2 are in the record release-1.2; their figures are the patched
+chip's.
