@@ -43,6 +43,7 @@ eco1-congestion             patch stage  n/a        n/a        n/a     none     
 eco1-first-nets             sign-off     +0.26      0.00       +0.07   none     n/a   908 rerouted, kept
 eco1-held                   patch stage  n/a        n/a        n/a     n/a      n/a   stopped, DRT-0073
 eco1-held-near-pins         patch stage  n/a        n/a        n/a     none     n/a   about 867 rerouted
+rebuild-1.2                 patch stage  +0.46      0.00       +0.07   none     0     working tree, DEFs repeated
 release-1.2-first           sign-off     +0.26      0.00       +0.07   none     0     bus plan rounding, stopped
 release-1.2                 sign-off     +0.26      0.00       +0.07   none     0     die 2,390 µm, change 1
 =========================== ============ ========== ========== ======= ======== ===== ===========================
@@ -59,5 +60,6 @@ in the record shared-unit-guides, the first with the figures at the start of its
 endpoints. The rows eco1-* are runs of the patch stage of engineering change 1 on release 1.1's
 routed database (record eco1); eco1-first-nets is the kept one, with the sign-off command's
 figures from a run without DRC and LVS, and the held runs were stopped or not kept. The rows
-release-1.2-first and release-1.2 are in the record release-1.2; their figures are the patched
-chip's.
+rebuild-1.2 (the working tree's ``make eco1`` of the same sources, 23 min 51 s, whose final
+DEFs the release runs repeated byte for byte; flow figures), release-1.2-first and release-1.2
+are in the record release-1.2; their figures are the patched chip's.
