@@ -38,6 +38,7 @@
     "rtl/mem_port_read_vote.sv",
     "rtl/mem_port_replay.sv",
     "rtl/mem_port_store_choice.sv",
+    "rtl/metal_revision.sv",
     "rtl/spi_regs.sv",
     "rtl/spi_regs_frame.sv",
     "rtl/fault_monitor.sv",
@@ -86,7 +87,8 @@
       "+test=reset +case=reset",
       "+test=program +case=hazards +modes=12 +long_wait=150 +long_every=4 +wait_first=1 +wait_each=1 +stream_limit=300000",
       "+test=gpio +case=gpio",
-      "+test=monitor +limit_us=12000"
+      "+test=monitor +limit_us=12000",
+      "+test=disagree_clear +limit_us=4000"
     ]
   },
   "spec": "doc/specification.rst",

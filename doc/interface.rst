@@ -196,7 +196,7 @@ Registers
 ======= ============ ==== ========== ==============================================
 Address Name         Acc  Reset      Fields
 ======= ============ ==== ========== ==============================================
-0x00    ID           RO   0x4B4D0100 design identifier, unchanged by ECO 1
+0x00    ID           RO   0x4B4D0200 31:4 design identifier, 3:0 metal revision
 0x01    STATUS       RO   --         1:0 mode, 2 mode change waiting for a
                                      checkpoint, 3 override active, 6:4 active
                                      voting members, 10:8 halted cores, 11 group
@@ -228,14 +228,27 @@ Address Name         Acc  Reset      Fields
 Other addresses read 0 and ignore writes. WC marks a register that reads like RO and is
 cleared by a write of any data.
 
+ID identifies the design and its metal revision:
+
+===== ================== ===========================================================
+Bits  Field              Value
+===== ================== ===========================================================
+31:4  design identifier  0x4B4D020
+3:0   metal revision     0 at release 2.0, stepped by a metal-only change
+===== ================== ===========================================================
+
+Each revision bit is read from a pair of tie cells in ``u_spi``, one tie-low and one
+tie-high, with the bit's net on one of them and the other's output open. At release 2.0
+every bit is on its tie-low cell. A metal-only change steps the revision by moving a bit's
+net from the tie-low to the tie-high cell of its pair on Metal1 or Metal2. The read follows
+the connection, so ID changes with the metal layers alone.
+
 A write of any data to DISAGREEn clears the counter of core n. The other two counters,
 EVENTS, LAST_EVENTS, WINDOW, the thresholds and the IRQ bits keep their values. A
 counter takes a disagreement one cycle after the disagreement sets IRQ bit 0. A
 disagreement of core n that is counted in the cycle in which the write takes effect is
 counted after the clear, so the counter then reads 1. As in IRQ, no event is lost to a
-clear. The clear came with ECO 1. In release 1.1 the three counters are read only, writes
-to them are ignored, and only ``rst_n`` clears them. ID reads the same value in both, and
-software cannot tell the two apart by it.
+clear.
 
 An event is a disagreement (a retire or request disagreement counts once) or a
 rising edge of ``upset_in``. At the end of each window the monitor compares the

@@ -8,7 +8,9 @@ two test pins, and it judges only what is seen at the pins and in the SPI regist
 Each run is one line of plusargs in ``design.json`` (``bench.plusargs``, repeated in
 ``tb/runs.txt``). A passing run ends with ``BENCH PASS``. Every error prints a ``BENCH
 FAIL`` line, and the first ends the run 2 µs later unless ``+keep_going`` is given. A
-run watchdog of ``+limit_us`` (3,000 µs by default) fails a run that hangs.
+run watchdog of ``+limit_us`` (3,000 µs by default) fails a run that hangs. A failed run
+ends in ``$fatal`` and a passing run in ``$finish``, so the simulator's exit status is 0
+only for a run that ends with ``BENCH PASS``.
 
 Test programs
 -------------
@@ -101,12 +103,11 @@ Runs
      - The fault-rate monitor's windows and thresholds with ``upset_in`` pulses, and the
        override against it.
    * - ``test=disagree_clear,limit_us=4000``
-     - Engineering change 1 only (its bench patch in ``eco/eco1/``): the clear of
-       DISAGREEn by a write in mid-traffic in each mode, at the edge at which the counter
-       takes a disagreement (the SPI frame stepped in single cycles against the rise of
-       ``fault_irq``), of one counter beside the other two, after 255 counts, and in the
-       first cycle after reset. The patched SPI run writes DISAGREE0 and DISAGREE1 as
-       clearable registers.
+     - The clear of DISAGREEn by a write in mid-traffic in each mode, at the edge at
+       which the counter takes a disagreement (the SPI frame stepped in single cycles
+       against the rise of ``fault_irq``), of one counter beside the other two, after 255
+       counts, and in the first cycle after reset. The SPI run writes DISAGREE0 and
+       DISAGREE1 as clearable registers.
 
 Model case 5 (chapter Model checking, section Testbench cases) is a scenario of the
 replay case. The pair's first FIFO load is held on the bus while a retire injection
@@ -127,6 +128,66 @@ the ``.cmd`` file beside its log in the sign-off's output folder.
 
 The bench keeps to what the sign-off requires of it: at most twelve runs, no access
 inside ``dut``, no files written, and every judgement after reset has acted.
+
+Saturation run
+~~~~~~~~~~~~~~
+
+The ``disagree_clear`` run of the bench list counts DISAGREE2 to 255. ``make saturation``
+repeats it on the RTL in the simulator with ``+disagree_count=65535``. That sends 65,535
+retire injections into ``u_cpu2``, requires the counter to stop at 65,535 and to stay
+there after one more disagreement, then clears it and counts 256 again. The run takes
+21.3 million ``clk`` cycles (177 ms of simulated time, against a watchdog of
+``+limit_us=400000``) and about 12.5 minutes. It is part of ``make signoff`` and passes
+when the simulator exits with 0 and the log ends with ``BENCH PASS``.
+
+Metal revision
+--------------
+
+ID bits 3 to 0 depend on which cell of each tie pair carries the bit's net, which only a
+netlist shows, so the revision is checked by gate-level simulation. ``make
+revision-gatesim`` copies the routed netlist (``REVISION_NETLIST``, by default
+``build/layout/final.v``) and has ``scripts/revision_move.py`` write copies in which the
+net ``u_spi.u_metal_revision.bit_net[b]`` is moved from ``u_bit<b>_lo`` to
+``u_bit<b>_hi`` and the tie-low output is left open, as a metal-only change does. The
+testbench ``tests/revision/revision_tb.sv`` then reads each netlist over SPI.
+
+=================== ========= ============
+Netlist             Bit moved ID read
+=================== ========= ============
+as routed           none      0x4B4D0200
+copy                0         0x4B4D0201
+copy                3         0x4B4D0208
+=================== ========= ============
+
+The testbench holds ``test_mode`` and ``scan_en`` low, starts with every register at X and
+cells without delay, and holds ``rst_n`` low for 8 ``clk`` cycles. Four cycles after the
+release it sends two read frames in mode 0 at 15 MHz, with ``spi_cs_n`` falling 33 ns
+before the first rising ``spi_sck`` edge. CONTROL must read its reset value 0x00000008,
+which shows that the frame itself works, and ID must read the value given by
+``+expect_id``. ``spi_miso`` must be 0 before the data bits and after the frame. A run
+passes with the line ``REVISION PASS`` and exit status 0, and the target fails unless all
+three pass.
+
+The script refuses a netlist (exit 1) in which either cell of the pair is missing or of
+another type, the bit's net is not on the tie-low cell or has no other load, or the
+tie-high cell drives a net other than ``open_net[b]`` or one with a load. A netlist whose
+bit has already been moved is therefore refused.
+
+The target was seen failing on four bad inputs. With the moved copy expected to read the
+unchanged ID, the run of bit 0 failed:
+
+.. code-block:: text
+
+   revision: ID reads 4b4d0201, expected 4b4d0200
+   REVISION FAIL 1 errors
+
+The netlist as synthesized, expected to read 0x4B4D0201, read 0x4B4D0200 and failed. A copy
+with bit 0 already moved was refused for that bit, and the other two runs read 0x4B4D0201
+and 0x4B4D0209. The routed netlist of release 1.1, which has no revision cells, read
+0x4B4D0100 and both moves were refused.
+
+Until the routed netlist of release 2.0 exists, the target has been run on the synthesized
+and the placed netlist, where all three runs pass.
 
 The scan_en window of the reset run
 -----------------------------------

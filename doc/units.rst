@@ -198,7 +198,8 @@ monitor's mode request and the watchdog. ``u_clkrst`` synchronizes ``rst_n``,
 generates the ``mem_clk`` phase (``bus_launch`` is high in the cycle whose ending
 edge is the falling edge of ``mem_clk``, ``bus_sample`` in the cycle whose ending
 edge is its rising edge), drives the forwarded clock register, and selects the SPI
-clock (``clk`` in test mode).
+clock (``clk`` in test mode). ``u_spi`` also holds ``u_metal_revision``, whose four tie
+pairs give bits 3 to 0 of ID (interface chapter, section Registers).
 
 The signals of ``u_monitor`` are listed below, with their direction at ``u_monitor``.
 Those marked ``u_spi`` are ports of ``u_spi`` in the opposite direction.
@@ -212,7 +213,7 @@ Signal                 Dir   Meaning
 ``voted``              in    one cycle: ``u_voter`` accepted a bundle
 ``disagree_clear``     in    *comb*, ``u_spi``: one bit per core, high in the cycle
                              in which a write to DISAGREEn takes effect, and
-                             clears that core's counter (ECO 1)
+                             clears that core's counter
 ``window``             in    ``u_spi``: WINDOW
 ``thresh0..2``         in    ``u_spi``: THRESH0 to THRESH2
 ``wdog_timeout``       in    ``u_spi``: WDOG

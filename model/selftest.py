@@ -6,6 +6,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from asm import assemble
 from modes import DUAL, INDEPENDENT, TRIPLE, Machine, Segment, retired
+from monitor import COUNT_LIMIT, DISAGREE0, IRQ, DisagreeCounters
 from rv32e import ModelError
 
 EQUATES = {"OUT": 0x1000, "FIFO": 0x8000_0000, "SCRATCH": 0x8000_1000}
@@ -200,6 +201,27 @@ try:
     failures.append("race between independent cores not reported")
 except ModelError:
     pass
+
+# disagreement counters
+counters = DisagreeCounters()
+counters.cycle(cores=(0, 2))
+counters.cycle(cores=(0,))
+counters.cycle(cores=(1,), write=(IRQ, 0xF))
+expect("count per core", [counters.read(DISAGREE0 + core) for core in range(3)], [2, 1, 1])
+counters.cycle(write=(DISAGREE0 + 1, 0xFFFF_FFFF))
+expect("clear of one counter", [counters.read(DISAGREE0 + core) for core in range(3)], [2, 0, 1])
+counters.cycle(cores=(0,), write=(DISAGREE0, 0))
+expect("disagreement in the cycle of the clear", counters.read(DISAGREE0), 1)
+counters.cycle(cores=(2,))
+counters.cycle(write=(DISAGREE0 + 2, 0x1234))
+expect("disagreement before the clear", counters.read(DISAGREE0 + 2), 0)
+for _ in range(COUNT_LIMIT + 5):
+    counters.cycle(cores=(1,))
+expect("saturation", counters.read(DISAGREE0 + 1), COUNT_LIMIT)
+counters.cycle(write=(DISAGREE0 + 1, 0))
+counters.cycle(cores=(1,))
+expect("count after the clear of a saturated counter", counters.read(DISAGREE0 + 1), 1)
+expect("counters after reset", [DisagreeCounters().read(DISAGREE0 + core) for core in range(3)], [0, 0, 0])
 
 for failure in failures:
     print(f"FAIL {failure}")

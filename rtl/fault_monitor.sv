@@ -10,6 +10,9 @@ module fault_monitor
   input  logic             upset,
   input  logic             voted,
 
+  // counter clears, one cycle each, from a register write
+  input  logic [2:0]       disagree_clear,
+
   // configuration
   input  logic [31:0]      window,
   input  logic [31:0]      thresh0,
@@ -209,13 +212,19 @@ module fault_monitor
     end
   end
 
+  // A write clears a core's counter; a disagreement of that core counted at the same edge is
+  // counted after the clear, so the counter then reads 1.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       disagree_count <= '0;
       disagree_low_full <= '0;
-    end else if (disagree_seen) begin
+    end else begin
       for (int core = 0; core < 3; core++) begin
-        if (disagree_seen_cores[core] && !(disagree_low_full[core] && disagree_count[core][15:8] == 8'hFF)) begin
+        if (disagree_clear[core]) begin
+          disagree_count[core] <= {15'd0, disagree_seen && disagree_seen_cores[core]};
+          disagree_low_full[core] <= 1'b0;
+        end else if (disagree_seen && disagree_seen_cores[core]
+                     && !(disagree_low_full[core] && disagree_count[core][15:8] == 8'hFF)) begin
           disagree_count[core][7:0] <= disagree_count[core][7:0] + 8'd1;
           disagree_low_full[core] <= (disagree_count[core][7:0] == 8'hFE);
           if (disagree_low_full[core]) begin

@@ -159,6 +159,7 @@ module kunming
   logic [31:0]                 events;
   logic [31:0]                 last_events;
   logic [2:0][15:0]            disagree_count;
+  logic [2:0]                  disagree_clear;
   logic [2:0]                  inject_retire;
   logic [2:0]                  inject_sq;
   logic [2:0]                  inject_sq_pointer;
@@ -877,6 +878,7 @@ module kunming
     .disagree_cores(disagree_cores),
     .upset(upset_sync),
     .voted(voted),
+    .disagree_clear(disagree_clear),
     .window(window),
     .thresh0(thresh0),
     .thresh1(thresh1),
@@ -966,7 +968,8 @@ module kunming
     .inject_shadow(inject_shadow),
     .inject_word(inject_word),
     .inject_bit(inject_bit),
-    .fault_irq(fault_irq_core)
+    .fault_irq(fault_irq_core),
+    .disagree_clear(disagree_clear)
   );
 
 endmodule

@@ -283,7 +283,10 @@ module mem_port_bus (
 
   assign mem_ad_oe = ad_drive | ad_release;
 
-  assert property (@(posedge clk) disable iff (!rst_n) ad_release == ad_drive);
+  // Held only once reset is known. Before the first reset the synchronized reset can already be
+  // high while both registers are still unknown.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({ad_release, ad_drive}))
+    ad_release == ad_drive);
 
   assign busy = pending || (state != STATE_IDLE);
 

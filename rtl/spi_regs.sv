@@ -49,7 +49,10 @@ module spi_regs
   output logic [3:0]       inject_word,
   output logic [6:0]       inject_bit,
 
-  output logic             fault_irq
+  output logic             fault_irq,
+
+  // a write to DISAGREEn clears that core's counter
+  output logic [2:0]       disagree_clear
 );
 
   localparam logic [6:0] ADDR_ID = 7'h00;
@@ -70,7 +73,13 @@ module spi_regs
   localparam logic [6:0] ADDR_INJECT = 7'h0F;
   localparam logic [6:0] ADDR_CYCLE = 7'h10;
 
-  localparam logic [31:0] DESIGN_ID = 32'h4B4D_0100;
+  // design identifier of release 2.0; bits 3 to 0 come from the metal revision
+  localparam logic [27:0] DESIGN_ID = 28'h4B4D_020;
+  logic [3:0] metal_rev;
+
+  metal_revision u_metal_revision (
+    .revision(metal_rev)
+  );
 
   localparam logic [1:0] TARGET_RETIRE = 2'd0;
   localparam logic [1:0] TARGET_SHADOW = 2'd1;
@@ -200,6 +209,11 @@ module spi_regs
     end
   end
 
+  // disagreement counter clears
+  for (genvar core = 0; core < 3; core++) begin : g_disagree_clear
+    assign disagree_clear[core] = write_strobe && command_address == ADDR_DISAGREE0 + 7'(core);
+  end
+
   // error injection
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -261,7 +275,7 @@ module spi_regs
 
   always_comb begin
     case (command_address)
-      ADDR_ID: read_value = DESIGN_ID;
+      ADDR_ID: read_value = {DESIGN_ID, metal_rev};
       ADDR_STATUS: read_value = status;
       ADDR_CONTROL: read_value = {28'b0, control};
       ADDR_IRQ: read_value = {28'b0, irq};
