@@ -15,7 +15,8 @@ define stamp
 endef
 
 .PHONY: FORCE
-.PHONY: all ci cases cases-check model bench synth place eqcheck early check-floorplan separation signoff-fast signoff clean pad-list pad-list-check top-layer port-nets
+.PHONY: all ci cases cases-check model bench synth place eqcheck early check-floorplan separation signoff-fast signoff clean pad-list pad-list-check top-layer port-nets \
+  metal-revision check-floorplan-routed
 
 all: place
 
@@ -39,17 +40,18 @@ signoff-fast:
 early: $(BUILD)/layout/placed.def
 	signoff run signoff/kunming.toml --early $(BUILD)/layout/placed.def --out $(BUILD)/signoff/early
 
-# Whole sign-off of the release and of its engineering change, with the project's own checks of
-# each chip. The bus plans are written into the build folder, where the sign-off compares them with
-# the committed chapters, so that a run leaves the checkout as it was.
-signoff: gds scan-flush xcheck check-floorplan separation separation-routed top-layer port-nets
+# Whole sign-off of the routed chip, with the project's own checks. The bus plan is written into the
+# build folder, where the sign-off compares it with the committed chapter, so that a run leaves the
+# checkout as it was.
+signoff: gds scan-flush xcheck check-floorplan check-floorplan-routed separation separation-routed top-layer port-nets \
+  metal-revision revision-gatesim saturation
 	$(MAKE) bus-plan
-	$(MAKE) eco1-gds eco1-checks eco1-bus-plan
-	signoff run signoff/kunming.toml -j $(THREADS); status=$$?; \
-	  signoff run signoff/kunming-eco1.toml -j $(THREADS) || status=1; exit $$status
+	signoff run signoff/kunming.toml -j $(THREADS)
 
 # what ci runs on every landing
-ci: cases-check signoff-fast eco1-signoff-fast place eqcheck early check-floorplan separation scan-flush xcheck
+ci: cases-check signoff-fast place eqcheck early check-floorplan separation scan-flush xcheck
+	$(MAKE) metal-revision REVISION_DEF=$(BUILD)/layout/5_place.def REVISION_VERILOG=$(BUILD)/layout/placed.v
+	$(MAKE) revision-gatesim REVISION_NETLIST=$(BUILD)/layout/placed.v
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/eqcheck $(BUILD)/signoff $(BUILD)/bench
@@ -68,6 +70,16 @@ include tools/eco.mk
 top-layer: $(LAYOUT_DIR)/final.def
 	python3 scripts/top_layer.py --def $(LAYOUT_DIR)/final.def > $(BUILD)/top_layer.txt || { tail -5 $(BUILD)/top_layer.txt; exit 1; }
 	@tail -1 $(BUILD)/top_layer.txt
+
+# each revision bit on one cell of an abutting tie pair whose partner's output is open
+REVISION_DEF ?= $(LAYOUT_DIR)/final.def
+REVISION_VERILOG ?= $(LAYOUT_DIR)/final.v
+metal-revision: $(REVISION_DEF) $(REVISION_VERILOG)
+	python3 scripts/metal_revision.py --def $(REVISION_DEF) --netlist $(REVISION_VERILOG)
+
+# the floorplan, scan and spare-cell checks again on the routed chip
+check-floorplan-routed: $(LAYOUT_DIR)/final.def
+	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/final.def --flow flow --chains $(LAYOUT_DIR)/scan_chains.txt
 
 # the bond pads meet their pad cells without a wire, so the load of every port is the board's alone
 port-nets: $(LAYOUT_DIR)/final.def

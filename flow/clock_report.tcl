@@ -115,6 +115,27 @@ dict for {name sinks} $leaves {
 }
 close $report
 
+# the spare flops: the leaf that clocks each, its latency and clock-pin slew
+set report [open $::env(LAYOUT_DIR)/clock_${stage}_${corner}_spares.rpt w]
+puts $report [format "%-32s %-40s %8s %8s" flop leaf latency_ns slew_ps]
+set spares 0
+foreach inst [$block getInsts] {
+  if {![regexp {\.spare_[0-9]+\.} [$inst getName]] || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/CLK]
+  set driver [driver_of $pin]
+  with_output_to_variable text [list report_arrival -digits 4 $pin]
+  if {$driver eq "" || ![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "spare flop [$inst getName] is not clocked from a leaf of clk"
+  }
+  puts $report [format "%-32s %-40s %8.3f %8.1f" [$inst getName] [get_full_name $driver] \
+    [expr {($early + $late) / 2.0}] [expr {1000.0 * [get_property $pin slew_max]}]]
+  incr spares
+}
+puts $report "spare flops: $spares on leaves of clk"
+close $report
+
 # the sign-off limit, less the flow's difference from it
 if {$corner eq "typ" && [string match {[89]_*} $stage] && $worst_slew > $clock_slew_limit_ps} {
   error [format "clock-pin slew %.1f ps at the typical corner is over %.1f ps" $worst_slew $clock_slew_limit_ps]

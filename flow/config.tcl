@@ -44,6 +44,42 @@ set guide_density 0.60
 # clock's delay cells and the first buffers of the reset tree, twice its own area.
 set clkrst_density 0.25
 
+# spare cells
+# The mix follows the synthesized cells of the units: after the flops, AOI22, inverters, buffers,
+# NAND2, OAI21, AO21, XNOR2, NOR2, AOI21, XOR2 and AND2 are the most used. A cluster stands in one
+# row, cells abutting, in this order. Each tie-low cell holds every input of the cells after it up
+# to the next tie, at most eight, the fanout limit of the library.
+set spare_cluster {
+  sdff_0 sg13g2_sdfrbpq_1
+  tie_0 sg13g2_tielo
+  nand2_0 sg13g2_nand2_1
+  nand2_1 sg13g2_nand2_1
+  nor2_0 sg13g2_nor2_1
+  nor2_1 sg13g2_nor2_1
+  tie_1 sg13g2_tielo
+  inv_0 sg13g2_inv_1
+  inv_1 sg13g2_inv_1
+  aoi22 sg13g2_a22oi_1
+  buf1 sg13g2_buf_1
+  buf2 sg13g2_buf_2
+  tie_2 sg13g2_tielo
+  aoi21 sg13g2_a21oi_1
+  oai21 sg13g2_o21ai_1
+  xor2 sg13g2_xor2_1
+  tie_3 sg13g2_tielo
+  ao21 sg13g2_a21o_1
+  xnor2 sg13g2_xnor2_1
+  and2 sg13g2_and2_1
+  diode sg13g2_antennanp
+  sdff_1 sg13g2_sdfrbpq_1
+}
+set spare_tie_fanout 8
+# clusters by unit: about 2% of a unit's logic cells, and at least four in each shared guide; the
+# voter's guide serves u_voter and u_mode
+set spare_clusters {u_cpu0 8 u_cpu1 8 u_cpu2 8 u_voter 5 u_mem 4 u_monitor 4 u_spi 4 u_clkrst 4}
+# the metal revision's tie pairs, placed abutting before global placement
+set revision_bits 4
+
 # power grid
 set ring_width 8
 set ring_spacing 3

@@ -37,6 +37,12 @@ detailed_placement
 set_max_fanout 8 [current_design]
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.35 -max_slew 0.12
 report_cts -out_file $::env(LAYOUT_DIR)/cts_tree.rpt
+
+# The tree builder and the timing repair gather the synchronizers of the input pins into leaves of
+# their own, whatever their distance: such a leaf spanned 840 to 1,120 um and gave its clock pins
+# 155 to 180 ps of slew at the typical corner. Leaves are cut to 300 um after the tree and after
+# each repair that may move sinks between leaves.
+split_wide_leaves $block 300
 place_clock_cells $block
 join_regions $block $fences
 detailed_placement
@@ -144,6 +150,7 @@ estimate_parasitics -placement
 center_bus_outputs $block 3
 
 # The first repair round moves some clock cells away from their loads again.
+split_wide_leaves $block 300
 place_clock_cells $block
 size_far_clock_buffers $block 40
 join_regions $block $fences

@@ -98,6 +98,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
   repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
   center_bus_outputs $block 2
+  split_wide_leaves $block 300
   size_far_clock_buffers $block 40
   join_regions $block $fences
   close_fences $fences

@@ -34,6 +34,7 @@ global_route -start_incremental
 repair_timing -setup -skip_cell_moves
 repair_timing -hold -hold_margin 0.1 -skip_cell_moves
 center_bus_outputs $block 3
+split_wide_leaves $block 300
 join_regions $block $fences
 close_fences $fences
 detailed_placement

@@ -79,6 +79,25 @@ set_false_path -from [get_ports {gpio[*] mem_ad[*]}]
 set_false_path -to [get_ports {mem_ad[*] mem_cs_n[*] mem_we_n mem_ale gpio[*]}]
 
 global_placement -timing_driven -density $place_density -skip_io
+
+# The placer can pull a synchronizer's first stage towards its pad, up to 1,100 um from the second
+# stage, which spends the settling time on wire and gives both stages' clock pins a leaf as wide.
+# Each first stage is moved beside its second stage before the cells are legalized.
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^(.*)\.stage1(\$.*)$} $name -> prefix suffix]} {
+    continue
+  }
+  set second [$block findInst $prefix.q$suffix]
+  if {$second eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  lassign [$second getLocation] x y
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth]}] $y
+  incr moved
+}
+puts "place: $moved synchronizer first stages beside their second"
 write_db $::env(LAYOUT_DIR)/5_1_global_place.odb
 write_def $::env(LAYOUT_DIR)/5_1_global_place.def
 

@@ -74,11 +74,18 @@ dict for {name unit} $owner {
 # The monitor and the SPI registers fill the gap rows beside the voter, towards the pads that they
 # serve, each as wide as its cells need at the guide density. The clock and reset logic sits at the
 # top of the memory port's guide, beside the bus registers that its phase counter times.
+# Their spare clusters take room at the guide density too.
+set cluster_area 0.0
+foreach {key type} $spare_cluster {
+  set master [[ord::get_db] findMaster $type]
+  set cluster_area [expr {$cluster_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set spare_area [dict map {unit count} $spare_clusters {expr {$count * $cluster_area}}]
 set gap_height [expr {$gap_top - $south_top}]
-set monitor_width [expr {[dict get $cell_area u_monitor] / ($guide_density * $gap_height)}]
-set spi_width [expr {[dict get $cell_area u_spi] / ($guide_density * $gap_height)}]
+set monitor_width [expr {([dict get $cell_area u_monitor] + [dict get $spare_area u_monitor]) / ($guide_density * $gap_height)}]
+set spi_width [expr {([dict get $cell_area u_spi] + [dict get $spare_area u_spi]) / ($guide_density * $gap_height)}]
 set clkrst_height [expr {8 * 3.78}]
-set clkrst_width [expr {[dict get $cell_area u_clkrst] / ($clkrst_density * $clkrst_height)}]
+set clkrst_width [expr {([dict get $cell_area u_clkrst] / $clkrst_density + [dict get $spare_area u_clkrst] / $guide_density) / $clkrst_height}]
 dict set guides u_monitor [list \
   [list [expr {$x_mid + 350}] $south_top [expr {$x_mid + 350 + $monitor_width}] $gap_top]]
 dict set guides u_spi [list \

@@ -64,5 +64,7 @@ foreach line [lrange $kept 0 19] {
   puts "scan_swap: kept $line"
 }
 
+source $::env(FLOW_DIR)/spares.tcl
+
 write_db $::env(LAYOUT_DIR)/2_scan_swap.odb
 write_def $::env(LAYOUT_DIR)/2_scan_swap.def

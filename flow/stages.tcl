@@ -223,6 +223,88 @@ proc into_region {block x y width height} {
   return $best
 }
 
+# A leaf wider than the reach is cut in two by its sinks' places, the far half on a copy of the leaf
+# beside the same parent, or on a buffer below it where the parent already drives eight cells.
+# Leaves that drive buffers of the tree or the SRAMs' own stay whole.
+proc split_wide_leaves {block reach_um} {
+  set reach [ord::microns_to_dbu $reach_um]
+  set split 0
+  for {set round 0} {$round < 4} {incr round} {
+    foreach leaf [$block getInsts] {
+      if {![string match clkbuf_leaf_* [$leaf getName]]} {
+        continue
+      }
+      set output [lindex [lmap term [$leaf getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+      set input [lindex [lmap term [$leaf getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+      set sinks {}
+      set registers 1
+      foreach term [[$output getNet] getITerms] {
+        if {[$term isInputSignal]} {
+          lassign [[$term getInst] getLocation] x y
+          lappend sinks [list $term $x $y]
+          if {![[[$term getInst] getMaster] isSequential] || [[$term getInst] isDoNotTouch]} {
+            set registers 0
+          }
+        }
+      }
+      if {!$registers} {
+        continue
+      }
+      set far_a ""
+      set far_b ""
+      set widest 0
+      foreach a $sinks {
+        foreach b $sinks {
+          set distance [expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}]
+          if {$distance > $widest} {
+            set widest $distance
+            set far_a $a
+            set far_b $b
+          }
+        }
+      }
+      if {$widest <= $reach} {
+        continue
+      }
+      set moved {}
+      foreach sink $sinks {
+        lassign $sink term x y
+        set to_a [expr {abs($x - [lindex $far_a 1]) + abs($y - [lindex $far_a 2])}]
+        set to_b [expr {abs($x - [lindex $far_b 1]) + abs($y - [lindex $far_b 2])}]
+        if {$to_b < $to_a} {
+          lappend moved $term
+        }
+      }
+      set name [$leaf getName]
+      for {set copy_index 0} {[$block findInst ${name}_split$copy_index] ne "NULL" || [$block findNet ${name}_split$copy_index] ne "NULL"} {incr copy_index} {}
+      set name ${name}_split$copy_index
+      lassign [[[lindex $moved 0] getInst] getLocation] x y
+      set parent [$input getNet]
+      set parent_loads [llength [lmap term [$parent getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]
+      if {$parent_loads < 8} {
+        set copy [odb::dbInst_create $block [$leaf getMaster] $name]
+        [$copy findITerm [[$input getMTerm] getName]] connect $parent
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        [$copy findITerm [[$output getMTerm] getName]] connect $net
+        foreach term $moved {
+          $term disconnect
+          $term connect $net
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+      } else {
+        set pins [lmap term $moved {get_pins [[$term getInst] getName]/[[$term getMTerm] getName]}]
+        insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins $pins -buffer_name $name -net_name $name \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      }
+      puts "clock leaves: [$leaf getName] spanned [ord::dbu_to_microns $widest] um, [llength $moved] of [llength $sinks] sinks moved"
+      incr split
+    }
+  }
+  puts "clock leaves: $split cut to $reach_um um"
+}
+
 # Where a row near its registers is full, a leaf buffer of the tree is legalized far from them, and
 # a small buffer then gives their clock pins a slow edge. Such a leaf drives its wire as
 # sg13g2_buf_8 instead.

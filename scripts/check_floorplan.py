@@ -25,7 +25,7 @@ def unescape(name):
 def read_settings(flow_dir):
     settings = {}
     text = open(os.path.join(flow_dir, "config.tcl")).read()
-    for match in re.finditer(r"^set (\w+) (.+?)$", text, re.M):
+    for match in re.finditer(r"^set (\w+) (\{[^{}]*\}|.+?)$", text, re.M):
         value = match.group(2).strip()
         if value.startswith("{") and value.endswith("}"):
             value = value[1:-1].split()
@@ -53,6 +53,21 @@ def read_lef_sizes(paths):
             if size:
                 sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)), kind.group(1) if kind else "")
     return sizes
+
+
+def read_lef_pins(paths):
+    pins = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
+            directions = {}
+            for pin in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1\s*$", match.group(2), re.M | re.S):
+                direction = re.search(r"DIRECTION (\w+)", pin.group(2))
+                use = re.search(r"USE (\w+)", pin.group(2))
+                if use is None or use.group(1) in ("SIGNAL", "CLOCK", "ANALOG"):
+                    directions[pin.group(1)] = direction.group(1) if direction else "INOUT"
+            pins[match.group(1)] = directions
+    return pins
 
 
 def read_def(path):
@@ -404,7 +419,190 @@ def main():
              if re.match(r"sg13g2_df", component["master"]) and not name.startswith("u_clkrst.u_reset_sync.")]
     if plain:
         misses.append("%d flops are not scan flops, such as %s" % (len(plain), plain[0]))
+    misses += check_spares(settings, design, boxes, member_of, pad_cells, stitched)
     report(misses)
+
+
+def within(box, boxes, tolerance=0.001):
+    return any(b[0] - tolerance <= box[0] and box[2] <= b[2] + tolerance and b[1] - tolerance <= box[1]
+               and box[3] <= b[3] + tolerance for b in boxes)
+
+
+def check_spares(settings, design, boxes, member_of, pad_cells, stitched):
+    misses = []
+    components = design["components"]
+    nets = design["nets"]
+    pins = read_lef_pins(lef_paths()[:1])
+    pins_of = {}
+    for (instance, pin), net in nets.items():
+        pins_of.setdefault(net, []).append((instance, pin))
+    keys = settings["spare_cluster"][0::2]
+    cell_of = dict(zip(keys, settings["spare_cluster"][1::2]))
+    cluster_count = {unit: int(count) for unit, count in zip(settings["spare_clusters"][0::2], settings["spare_clusters"][1::2])}
+
+    def unit_of(name):
+        match = re.match(r"(u_[a-z0-9]+)[./]", name)
+        return UNIT_REGIONS.get(match.group(1)) if match else None
+
+    # the net at the top of a buffer tree, and whether an odd number of inverters lies between
+    def tree_root(net):
+        inverted = False
+        for _ in range(50):
+            drivers = [instance for instance, pin in pins_of.get(net, [])
+                       if pin in ("X", "Y") and re.match(r"sg13g2_(buf_|clkbuf_|inv_|clkinv_|dlygate)",
+                                                         components.get(instance, {}).get("master", ""))]
+            if not drivers:
+                return net, inverted
+            inverted ^= "inv_" in components[drivers[0]]["master"]
+            net = nets.get((drivers[0], "A"))
+        return None, inverted
+
+    def tied(net):
+        return any(components.get(instance, {}).get("master", "").startswith("sg13g2_tie") for instance, _ in pins_of.get(net, []))
+
+    # clusters by name
+    clusters = {}
+    for name in components:
+        match = re.match(r"(u_[a-z0-9]+)[./]spare_(\d\d)[./](\S+)$", name)
+        if match and match.group(3) in cell_of:
+            clusters.setdefault((match.group(1), int(match.group(2))), {})[match.group(3)] = name
+        elif match:
+            misses.append("%s (%s) is named as a spare but is no cell of spare_cluster" % (name, components[name]["master"]))
+    spares = {name for cells in clusters.values() for name in cells.values()}
+    for unit in sorted({unit for unit, _ in clusters} - set(cluster_count)):
+        misses.append("%s holds spare cells but no clusters are set for it" % unit)
+
+    # counts by unit and cell type
+    by_type = {}
+    for master in cell_of.values():
+        by_type[master] = by_type.get(master, 0) + 1
+    for unit, count in cluster_count.items():
+        numbers = sorted(number for owner, number in clusters if owner == unit)
+        if numbers != list(range(count)):
+            misses.append("%s has the spare clusters %s, not 00 to %02d" % (unit, " ".join("%02d" % n for n in numbers) or "(none)", count - 1))
+        found = {}
+        for (owner, _), cells in clusters.items():
+            for name in cells.values():
+                if owner == unit:
+                    found[components[name]["master"]] = found.get(components[name]["master"], 0) + 1
+        for master in sorted(set(by_type) | set(found)):
+            if found.get(master, 0) != count * by_type.get(master, 0):
+                misses.append("%s has %d spare %s, not %d" % (unit, found.get(master, 0), master, count * by_type.get(master, 0)))
+    for (unit, number), cells in sorted(clusters.items()):
+        cluster = "%s.spare_%02d" % (unit, number)
+        for key in keys:
+            if key not in cells:
+                misses.append("%s has no %s" % (cluster, key))
+            elif components[cells[key]]["master"] != cell_of[key]:
+                misses.append("%s is a %s, not %s" % (cells[key], components[cells[key]]["master"], cell_of[key]))
+
+    # place: one row, abutting in order, fixed, inside the unit's fence or guide
+    fences = {name: region["boxes"] for name, region in design["regions"].items() if name in CORES}
+    outlines = {}
+    for (unit, number), cells in sorted(clusters.items()):
+        cluster = "%s.spare_%02d" % (unit, number)
+        region_name = UNIT_REGIONS.get(unit)
+        names = [cells[key] for key in keys if key in cells]
+        if not names or region_name is None:
+            continue
+        cell_boxes = [boxes[name] for name in names]
+        outlines[(unit, number)] = (min(b[0] for b in cell_boxes), min(b[1] for b in cell_boxes),
+                                    max(b[2] for b in cell_boxes), max(b[3] for b in cell_boxes))
+        loose = [name for name in names if components[name]["status"] != "FIXED"]
+        if loose:
+            misses.append("%s has %d cells that are not FIXED, such as %s" % (cluster, len(loose), loose[0]))
+        if len({components[name]["y"] for name in names}) > 1:
+            misses.append("%s stands in %d rows" % (cluster, len({components[name]["y"] for name in names})))
+        else:
+            y = components[names[0]]["y"]
+            if not any(abs(row[1] - y) < 0.001 and row[0] - 0.001 <= outlines[(unit, number)][0]
+                       and outlines[(unit, number)][2] <= row[0] + row[2] + 0.001 for row in design["rows"]):
+                misses.append("%s at y = %.2f um is not on a row" % (cluster, y))
+        ordered = sorted(names, key=lambda name: boxes[name][0])
+        if ordered != names:
+            misses.append("%s is not in the order of spare_cluster" % cluster)
+        for left, right in zip(ordered, ordered[1:]):
+            if abs(boxes[right][0] - boxes[left][2]) > 0.001:
+                misses.append("%s leaves %.2f um between %s and %s" % (cluster, boxes[right][0] - boxes[left][2], left, right))
+        region = design["regions"].get(region_name)
+        outside = [name for name in names if region is None or not within(boxes[name], region["boxes"])]
+        if outside:
+            misses.append("%s has %d cells outside %s, such as %s" % (cluster, len(outside), region_name, outside[0]))
+        strays = [name for name in names if member_of.get(name) != region_name]
+        if strays:
+            misses.append("%s has %d cells outside the group %s, such as %s" % (cluster, len(strays), region_name, strays[0]))
+        for core_name, fence in fences.items():
+            if core_name != region_name and any(overlaps(boxes[name], b) for name in names for b in fence):
+                misses.append("%s of %s lies in the fence of %s" % (cluster, region_name, core_name))
+
+    # ties and open outputs
+    fanout = int(settings["spare_tie_fanout"])
+    for (unit, number), cells in sorted(clusters.items()):
+        cluster = "%s.spare_%02d" % (unit, number)
+        tie_nets = {nets.get((cells[key], "L_LO")) for key in keys
+                    if key in cells and cell_of[key] == "sg13g2_tielo"} - {None}
+        for key in keys:
+            master = cell_of[key]
+            if key not in cells or master == "sg13g2_tielo" or master.startswith("sg13g2_sdf"):
+                continue
+            for pin, direction in sorted(pins.get(master, {}).items()):
+                net = nets.get((cells[key], pin))
+                if direction == "INPUT" and net not in tie_nets:
+                    misses.append("%s/%s is on %s, not on a tie of %s" % (cells[key], pin, net or "no net", cluster))
+                if direction == "OUTPUT" and net and len(pins_of[net]) > 1:
+                    misses.append("%s/%s drives %d pins on %s" % (cells[key], pin, len(pins_of[net]) - 1, net))
+        for net in sorted(tie_nets):
+            loads = [(instance, pin) for instance, pin in pins_of[net] if pin != "L_LO"]
+            if len(loads) > fanout:
+                misses.append("tie net %s holds %d pins, more than %d" % (net, len(loads), fanout))
+            foreign = [instance for instance, _ in loads if instance not in cells.values()]
+            if foreign:
+                misses.append("tie net %s reaches %s outside %s" % (net, foreign[0], cluster))
+
+    # flip-flops: chain, own hold loop, clock and reset
+    clock_net = nets.get((pad_cells.get("u_pad_clk", ""), "p2c"))
+    resets = {}
+    for name, component in components.items():
+        unit = unit_of(name)
+        if unit and name not in spares and re.match(r"sg13g2_s?df", component["master"]):
+            net = nets.get((name, "RESET_B"))
+            root = tree_root(net)
+            if net and not tied(root[0]):
+                resets.setdefault(unit, {})
+                resets[unit][root] = resets[unit].get(root, 0) + 1
+    for (unit, number), cells in sorted(clusters.items()):
+        region_name = UNIT_REGIONS.get(unit)
+        reset = max(resets[region_name], key=resets[region_name].get) if resets.get(region_name) else None
+        for key in keys:
+            if key not in cells or not cell_of[key].startswith("sg13g2_sdf"):
+                continue
+            name = cells[key]
+            if name not in stitched:
+                misses.append("spare flop %s is on no scan chain" % name)
+            if nets.get((name, "D")) is None or nets.get((name, "D")) != nets.get((name, "Q")):
+                misses.append("spare flop %s has D on %s, not on its own Q" % (name, nets.get((name, "D")) or "no net"))
+            if clock_net is None or tree_root(nets.get((name, "CLK"))) != (clock_net, False):
+                misses.append("spare flop %s has CLK on %s, not on the clock tree of clk" % (name, nets.get((name, "CLK"))))
+            root = tree_root(nets.get((name, "RESET_B")))
+            if reset is None or root != reset:
+                misses.append("spare flop %s has RESET_B on %s%s, not on the reset of %s (%s)"
+                              % (name, nets.get((name, "RESET_B")) or "no net", ", a tie" if tied(root[0]) else "",
+                                 region_name, reset[0] if reset else "none found"))
+
+    # report by unit
+    for unit, count in cluster_count.items():
+        region_name = UNIT_REGIONS.get(unit)
+        logic = [name for name in components if unit_of(name) == region_name and name not in spares
+                 and components[name]["status"] is not None and components[name]["master"] in pins
+                 and not re.match(r"sg13g2_(fill|decap|antenna)", components[name]["master"])]
+        registers = [boxes[name] for name in logic if re.match(r"sg13g2_s?df", components[name]["master"])]
+        placed = [outline for (owner, _), outline in outlines.items() if owner == unit]
+        spare_cells = sum(len(cells) for (owner, _), cells in clusters.items() if owner == unit)
+        farthest = max((min(box_distance(register, outline) for outline in placed) for register in registers), default=0.0) \
+            if placed else float("nan")
+        print("spares %-9s %2d clusters, %4d cells beside %5d logic cells (%.1f%%), registers within %.1f um of a cluster"
+              % (unit, len(placed), spare_cells, len(logic), 100.0 * spare_cells / max(len(logic), 1), farthest))
+    return misses
 
 
 def report(misses):

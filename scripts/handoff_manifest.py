@@ -22,6 +22,8 @@ VIEWS = [
     ("kunming_fast.spef", "SPEF", "fast_1p32V_m40C, capacitance x0.88"),
     ("kunming_func.sdc", "SDC", "mode func"),
     ("kunming_shift.sdc", "SDC", "mode shift"),
+    ("spare_cells.csv", "spare cells", "all"),
+    ("metal_revision.csv", "metal revision tie cells", "all"),
 ]
 
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Picture of the routed kunming: cells coloured by unit, regions, channel, SRAMs and pads."""
+"""Picture of the routed kunming: cells coloured by unit, regions, channel, SRAMs, pads, spare clusters and revision pairs."""
 import argparse
 import os
 import re
@@ -22,6 +22,10 @@ UNITS = [
     ("spi", "u_spi", 0x8c564b),
     ("clkrst", "u_clkrst", 0xe060b0),
     ("other", "other cells", 0xb4b4b4),
+]
+MARKS = [
+    ("spare", "spare cell clusters", 0x000000),
+    ("revision", "metal revision tie pairs", 0xe00000),
 ]
 CACHES = {"u_icache": "I-cache", "u_dcache": "D-cache"}
 MACROS = {"u_data": "data", "u_tag": "tag"}
@@ -90,9 +94,9 @@ def main():
     top = layout.create_cell("kunming")
     layers = {}
     for number, key in enumerate(["die", "pads"] + [unit for unit, _, _ in UNITS] +
-                                 ["sram", "fence", "guide", "channel", "label", "legend"]):
+                                 ["sram", "fence", "guide", "channel", "label", "legend"] + [mark for mark, _, _ in MARKS]):
         layers[key] = layout.layer(number + 1, 0)
-    for number, (unit, _, _) in enumerate(UNITS):
+    for number, (unit, _, _) in enumerate(UNITS + MARKS):
         layers["key_" + unit] = layout.layer(100 + number, 0)
 
     def box(values):
@@ -126,6 +130,22 @@ def main():
     channel = channel_box(fences)
     top.shapes(layers["channel"]).insert(box(channel))
 
+    # spare clusters and revision pairs, all pairs in one outline, drawn larger than they are so that they show
+    # at this scale; only FIXED cells count, because the tie repair names its ties after a load such as a spare flop
+    groups = {}
+    for name, component in design["components"].items():
+        spare = re.match(r"(u_[a-z0-9]+[./]spare_\d\d)[./]", name)
+        revision = re.match(r"u_spi[./]u_metal_revision[./]u_bit\d+_(lo|hi)$", name)
+        if (spare or revision) and component["status"] == "FIXED":
+            key = ("spare", spare.group(1)) if spare else ("revision", "")
+            groups.setdefault(key, []).append(bbox(component, sizes))
+    for (mark, _), outlines in groups.items():
+        grow = 3 if mark == "spare" else 12
+        top.shapes(layers[mark]).insert(db.DBox(min(o[0] for o in outlines) - grow, min(o[1] for o in outlines) - grow,
+                                                max(o[2] for o in outlines) + grow, max(o[3] for o in outlines) + grow))
+    clusters = sum(1 for mark, _ in groups if mark == "spare")
+    pairs = len(groups.get(("revision", ""), [])) // 2
+
     # labels
     labels = top.shapes(layers["label"])
     for name, outline in srams:
@@ -142,7 +162,7 @@ def main():
     legend = top.shapes(layers["legend"])
     x = die[0] + 40
     y = die[1] - 130
-    for unit, title, _ in UNITS:
+    for unit, title, _ in UNITS + MARKS:
         width = 80 + 36 * 0.62 * len(title) + 70
         if x + width > die[2]:
             x = die[0] + 40
@@ -186,6 +206,10 @@ def main():
     show("channel", 0, 0x101010, hollow, 1, 1)
     show("label", 0x000000, 0x000000, solid)
     show("legend", 0x000000, 0x000000, solid)
+    for mark, _, colour in MARKS:
+        style = (colour, colour, solid) if mark == "spare" else (0, colour, hollow, 2)
+        show(mark, *style)
+        show("key_" + mark, *style)
 
     view.max_hier()
     view.zoom_box(db.DBox(die[0] - 20, bottom, die[2] + 20, die[3] + 20))
@@ -193,7 +217,8 @@ def main():
     view.save_image(args.out, args.width, height)
     if args.small:
         view.save_image(args.small, args.small_width, int(height * args.small_width / args.width))
-    print("unit picture: %s (%d SRAMs, fences %s)" % (args.out, len(srams), ", ".join(sorted(fences))))
+    print("unit picture: %s (%d SRAMs, fences %s, %d spare clusters, %d revision pairs)"
+          % (args.out, len(srams), ", ".join(sorted(fences)), clusters, pairs))
 
 
 if __name__ == "__main__":

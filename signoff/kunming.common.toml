@@ -112,4 +112,4 @@ reason = "the clk side loads the snapshot during the turnaround byte, 533 ns bef
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
-reason = "the layout swaps flops for scan flops and stitches them into eight chains after synthesis, whose ends reach gpio[15:8] through the test muxes; they act only while scan_en or test_mode is high, and the scan flush tests them"
+reason = "the layout swaps flops for scan flops and stitches them into eight chains after synthesis, whose ends reach gpio[15:8] through the test muxes; they act only while scan_en or test_mode is high, and the scan flush tests them. The layout also places the spare-cell clusters: their gates' inputs are tied and their outputs open, and their flip-flops, on the chains, hold their own value while scan_en is low"
