@@ -1,21 +1,31 @@
-# engineering change 1 on the routed release: patched sources, their synthesis with gatesyn, the
-# functional patch and its layout stage on laypnr, and the checks of the patched chip
+# a functional change as a patch of the routed release, synthesized with gatesyn and placed by
+# laypnr, named by ECO_NAME (make eco-patch ECO_NAME=eco2)
 
-ECO_DIR := $(BUILD)/eco1
+ECO_NAME ?=
+ECO_PATCH_DIR ?= eco/$(ECO_NAME)
+ECO_CONFIG ?= signoff/kunming-$(ECO_NAME).toml
+ECO_DIR := $(BUILD)/eco/$(ECO_NAME)
 ECO_SRC := $(ECO_DIR)/src
 ECO_LAYOUT := $(ECO_DIR)/layout
-ECO_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
-ECO_RELEASE_SOURCES := $(shell find rtl tb model tests -type f | sort) design.json
+ECO_PATCHES := $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
+ECO_RELEASE_SOURCES = $(shell find rtl tb model tests -type f | sort) design.json
 ECO_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 ECO_ENV := FLOW_DIR=$(CURDIR)/flow LAYOUT_DIR=$(CURDIR)/$(ECO_LAYOUT) SDC=$(abspath $(LAYOUT_SDC)) \
   SHIFT_SDC=$(abspath $(LAYOUT_SHIFT_SDC)) TOOL_HOOKS=$(CURDIR)/tools/hooks PLATFORM_DIR=$(LAYOUT_PLATFORM) \
   SRAM_DIR=$(LAYOUT_SRAM)
 
-.PHONY: eco1-source eco1-synth eco1-cone eco1 eco1-gds eco1-checks eco1-signoff eco1-signoff-fast eco1-bus-plan eco1-picture
+# Stop an eco target without ECO_NAME, which would otherwise share build/eco between changes.
+ifneq ($(filter eco-%,$(MAKECMDGOALS)),)
+ifeq ($(strip $(ECO_NAME)),)
+$(error ECO_NAME names the change, its patches in eco/<name>/ and its results in $(BUILD)/eco/<name>)
+endif
+endif
 
-# the release's sources with the change's patches applied, and their design description
+.PHONY: eco-source eco-synth eco-cone eco-patch eco-gds eco-checks eco-signoff eco-signoff-fast eco-bus-plan eco-picture
+
+# patched sources
 $(ECO_DIR)/source.sha: FORCE
-	$(call stamp,$(ECO_PATCHES) $(ECO_RELEASE_SOURCES) scripts/eco_design.py tools/eco.mk,)
+	$(call stamp,$(ECO_PATCHES) $(ECO_RELEASE_SOURCES) scripts/eco_design.py tools/eco.mk,$(ECO_NAME))
 
 $(ECO_DIR)/design.json: $(ECO_DIR)/source.sha
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
@@ -25,9 +35,9 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/source.sha
 	done
 	python3 scripts/eco_design.py --design $(ECO_SRC)/design.json --root $(ECO_SRC) --out $@
 
-eco1-source: $(ECO_DIR)/design.json
+eco-source: $(ECO_DIR)/design.json
 
-# synthesis of the patched sources with the release's script and settings
+# synthesis with the release's script and settings
 $(ECO_DIR)/synth/inputs.sha: $(ECO_DIR)/design.json FORCE
 	$(call stamp,$(ECO_DIR)/design.json $(shell find $(ECO_SRC)/rtl -type f 2>/dev/null | sort) $(SYNTH_SDC) tools/synth.tcl,SQ_DEPTH=$(SQ_DEPTH))
 
@@ -38,7 +48,7 @@ $(ECO_DIR)/synth/kunming.v: $(ECO_DIR)/synth/inputs.sha
 	  > $(ECO_DIR)/synth/synth.log 2>&1 || { tail -40 $(ECO_DIR)/synth/synth.log; exit 1; }
 	grep -E "^(area|wns|tns)" $(ECO_DIR)/synth/synth.log
 
-eco1-synth: $(ECO_DIR)/synth/kunming.v
+eco-synth: $(ECO_DIR)/synth/kunming.v
 
 # registers whose next state changed, and their cones from the patched netlist
 $(ECO_DIR)/patch.tcl $(ECO_DIR)/cone.rst &: $(BUILD)/synth/kunming.v $(ECO_DIR)/synth/kunming.v scripts/eco_cones.py
@@ -47,11 +57,11 @@ $(ECO_DIR)/patch.tcl $(ECO_DIR)/cone.rst &: $(BUILD)/synth/kunming.v $(ECO_DIR)/
 	  --lef $(ECO_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
 	  --lef $(ECO_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
 	  --liberty $(ECO_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-	  --patch $(ECO_DIR)/patch.tcl --report $(ECO_DIR)/cone.rst
+	  --prefix $(ECO_NAME) --patch $(ECO_DIR)/patch.tcl --report $(ECO_DIR)/cone.rst
 
-eco1-cone: $(ECO_DIR)/patch.tcl
+eco-cone: $(ECO_DIR)/patch.tcl
 
-# the patch stage on the release's final database, at the layout's pinned thread count
+# patch stage on the release's final database, at the layout's pinned thread count
 $(ECO_LAYOUT)/9_final.md5: $(LAYOUT_DIR)/9_final.odb $(ECO_DIR)/patch.tcl FORCE_LAYOUT
 	$(call layout_stamp,$(LAYOUT_DIR)/9_final.odb $(ECO_DIR)/patch.tcl $(LAYOUT_ROUTE_COMMON) flow/patch.tcl flow/fill.tcl \
 	  tools/hooks/wiring_check.tcl tools/hooks/repair_scope.tcl flow/clock_report.tcl)
@@ -81,9 +91,9 @@ $(ECO_LAYOUT)/9_final.odb: $(ECO_LAYOUT)/9_final.md5
 
 $(ECO_LAYOUT)/final.def: $(ECO_LAYOUT)/9_final.odb
 
-eco1: $(ECO_LAYOUT)/9_final.odb
+eco-patch: $(ECO_LAYOUT)/9_final.odb
 
-# the GDS as the release's: the same seal ring, merge and fill
+# GDS as the release's: the same seal ring, merge and fill
 $(ECO_LAYOUT)/gds.md5: $(ECO_LAYOUT)/final.def $(LAYOUT_DIR)/sealring.gds FORCE_LAYOUT
 	$(call layout_stamp,$(ECO_LAYOUT)/final.def $(LAYOUT_DIR)/sealring.gds scripts/gds_merge.py scripts/gds_fill.py tools/eco.mk)
 
@@ -94,10 +104,10 @@ $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/gds.md5
 	  || { cat $(ECO_LAYOUT)/density.rpt; rm -f $@; exit 1; }
 	cat $(ECO_LAYOUT)/density.rpt
 
-eco1-gds: $(ECO_LAYOUT)/final.gds
+eco-gds: $(ECO_LAYOUT)/final.gds
 
-# the project's own checks on the patched chip, as on the release: its chains are the release's
-eco1-checks: $(ECO_LAYOUT)/final.gds
+# the project's own checks of the patched chip, whose chains are the release's
+eco-checks: $(ECO_LAYOUT)/final.gds
 	$(MAKE) scan-flush SCAN_NETLIST=$(ECO_LAYOUT)/final.v SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains.txt SIM_DIR=$(ECO_DIR)/scan
 	$(MAKE) xcheck XCHECK_NETLIST=$(ECO_LAYOUT)/final.v SIM_DIR=$(ECO_DIR)/scan
 	$(LAYOUT_PYTHON) scripts/check_floorplan.py --def $(ECO_LAYOUT)/final.def --flow flow --chains $(LAYOUT_DIR)/scan_chains.txt
@@ -107,18 +117,17 @@ eco1-checks: $(ECO_LAYOUT)/final.gds
 	@tail -1 $(ECO_DIR)/top_layer.txt
 	python3 scripts/port_nets.py --def $(ECO_LAYOUT)/final.def
 
-# sign-off of the patched chip, and its bus plan on the sign-off's extraction
-eco1-signoff: $(ECO_DIR)/synth/kunming.v $(ECO_LAYOUT)/final.gds
-	signoff run signoff/kunming-eco1.toml -j $(THREADS)
+# sign-off of the patched chip under the change's own configuration
+eco-signoff: $(ECO_DIR)/synth/kunming.v $(ECO_LAYOUT)/final.gds
+	signoff run $(ECO_CONFIG) -j $(THREADS)
 
-eco1-bus-plan:
+eco-signoff-fast: $(ECO_DIR)/design.json
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(ECO_DIR)/signoff-fast
+
+eco-bus-plan:
 	$(MAKE) bus-plan LAYOUT_DIR=$(ECO_LAYOUT) BUS_PLAN_DIR=$(ECO_DIR)/busplan
 
-# sign-off checks of the patched copy that need only the sources
-eco1-signoff-fast: $(ECO_DIR)/design.json
-	signoff run signoff/kunming-eco1.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/eco1-fast
-
 # picture of the patched chip with the stage's new, resized and removed cells
-eco1-picture: $(ECO_LAYOUT)/9_final.odb
+eco-picture: $(ECO_LAYOUT)/9_final.odb
 	$(REPORT_ENV) $(LAYOUT_PYTHON) scripts/eco_picture.py --def $(ECO_LAYOUT)/final.def --start $(LAYOUT_DIR)/final.def \
-	  --cells $(ECO_LAYOUT)/patch_cells.rpt --out doc/eco1_cells.png --zoom doc/eco1_cells_zoom.png
+	  --cells $(ECO_LAYOUT)/patch_cells.rpt --out doc/$(ECO_NAME)_cells.png --zoom doc/$(ECO_NAME)_cells_zoom.png

@@ -2,8 +2,7 @@
 
 BUILD ?= build
 LAYOUT_DIR ?= $(BUILD)/layout
-# the chip as it is now: release 1.1 with engineering change 1
-HANDOFF_LAYOUT_DIR ?= $(BUILD)/eco1/layout
+HANDOFF_LAYOUT_DIR ?= $(BUILD)/layout
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_RUN ?=
 HANDOFF_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -17,9 +16,6 @@ HANDOFF_ENV := FLOW_DIR=$(CURDIR)/flow LAYOUT_DIR=$(abspath $(HANDOFF_LAYOUT_DIR
 # The flow's own folder is brought up to date first. Any other folder, such as a kept copy of a run,
 # is taken as it stands, so that make never writes into it.
 ifeq ($(abspath $(HANDOFF_LAYOUT_DIR)),$(abspath $(BUILD)/layout))
-HANDOFF_LAYOUT := $(HANDOFF_LAYOUT_DIR)/9_final.odb $(HANDOFF_LAYOUT_DIR)/final.gds
-endif
-ifeq ($(abspath $(HANDOFF_LAYOUT_DIR)),$(abspath $(BUILD)/eco1/layout))
 HANDOFF_LAYOUT := $(HANDOFF_LAYOUT_DIR)/9_final.odb $(HANDOFF_LAYOUT_DIR)/final.gds
 endif
 
@@ -58,9 +54,15 @@ $(HANDOFF_DIR)/kunming_%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
+# the spare cells and the metal revision's tie pairs, read from the routed DEF
+$(HANDOFF_DIR)/spare_cells.csv $(HANDOFF_DIR)/metal_revision.csv &: $(HANDOFF_DIR)/layout.md5 scripts/spare_list.py \
+  scripts/metal_revision.py scripts/check_floorplan.py flow/config.tcl
+	$(HANDOFF_PYTHON) scripts/spare_list.py --def $(HANDOFF_LAYOUT_DIR)/final.def --flow flow \
+	  --spares $(HANDOFF_DIR)/spare_cells.csv --revision $(HANDOFF_DIR)/metal_revision.csv
+
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,kunming.gds kunming.lef kunming.v kunming_supplies.v \
   kunming_slow.lib kunming_typ.lib kunming_fast.lib kunming_slow.spef kunming_typ.spef kunming_fast.spef \
-  kunming_func.sdc kunming_shift.sdc)
+  kunming_func.sdc kunming_shift.sdc spare_cells.csv metal_revision.csv)
 
 $(HANDOFF_DIR)/manifest.csv: $(HANDOFF_VIEWS) scripts/handoff_manifest.py FORCE_HANDOFF
 	$(HANDOFF_PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --layout $(HANDOFF_LAYOUT_DIR) --run "$(HANDOFF_RUN)" --out $@

@@ -41,7 +41,7 @@ $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.md5
 	$(call layout_stage,floorplan)
 
 $(LAYOUT_DIR)/2_scan_swap.md5: $(LAYOUT_DIR)/1_floorplan.odb FORCE_LAYOUT
-	$(call layout_stamp,$< $(LAYOUT_COMMON) flow/scan_swap.tcl)
+	$(call layout_stamp,$< $(LAYOUT_COMMON) flow/scan_swap.tcl flow/spares.tcl)
 
 $(LAYOUT_DIR)/2_scan_swap.odb: $(LAYOUT_DIR)/2_scan_swap.md5
 	$(call layout_stage,scan_swap)
