@@ -4,11 +4,24 @@ read_db $::env(LAYOUT_DIR)/9_final.odb
 read_built_constraints $::env(SDC)
 read_spef $::env(SPEF)
 
-# A SPEF of another database leaves most drivers unannotated and the slacks flattering.
-with_output_to_variable text {report_parasitic_annotation}
+# A SPEF of another database leaves most drivers unannotated and the slacks flattering. Outputs
+# without a load, such as those of the spare cells, have no wire to annotate and are not counted.
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
   error "bus timing: no annotation figure for $::env(SPEF)"
 }
+set open 0
+foreach line [lrange [split $text "\n"] 1 end] {
+  set name [string trim $line]
+  if {[string first / $name] < 0} {
+    continue
+  }
+  set net [get_nets -quiet -of [get_pins $name]]
+  if {$net eq "" || [llength [get_pins -quiet -of $net -filter "direction == input"]] == 0} {
+    incr open
+  }
+}
+set unannotated [expr {$unannotated - $open}]
 set driven [llength [get_nets *]]
 if {$unannotated > 0.01 * $driven} {
   error "bus timing: $unannotated of $driven nets have no parasitics from $::env(SPEF)"
