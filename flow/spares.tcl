@@ -18,6 +18,28 @@ foreach row [$block getRows] {
   lappend segments [list [$box xMin] [$box yMin] [$box xMax] [$row getOrient]]
 }
 
+# The rows within 40 um of an SRAM hold its address drivers and output registers, and a cluster
+# there pushed a tag macro's data driver out, behind a 2.5 mm detour that broke the pin's slew
+# limit. Clusters keep that far from every macro.
+set macro_keepout [ord::microns_to_dbu 40.0]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $macro_keepout}] [expr {[$box yMin] - $macro_keepout}] \
+      [expr {[$box xMax] + $macro_keepout}] [expr {[$box yMax] + $macro_keepout}]]
+  }
+}
+proc near_macro {x0 y x1} {
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    if {$x0 < $right && $left < $x1 && $y < $top && $bottom < $y + $::row_height} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set occupied {}
 proc free_span {x0 y x1} {
   foreach taken $::occupied {
@@ -42,7 +64,9 @@ proc candidates {region width step} {
       set right [expr {min($sx1, [$box xMax] - $::edge_margin)}]
       set left [expr {$sx + (($left - $sx + $::site_width - 1) / $::site_width) * $::site_width}]
       for {set x $left} {$x + $width <= $right} {incr x $step} {
-        lappend found [list $x $y $orient]
+        if {![near_macro $x $y [expr {$x + $width}]]} {
+          lappend found [list $x $y $orient]
+        }
       }
     }
   }
