@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before any design work by reviewers who had only the requirements
 and the plan. They worked concrete cases through it and reported the faults they could
 show, each with its failing case (DR-01 to DR-21). A second review of the plan, by
-reading, found six more cases (R2-1 to R2-6). Every fix below is part of the
-specification and the interface chapter.
+reading, found six more cases (R2-1 to R2-6). The plan of release 2.0, for spare cells and
+a metal revision, was reviewed once before its design work for failures of ordinary
+operation, limits, mode changes and budgets (DR-22 to DR-26). Every fix below is part of the specification, the interface
+chapter or the layout flow.
 
 The last column names the testbench run (by its plusargs), the flow run or the model
 that covers each case. Each run ends in BENCH PASS only when every check in it held.
@@ -211,3 +213,50 @@ that covers each case. Each run ends in BENCH PASS only when every check in it h
      - serious
      - The toggles and the held address and data are reset by ``rst_n`` only.
      - ``test=spi``: frame ended soon after its last bit, checking exactly one access
+   * - DR-22
+     - A one-gate fix in a core's decode, made by release 1.2's patch stage, places three
+       new AND2 cells, so the change is no longer metal-only (3 cells added). Nothing
+       keeps a core's new gate in that core's own clusters.
+     - serious
+     - A metal-only change maps its patch onto the clusters' cell types and binds each
+       gate to an unused spare of its own unit. Its frozen check allows no cell added,
+       removed, resized or moved.
+     - Not covered by release 2.0: the metal-only change that follows it covers this case
+       with its frozen check, using the spare list of the hand-off.
+   * - DR-23
+     - A new sticky status bit needs a spare flop. Moving its clock pin from a tie to a
+       ``clk`` leaf adds an unbalanced sink to the frozen clock tree, and a plain flop off
+       the chains breaks full scan.
+     - serious
+     - Spare flops are scan flops with reset, stitched into their region's chain and
+       clocked from a ``clk`` leaf when the tree is built. A change rewires their D, Q and
+       reset only.
+     - ``make scan-flush`` through all eight chains with the spare flops on them; clock
+       report of the spare flops' sinks; ``make check-floorplan``
+   * - DR-24
+     - The revision's unused tie partner has no load, so synthesis deletes it, and the
+       layout's tie-fanout repair replaces every tie cell that is not kept. Each bit ends
+       as a lone tie at the read multiplexer and cannot be stepped in metal. The same
+       repair splits each cluster's tie into one cell per input.
+     - serious
+     - The revision's eight tie cells and the clusters' ties are kept, and placed and fixed
+       before global placement, the revision's as abutting pairs.
+     - Layout check of the revision pairs (``scripts/metal_revision.py``), seen failing on
+       a netlist with a folded constant; ``make revision-gatesim`` on the routed netlist
+       with one bit's net moved to its partner, reading the stepped ID
+   * - DR-25
+     - A cluster of 14 cells, with 2% of the small units (``u_mode``, ``u_monitor``,
+       ``u_spi``, ``u_clkrst``) being 4 to 16 cells, cannot take a change that needs three
+       XOR2 or five flops there.
+     - minor
+     - Clusters of about 20 cells with a mix from the units' own cell counts, and at least
+       four clusters in each shared guide.
+     - Spare count by unit and type in the specification, section Floorplan
+   * - DR-26
+     - No spare antenna diode: a rerouted net that breaks the antenna rule gets a new diode
+       from the stock repair, which is a new cell.
+     - minor
+     - One antenna diode in each cluster. An antenna fault of a metal-only change is mended
+       by a layer change or by that diode.
+     - Not covered by release 2.0: the antenna check of the metal-only change that follows
+       it covers this case.

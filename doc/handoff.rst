@@ -25,6 +25,8 @@ File                         View                              Corner or mode
 ``kunming_fast.spef``        parasitics                        fast_1p32V_m40C
 ``kunming_func.sdc``         constraints                       func
 ``kunming_shift.sdc``        constraints                       shift
+``spare_cells.csv``          spare cells and their places      all
+``metal_revision.csv``       tie cells of the metal revision   all
 ``manifest.csv``             list of the views                 --
 ============================ ================================= ==================================
 
@@ -32,8 +34,7 @@ Building
 --------
 
 ``make handoff`` builds every view and the manifest. The layout folder is given by
-``HANDOFF_LAYOUT_DIR``, by default ``build/eco1/layout``, the chip with engineering change 1
-(release 1.2). ``build/layout`` gives release 1.1's chip. The output folder is given by
+``HANDOFF_LAYOUT_DIR``, by default ``build/layout``. The output folder is given by
 ``HANDOFF_DIR`` (default ``build/handoff``). ``HANDOFF_RUN`` names the run in the manifest, for example the title of
 its run record.
 
@@ -135,6 +136,34 @@ Constraints
 the two timing modes. They choose the input edge of the bidirectional pins by the corner
 that the session names (``SIGNOFF_ROLE``, or ``CORNER`` as the layout flow sets it) and take
 the slow corner's edge when neither is set.
+
+Spare cells and metal revision
+------------------------------
+
+``spare_cells.csv`` lists every spare cell of the routed DEF (``final.def`` of the layout
+folder), one row a cell, by unit, cluster and place in the row. Release 2.0 has 990 spare
+cells in 45 clusters. ``metal_revision.csv`` lists the eight tie cells of the metal
+revision, two for each bit of the revision in ID (SPI address 0x00). The cell that carries
+the bit's net sets the bit: the tie-low cell reads 0 and the tie-high cell 1. At release 2.0
+every bit is on its tie-low cell, so the chip reads revision 0.
+
+================== ======================================================================
+Column             Content
+================== ======================================================================
+instance           instance name, as in the netlist
+cell               library cell
+unit               unit whose fence or guide holds the cluster (``spare_cells.csv``)
+cluster            cluster, ``<unit>.spare_<NN>`` (``spare_cells.csv``)
+bit                revision bit, 0 to 3 (``metal_revision.csv``)
+output net         net on the cell's output (``metal_revision.csv``)
+carries the bit    ``yes`` on the cell that drives ``bit_net[<bit>]`` (``metal_revision.csv``)
+x (µm), y (µm)     lower left corner of the cell, the DEF origin
+orientation        DEF orientation (N, FS and so on)
+================== ======================================================================
+
+Both files are written by ``scripts/spare_list.py``, which fails and writes neither when
+the DEF cannot be read, holds no spare cell, or has a bit whose net is not on exactly one
+cell of its pair.
 
 Pad list
 --------

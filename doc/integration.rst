@@ -118,19 +118,24 @@ interface", sections "SPI port" and "Registers"). A write frame takes 40 ``spi_s
 cycles and a read frame 48, with the 8 turnaround clocks between the command byte and the
 data.
 
-Register change in ECO 1
-~~~~~~~~~~~~~~~~~~~~~~~~
+ID and the disagreement counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-ECO 1 lets software clear the per-core disagreement counters DISAGREE0 to DISAGREE2. A
-write frame of any data to DISAGREEn sets the counter of core n to 0 and leaves every
-other register as it was, so a core's disagreement rate can be measured over an interval
-of the program's choosing, and a saturated counter (65,535) can be restarted without a
-reset. A disagreement of that core counted in the cycle in which the write takes effect
-is counted after the clear, and the counter then reads 1. Reads, reset values and every
-other register are as in release 1.1, where writes to the three counters are ignored and
-only ``rst_n`` clears them. The ID register reads 0x4B4D0100 in both, so software cannot
-tell by ID whether the clear is present. The interface chapter, sections "Registers" and
-"Ordering", gives the rule.
+ID reads 0x4B4D0200 at release 2.0. Bits 31 to 4 hold the design identifier 0x4B4D020 and
+bits 3 to 0 the metal revision, which is 0 at release 2.0 and is stepped by a later change
+made in the metal layers alone. Software should compare bits 31 to 4 to identify the design
+and read bits 3 to 0 for the revision.
+
+Software clears a core's disagreement counter by a write frame of any data to DISAGREEn. The
+other registers keep their values, so a core's disagreement rate can be measured over an
+interval of the program's choosing, and a saturated counter (65,535) can be restarted
+without a reset. A disagreement of that core counted in the cycle in which the write takes
+effect is counted after the clear, and the counter then reads 1. The interface chapter,
+sections "Registers" and "Ordering", gives the rules.
+
+Earlier releases read ID 0x4B4D0100. Release 1.2 clears the counters as above, while release
+1.1 ignores writes to them and clears them only by ``rst_n``. Software cannot tell these two
+apart by ID.
 
 Test mode and scan
 ------------------
@@ -146,31 +151,53 @@ stay idle.
 ========= ================== ============= =============
 Chain     Flops of           Scan in       Length
 ========= ================== ============= =============
-0         ``u_cpu0``         ``gpio[0]``   827
-1         ``u_cpu0``         ``gpio[1]``   826
-2         ``u_cpu1``         ``gpio[2]``   827
-3         ``u_cpu1``         ``gpio[3]``   826
-4         ``u_cpu2``         ``gpio[4]``   827
-5         ``u_cpu2``         ``gpio[5]``   826
-6         the rest           ``gpio[6]``   1,268
-7         the rest           ``gpio[7]``   1,267
+0         ``u_cpu0``         ``gpio[0]``   835
+1         ``u_cpu0``         ``gpio[1]``   834
+2         ``u_cpu1``         ``gpio[2]``   835
+3         ``u_cpu1``         ``gpio[3]``   834
+4         ``u_cpu2``         ``gpio[4]``   835
+5         ``u_cpu2``         ``gpio[5]``   834
+6         the rest           ``gpio[6]``   1,289
+7         the rest           ``gpio[7]``   1,288
 ========= ================== ============= =============
 
-The chains hold 7,494 flops. A full load takes 1,268 shift cycles, 50.7 µs at 25 MHz.
-The order of the flops in each chain is written by the layout flow with the routed
-database. The chains are tested by a flush simulation through all eight, and no test
-patterns are handed over.
+The chains hold 7,584 flops, 90 of them spare flip-flops, which hold their own value in
+functional use. A full load takes 1,289 shift cycles, 51.6 µs at 25 MHz. The order of the
+flops in each chain is written by the layout flow with the routed database. The chains are
+tested by a flush simulation through all eight, and no test patterns are handed over.
+
+Spare cells
+-----------
+
+The chip carries spare cells for a later change made in the metal layers alone. They stand
+in clusters of 21 cells, each inside the fence or guide of the unit that it serves, with
+their inputs on tie cells and their logic outputs open (specification, section Floorplan).
+Such a change uses the spares in place, rewires only the metal layers and steps the metal
+revision in ID. Two lists are handed over for it beside the views of the chapter "Hand-off
+views":
+
+======================== ===============================================================
+File                     Contents
+======================== ===============================================================
+``spare_cells.csv``      every spare cell with its cell type, unit and place
+``metal_revision.csv``   the tie cells of the metal revision, two for each bit
+======================== ===============================================================
 
 Known misses
 ------------
 
-Release 1.2, the chip with engineering change 1, is not signed off: its sign-off run gave
-SIGNOFF OPEN for the patched chip and for release 1.1 beneath it (run record "Release 1.2
-sign-off"). The patched chip has the two items of release 1.1 below open, and misses one target
-of the change itself: the patch stage rerouted 908 nets against its target of 490, because the
-router rips up and reroutes wired nets beside the patch's own (run record "Engineering change
-1"). That target bears on how far the patch disturbed the frozen layout, not on the chip's
-function or timing, which pass.
+Release 2.0 has not been made yet. The working tree's layout of its sources (run
+"spares-routed") gave SIGNOFF OPEN with only the two items of release 1.1 below open (run record
+"Release 2.0 layout and sign-off"); the release run on a clean checkout is still to come.
+
+Release 1.2, which is release 1.1 with the DISAGREE clear made as a patch of its routed chip,
+is not signed off. Its sign-off run gave SIGNOFF OPEN for the patched chip and for release 1.1
+beneath it (run record "Release 1.2 sign-off"). The patched chip has the two items of release
+1.1 below open, and misses one target of the change itself: the patch stage rerouted 908 nets
+against its target of 400 set before the stage ran (a recount of the patch's own nets gives
+405, and the configuration was raised to 490 after the run), because the router rips up and
+reroutes wired nets beside the patch's own (run record "Engineering change 1"). That target bears on how far the patch
+disturbed the frozen layout, not on the chip's function or timing, which pass.
 
 Release 1.1 is not signed off: its sign-off run gave SIGNOFF OPEN, with every target met and two
 items open, both faults of the sign-off check (run record "Release 1.1 sign-off"):

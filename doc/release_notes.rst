@@ -1,6 +1,71 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 is a new base, laid out again on release 1.1's outline, floorplan, pins and
+guides, so that the next change can be made in the metal layers alone. It has not been made
+yet: its figures will come from one ``make signoff`` and one ``make handoff`` on a clean
+checkout. The figures below are those of the working tree's layout of the same sources (run
+"spares-routed", run record "Release 2.0 layout and sign-off").
+
+Changes since release 1.2:
+
+* The DISAGREE clear of release 1.2 is part of the sources: the RTL, the testbench run
+  ``+test=disagree_clear`` and the reference model's counters. It behaves as in release
+  1.2. The patches of ``eco/eco1/`` and the configuration ``kunming-eco1`` leave the main
+  branch, and releases 1.1 and 1.2 are rebuilt by ``make signoff`` in a clean checkout of
+  commit 0fed90b (tag ``v1.2``).
+* ID reads 0x4B4D0200. Bits 3 to 0 are the metal revision, 0 at this release, held by four
+  pairs of tie cells in ``u_spi`` that a metal-only change rewires to step it.
+* Spare cells stand in clusters of 22 (two scan flip-flops with reset, four tie-low cells,
+  13 logic gates of the units' most used types, two buffers and an antenna diode), placed and
+  fixed before global placement inside the fence or guide of their unit: eight in each core,
+  five in the voter's guide, which serves ``u_mode`` as well, and four in each of the other
+  shared units' guides, 45 clusters and 990 cells in all. The spare flip-flops are on the scan
+  chains and on leaves of the ``clk`` tree. Spare cells are reported apart from the logic
+  cells.
+* The layout places each synchronizer's first stage beside its second, and cuts a leaf of the
+  clock tree that spans more than 300 µm in two, after a first run gave the input
+  synchronizers' leaf 172 ps of clock-pin slew at the typical corner (run record "Release 2.0
+  sign-off").
+* The memory port's assertion that the release and drive registers of ``mem_ad`` agree is
+  held only once ``rst_n`` is known, because both sides are unknown before the first reset.
+* ``make signoff`` runs the DISAGREE run to saturation (``+disagree_count=65535``), which
+  release 1.2 ran once by hand.
+* The patch stage and the register-cone compare stay as make targets for a later
+  functional change, named by ``ECO_NAME``, and ``make signoff`` and ``make ci`` no longer
+  call them.
+
+The sign-off command gave SIGNOFF OPEN with 28 checks passing on the working tree's layout,
+DRC and LVS included. Open items:
+
+================================= ======================= ==========================================
+Item                              Figure                  Status
+================================= ======================= ==========================================
+shapes above Metal5               43 port pins            fault of the command, ``make top-layer``
+capacitance at the inout pads     10.39 pF on 10 pF       fault of the command, ``make port-nets``
+================================= ======================= ==========================================
+
+Figures of the working tree's run, against release 1.2:
+
+================================= ======================= ==========================================
+Figure                            Release 1.2             Release 2.0, working tree
+================================= ======================= ==========================================
+logic cells                       34,652                  34,756
+spare cells                       none                    990 in 45 clusters
+setup, func, slow                 +0.256 ns               +0.142 ns
+hold, every mode and corner       +0.067 ns               +0.042 ns
+clock-pin slew at typical         99.5 ps                 105.8 ps
+static IR drop                    0.22%                   0.21%
+power on the workload             81.4 mW                 82.8 mW
+================================= ======================= ==========================================
+
+Hand-off views of release 2.0 add the list of spare cells (``spare_cells.csv``) and the tie
+cells of the metal revision (``metal_revision.csv``). The working tree's ``make handoff`` built
+14 views in 36 s.
+
 Release 1.2
 -----------
 
@@ -29,8 +94,13 @@ Item                              Figure                  Status
 ================================= ======================= ==========================================
 shapes above Metal5               43 port pins            fault of the command, ``make top-layer``
 capacitance at the inout pads     10.39 pF on 10 pF       fault of the command, ``make port-nets``
-nets rerouted by the patch stage  908, target 490         missed, patched chip only, four attempts
+nets rerouted by the patch stage  908, target 400         missed, patched chip only, four attempts
 ================================= ======================= ==========================================
+
+The target of rerouted nets was set at 400 before the patch stage ran and raised to 490 in the
+configuration afterwards, from a recount of the patch's own nets (405, and 490 with a margin).
+The target stays 400 and the recount stands beside it; the sign-off lines of the run record
+show the configuration's 490.
 
 The router rips up and reroutes about 560 wired nets beside the patch's own to make way for
 them (run record "Engineering change 1"). Timing, clock slew, DRC and LVS of the patched chip

@@ -50,7 +50,7 @@ Units
      - 1,900
    * - ``spi_regs``
      - ``u_spi``
-     - SPI slave, register file, crossing into ``clk``
+     - SPI slave, register file, crossing into ``clk``, metal revision
      - 800
    * - ``clock_reset``
      - ``u_clkrst``
@@ -310,10 +310,9 @@ accepted for WDOG cycles.
 Beside the window count the monitor keeps a 16-bit disagreement counter for each core,
 read as DISAGREE0 to DISAGREE2, which saturates at 65,535. A counter takes a disagreement
 one cycle after ``u_mode`` reports it on ``disagree_event``, from a registered copy of the
-event and its cores (``disagree_seen``). Since ECO 1 a write to DISAGREEn clears the
-counter of core n through ``disagree_clear[n]``, and a disagreement of that core taken in
-the same cycle is counted after the clear, so the counter reads 1. The other counters are
-not touched. In release 1.1 the counters are read only and cleared by ``rst_n`` alone.
+event and its cores (``disagree_seen``). A write to DISAGREEn clears the counter of core n
+through ``disagree_clear[n]``, and a disagreement of that core taken in the same cycle is
+counted after the clear, so the counter reads 1. The other counters are not touched.
 
 SPI port
 --------
@@ -332,6 +331,16 @@ access.
 The disagreement counters are held in ``u_monitor``. ``u_spi`` decodes a write to
 DISAGREEn into ``disagree_clear[n]``, which is high for one cycle, the cycle in which any
 other register write from the port would take effect. The clear adds no register.
+
+The metal revision in bits 3 to 0 of ID (interface chapter, section Registers) comes from
+``u_spi.u_metal_revision``. Each bit b has a tie-low cell ``u_bit<b>_lo`` and a tie-high
+cell ``u_bit<b>_hi``. The bit's net, ``bit_net[b]``, is on ``u_bit<b>_lo`` at release 2.0
+and reaches the read multiplexer as an ordinary net, while the output of ``u_bit<b>_hi``
+(``open_net[b]``) has no load. A metal-only change moves ``bit_net[b]`` to ``u_bit<b>_hi``.
+Synthesis must keep all eight cells and must not fold the tie values into the read logic,
+because a folded constant would read the same whatever the wiring. The layout places each
+pair abutting in one row inside the SPI registers' guide and fixes it before global
+placement, and no tie-fanout repair may split or replace the cells.
 
 Memory port and bus
 -------------------
@@ -416,6 +425,12 @@ out of reset while the chains shift, and the tester resets the chip through ``rs
 and the synchronizer as in use. Every other flop is a scan flop. Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, and their
 test enable is ``scan_en``.
 
+The spare flip-flops of the clusters (section Floorplan) are scan flops with asynchronous
+reset, stitched into the chains of their region: a core's spares into its core's two
+chains, the others into the two chains of the rest. Each is clocked from a leaf of the
+``clk`` tree, reset by its unit's reset and holds its own value in functional mode, so a
+later change that uses one rewires only its D, Q and reset and adds no sink to the tree.
+
 In the application ``scan_en`` and ``test_mode`` are held low. Raising ``scan_en`` while
 ``test_mode`` is low is not a mode of operation. Every scan flop then takes its scan
 input and every clock gate passes every edge, so the state shifts along the chains. The
@@ -454,6 +469,9 @@ first synthesis the depth is set within its range to come nearest to 33,500. The
 average of 18.5 µm² a cell is an estimate. For scale, the scan flop
 ``sg13g2_sdfrbp_1`` is 68.9 µm².
 
+Spare cells are reported apart from the logic cells and are left out of the comparison
+with the estimate.
+
 Macro area, from the LEF outlines:
 
 ==================================== ================== =========== ===== =========
@@ -473,8 +491,9 @@ Core and die
 At 50% utilization the core is √((0.62 + 0.781) mm² / 0.5) = 1.674 mm square by the
 estimate. The south edge must also hold two south regions of at least 800 µm with the
 70 µm slot between them, 1,670 µm, so the area sets the core. The floorplan takes the
-synthesized netlist's own area (0.656 mm² of cells at release 1.1), which gives a core of
-1,696.8 × 1,697.2 µm. Each side adds 180 µm of I/O cell, 70 µm of bond pad, 70 µm of seal
+synthesized netlist's own area (0.656 mm² of cells at release 1.1 and 0.658 mm² at
+release 2.0), which gives a core of 1,696.8 × 1,697.2 µm in both. The spare clusters
+(0.013 mm²) are placed after the core is sized. Each side adds 180 µm of I/O cell, 70 µm of bond pad, 70 µm of seal
 ring and 24 µm for the core ring, so the die is 1.697 + 2 × 0.344 = 2.385 mm, and 2,390 µm
 square on the placement grid. The ring has 18 pads a side, 18 × 80 µm plus two 180 µm
 corners, 1,800 µm, which fits within the 2,110 µm between the bond pad rows.
@@ -541,21 +560,23 @@ area at the floorplan, at a density of 0.60, and placed by their connections:
 
 The gap was widened from 120 µm to 160 µm to give the monitor and SPI guides a shape of
 about 1.5 to 1 and 2 to 1. The south regions lost the 40 µm at their top, which held
-neither SRAMs nor, at release 1.0, more than a few cells. Figures from the floorplan of
-the run "Shared units in guides" (cell area of each unit's cells and the gates that drive
-only it, the fences with their SRAMs):
+neither SRAMs nor, at release 1.0, more than a few cells. The guides of the monitor, the
+SPI registers and the clock and reset logic also take their spare clusters (section Spare
+cells) at the guide density of 0.60. Figures from the floorplan of release 2.0 (cell area
+of each unit's cells and the gates that drive only it, without the spare cells, the fences
+with their SRAMs):
 
 ============== =============== =============== ========= ====================================
 Region         Area (µm²)      Cell area (µm²) Density   Outline
 ============== =============== =============== ========= ====================================
-``u_cpu0``     768,983         407,540         0.53      fence, south-west
-``u_cpu1``     768,983         407,473         0.53      fence, south-east
-``u_cpu2``     846,635         407,388         0.48      fence, north
-``u_voter``    176,220         101,280         0.57      700 × 163 µm and 250 × 250 µm
-``u_mem``      115,461         60,184          0.52      250 × 401 µm and 70 × 219 µm
-``u_monitor``  39,166          23,155          0.59      241 × 163 µm
-``u_spi``      49,152          29,067          0.59      302 × 163 µm
-``u_clkrst``   1,408           350             0.25      47 × 30 µm
+``u_cpu0``     768,983         407,531         0.53      fence, south-west
+``u_cpu1``     768,983         408,032         0.53      fence, south-east
+``u_cpu2``     846,635         407,778         0.48      fence, north
+``u_voter``    176,220         101,499         0.58      700 × 163 µm and 250 × 250 µm
+``u_mem``      115,461         60,213          0.52      250 × 401 µm and 70 × 219 µm
+``u_monitor``  42,130          23,694          0.56      259 × 163 µm
+``u_spi``      51,415          29,179          0.57      316 × 163 µm
+``u_clkrst``   3,382           350             0.10      112 × 30 µm
 ============== =============== =============== ========= ====================================
 
 The voter's guide holds ``u_voter`` and ``u_mode``. The floorplan check holds every unit
@@ -571,8 +592,139 @@ pipeline registers may sit.
 .. image:: layout_units.png
    :width: 600
 
-The picture shows the routed chip of release 1.1 with its cells coloured by unit, the three
-fences, the guides of the shared units, the central channel and the twelve SRAMs.
+The picture shows the routed chip of release 2.0 with its cells coloured by unit, the three
+fences, the guides of the shared units, the central channel, the twelve SRAMs, the spare
+clusters (black bars) and the metal revision's tie pairs (red outline).
+
+Spare cells
+~~~~~~~~~~~
+
+Each unit carries clusters of spare cells for changes of the metal layers alone. A
+cluster is one row segment of 22 cells, 78.72 µm long, placed FIXED before global
+placement inside the fence of its core or the guide of its unit, and its cells join that
+unit's group. The voter's guide serves ``u_voter`` and ``u_mode``, so its clusters are
+named ``u_voter``. The clusters of a unit hold about 2% of its logic cells, and each shared
+guide holds at least four. Cells are named ``<unit>.spare_<NN>.<key>`` (for
+example ``u_cpu1.spare_03.nand2_0``) and stand in the row in the order of ``spare_cluster``
+in ``flow/config.tcl``:
+
+========= ==================== ================================================
+Key       Cell                 Connection
+========= ==================== ================================================
+sdff_0    ``sg13g2_sdfrbpq_1`` D on its own Q, scan chain, clock, unit reset
+tie_0     ``sg13g2_tielo``     the eight inputs of the two NAND and two NOR gates
+nand2_0/1 ``sg13g2_nand2_1``   inputs on tie_0, output open
+nor2_0/1  ``sg13g2_nor2_1``    inputs on tie_0, output open
+tie_1     ``sg13g2_tielo``     the eight inputs of the gates up to tie_2
+inv_0/1   ``sg13g2_inv_1``     input on tie_1, output open
+aoi22     ``sg13g2_a22oi_1``   inputs on tie_1, output open
+buf1      ``sg13g2_buf_1``     input on tie_1, output open
+buf2      ``sg13g2_buf_2``     input on tie_1, output open
+tie_2     ``sg13g2_tielo``     the eight inputs of the gates up to tie_3
+aoi21     ``sg13g2_a21oi_1``   inputs on tie_2, output open
+oai21     ``sg13g2_o21ai_1``   inputs on tie_2, output open
+xor2      ``sg13g2_xor2_1``    inputs on tie_2, output open
+tie_3     ``sg13g2_tielo``     the eight inputs of the cells after it
+ao21      ``sg13g2_a21o_1``    inputs on tie_3, output open
+xnor2     ``sg13g2_xnor2_1``   inputs on tie_3, output open
+and2      ``sg13g2_and2_1``    inputs on tie_3, output open
+diode     ``sg13g2_antennanp`` pin A on tie_3
+sdff_1    ``sg13g2_sdfrbpq_1`` as sdff_0
+========= ==================== ================================================
+
+A tie holds at most eight inputs (``spare_tie_fanout``), the fanout limit of the library,
+and the ties are never split by tie-fanout repair. The clusters of a unit are spread evenly
+over the rows of its fence or guide (k-means over the places where a whole cluster fits), and
+every cluster stands at least 40 µm from every SRAM, because the rows beside an SRAM hold its
+address drivers and output registers. The nets of the ties carry the tie cell's name with the
+suffix ``_net``. A flip-flop holds its value in
+functional mode. Its CLK is on the clock tree of ``clk``, its RESET_B on the reset net
+that most registers of its unit use, and its SCD is stitched into the scan chains of its
+region (a core's two chains, or the two chains of the rest).
+
+The floorplan check (``make check-floorplan``) holds the clusters on the placed DEF, and
+on the routed DEF as well:
+
+* Each unit has the clusters of ``spare_clusters``, numbered from 00, and each cluster
+  holds every cell of ``spare_cluster`` once with its own cell type, so the count of each
+  type in a unit is that type's count in a cluster times the unit's clusters.
+* The cells of a cluster are FIXED, on one row, abutting in the order above, and wholly
+  inside the fence or guide of their unit and in its group. No cell of a cluster lies in
+  the fence of another core.
+* Every input of a spare gate and the diode's pin is on a tie net of its own cluster. A
+  tie net holds no more pins than ``spare_tie_fanout`` and none outside the cluster, and
+  every gate output has no load.
+* Both flip-flops are in ``scan_chains.txt``, with D on their own Q. Their CLK must trace
+  back through buffers to the ``clk`` pad, and their RESET_B to the net that most of the
+  unit's reset registers reach through their buffers. Registers whose RESET_B is tied high
+  do not count.
+
+For each unit it also prints the spare cells, the logic cells beside them and the largest
+distance from any register of the unit to the nearest cluster. Figures from the routed DEF
+of the run "spares-routed" (run record "Release 2.0 layout and sign-off"):
+
+============= ======== =========== =========== ======= ======================
+Unit          Clusters Spare cells Logic cells Share   Register to cluster
+============= ======== =========== =========== ======= ======================
+``u_cpu0``    8        176         8,533       2.1%    371 µm
+``u_cpu1``    8        176         8,530       2.1%    376 µm
+``u_cpu2``    8        176         8,679       2.0%    282 µm
+``u_voter``   5        110         4,800       2.3%    144 µm
+``u_mem``     4        88          3,288       2.7%    266 µm
+``u_monitor`` 4        88          1,512       5.8%    86 µm
+``u_spi``     4        88          1,510       5.8%    98 µm
+``u_clkrst``  4        88          13          --      4 µm
+total         45       990         36,865
+============= ======== =========== =========== ======= ======================
+
+The logic cells of ``u_voter`` include those of ``u_mode``. By cell type:
+
+==================== ====== ====== ====== ====== ===== ======= ===== ======== =====
+Cell                 cpu0   cpu1   cpu2   voter  mem   monitor spi   clkrst   total
+==================== ====== ====== ====== ====== ===== ======= ===== ======== =====
+``sg13g2_sdfrbpq_1`` 16     16     16     10     8     8       8     8        90
+``sg13g2_tielo``     32     32     32     20     16    16      16    16       180
+``sg13g2_nand2_1``   16     16     16     10     8     8       8     8        90
+``sg13g2_nor2_1``    16     16     16     10     8     8       8     8        90
+``sg13g2_inv_1``     16     16     16     10     8     8       8     8        90
+``sg13g2_a22oi_1``   8      8      8      5      4     4       4     4        45
+``sg13g2_buf_1``     8      8      8      5      4     4       4     4        45
+``sg13g2_buf_2``     8      8      8      5      4     4       4     4        45
+``sg13g2_a21oi_1``   8      8      8      5      4     4       4     4        45
+``sg13g2_o21ai_1``   8      8      8      5      4     4       4     4        45
+``sg13g2_xor2_1``    8      8      8      5      4     4       4     4        45
+``sg13g2_a21o_1``    8      8      8      5      4     4       4     4        45
+``sg13g2_xnor2_1``   8      8      8      5      4     4       4     4        45
+``sg13g2_and2_1``    8      8      8      5      4     4       4     4        45
+``sg13g2_antennanp`` 8      8      8      5      4     4       4     4        45
+total                176    176    176    110    88    88      88    88       990
+==================== ====== ====== ====== ====== ===== ======= ===== ======== =====
+
+A metal-only change keeps every cell where it stands, fill included. Its patch is mapped
+onto the cell types of the clusters, and each new gate is bound to an unused spare of its
+type in its own unit, a core's gate only to that core's spares. Only the changed nets are
+routed, and an antenna fault of such a net is mended by a change of layer or by the
+cluster's diode. A spare flip-flop is rewired at D, Q and RESET_B only, since its clock
+pin is already a sink of the tree and its scan pins are on a chain. Such a change cannot
+add more gates of a type than the unit's unused spares of that type, cannot add a clock
+gate, a delay cell, a cell of higher drive than ``sg13g2_buf_2`` or a register outside the
+clusters, and cannot move logic between units. A change that needs any of these is made as
+a new base.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+The four bits of the metal revision (bits 3 to 0 of ID) each have a tie-low and a tie-high
+cell, ``u_spi.u_metal_revision.u_bit<b>_lo`` and ``u_bit<b>_hi``, placed FIXED and
+abutting in one row inside the ``u_spi`` guide before global placement. The bit's net
+``u_spi.u_metal_revision.bit_net[b]`` ends on one of them and the other's output is open,
+so a change of Metal1 or Metal2 alone can move the net to the other cell and step the bit.
+``scripts/metal_revision.py`` checks on the routed DEF, and on its netlist when given, that
+every bit's net is on exactly one cell of its pair and on no other driver, that the pair
+abuts in the guide, that the partner's output has no load and that the net reaches a logic
+input. It fails on a DEF or netlist that it cannot read or parse. The four pairs stand in
+adjacent rows at x = 682.08 µm, and release 2.0 reads revision 0. The unit picture marks
+the clusters in black and the revision pairs with a red outline.
 
 Bus routes
 ~~~~~~~~~~

@@ -46,6 +46,10 @@ eco1-held-near-pins         patch stage  n/a        n/a        n/a     none     
 rebuild-1.2                 patch stage  +0.46      0.00       +0.07   none     0     working tree, DEFs repeated
 release-1.2-first           sign-off     +0.26      0.00       +0.07   none     0     bus plan rounding, stopped
 release-1.2                 sign-off     +0.26      0.00       +0.07   none     0     die 2,390 µm, change 1
+spares-first-route          routed       +0.41      0.00       +0.01   none     0     clock slew 172 ps, stopped
+spares-sync-placement       clock tree   n/a        n/a        n/a     n/a      n/a   leaf of 940 µm, stopped
+spares-leaf-cut             routed       +0.53      0.00       +0.03   none     0     SRAM pin slew, sign-off
+spares-routed               routed       +0.50      0.00       +0.04   none     0     990 spare cells
 =========================== ============ ========== ========== ======= ======== ===== ===========================
 
 WNS and TNS are between registers; the first sign-off row's hold is the scan-shift miss in the
@@ -62,4 +66,6 @@ routed database (record eco1); eco1-first-nets is the kept one, with the sign-of
 figures from a run without DRC and LVS, and the held runs were stopped or not kept. The rows
 rebuild-1.2 (the working tree's ``make eco1`` of the same sources, 23 min 51 s, whose final
 DEFs the release runs repeated byte for byte; flow figures), release-1.2-first and release-1.2
-are in the record release-1.2; their figures are the patched chip's.
+are in the record release-1.2; their figures are the patched chip's. The rows spares-* are the
+working tree's layouts of release 2.0 (record release-2.0), with the flow's figures; their hold
+is the fast corner's.
