@@ -137,7 +137,7 @@ repeats it on the RTL in the simulator with ``+disagree_count=65535``. That send
 retire injections into ``u_cpu2``, requires the counter to stop at 65,535 and to stay
 there after one more disagreement, then clears it and counts 256 again. The run takes
 21.3 million ``clk`` cycles (177 ms of simulated time, against a watchdog of
-``+limit_us=400000``) and about 12.5 minutes. It is part of ``make signoff`` and passes
+``+limit_us=400000``) and 10 to 12.5 minutes. It is part of ``make signoff`` and passes
 when the simulator exits with 0 and the log ends with ``BENCH PASS``.
 
 Metal revision

@@ -50,6 +50,7 @@ spares-first-route          routed       +0.41      0.00       +0.01   none     
 spares-sync-placement       clock tree   n/a        n/a        n/a     n/a      n/a   leaf of 940 µm, stopped
 spares-leaf-cut             routed       +0.53      0.00       +0.03   none     0     SRAM pin slew, sign-off
 spares-routed               routed       +0.50      0.00       +0.04   none     0     990 spare cells
+spares-routed-signoff       sign-off     +0.14      0.00       +0.04   none     0     die 2,390 µm, 990 spares
 =========================== ============ ========== ========== ======= ======== ===== ===========================
 
 WNS and TNS are between registers; the first sign-off row's hold is the scan-shift miss in the
@@ -67,5 +68,6 @@ figures from a run without DRC and LVS, and the held runs were stopped or not ke
 rebuild-1.2 (the working tree's ``make eco1`` of the same sources, 23 min 51 s, whose final
 DEFs the release runs repeated byte for byte; flow figures), release-1.2-first and release-1.2
 are in the record release-1.2; their figures are the patched chip's. The rows spares-* are the
-working tree's layouts of release 2.0 (record release-2.0), with the flow's figures; their hold
-is the fast corner's.
+working tree's layouts of release 2.0 (record release-2.0), with the flow's figures, and
+spares-routed-signoff is the sign-off command's run on the last of them; their hold is the fast
+corner's.
