@@ -19,18 +19,13 @@ if {$open_pins > 0} {
   error "$open_pins supply pins unconnected"
 }
 
-# A netlist reader refuses a net that bears a cell's name, as the spare clusters' ties and the cut
-# clock leaves do, so such nets take a suffix.
+# a netlist reader refuses a net that bears a cell's name
 set block [ord::get_db_block]
-set renamed 0
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-    incr renamed
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    error "net [$net getName] bears the name of a cell"
   }
 }
-puts "finish: $renamed nets renamed apart from cells"
 
 # The database and DEF are written ahead of any extraction, which would drop the router's patches.
 write_db $::env(LAYOUT_DIR)/9_final.odb

@@ -245,7 +245,8 @@ foreach {unit count} $spare_clusters {
       lappend insts $inst
       incr created
       if {[string match tie_* $key]} {
-        set tie [odb::dbNet_create $block $prefix.$key]
+        # a net may not bear its cell's name, which netlist readers refuse
+        set tie [odb::dbNet_create $block $prefix.${key}_net]
         [$inst findITerm L_LO] connect $tie
         lappend ties $tie
         set tied 0

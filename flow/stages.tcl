@@ -276,7 +276,7 @@ proc split_wide_leaves {block reach_um} {
         }
       }
       set name [$leaf getName]
-      for {set copy_index 0} {[$block findInst ${name}_split$copy_index] ne "NULL" || [$block findNet ${name}_split$copy_index] ne "NULL"} {incr copy_index} {}
+      for {set copy_index 0} {[$block findInst ${name}_split$copy_index] ne "NULL" || [$block findNet ${name}_split${copy_index}_net] ne "NULL"} {incr copy_index} {}
       set name ${name}_split$copy_index
       lassign [[[lindex $moved 0] getInst] getLocation] x y
       set parent [$input getNet]
@@ -284,7 +284,7 @@ proc split_wide_leaves {block reach_um} {
       if {$parent_loads < 8} {
         set copy [odb::dbInst_create $block [$leaf getMaster] $name]
         [$copy findITerm [[$input getMTerm] getName]] connect $parent
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_net]
         $net setSigType CLOCK
         [$copy findITerm [[$output getMTerm] getName]] connect $net
         foreach term $moved {
@@ -295,7 +295,7 @@ proc split_wide_leaves {block reach_um} {
         $copy setPlacementStatus PLACED
       } else {
         set pins [lmap term $moved {get_pins [[$term getInst] getName]/[[$term getMTerm] getName]}]
-        insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins $pins -buffer_name $name -net_name $name \
+        insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins $pins -buffer_name $name -net_name ${name}_net \
           -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
       }
       puts "clock leaves: [$leaf getName] spanned [ord::dbu_to_microns $widest] um, [llength $moved] of [llength $sinks] sinks moved"
