@@ -16,13 +16,11 @@ SIM_MODELS := $(KIT_CELLS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(KIT_CELLS)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
 	$(KIT_CELLS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-# zero-delay cells, every register and SRAM word starting at X, two threads
-POPPY_NETLIST := poppy sim --seed 1 --threads 2 --build-threads 2 -nospecify -DFUNCTIONAL \
-	--timescale 1ns/1ps $(addprefix -v ,$(SIM_MODELS)) tests/scan/bondpad_70x70.v
-
-# the RTL instantiates pad, tie and clock cells, so the bench also reads the kit's models
+# Zero-delay cells, every register and SRAM word starting at X, two threads. The RTL instantiates
+# pad, tie and clock cells, so the bench reads the kit's models too.
 POPPY_RTL := poppy sim --seed 1 --threads 2 --build-threads 2 -nospecify -DFUNCTIONAL \
 	--timescale 1ns/1ps $(addprefix -v ,$(SIM_MODELS))
+POPPY_NETLIST := $(POPPY_RTL) tests/scan/bondpad_70x70.v
 BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 
 .PHONY: scan-flush xcheck revision-gatesim saturation
