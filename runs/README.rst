@@ -47,10 +47,17 @@ rebuild-1.2                 patch stage  +0.46      0.00       +0.07   none     
 release-1.2-first           sign-off     +0.26      0.00       +0.07   none     0     bus plan rounding, stopped
 release-1.2                 sign-off     +0.26      0.00       +0.07   none     0     die 2,390 µm, change 1
 spares-first-route          routed       +0.41      0.00       +0.01   none     0     clock slew 172 ps, stopped
+spares-reset-on-ties        placement    n/a        n/a        n/a     n/a      n/a   spare resets on ties, stopped
 spares-sync-placement       clock tree   n/a        n/a        n/a     n/a      n/a   leaf of 940 µm, stopped
+spares-cluster-diameter     clock tree   n/a        n/a        n/a     n/a      n/a   leaf of 840 µm, stopped
+spares-leaf-cut-sram        clock tree   n/a        n/a        n/a     n/a      n/a   ODB-0370, failed
+spares-leaf-cut-tree-only   clock tree   n/a        n/a        n/a     n/a      n/a   leaf rebuilt, stopped
 spares-leaf-cut             routed       +0.53      0.00       +0.03   none     0     SRAM pin slew, sign-off
+spares-leaf-cut-signoff-1   sign-off     n/a        n/a        n/a     none     n/a   netlist names, failed
+spares-leaf-cut-signoff-2   sign-off     n/a        n/a        n/a     none     n/a   SRAM pin slew 0.815 ns
 spares-routed               routed       +0.50      0.00       +0.04   none     0     990 spare cells
 spares-routed-signoff       sign-off     +0.14      0.00       +0.04   none     0     die 2,390 µm, 990 spares
+spares-net-names            clock tree   n/a        n/a        n/a     n/a      n/a   equal to spares-routed
 =========================== ============ ========== ========== ======= ======== ===== ===========================
 
 WNS and TNS are between registers; the first sign-off row's hold is the scan-shift miss in the

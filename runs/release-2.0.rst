@@ -20,6 +20,8 @@ towards its pad. The floorplan check then found the 48 core spare flops' RESET_B
 nets: the spares took the RESET_B net that most of their unit's flops use, and in the cores
 that is the tie of the flops without reset.
 
+``spares-reset-on-ties`` placed the new mix before that was known, and its placed DEF
+failed the floorplan check on the same 48 flops; it was stopped at the tree stage.
 ``spares-sync-placement`` took the tie-driven nets out of that choice, took the mix from the
 synthesized cells' own counts (22 cells, with AOI22, AO21 and XNOR2 in place of OR2 and MUX2),
 and moved every synchronizer's first stage beside its second after global placement. The tree
@@ -29,13 +31,16 @@ registers 600 µm away (940 µm, 164 ps at the tree stage), and a cap on the clu
 were stopped at the tree stage.
 
 ``spares-leaf-cut`` cuts every leaf whose registers span more than 300 µm in two, after the
-tree and after each repair that may move sinks between leaves, since the first version, which
-cut only after the tree, found the same wide leaf rebuilt by the timing repair. It routed with
+tree and after each repair that may move sinks between leaves. Two earlier versions failed:
+``spares-leaf-cut-sram`` also cut leaves that drive the SRAMs' own clock buffers and stopped on
+ODB-0370 when it tried to move a pin of those fixed cells, so leaves that drive anything but
+registers stay whole; ``spares-leaf-cut-tree-only`` cut only after the tree, and the timing
+repair rebuilt the same wide leaf (944 µm, 165 ps at the tree stage). It routed with
 the flow's setup at +0.227 ns (slow), hold at +0.033 ns (slow) and +0.029 ns (fast), and a
-clock-pin slew of 103.5 ps (typical). A sign-off run without DRC and LVS on it first stopped
-in its netlist reader, which refused the 194 nets that bore a cell's name (the clusters' ties,
-named after their cells, and the cut leaves' nets), so the final stage now gives such nets a
-suffix. The second attempt passed every check but one item of ``electrical``: the slew at
+clock-pin slew of 103.5 ps (typical). A sign-off run without DRC and LVS on it (``spares-leaf-cut-signoff-1``) failed in its
+netlist reader, which refused the 194 nets that bore a cell's name (the clusters' ties, named
+after their cells, and the cut leaves' nets), so the final stage gave such nets a suffix. The
+second attempt (``spares-leaf-cut-signoff-2``, stopped before gatesim and mutants) passed every check but one item of ``electrical``: the slew at
 ``u_cpu0.u_icache.u_tag.u_macro/A_DIN[8]`` was 0.815 ns at the slow corner against the macro's
 0.595 ns. The net's driver, an AND2 beside the tag pair, reached the pin through a chain of
 repair buffers that wandered 2.5 mm through the central channel. Cluster ``u_cpu0.spare_04``
@@ -48,6 +53,12 @@ then stand up to 376 µm from their nearest cluster (225 to 243 µm before), and
 slew report came out clean. Its layout took 29 min from the tree stage to the GDS, and its
 flow figures were setup +0.142 ns (slow), hold +0.042 ns (fast) and a clock-pin slew of
 105.8 ps (typical).
+
+The sources' own sign-off checks (lock, design, bench, coverage, mutants) failed twice on the
+way. First every bench run failed: a passing run now ended in ``$finish`` followed by the
+failing branch, which Verilator runs to the end of the time step, so the failing branch became
+an ``else``. Then the bench did not build, because a comment that began with the word
+"Verilator" was read as a pragma. Both were fixed in the testbench before it landed.
 
 Sign-off of the working tree
 ----------------------------
@@ -137,6 +148,13 @@ path, and the sum with the spares (35,746) stays far under the ceiling of 67,000
 
 What was not run
 ----------------
+
+After the sign-off run, the spare clusters' tie nets and the cut leaves' nets were given their
+``_net`` suffix where they are made, and the final stage now fails on a net that bears a cell's
+name instead of renaming it. The names that reach the final DEF are the same. A rerun from
+the floorplan to the tree stage (``spares-net-names``) gave DEFs equal to those of
+``spares-routed`` at placement and after the tree, byte for byte once the old names are given
+the suffix; the stages after the tree have not been run again with these sources.
 
 Release 2.0 itself, one ``make signoff`` on a clean checkout followed by ``make handoff``, has
 not been run, so no DEF of a release run has been compared with this layout, and the figures
