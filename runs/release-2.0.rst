@@ -154,7 +154,10 @@ After the sign-off run, the spare clusters' tie nets and the cut leaves' nets we
 name instead of renaming it. The names that reach the final DEF are the same. A rerun from
 the floorplan to the tree stage (``spares-net-names``) gave DEFs equal to those of
 ``spares-routed`` at placement and after the tree, byte for byte once the old names are given
-the suffix; the stages after the tree have not been run again with these sources.
+the suffix; the stages after the tree have not been run again with these sources. The final
+stage's check was seen failing on the ECO database of ``spares-routed``, made before the
+change (``net u_cpu0.spare_00.tie_0 bears the name of a cell``), and passing on its final
+database.
 
 Release 2.0 itself, one ``make signoff`` on a clean checkout followed by ``make handoff``, has
 not been run, so no DEF of a release run has been compared with this layout, and the figures
