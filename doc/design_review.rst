@@ -232,7 +232,8 @@ that covers each case. Each run ends in BENCH PASS only when every check in it h
        clocked from a ``clk`` leaf when the tree is built. A change rewires their D, Q and
        reset only.
      - ``make scan-flush`` through all eight chains with the spare flops on them; clock
-       report of the spare flops' sinks; ``make check-floorplan``
+       report of the spare flops' sinks; ``make check-floorplan``; all three passed in the
+       release run "release-2.0"
    * - DR-24
      - The revision's unused tie partner has no load, so synthesis deletes it, and the
        layout's tie-fanout repair replaces every tie cell that is not kept. Each bit ends
@@ -243,7 +244,8 @@ that covers each case. Each run ends in BENCH PASS only when every check in it h
        before global placement, the revision's as abutting pairs.
      - Layout check of the revision pairs (``scripts/metal_revision.py``), seen failing on
        a netlist with a folded constant; ``make revision-gatesim`` on the routed netlist
-       with one bit's net moved to its partner, reading the stepped ID
+       with one bit's net moved to its partner, reading the stepped ID; both passed in the
+       release run "release-2.0"
    * - DR-25
      - A cluster of 14 cells, with 2% of the small units (``u_mode``, ``u_monitor``,
        ``u_spi``, ``u_clkrst``) being 4 to 16 cells, cannot take a change that needs three
@@ -251,7 +253,8 @@ that covers each case. Each run ends in BENCH PASS only when every check in it h
      - minor
      - Clusters of about 20 cells with a mix from the units' own cell counts, and at least
        four clusters in each shared guide.
-     - Spare count by unit and type in the specification, section Floorplan
+     - Spare count by unit and type in the specification, section Floorplan, held by
+       ``make check-floorplan`` (passed in the release run "release-2.0")
    * - DR-26
      - No spare antenna diode: a rerouted net that breaks the antenna rule gets a new diode
        from the stock repair, which is a new cell.

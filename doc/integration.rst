@@ -186,9 +186,10 @@ File                     Contents
 Known misses
 ------------
 
-Release 2.0 has not been made yet. The working tree's layout of its sources (run
-"spares-routed") gave SIGNOFF OPEN with only the two items of release 1.1 below open (run record
-"Release 2.0 layout and sign-off"); the release run on a clean checkout is still to come.
+Release 2.0 (commit e1098e1, tag ``v2.0``) is not signed off. Its release run, one ``make
+signoff`` on a clean checkout, gave SIGNOFF OPEN with only the two items of release 1.1 below
+open (run record "Release 2.0 layout and sign-off"), and its hand-off views come from the same
+checkout.
 
 Release 1.2, which is release 1.1 with the DISAGREE clear made as a patch of its routed chip,
 is not signed off. Its sign-off run gave SIGNOFF OPEN for the patched chip and for release 1.1

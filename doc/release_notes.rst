@@ -5,10 +5,10 @@ Release 2.0
 -----------
 
 Release 2.0 is a new base, laid out again on release 1.1's outline, floorplan, pins and
-guides, so that the next change can be made in the metal layers alone. It has not been made
-yet: its figures will come from one ``make signoff`` and one ``make handoff`` on a clean
-checkout. The figures below are those of the working tree's layout of the same sources (run
-"spares-routed", run record "Release 2.0 layout and sign-off").
+guides, so that the next change can be made in the metal layers alone. It is commit e1098e1,
+tagged ``v2.0``. Its figures come from one ``make signoff`` and one ``make handoff`` on a clean
+checkout of that commit (run "release-2.0", run record "Release 2.0 layout and sign-off"), whose
+layout is byte for byte that of the working tree's run "spares-routed".
 
 Changes since release 1.2:
 
@@ -29,7 +29,7 @@ Changes since release 1.2:
 * The layout places each synchronizer's first stage beside its second, and cuts a leaf of the
   clock tree that spans more than 300 µm in two, after a first run gave the input
   synchronizers' leaf 172 ps of clock-pin slew at the typical corner (run record "Release 2.0
-  sign-off").
+  layout and sign-off").
 * The memory port's assertion that the release and drive registers of ``mem_ad`` agree is
   held only once ``rst_n`` is known, because both sides are unknown before the first reset.
 * ``make signoff`` runs the DISAGREE run to saturation (``+disagree_count=65535``), which
@@ -38,8 +38,8 @@ Changes since release 1.2:
   functional change, named by ``ECO_NAME``, and ``make signoff`` and ``make ci`` no longer
   call them.
 
-The sign-off command gave SIGNOFF OPEN with 28 checks passing on the working tree's layout,
-DRC and LVS included. Open items:
+The sign-off command gave SIGNOFF OPEN with 29 checks passing in the release run, DRC and LVS
+included. Open items:
 
 ================================= ======================= ==========================================
 Item                              Figure                  Status
@@ -48,10 +48,10 @@ shapes above Metal5               43 port pins            fault of the command, 
 capacitance at the inout pads     10.39 pF on 10 pF       fault of the command, ``make port-nets``
 ================================= ======================= ==========================================
 
-Figures of the working tree's run, against release 1.2:
+Figures of the release run, against release 1.2:
 
 ================================= ======================= ==========================================
-Figure                            Release 1.2             Release 2.0, working tree
+Figure                            Release 1.2             Release 2.0
 ================================= ======================= ==========================================
 logic cells                       34,652                  34,756
 spare cells                       none                    990 in 45 clusters
@@ -63,8 +63,9 @@ power on the workload             81.4 mW                 82.8 mW
 ================================= ======================= ==========================================
 
 Hand-off views of release 2.0 add the list of spare cells (``spare_cells.csv``) and the tie
-cells of the metal revision (``metal_revision.csv``). The working tree's ``make handoff`` built
-14 views in 36 s.
+cells of the metal revision (``metal_revision.csv``). The release run's ``make handoff`` built
+14 views in 30 s, with 990 spare cells and 8 revision cells listed, on a manifest that names
+commit e1098e1 without a change.
 
 Release 1.2
 -----------

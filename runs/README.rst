@@ -58,6 +58,8 @@ spares-leaf-cut-signoff-2   sign-off     n/a        n/a        n/a     none     
 spares-routed               routed       +0.50      0.00       +0.04   none     0     990 spare cells
 spares-routed-signoff       sign-off     +0.14      0.00       +0.04   none     0     die 2,390 µm, 990 spares
 spares-net-names            clock tree   n/a        n/a        n/a     n/a      n/a   equal to spares-routed
+spares-head                 routed       +0.50      0.00       +0.04   none     0     final DEF equal, e1098e1
+release-2.0                 sign-off     +0.14      0.00       +0.04   none     0     die 2,390 µm, tag v2.0
 =========================== ============ ========== ========== ======= ======== ===== ===========================
 
 WNS and TNS are between registers; the first sign-off row's hold is the scan-shift miss in the
@@ -77,4 +79,6 @@ DEFs the release runs repeated byte for byte; flow figures), release-1.2-first a
 are in the record release-1.2; their figures are the patched chip's. The rows spares-* are the
 working tree's layouts of release 2.0 (record release-2.0), with the flow's figures, and
 spares-routed-signoff is the sign-off command's run on the last of them; their hold is the fast
-corner's.
+corner's. The row spares-head is the working tree's rerun from the scan swap with the flow of
+commit e1098e1, and release-2.0 the release run on a clean checkout of that commit (record
+release-2.0), whose layout equals spares-routed's byte for byte.
