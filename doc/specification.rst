@@ -654,8 +654,9 @@ on the routed DEF as well:
 * Every input of a spare gate and the diode's pin is on a tie net of its own cluster. A
   tie net holds no more pins than ``spare_tie_fanout`` and none outside the cluster, and
   every gate output has no load.
-* Both flip-flops are in ``scan_chains.txt``, with D on their own Q. Their CLK must trace
-  back through buffers to the ``clk`` pad, and their RESET_B to the net that most of the
+* Both flip-flops are in ``scan_chains.txt``, with D on their own Q, and their SCE, like
+  that of every scan flop, traces back through buffers and an even number of inverters to
+  the ``scan_en`` pad. Their CLK must trace back through buffers to the ``clk`` pad, and their RESET_B to the net that most of the
   unit's reset registers reach through their buffers. Registers whose RESET_B is tied high
   do not count.
 

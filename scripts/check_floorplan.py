@@ -414,6 +414,16 @@ def main():
                   if component["master"].startswith("sg13g2_sdf") and name not in stitched]
     if unstitched:
         misses.append("%d scan flops in no chain, such as %s" % (len(unstitched), unstitched[0]))
+    # every scan flop, spares included, shifts on scan_en: its SCE reaches the pad's net through
+    # buffers and an even number of inverters
+    scan_enable = nets.get((pad_cells.get("u_pad_scan_en", ""), "p2c"))
+    if scan_enable is None:
+        misses.append("no net from the scan_en pad")
+    off_enable = [name for name, component in components.items()
+                  if component["master"].startswith("sg13g2_sdf") and source(nets.get((name, "SCE"))) != scan_enable]
+    if off_enable:
+        misses.append("%d scan flops with SCE not on scan_en, such as %s on %s"
+                      % (len(off_enable), off_enable[0], nets.get((off_enable[0], "SCE")) or "no net"))
     # full scan: every flop but the reset synchronizer's two is a scan flop
     plain = [name for name, component in components.items()
              if re.match(r"sg13g2_df", component["master"]) and not name.startswith("u_clkrst.u_reset_sync.")]
