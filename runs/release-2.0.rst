@@ -54,6 +54,16 @@ slew report came out clean. Its layout took 29 min from the tree stage to the GD
 flow figures were setup +0.142 ns (slow), hold +0.042 ns (fast) and a clock-pin slew of
 105.8 ps (typical).
 
+After the sign-off run of the working tree (below), the spare clusters' tie nets and the cut
+leaves' nets were given their ``_net`` suffix where they are made (commit 61c7322), and the final
+stage now fails on a net that bears a cell's name instead of renaming it. The names that reach
+the final DEF are the same. A rerun from the floorplan to the tree stage (``spares-net-names``)
+gave DEFs equal to those of ``spares-routed`` at placement and after the tree, byte for byte
+once the old names are given the suffix. The final stage's check was seen failing on the ECO
+database of ``spares-routed``, made before the change (``net u_cpu0.spare_00.tie_0 bears the
+name of a cell``), and passing on its final database. The stages after the tree were first run
+with this change in ``spares-head`` and in the release run (below).
+
 The sources' own sign-off checks (lock, design, bench, coverage, mutants) failed twice on the
 way. First every bench run failed: a passing run now ended in ``$finish`` followed by the
 failing branch, which Verilator runs to the end of the time step, so the failing branch became
