@@ -5,6 +5,8 @@ LAYOUT_DIR ?= $(BUILD)/layout
 HANDOFF_LAYOUT_DIR ?= $(BUILD)/layout
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_RUN ?=
+# the binding of a metal-only change made on the chip, whose spares the list marks as used
+HANDOFF_BINDING ?=
 HANDOFF_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 HANDOFF_SRAM ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 HANDOFF_PYTHON ?= python3
@@ -56,9 +58,10 @@ $(HANDOFF_DIR)/kunming_%.sdc: constraints/%.sdc
 
 # the spare cells and the metal revision's tie pairs, read from the routed DEF
 $(HANDOFF_DIR)/spare_cells.csv $(HANDOFF_DIR)/metal_revision.csv &: $(HANDOFF_DIR)/layout.md5 scripts/spare_list.py \
-  scripts/metal_revision.py scripts/check_floorplan.py flow/config.tcl
+  scripts/metal_revision.py scripts/check_floorplan.py flow/config.tcl $(HANDOFF_BINDING)
 	$(HANDOFF_PYTHON) scripts/spare_list.py --def $(HANDOFF_LAYOUT_DIR)/final.def --flow flow \
-	  --spares $(HANDOFF_DIR)/spare_cells.csv --revision $(HANDOFF_DIR)/metal_revision.csv
+	  --spares $(HANDOFF_DIR)/spare_cells.csv --revision $(HANDOFF_DIR)/metal_revision.csv \
+	  $(if $(HANDOFF_BINDING),--binding $(HANDOFF_BINDING))
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,kunming.gds kunming.lef kunming.v kunming_supplies.v \
   kunming_slow.lib kunming_typ.lib kunming_fast.lib kunming_slow.spef kunming_typ.spef kunming_fast.spef \
