@@ -196,7 +196,8 @@ Registers
 ======= ============ ==== ========== ==============================================
 Address Name         Acc  Reset      Fields
 ======= ============ ==== ========== ==============================================
-0x00    ID           RO   0x4B4D0200 31:4 design identifier, 3:0 metal revision
+0x00    ID           RO   0x4B4D0201 31:4 design identifier, 3:0 metal revision
+                                     (0x4B4D0200 at release 2.0)
 0x01    STATUS       RO   --         1:0 mode, 2 mode change waiting for a
                                      checkpoint, 3 override active, 6:4 active
                                      voting members, 10:8 halted cores, 11 group
@@ -206,7 +207,8 @@ Address Name         Acc  Reset      Fields
                                      taken as 2), 3 monitor enable (acts only
                                      with ``mode_sel`` 3)
 0x03    IRQ          W1C  0          0 disagreement, 1 mode changed, 2 core
-                                     stopped, 3 uncorrectable
+                                     stopped, 3 uncorrectable, 4 watchdog
+                                     expired (from release 2.1)
 0x04    WINDOW       RW   0x000FFFFF window length in cycles, minus 1
 0x05    THRESH0      RW   1          below it at a window's end: independent
 0x06    THRESH1      RW   4          at or above: dual
@@ -234,14 +236,16 @@ ID identifies the design and its metal revision:
 Bits  Field              Value
 ===== ================== ===========================================================
 31:4  design identifier  0x4B4D020
-3:0   metal revision     0 at release 2.0, stepped by a metal-only change
+3:0   metal revision     0 at release 2.0 and 1 at release 2.1, stepped by a
+                         metal-only change
 ===== ================== ===========================================================
 
 Each revision bit is read from a pair of tie cells in ``u_spi``, one tie-low and one
 tie-high, with the bit's net on one of them and the other's output open. At release 2.0
 every bit is on its tie-low cell. A metal-only change steps the revision by moving a bit's
 net from the tie-low to the tie-high cell of its pair on Metal1 or Metal2. The read follows
-the connection, so ID changes with the metal layers alone.
+the connection, so ID changes with the metal layers alone. Release 2.1 has bit 0 on its
+tie-high cell and reads 0x4B4D0201.
 
 A write of any data to DISAGREEn clears the counter of core n. The other two counters,
 EVENTS, LAST_EVENTS, WINDOW, the thresholds and the IRQ bits keep their values. A
@@ -263,6 +267,12 @@ bit, and an event in the same cycle sets it again.
 
 ``wdog`` rises when WDOG is not 0 and no bundle has been accepted for WDOG cycles,
 and falls at the next accepted bundle.
+
+From release 2.1 a rise of ``wdog`` also sets IRQ bit 4, in the cycle after the rise.
+The bit stays set while ``wdog`` stays high or falls, and only a write of 1 to it or
+a reset clears it. A rise in the cycle in which such a write takes effect sets it
+again. ``fault_irq`` then follows all five bits. In release 2.0 IRQ bit 4 reads 0 and
+the watchdog reaches software only through STATUS.13 and the ``wdog`` pin.
 
 INJECT acts once: writing it with bit 31 set sends the injection, and bit 31 reads
 0 again within four cycles. The chosen core takes the injection one cycle after it

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Holds a placed DEF of kunming and the layout settings to the floorplan and scan targets."""
 import argparse
+import csv
 import math
 import os
 import re
@@ -68,6 +69,25 @@ def read_lef_pins(paths):
                     directions[pin.group(1)] = direction.group(1) if direction else "INOUT"
             pins[match.group(1)] = directions
     return pins
+
+
+def read_binding(path):
+    binding = {}
+    lines = [line for line in open(path) if line.strip() and not line.startswith("#")]
+    reader = csv.DictReader(lines)
+    if reader.fieldnames != ["function", "cell", "type", "pin", "old_net", "new_net"]:
+        raise ValueError("%s: header %s is not function,cell,type,pin,old_net,new_net" % (path, ",".join(reader.fieldnames or [])))
+    for row in reader:
+        if None in row or None in row.values():
+            raise ValueError("%s: a row of %s does not have six fields" % (path, row.get("cell")))
+        cell = binding.setdefault(unescape(row["cell"]), {"type": row["type"], "pins": {}})
+        pin = row["pin"]
+        if pin in cell["pins"] and cell["pins"][pin] != unescape(row["new_net"]):
+            raise ValueError("%s: %s/%s is bound to both %s and %s" % (path, row["cell"], pin, cell["pins"][pin], row["new_net"]))
+        if row["type"] != cell["type"]:
+            raise ValueError("%s: %s is listed as both %s and %s" % (path, row["cell"], cell["type"], row["type"]))
+        cell["pins"][pin] = unescape(row["new_net"])
+    return binding
 
 
 def read_def(path):
@@ -181,7 +201,15 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--binding", help="spare binding of a metal-only change (CSV)")
     args = parser.parse_args()
+
+    binding = None
+    if args.binding:
+        try:
+            binding = read_binding(args.binding)
+        except (OSError, ValueError) as error:
+            sys.exit("check_floorplan: %s" % error)
 
     misses = []
     settings = read_settings(args.flow)
@@ -429,7 +457,9 @@ def main():
              if re.match(r"sg13g2_df", component["master"]) and not name.startswith("u_clkrst.u_reset_sync.")]
     if plain:
         misses.append("%d flops are not scan flops, such as %s" % (len(plain), plain[0]))
-    misses += check_spares(settings, design, boxes, member_of, pad_cells, stitched)
+    misses += check_spares(settings, design, boxes, member_of, pad_cells, stitched, binding)
+    if binding is not None:
+        misses += check_binding(binding, design)
     report(misses)
 
 
@@ -438,7 +468,27 @@ def within(box, boxes, tolerance=0.001):
                and box[3] <= b[3] + tolerance for b in boxes)
 
 
-def check_spares(settings, design, boxes, member_of, pad_cells, stitched):
+def check_binding(binding, design):
+    misses = []
+    components = design["components"]
+    nets = design["nets"]
+    spares = [cell for cell in binding if re.match(r"u_[a-z0-9]+[./]spare_\d\d[./]", cell)]
+    print("binding: %d pins of %d cells, %d of them spares" % (sum(len(cell["pins"]) for cell in binding.values()),
+                                                               len(binding), len(spares)))
+    for name, cell in sorted(binding.items()):
+        if name not in components:
+            misses.append("binding names %s, which is not in the DEF" % name)
+            continue
+        if components[name]["master"] != cell["type"]:
+            misses.append("binding takes %s for a %s, the DEF has a %s" % (name, cell["type"], components[name]["master"]))
+        for pin, net in sorted(cell["pins"].items()):
+            if (nets.get((name, pin)) or "") != net:
+                misses.append("%s/%s is on %s, not on %s of the binding"
+                              % (name, pin, nets.get((name, pin)) or "no net", net or "no net"))
+    return misses
+
+
+def check_spares(settings, design, boxes, member_of, pad_cells, stitched, binding=None):
     misses = []
     components = design["components"]
     nets = design["nets"]
@@ -469,6 +519,15 @@ def check_spares(settings, design, boxes, member_of, pad_cells, stitched):
 
     def tied(net):
         return any(components.get(instance, {}).get("master", "").startswith("sg13g2_tie") for instance, _ in pins_of.get(net, []))
+
+    # pins that a binding moves are checked against it, the rest stay as for an unused spare
+    def bound(name, pin):
+        return binding is not None and pin in binding.get(name, {}).get("pins", {})
+
+    def unlisted(name):
+        if binding is None:
+            return ""
+        return " (pin not in the binding)" if name in binding else " (spare not in the binding)"
 
     # clusters by name
     clusters = {}
@@ -556,11 +615,15 @@ def check_spares(settings, design, boxes, member_of, pad_cells, stitched):
             if key not in cells or master == "sg13g2_tielo" or master.startswith("sg13g2_sdf"):
                 continue
             for pin, direction in sorted(pins.get(master, {}).items()):
+                if bound(cells[key], pin):
+                    continue
                 net = nets.get((cells[key], pin))
                 if direction == "INPUT" and net not in tie_nets:
-                    misses.append("%s/%s is on %s, not on a tie of %s" % (cells[key], pin, net or "no net", cluster))
+                    misses.append("%s/%s is on %s, not on a tie of %s%s"
+                                  % (cells[key], pin, net or "no net", cluster, unlisted(cells[key])))
                 if direction == "OUTPUT" and net and len(pins_of[net]) > 1:
-                    misses.append("%s/%s drives %d pins on %s" % (cells[key], pin, len(pins_of[net]) - 1, net))
+                    misses.append("%s/%s drives %d pins on %s%s"
+                                  % (cells[key], pin, len(pins_of[net]) - 1, net, unlisted(cells[key])))
         for net in sorted(tie_nets):
             loads = [(instance, pin) for instance, pin in pins_of[net] if pin != "L_LO"]
             if len(loads) > fanout:
@@ -589,12 +652,13 @@ def check_spares(settings, design, boxes, member_of, pad_cells, stitched):
             name = cells[key]
             if name not in stitched:
                 misses.append("spare flop %s is on no scan chain" % name)
-            if nets.get((name, "D")) is None or nets.get((name, "D")) != nets.get((name, "Q")):
-                misses.append("spare flop %s has D on %s, not on its own Q" % (name, nets.get((name, "D")) or "no net"))
-            if clock_net is None or tree_root(nets.get((name, "CLK"))) != (clock_net, False):
+            if not bound(name, "D") and (nets.get((name, "D")) is None or nets.get((name, "D")) != nets.get((name, "Q"))):
+                misses.append("spare flop %s has D on %s, not on its own Q%s"
+                              % (name, nets.get((name, "D")) or "no net", unlisted(name)))
+            if not bound(name, "CLK") and (clock_net is None or tree_root(nets.get((name, "CLK"))) != (clock_net, False)):
                 misses.append("spare flop %s has CLK on %s, not on the clock tree of clk" % (name, nets.get((name, "CLK"))))
             root = tree_root(nets.get((name, "RESET_B")))
-            if reset is None or root != reset:
+            if not bound(name, "RESET_B") and (reset is None or root != reset):
                 misses.append("spare flop %s has RESET_B on %s%s, not on the reset of %s (%s)"
                               % (name, nets.get((name, "RESET_B")) or "no net", ", a tie" if tied(root[0]) else "",
                                  region_name, reset[0] if reset else "none found"))

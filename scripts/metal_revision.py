@@ -229,6 +229,10 @@ def check_layout(layout, bits, sizes, pins):
             loaded = [member for member in nets.get(outputs[partner], []) if member[0] != pair[partner]] if outputs[partner] else []
             if loaded:
                 found.append("u_bit%d_%s drives %d pins on %s, such as %s/%s" % (bit, partner, len(loaded), outputs[partner], *loaded[0]))
+            # A tie cell whose output is on no net is written without pins by the netlist writer, and
+            # the reader then drops it, so the open cell keeps a net of its own.
+            if not outputs[partner]:
+                found.append("u_bit%d_%s has its output on no net" % (bit, partner))
             drivers = [(instance, pin) for instance, pin in nets[net] if (instance, pin) != (pair[carrier], TIE_PINS[components[pair[carrier]]["master"]])
                        and pins.get(components.get(instance, {}).get("master"), {}).get(pin) in ("OUTPUT", "INOUT")]
             if drivers:
@@ -286,6 +290,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist")
     parser.add_argument("--flow", default="flow")
+    parser.add_argument("--expect", type=int, help="the revision that the chip must read")
     args = parser.parse_args()
 
     try:
@@ -308,6 +313,10 @@ def main():
         print("metal_revision: FAIL (%d misses)" % len(misses))
         sys.exit(1)
     revision = sum(1 << bit for bit, carrier in carriers.items() if carrier == "hi")
+    if args.expect is not None and revision != args.expect:
+        print("MISS the pairs give revision %d, the chip must read %d" % (revision, args.expect))
+        print("metal_revision: FAIL (1 miss)")
+        sys.exit(1)
     print("metal_revision: PASS, revision %d on %d bits%s" % (revision, bits, ", netlist agrees" if netlist else ""))
 
 

@@ -7,7 +7,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import read_settings
+from check_floorplan import read_binding, read_settings
 from metal_revision import PREFIX, TIE_PINS, Unreadable, read_layout
 
 
@@ -17,12 +17,15 @@ def main():
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--spares", required=True, help="CSV of the spare cells to write")
     parser.add_argument("--revision", required=True, help="CSV of the revision's tie cells to write")
+    parser.add_argument("--binding", help="spare binding of a metal-only change (CSV)")
+    parser.add_argument("--change", default="change 2", help="name of the change that the binding makes")
     args = parser.parse_args()
 
     try:
         settings = read_settings(args.flow)
         layout = read_layout(args.def_file)
-    except (OSError, Unreadable) as error:
+        binding = read_binding(args.binding) if args.binding else {}
+    except (OSError, ValueError, Unreadable) as error:
         sys.exit("spare_list: %s" % error)
     components = layout["COMPONENTS"]
     dbu = layout["dbu"]
@@ -49,7 +52,8 @@ def main():
         unit = match.group(1)
         order = (units.index(unit) if unit in units else len(units), unit, int(match.group(2)), keys.index(match.group(3)))
         spares.append((order, [name, component["master"], unit, "%s.spare_%s" % (unit, match.group(2)),
-                               "%.3f" % (component["x"] / dbu), "%.3f" % (component["y"] / dbu), component["orient"]]))
+                               "%.3f" % (component["x"] / dbu), "%.3f" % (component["y"] / dbu), component["orient"],
+                               "used by %s" % args.change if name in binding else "free"]))
     if not spares:
         sys.exit("spare_list: %s holds no spare cells" % args.def_file)
     clusters = {}
@@ -58,6 +62,10 @@ def main():
     short = sorted(cluster for cluster, found in clusters.items() if found != set(keys))
     if short:
         sys.exit("spare_list: %d clusters lack cells of spare_cluster, such as %s" % (len(short), short[0]))
+    names = {row[0] for _, row in spares}
+    lost = sorted(name for name in binding if re.match(r"u_[a-z0-9]+[./]spare_\d\d[./]", name) and name not in names)
+    if lost:
+        sys.exit("spare_list: the binding uses %d spares that %s does not hold, such as %s" % (len(lost), args.def_file, lost[0]))
     # the flow's tie repair names a new tie after its first load, which may be a spare flop
     if strangers:
         print("spare_list: left out %d cells that are named as spares but are not in spare_cluster: %s"
@@ -75,21 +83,25 @@ def main():
                 sys.exit("spare_list: %s is missing, unplaced or not a tie cell" % name)
             output = net_of.get((name, TIE_PINS[component["master"]]), "")
             carriers += output == net
+            if output not in (net, PREFIX + "open_net[%d]" % bit, ""):
+                sys.exit("spare_list: %s drives %s, neither %s nor open_net[%d]" % (name, output, net, bit))
             rows.append([name, component["master"], bit, output, "yes" if output == net else "no",
                          "%.3f" % (component["x"] / dbu), "%.3f" % (component["y"] / dbu), component["orient"]])
         if carriers != 1:
             sys.exit("spare_list: %s is on %d cells of its pair, not one" % (net, carriers))
     with open(args.spares, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["instance", "cell", "unit", "cluster", "x (um)", "y (um)", "orientation"])
+        writer.writerow(["instance", "cell", "unit", "cluster", "x (um)", "y (um)", "orientation", "state"])
         writer.writerows(row for _, row in sorted(spares))
     with open(args.revision, "w", newline="") as handle:
         writer = csv.writer(handle)
         writer.writerow(["instance", "cell", "bit", "output net", "carries the bit", "x (um)", "y (um)", "orientation"])
         writer.writerows(rows)
     revision = sum(1 << row[2] for row in rows if row[4] == "yes" and row[1] == "sg13g2_tiehi")
-    print("spare_list: %d spare cells in %d clusters to %s, %d revision cells (revision %d) to %s"
-          % (len(spares), len({row[3] for _, row in spares}), args.spares, len(rows), revision, args.revision))
+    used = sum(1 for _, row in spares if row[-1] != "free")
+    print("spare_list: %d spare cells in %d clusters (%d used by %s, %d free) to %s, %d revision cells (revision %d) to %s"
+          % (len(spares), len({row[3] for _, row in spares}), used, args.change, len(spares) - used, args.spares,
+             len(rows), revision, args.revision))
 
 
 if __name__ == "__main__":
