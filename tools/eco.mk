@@ -129,7 +129,7 @@ eco-binding-update: $(ECO_DIR)/cone.rst $(LAYOUT_DIR)/final.def
 # lose their wires; the changed nets are routed in a session of their own, with every other net held
 # as special wiring, and their wires are spliced into the patched DEF.
 ECO_METAL_STAGE := $(ECO_BINDING) flow/config.tcl flow/metal_patch.tcl flow/metal_route.tcl flow/metal_final.tcl \
-  scripts/splice_def.py tools/eco.mk
+  flow/metal_report.tcl scripts/splice_def.py tools/eco.mk
 
 define eco_metal_stage
 	@mkdir -p $(1)
@@ -160,6 +160,11 @@ $(ECO_LAYOUT)/9_final.md5: $(LAYOUT_DIR)/9_final.odb $(LAYOUT_DIR)/final.def FOR
 $(ECO_LAYOUT)/9_final.odb: $(ECO_LAYOUT)/9_final.md5
 	$(call eco_metal_stage,$(ECO_LAYOUT))
 	$(call eco_reports)
+	for corner in slow fast; do \
+	  STAGE=9_final CORNER=$$corner BINDING=$(CURDIR)/$(ECO_BINDING) $(ECO_ENV) $(LAYPNR) flow/metal_report.tcl \
+	    > $(ECO_LAYOUT)/metal_report_$$corner.log 2>&1 || { tail -20 $(ECO_LAYOUT)/metal_report_$$corner.log; exit 1; }; \
+	done
+	@paste $(ECO_LAYOUT)/metal_paths_slow.rpt $(ECO_LAYOUT)/metal_paths_fast.rpt | awk '{ print $$1, "slow", $$3, $$5, "fast", $$8, $$10 }'
 
 # the stage once more in a folder of its own, which must give the same DEF and netlist byte for byte
 eco-repeat: $(ECO_LAYOUT)/9_final.odb
