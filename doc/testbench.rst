@@ -277,3 +277,40 @@ mutant run catches 27 of 30 drawn mutants and 19 of 20 in control logic.
        reset, a restart or a state load, each of which sets its PC anew. The gpio run
        reads ``cycleh`` and an unknown CSR on each core, ``u_cpu2`` included, and
        checks the stop and that nothing after it is stored.
+
+Engineering change 2
+--------------------
+
+Release 2.1 runs the bench as patched in ``eco/eco2/`` (``tb.patch``, ``design.patch``) on the
+patched RTL. The patch brings every IRQ check to five bits, with bits 31:5 read as 0, and every
+test ends with a read of ID, which must be 0x4B4D0201. ``+test`` takes a list of tests, run in
+order with a reset of four cycles between them, so that the new test shares a line and the bench
+keeps twelve runs. The gpio line becomes ``+test=gpio,wdog_irq +case=gpio``. Its two watchdog
+expiries (WDOG 400 during a held fill and 300 after the cores stop) now set IRQ bit 4, which the
+run expects and clears. No other line lets the watchdog expire.
+
+The test ``wdog_irq`` sets WDOG to 100 and runs the program ``walk``. Its parts are chosen with
+``+wdog_parts`` (all four by default):
+
+==== ========================================================================================
+Part Checks
+==== ========================================================================================
+1    ``fault_irq`` rises exactly one ``clk`` edge after ``wdog`` while the cores wait on a
+     held fill; IRQ reads 0x10 and STATUS.13 is set; bit 4 stays set after ``wdog`` falls
+     and a write of 1 clears it; a clear while ``wdog`` stays high holds
+2    with bits 0 and 1 set by an injection and an override, writes of 0, of 0xFFFFFFEE and of
+     0x10 leave exactly the bits that they do not clear
+3    the clear's frame is stepped in single cycles from three cycles before to three after
+     the set, with the write's latency measured from a clear of bit 4; from the set's own
+     cycle on the bit stays set, later clears take it and ``fault_irq`` falls at the
+     computed edge
+4    ``rst_n`` asserted in a held fill with ``wdog`` high and bit 4 set, and again in bus
+     traffic; ``fault_irq`` is low in reset, and a frame in the first cycle after the
+     reset reads IRQ 0, ID 0x4B4D0201 and WDOG 0
+==== ========================================================================================
+
+The test fails on release 2.0's RTL with 17 errors, and each part alone fails there too. The
+part 3 relies on ``wdog`` rising at the same edge after each reset, which it checks in every
+attempt, and only its attempt at the set's own cycle tells a set that wins from a clear that
+wins. The run record "Engineering change 2" gives the runs and the hand-made mutants of the
+patched lines.
