@@ -36,7 +36,12 @@ Building
 ``make handoff`` builds every view and the manifest. The layout folder is given by
 ``HANDOFF_LAYOUT_DIR``, by default ``build/layout``. The output folder is given by
 ``HANDOFF_DIR`` (default ``build/handoff``). ``HANDOFF_RUN`` names the run in the manifest, for example the title of
-its run record.
+its run record. ``HANDOFF_BINDING`` names the binding of a metal-only change made on the chip,
+whose spares the spare list then marks as used. The views of release 2.1, engineering change 2
+on release 2.0's chip, are built by::
+
+   make handoff HANDOFF_LAYOUT_DIR=build/eco/eco2/layout HANDOFF_DIR=build/handoff-eco2 \
+     HANDOFF_BINDING=eco/eco2/binding.csv HANDOFF_RUN=<run>
 
 In the flow's own folder the routed database and the GDS are brought up to date first.
 Any other folder, such as a kept copy of a run, is read as it stands and is never written.
@@ -145,7 +150,9 @@ folder), one row a cell, by unit, cluster and place in the row. Release 2.0 has 
 cells in 45 clusters. ``metal_revision.csv`` lists the eight tie cells of the metal
 revision, two for each bit of the revision in ID (SPI address 0x00). The cell that carries
 the bit's net sets the bit: the tie-low cell reads 0 and the tie-high cell 1. At release 2.0
-every bit is on its tie-low cell, so the chip reads revision 0.
+every bit is on its tie-low cell, so the chip reads revision 0. Release 2.1 uses 10 of the
+spares, which its list marks ``used by change 2``, and carries bit 0 on its tie-high cell, so
+it reads revision 1; the tie-low cell of that pair drives ``open_net[0]``.
 
 ================== ======================================================================
 Column             Content
@@ -159,6 +166,8 @@ output net         net on the cell's output (``metal_revision.csv``)
 carries the bit    ``yes`` on the cell that drives ``bit_net[<bit>]`` (``metal_revision.csv``)
 x (µm), y (µm)     lower left corner of the cell, the DEF origin
 orientation        DEF orientation (N, FS and so on)
+state              ``free``, or ``used by change 2`` for a spare that the binding of a
+                   metal-only change uses (``spare_cells.csv``)
 ================== ======================================================================
 
 Both files are written by ``scripts/spare_list.py``, which fails and writes neither when

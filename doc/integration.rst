@@ -118,13 +118,23 @@ interface", sections "SPI port" and "Registers"). A write frame takes 40 ``spi_s
 cycles and a read frame 48, with the 8 turnaround clocks between the command byte and the
 data.
 
-ID and the disagreement counters
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+ID, the watchdog interrupt and the disagreement counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-ID reads 0x4B4D0200 at release 2.0. Bits 31 to 4 hold the design identifier 0x4B4D020 and
-bits 3 to 0 the metal revision, which is 0 at release 2.0 and is stepped by a later change
-made in the metal layers alone. Software should compare bits 31 to 4 to identify the design
-and read bits 3 to 0 for the revision.
+ID reads 0x4B4D0201 at release 2.1 and 0x4B4D0200 at release 2.0. Bits 31 to 4 hold the
+design identifier 0x4B4D020 and bits 3 to 0 the metal revision, which is 1 at release 2.1 and
+0 at release 2.0. Software should compare bits 31 to 4 to identify the design and read bits 3
+to 0 for the revision, which tells the two releases apart.
+
+From release 2.1 a rise of ``wdog`` sets IRQ bit 4 in the next ``clk`` cycle, and
+``fault_irq`` stays high until software clears the bit by writing 1 to it, even after
+``wdog`` has fallen at the next accepted bundle. A handler that reads IRQ after ``fault_irq``
+rises therefore also sees a watchdog expiry that has already ended. A write of 1 to bit 4 in
+the cycle of a new rise leaves the bit set, as for the other bits, and a write of 0 leaves it
+alone. On release 2.0 bit 4 reads 0, ``fault_irq`` does not follow the watchdog, and software
+sees the expiry only in STATUS.13 or on the ``wdog`` pin while it lasts. A handler written for
+release 2.0 that clears IRQ by writing back the value it read works on release 2.1 unchanged,
+and one that writes 0xF leaves bit 4, and with it ``fault_irq``, set.
 
 Software clears a core's disagreement counter by a write frame of any data to DISAGREEn. The
 other registers keep their values, so a core's disagreement rate can be measured over an
@@ -170,7 +180,7 @@ Spare cells
 -----------
 
 The chip carries spare cells for a later change made in the metal layers alone. They stand
-in clusters of 21 cells, each inside the fence or guide of the unit that it serves, with
+in clusters of 22 cells, each inside the fence or guide of the unit that it serves, with
 their inputs on tie cells and their logic outputs open (specification, section Floorplan).
 Such a change uses the spares in place, rewires only the metal layers and steps the metal
 revision in ID. Two lists are handed over for it beside the views of the chapter "Hand-off
@@ -182,6 +192,10 @@ File                     Contents
 ``spare_cells.csv``      every spare cell with its cell type, unit and place
 ``metal_revision.csv``   the tie cells of the metal revision, two for each bit
 ======================== ===============================================================
+
+Release 2.1 is the first such change: it uses 10 spares of ``u_spi``'s clusters, which its
+``spare_cells.csv`` marks ``used by change 2``, and leaves 980 free, the whole cluster
+``u_spi.spare_01`` among them.
 
 Known misses
 ------------
