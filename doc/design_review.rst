@@ -6,8 +6,9 @@ and the plan. They worked concrete cases through it and reported the faults they
 show, each with its failing case (DR-01 to DR-21). A second review of the plan, by
 reading, found six more cases (R2-1 to R2-6). The plan of release 2.0, for spare cells and
 a metal revision, was reviewed once before its design work for failures of ordinary
-operation, limits, mode changes and budgets (DR-22 to DR-26). Every fix below is part of the specification, the interface
-chapter or the layout flow.
+operation, limits, mode changes and budgets (DR-22 to DR-26), and the plan of release 2.1, its
+first change in the metal layers, likewise (DR-27 to DR-30). Every fix below is part of the
+specification, the interface chapter or the layout flow.
 
 The last column names the testbench run (by its plusargs), the flow run or the model
 that covers each case. Each run ends in BENCH PASS only when every check in it held.
@@ -221,8 +222,10 @@ that covers each case. Each run ends in BENCH PASS only when every check in it h
      - A metal-only change maps its patch onto the clusters' cell types and binds each
        gate to an unused spare of its own unit. Its frozen check allows no cell added,
        removed, resized or moved.
-     - Not covered by release 2.0: the metal-only change that follows it covers this case
-       with its frozen check, using the spare list of the hand-off.
+     - Frozen check of engineering change 2 (``kunming-eco2``: cells added, removed, resized
+       and moved, each at most 0, and base layers kept), with the change's gates bound to
+       spares of ``u_spi``'s own clusters by ``scripts/spare_binding.py``; release run
+       "release-2.1"
    * - DR-23
      - A new sticky status bit needs a spare flop. Moving its clock pin from a tie to a
        ``clk`` leaf adds an unbalanced sink to the frozen clock tree, and a plain flop off
@@ -261,5 +264,48 @@ that covers each case. Each run ends in BENCH PASS only when every check in it h
      - minor
      - One antenna diode in each cluster. An antenna fault of a metal-only change is mended
        by a layer change or by that diode.
-     - Not covered by release 2.0: the antenna check of the metal-only change that follows
-       it covers this case.
+     - Antenna check of engineering change 2's routing session and the sign-off's antenna
+       check of its chip, both with no fault, so neither a layer change nor a diode was
+       needed and the diode's use is not shown; release run "release-2.1"
+   * - DR-27
+     - Stepping revision bit 0 by moving its net to the tie-high cell leaves the tie-low
+       cell with no connected pin. The netlist writer then writes it without pins, the
+       reader drops it, and the frozen check counts one cell removed against a goal of 0.
+     - serious
+     - The pair's nets are swapped: the bit's net onto the tie-high cell, the open net
+       onto the tie-low cell.
+     - Frozen check of the change (cells removed 0); ``scripts/metal_revision.py --expect
+       1``, which also fails on a tie cell whose output is on no net (seen failing on such a
+       DEF); ``make revision-gatesim`` reading 0x4B4D0201 from the changed chip's netlist;
+       release run "release-2.1"
+   * - DR-28
+     - Destroying the wires of the changed nets and routing incrementally also reroutes
+       neighbours and clock wires, even when marked fixed. Engineering change 1 counted 908
+       nets rerouted and moved the clock-pin slew; here no cell can mend a moved clock wire,
+       with 0.042 ns of hold margin.
+     - serious
+     - The changed nets are routed in a session of their own with every other net, the
+       clock nets included, held as special wiring, and their wires are spliced into the
+       patched DEF.
+     - Frozen check of the change (nets rerouted against 75, set from the binding; clock
+       tree kept); the splice's check that every other net's entry equals release 2.0's;
+       sign-off timing and clock-pin slew of the change; release run "release-2.1"
+   * - DR-29
+     - The spares, their tie nets and the revision cells carry dont_touch, so the first
+       reconnection of a bound spare stops with an error, and lifting it on the cell alone
+       still fails on the tie net.
+     - minor
+     - The stage lifts dont_touch on the bound cells, the bit 0 pair and the nets whose pins
+       change, and sets it again on the unused spares.
+     - The stage's run (``flow/metal_patch.tcl``); floorplan check of the unused spares on
+       the changed chip with the binding (``--binding``, seen failing on a used spare that
+       the binding does not list); release run "release-2.1"
+   * - DR-30
+     - The GPIO run sets WDOG to 300, so the watchdog expires once the cores stop. With the
+       change IRQ bit 4 is set and ``fault_irq`` stays high, and the run's check that IRQ
+       reads 0 after clearing bit 2 fails on RTL and netlist.
+     - minor
+     - The bench patch brings the IRQ checks to five bits; the GPIO run expects bit 4 and
+       clears it.
+     - ``test=gpio,wdog_irq,case=gpio`` of the patched bench on the patched RTL and, in the
+       sign-off's gatesim, on the changed chip's netlist; release run "release-2.1"

@@ -1,6 +1,81 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with engineering change 2, made in the metal layers alone. It is
+commit e2cb16d. Its figures come from one ``make signoff`` and one ``make handoff`` on a
+clean checkout of that commit (run "release-2.1", run record "Engineering change 2"), which built
+release 2.0's chip to its GDS, then the change on it, and signed off both.
+
+The change adds IRQ bit 4, watchdog expired. A rise of ``wdog`` sets it in the next cycle, a
+write of 1 clears it, a rise in the cycle of the clear sets it again, and ``rst_n`` resets it.
+``fault_irq`` is high while any of bits 4 to 0 is set. ID reads 0x4B4D0201: the metal revision
+is 1. Every other register behaves as in release 2.0 (interface chapter, section Registers;
+integration notes, section "ID, the watchdog interrupt and the disagreement counters").
+
+The change was made on release 2.0's routed chip. The RTL, bench, model and test-case changes
+are patches in ``eco/eco2/``, applied to a copy of the sources. The register-cone compare of the
+patched synthesis against release 2.0's found two changed register inputs and two new
+registers; their new logic, ten cells, is mapped onto the cell types of the spare clusters and
+bound to ten spares of ``u_spi``, two of them spare flip-flops rewired at D and Q
+(``eco/eco2/binding.csv``). The nets of revision bit 0's tie pair are swapped. A stage of its
+own rewires only the binding's pins, routes the 25 changed nets in a session in which every
+other net is held as special wiring, and splices their wires into the patched DEF, so that no
+cell is added, removed, resized or moved and every other net keeps its wires. Metal fill is
+redone only within 5 µm of the changed metal.
+
+The sign-off command ran on both chips side by side in the release run (97 min 24 s, peak
+memory in use 39.0 GB). Release 2.0's chip gave SIGNOFF OPEN with 29 checks passing. The changed
+chip passed the same 29 checks, frozen and goals among them, and failed one:
+
+================================= ======================= ==========================================
+Item                              Figure                  Status
+================================= ======================= ==========================================
+shapes above Metal5               43 port pins            fault of the command, ``make top-layer``
+capacitance at the inout pads     10.39 pF on 10 pF       fault of the command, ``make port-nets``
+record of the changed chip        no row for kunming-eco2 missed: the row was not recorded before
+                                                          the run; recorded afterwards from the
+                                                          same layout, release run to be repeated
+================================= ======================= ==========================================
+
+Figures of the release run, changed chip against release 2.0's chip in the same run:
+
+================================= ======================= ==========================================
+Figure                            Release 2.0             Release 2.1
+================================= ======================= ==========================================
+cells added, removed, resized,    --                      0, 0, 0, 0 (goals 0 each)
+moved
+nets rerouted                     --                      24 (goal at most 75)
+setup, func, slow / typ / fast    +0.142 / +0.505 /       +0.142 / +0.505 / +0.632 ns
+                                  +0.632 ns
+hold, every mode and corner       +0.042 ns               +0.041 ns
+clock-pin slew at typical         105.8 ps                105.8 ps
+static IR drop                    0.21%                   0.21%
+power on the workload             82.8 mW                 82.6 mW
+wire, vias                        5.600 m, 483,438        5.601 m, 483,608
+mutants, drawn and control        27 of 30, 19 of 20      27 of 30, 19 of 20
+================================= ======================= ==========================================
+
+The hand-off views of the changed chip were built in the same checkout (``make handoff
+HANDOFF_LAYOUT_DIR=build/eco/eco2/layout``, 14 views in 32 s), with ``spare_cells.csv``
+marking 10 spares used by change 2 and 980 free, and ``metal_revision.csv`` giving revision 1.
+
+Known weaknesses, to be settled at the next base:
+
+* The spare clusters are spread evenly over each fence or guide rather than by the unit's
+  logic, so core registers stand up to 376 µm from a cluster while some clusters sit in empty
+  corners of their fence.
+* ``u_clkrst`` carries 88 spare cells beside 13 logic cells.
+* The cluster mix comes from the synthesized cell counts, with four tie-low cells in each.
+* Spare cells whose pins lie under release 2.0's wires cannot be reached by the router: one
+  AND2 of ``u_spi`` (``u_spi.spare_02.and2``) had no access point, and the binding avoids it.
+  How many other spares are shut in this way is not known.
+* The floorplan check accepts a spare whose output alone was moved onto an unloaded net, and
+  a spare flip-flop whose Q gained loads while D stayed on Q, as unused.
+* ``scripts/revision_move.py`` edits the netlist only.
+
 Release 2.0
 -----------
 

@@ -336,7 +336,10 @@ The metal revision in bits 3 to 0 of ID (interface chapter, section Registers) c
 ``u_spi.u_metal_revision``. Each bit b has a tie-low cell ``u_bit<b>_lo`` and a tie-high
 cell ``u_bit<b>_hi``. The bit's net, ``bit_net[b]``, is on ``u_bit<b>_lo`` at release 2.0
 and reaches the read multiplexer as an ordinary net, while the output of ``u_bit<b>_hi``
-(``open_net[b]``) has no load. A metal-only change moves ``bit_net[b]`` to ``u_bit<b>_hi``.
+(``open_net[b]``) has no load. A metal-only change swaps the two nets, so that ``bit_net[b]``
+is on ``u_bit<b>_hi`` and ``open_net[b]`` on ``u_bit<b>_lo``, and both cells keep an output on
+a net, because a netlist writer drops a cell whose pins are all open. Release 2.1 has bit 0
+swapped so.
 Synthesis must keep all eight cells and must not fold the tie values into the read logic,
 because a folded constant would read the same whatever the wiring. The layout places each
 pair abutting in one row inside the SPI registers' guide and fixes it before global
@@ -706,7 +709,9 @@ onto the cell types of the clusters, and each new gate is bound to an unused spa
 type in its own unit, a core's gate only to that core's spares. Only the changed nets are
 routed, and an antenna fault of such a net is mended by a change of layer or by the
 cluster's diode. A spare flip-flop is rewired at D, Q and RESET_B only, since its clock
-pin is already a sink of the tree and its scan pins are on a chain. Such a change cannot
+pin is already a sink of the tree and its scan pins are on a chain. The binding of a change
+(``eco/<name>/binding.csv``) lists every pin that it moves, and the floorplan check, given
+the binding, holds every other spare to the rules of an unused one. Such a change cannot
 add more gates of a type than the unit's unused spares of that type, cannot add a clock
 gate, a delay cell, a cell of higher drive than ``sg13g2_buf_2`` or a register outside the
 clusters, and cannot move logic between units. A change that needs any of these is made as
@@ -723,8 +728,10 @@ so a change of Metal1 or Metal2 alone can move the net to the other cell and ste
 ``scripts/metal_revision.py`` checks on the routed DEF, and on its netlist when given, that
 every bit's net is on exactly one cell of its pair and on no other driver, that the pair
 abuts in the guide, that the partner's output has no load and that the net reaches a logic
-input. It fails on a DEF or netlist that it cannot read or parse. The four pairs stand in
-adjacent rows at x = 682.08 µm, and release 2.0 reads revision 0. The unit picture marks
+input, and that the open cell's output is on a net of its own. With ``--expect`` it also
+fails when the pairs give another revision. It fails on a DEF or netlist that it cannot read
+or parse. The four pairs stand in adjacent rows at x = 682.08 µm. Release 2.0 reads revision 0
+and release 2.1 revision 1. The unit picture marks
 the clusters in black and the revision pairs with a red outline.
 
 Bus routes

@@ -60,6 +60,11 @@ spares-routed-signoff       sign-off     +0.14      0.00       +0.04   none     
 spares-net-names            clock tree   n/a        n/a        n/a     n/a      n/a   equal to spares-routed
 spares-head                 routed       +0.50      0.00       +0.04   none     0     final DEF equal, e1098e1
 release-2.0                 sign-off     +0.14      0.00       +0.04   none     0     die 2,390 µm, tag v2.0
+eco2-no-access              metal stage  n/a        n/a        n/a     n/a      n/a   stopped, DRT-0073
+eco2-read-strobe            metal stage  +0.50      0.00       +0.04   none     0     fanout 9, one net
+eco2-stage                  metal stage  +0.50      0.00       +0.04   none     0     24 nets rerouted, kept
+eco2-trial                  sign-off     +0.14      0.00       +0.04   none     0     14 checks, no bench, GDS
+release-2.1                 sign-off     +0.50      0.00       +0.04   none     0     record failed, no row
 =========================== ============ ========== ========== ======= ======== ===== ===========================
 
 WNS and TNS are between registers; the first sign-off row's hold is the scan-shift miss in the
@@ -82,3 +87,11 @@ spares-routed-signoff is the sign-off command's run on the last of them; their h
 corner's. The row spares-head is the working tree's rerun from the scan swap with the flow of
 commit e1098e1, and release-2.0 the release run on a clean checkout of that commit (record
 release-2.0), whose layout equals spares-routed's byte for byte.
+The rows eco2-* are runs of the metal-only stage of engineering change 2 on release 2.0's
+routed database (record eco2), with the flow's figures: eco2-no-access stopped in its routing
+session on a spare pin without an access point, eco2-read-strobe tapped a net that then drove 9
+loads, and eco2-stage is the kept binding, whose sign-off run without the bench, gatesim, DRC,
+LVS, power and the record is eco2-trial. The row eco2-record is not a layout: it is the
+sign-off run that wrote the changed chip's figures into runs/signoff.csv after the release run.
+The row release-2.1 is the release run on a clean
+checkout of commit e2cb16d (record eco2), with the changed chip's figures.
