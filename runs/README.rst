@@ -65,6 +65,7 @@ eco2-read-strobe            metal stage  +0.50      0.00       +0.04   none     
 eco2-stage                  metal stage  +0.50      0.00       +0.04   none     0     24 nets rerouted, kept
 eco2-trial                  sign-off     +0.14      0.00       +0.04   none     0     14 checks, no bench, GDS
 release-2.1                 sign-off     +0.50      0.00       +0.04   none     0     record failed, no row
+eco2-record                 sign-off     +0.14      0.00       +0.04   n/a      n/a   9 checks, row recorded
 =========================== ============ ========== ========== ======= ======== ===== ===========================
 
 WNS and TNS are between registers; the first sign-off row's hold is the scan-shift miss in the
