@@ -224,8 +224,8 @@ that covers each case. Each run ends in BENCH PASS only when every check in it h
        removed, resized or moved.
      - Frozen check of engineering change 2 (``kunming-eco2``: cells added, removed, resized
        and moved, each at most 0, and base layers kept), with the change's gates bound to
-       spares of ``u_spi``'s own clusters by ``scripts/spare_binding.py``; release run
-       "release-2.1"
+       spares of ``u_spi``'s own clusters by ``scripts/spare_binding.py``; release runs
+       "release-2.1" and "release-2.1b"
    * - DR-23
      - A new sticky status bit needs a spare flop. Moving its clock pin from a tie to a
        ``clk`` leaf adds an unbalanced sink to the frozen clock tree, and a plain flop off
@@ -266,7 +266,7 @@ that covers each case. Each run ends in BENCH PASS only when every check in it h
        by a layer change or by that diode.
      - Antenna check of engineering change 2's routing session and the sign-off's antenna
        check of its chip, both with no fault, so neither a layer change nor a diode was
-       needed and the diode's use is not shown; release run "release-2.1"
+       needed and the diode's use is not shown; release runs "release-2.1" and "release-2.1b"
    * - DR-27
      - Stepping revision bit 0 by moving its net to the tie-high cell leaves the tie-low
        cell with no connected pin. The netlist writer then writes it without pins, the
@@ -277,7 +277,7 @@ that covers each case. Each run ends in BENCH PASS only when every check in it h
      - Frozen check of the change (cells removed 0); ``scripts/metal_revision.py --expect
        1``, which also fails on a tie cell whose output is on no net (seen failing on such a
        DEF); ``make revision-gatesim`` reading 0x4B4D0201 from the changed chip's netlist;
-       release run "release-2.1"
+       release runs "release-2.1" and "release-2.1b"
    * - DR-28
      - Destroying the wires of the changed nets and routing incrementally also reroutes
        neighbours and clock wires, even when marked fixed. Engineering change 1 counted 908
@@ -289,7 +289,7 @@ that covers each case. Each run ends in BENCH PASS only when every check in it h
        patched DEF.
      - Frozen check of the change (nets rerouted against 75, set from the binding; clock
        tree kept); the splice's check that every other net's entry equals release 2.0's;
-       sign-off timing and clock-pin slew of the change; release run "release-2.1"
+       sign-off timing and clock-pin slew of the change; release runs "release-2.1" and "release-2.1b"
    * - DR-29
      - The spares, their tie nets and the revision cells carry dont_touch, so the first
        reconnection of a bound spare stops with an error, and lifting it on the cell alone
@@ -299,7 +299,7 @@ that covers each case. Each run ends in BENCH PASS only when every check in it h
        change, and sets it again on the unused spares.
      - The stage's run (``flow/metal_patch.tcl``); floorplan check of the unused spares on
        the changed chip with the binding (``--binding``, seen failing on a used spare that
-       the binding does not list); release run "release-2.1"
+       the binding does not list); release runs "release-2.1" and "release-2.1b"
    * - DR-30
      - The GPIO run sets WDOG to 300, so the watchdog expires once the cores stop. With the
        change IRQ bit 4 is set and ``fault_irq`` stays high, and the run's check that IRQ
@@ -308,4 +308,4 @@ that covers each case. Each run ends in BENCH PASS only when every check in it h
      - The bench patch brings the IRQ checks to five bits; the GPIO run expects bit 4 and
        clears it.
      - ``test=gpio,wdog_irq,case=gpio`` of the patched bench on the patched RTL and, in the
-       sign-off's gatesim, on the changed chip's netlist; release run "release-2.1"
+       sign-off's gatesim, on the changed chip's netlist; release runs "release-2.1" and "release-2.1b"

@@ -5,9 +5,12 @@ Release 2.1
 -----------
 
 Release 2.1 is release 2.0 with engineering change 2, made in the metal layers alone. It is
-commit e2cb16d. Its figures come from one ``make signoff`` and one ``make handoff`` on a
-clean checkout of that commit (run "release-2.1", run record "Engineering change 2"), which built
-release 2.0's chip to its GDS, then the change on it, and signed off both.
+commit 1543087. Its figures come from one ``make signoff`` and one ``make handoff`` on a
+clean checkout of that commit (run "release-2.1b", run record "Engineering change 2"), which built
+release 2.0's chip to its GDS, then the change on it, and signed off both. A first release run
+of commit e2cb16d (run "release-2.1") built the same two chips byte for byte and passed the
+same checks, but failed the changed chip's ``record`` check, since ``runs/signoff.csv`` held no
+row for it; commit 1543087 adds that row and documents, and nothing else.
 
 The change adds IRQ bit 4, watchdog expired. A rise of ``wdog`` sets it in the next cycle, a
 write of 1 clears it, a rise in the cycle of the clear sets it again, and ``rst_n`` resets it.
@@ -26,18 +29,16 @@ other net is held as special wiring, and splices their wires into the patched DE
 cell is added, removed, resized or moved and every other net keeps its wires. Metal fill is
 redone only within 5 µm of the changed metal.
 
-The sign-off command ran on both chips side by side in the release run (97 min 24 s, peak
-memory in use 39.0 GB). Release 2.0's chip gave SIGNOFF OPEN with 29 checks passing. The changed
-chip passed the same 29 checks, frozen and goals among them, and failed one:
+The sign-off command ran on both chips side by side in the release run (48 min 22 s, peak
+memory in use 38.6 GB of 47; 97 min 24 s and 39.0 GB in the first run, on an earlier machine).
+Release 2.0's chip gave SIGNOFF OPEN with 29 checks passing, and the changed chip SIGNOFF OPEN
+with 30, frozen, goals and record among them. Open on both:
 
 ================================= ======================= ==========================================
 Item                              Figure                  Status
 ================================= ======================= ==========================================
 shapes above Metal5               43 port pins            fault of the command, ``make top-layer``
 capacitance at the inout pads     10.39 pF on 10 pF       fault of the command, ``make port-nets``
-record of the changed chip        no row for kunming-eco2 missed: the row was not recorded before
-                                                          the run; recorded afterwards from the
-                                                          same layout, release run to be repeated
 ================================= ======================= ==========================================
 
 Figures of the release run, changed chip against release 2.0's chip in the same run:
@@ -59,7 +60,7 @@ mutants, drawn and control        27 of 30, 19 of 20      27 of 30, 19 of 20
 ================================= ======================= ==========================================
 
 The hand-off views of the changed chip were built in the same checkout (``make handoff
-HANDOFF_LAYOUT_DIR=build/eco/eco2/layout``, 14 views in 32 s), with ``spare_cells.csv``
+HANDOFF_LAYOUT_DIR=build/eco/eco2/layout``, 14 views in 12 s, manifest naming commit 1543087), with ``spare_cells.csv``
 marking 10 spares used by change 2 and 980 free, and ``metal_revision.csv`` giving revision 1.
 
 Known weaknesses, to be settled at the next base:
@@ -75,6 +76,13 @@ Known weaknesses, to be settled at the next base:
 * The floorplan check accepts a spare whose output alone was moved onto an unloaded net, and
   a spare flip-flop whose Q gained loads while D stayed on Q, as unused.
 * ``scripts/revision_move.py`` edits the netlist only.
+* The spare list marks a spare as used from the binding file, not from what the layout
+  connects; the floorplan check on the routed chip is what holds the layout to the binding.
+* Of the seven attempts of the bench's run that places a clear around a ``wdog`` rise, only
+  the one at offset 0 tells apart a clear that wins over a set in the same cycle (run record
+  "Engineering change 2", mutants); that mutant hangs on one attempt.
+* The three scripts of the metal-only stage that read the binding (patch, final settings and
+  report) each parse it in their own code rather than in one shared procedure.
 
 Release 2.0
 -----------

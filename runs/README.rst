@@ -64,8 +64,9 @@ eco2-no-access              metal stage  n/a        n/a        n/a     n/a      
 eco2-read-strobe            metal stage  +0.50      0.00       +0.04   none     0     fanout 9, one net
 eco2-stage                  metal stage  +0.50      0.00       +0.04   none     0     24 nets rerouted, kept
 eco2-trial                  sign-off     +0.14      0.00       +0.04   none     0     14 checks, no bench, GDS
-release-2.1                 sign-off     +0.50      0.00       +0.04   none     0     record failed, no row
+release-2.1                 sign-off     +0.14      0.00       +0.04   none     0     record failed, no row
 eco2-record                 sign-off     +0.14      0.00       +0.04   n/a      n/a   9 checks, row recorded
+release-2.1b                sign-off     +0.14      0.00       +0.04   none     0     both chips OPEN, tool rows
 =========================== ============ ========== ========== ======= ======== ===== ===========================
 
 WNS and TNS are between registers; the first sign-off row's hold is the scan-shift miss in the
@@ -95,4 +96,7 @@ loads, and eco2-stage is the kept binding, whose sign-off run without the bench,
 LVS, power and the record is eco2-trial. The row eco2-record is not a layout: it is the
 sign-off run that wrote the changed chip's figures into runs/signoff.csv after the release run.
 The row release-2.1 is the release run on a clean
-checkout of commit e2cb16d (record eco2), with the changed chip's figures.
+checkout of commit e2cb16d (record eco2), with the changed chip's figures, and release-2.1b the
+second release run, on a clean checkout of commit 1543087, which holds the record row; its
+layouts equal release-2.1's byte for byte. The release-2.1 row first gave the typical corner's
+setup (+0.50) in place of the slow corner's.

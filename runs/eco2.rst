@@ -213,13 +213,55 @@ What failed: the ``record`` check, because ``runs/signoff.csv`` held no row for 
 chip's configuration. The row came out with engineering change 1's configuration and was never
 recorded for ``kunming-eco2``. It was recorded after the run by ``signoff run
 signoff/kunming-eco2.toml --record`` with the checks that give the recorded figures (run
-"eco2-record", on the working tree's chip, equal to the release run's), and committed. The
-release run was not repeated with it in this session, so release 2.1's sign-off stands as
-SIGNOFF FAIL on the record alone until it is.
+"eco2-record", on the working tree's chip, equal to the release run's), and committed in
+commit 3af6b28. The release run was then repeated with it (below).
 
 ``make handoff`` of the changed chip in the same checkout built 14 views in 32 s on a manifest
 naming commit e2cb16d; ``spare_cells.csv`` marks 10 spares ``used by change 2`` and 980
 ``free``, and ``metal_revision.csv`` gives revision 1. The checkout was unchanged afterwards.
 
-Not done: the release run with the recorded row, and a trial of the cluster's diode on a net
-that breaks the antenna rule (no net of the change did).
+Second release run
+------------------
+
+Run "release-2.1b" was one ``make signoff THREADS=8`` on a clean clone of commit 1543087, which
+holds the changed chip's row, with an empty build folder, on a new machine of the same kind (15
+cores, 47 GB), from 14:10 to 15:20 (69 min 40 s, exit 0). Both chips came out byte for byte as
+in run "release-2.1": release 2.0's DEF b4cb9505… and netlist 513e9112…, the changed chip's DEF
+cfec7383… and netlist f113f620…. The stage took 12 s, its repeat 13 s, with equal DEF and
+netlist; the stage printed 14 cells rewired, 25 nets changed, 980 spares left unused, 48,872
+nets held as special wiring and 0 router markers, antenna nets and changed nets without wires.
+The fill removed and added the same tiles on Metal2 to Metal5 (27/49, 16/34, 122/169, 61/85),
+and every density limit passed. Every project check of the changed chip passed: scan flush
+through all eight chains, the four-state check (10 of 10 in each of the four modes), the
+floorplan check with the binding (32 pins of 14 cells, 10 of them spares, 0 misses),
+separation, top layer (43 port pins, 0 wires or vias of signal nets above Metal5), port nets (0
+faults), the metal revision (revision 1, netlist agrees), ``revision-gatesim`` (ID reads
+4b4d0201) and the bus plan (28 stages, 0 misses). The two sign-off runs went side by side for 2,902 s, with at most
+38,573 MB in use (sampled every 20 s); the DRC decks took 2,879 s and 2,612 s.
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 237 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF OPEN kunming (not signed off): 29 passed; open: routing, electrical; not applicable: frozen, levels, faults
+   SIGNOFF OPEN kunming-eco2 (not signed off): 30 passed; open: routing, electrical; not applicable: levels, faults
+   signoff: both runs in 2902 s, peak memory in use 38573 MB
+
+Every figure of the sign-off command equals that of run "release-2.1" to the digits given above:
+setup +0.142 / +0.505 / +0.632 ns, hold +0.041 ns (release 2.0's chip +0.042), clock-pin slew
+105.8 ps, IR drop 0.21%, power 82.6 mW (82.8), wire 5.601 m (5.600), 483,608 vias (483,438),
+mutants 27 of 30 and 19 of 20, gatesim 24 of 24, DRC and LVS clean, 0 cells added, removed,
+resized or moved and 24 nets rerouted. The open items on both chips are the two 'tool:' rows,
+which the run tried again with the command as installed (version 1.6d): ``top_layer`` still
+counts the 43 bond-pad port pins on TopMetal2, and ``capacitance`` still holds 24 inout pad pins
+at 10.36 to 10.39 pF against the 10 pF of their tables.
+
+``make handoff HANDOFF_LAYOUT_DIR=build/eco/eco2/layout HANDOFF_DIR=build/handoff-eco2
+HANDOFF_BINDING=eco/eco2/binding.csv HANDOFF_RUN=release-2.1b`` in the same checkout built 14
+views in 12 s on a manifest naming commit 1543087; ``spare_cells.csv`` marks 10 spares ``used
+by change 2`` and 980 ``free``, and ``metal_revision.csv`` gives revision 1, with bit 0 on its
+tie-high cell. ``git status`` showed the checkout unchanged afterwards.
+
+Not done: a trial of the cluster's diode on a net that breaks the antenna rule (no net of the
+change did).
