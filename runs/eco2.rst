@@ -76,17 +76,17 @@ onto the clusters' cell types in ``eco/eco2/spare_logic.txt``: two flip-flops, t
 two AND2, a NAND2, a NOR2 and two A21O. Existing nets are tapped where the routed netlist holds
 them:
 
-=================================== ============================== ==========================
-Signal                              Net of release 2.0             Loads before, after
-=================================== ============================== ==========================
-``wdog``, buffered towards its pad  ``net2056``                    2, 4
-IRQ write decode                    ``u_spi._0275_``               4, 5
-``write_data[4]``                   ``u_spi.u_frame.write_data[4]`` 4, 5
-address 0x03 of the read            ``u_spi._0274_``               5, 6
-read strobe                         ``net7440``                    2, 3
-``fault_irq``'s D of release 2.0    ``u_spi._1206_``               1, 1
-``snapshot[4]``'s D of release 2.0  ``u_spi._0796_``               1, 1
-=================================== ============================== ==========================
+=================================== ================================ ==========================
+Signal                              Net of release 2.0               Loads before, after
+=================================== ================================ ==========================
+``wdog``, buffered towards its pad  ``net2056``                      2, 4
+IRQ write decode                    ``u_spi._0275_``                 4, 5
+``write_data[4]``                   ``u_spi.u_frame.write_data[4]``  4, 5
+address 0x03 of the read            ``u_spi._0274_``                 5, 6
+read strobe                         ``net7440``                      2, 3
+``fault_irq``'s D of release 2.0    ``u_spi._1206_``                 1, 1
+``snapshot[4]``'s D of release 2.0  ``u_spi._0796_``                 1, 1
+=================================== ================================ ==========================
 
 ``scripts/spare_binding.py`` binds each gate and flip-flop to the unused spare of its type in
 ``u_spi``'s clusters that lies nearest to the nets it joins, and writes the committed binding
