@@ -31,14 +31,11 @@ foreach net [$block getNets] {
 
 # The DEF holds no dont_touch, so the release's marks are set again: the unused spare gates, every
 # tie cell of the clusters, and the revision pairs with their nets.
+source $::env(FLOW_DIR)/binding.tcl
 set bound [dict create]
-set binding [open $::env(BINDING)]
-while {[gets $binding line] >= 0} {
-  if {$line ne "" && [string index $line 0] ne "#" && ![string match function,* $line]} {
-    dict set bound [lindex [split $line ,] 1] 1
-  }
+foreach row [read_binding $::env(BINDING)] {
+  dict set bound [lindex $row 1] 1
 }
-close $binding
 set marked 0
 foreach inst [$block getInsts] {
   set name [$inst getName]

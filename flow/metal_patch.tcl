@@ -3,19 +3,8 @@ read_db $::env(START_DB)
 set block [ord::get_db_block]
 
 # binding rows: function, cell, type, pin, old net, new net
-set rows {}
-set binding [open $::env(BINDING)]
-while {[gets $binding line] >= 0} {
-  if {$line eq "" || [string index $line 0] eq "#" || [string match function,* $line]} {
-    continue
-  }
-  set fields [split $line ,]
-  if {[llength $fields] != 6} {
-    error "metal patch: binding line not understood: $line"
-  }
-  lappend rows $fields
-}
-close $binding
+source $::env(FLOW_DIR)/binding.tcl
+set rows [read_binding $::env(BINDING)]
 
 # start state of every cell
 proc cell_state {block} {

@@ -1,18 +1,14 @@
 source $::env(FLOW_DIR)/timing_session.tcl
 
 # slack of every path through the pins that the binding rewired, at this corner
+source $::env(FLOW_DIR)/binding.tcl
 set through {}
-set binding [open $::env(BINDING)]
-while {[gets $binding line] >= 0} {
-  if {$line eq "" || [string index $line 0] eq "#" || [string match function,* $line]} {
-    continue
-  }
-  lassign [split $line ,] function cell type pin old_name new_name
+foreach row [read_binding $::env(BINDING)] {
+  lassign $row function cell type pin old_name new_name
   if {$old_name ne $new_name && ![string match sg13g2_tie* $type]} {
     lappend through "$cell/$pin"
   }
 }
-close $binding
 
 proc worst_through {pin side} {
   set paths [find_timing_paths -through $pin -path_delay $side -sort_by_slack]
