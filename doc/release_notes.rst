@@ -60,8 +60,8 @@ mutants, drawn and control        27 of 30, 19 of 20      27 of 30, 19 of 20
 ================================= ======================= ==========================================
 
 The hand-off views of the changed chip were built in the same checkout (``make handoff
-HANDOFF_LAYOUT_DIR=build/eco/eco2/layout``, 14 views in 12 s, manifest naming commit 1543087), with ``spare_cells.csv``
-marking 10 spares used by change 2 and 980 free, and ``metal_revision.csv`` giving revision 1.
+HANDOFF_LAYOUT_DIR=build/eco/eco2/layout``, 14 views in 12 s, manifest naming commit
+1543087), with ``spare_cells.csv`` marking 10 spares used by change 2 and 980 free, and ``metal_revision.csv`` giving revision 1.
 
 Known weaknesses, to be settled at the next base:
 
@@ -82,7 +82,10 @@ Known weaknesses, to be settled at the next base:
   the one at offset 0 tells apart a clear that wins over a set in the same cycle (run record
   "Engineering change 2", mutants); that mutant hangs on one attempt.
 * The three scripts of the metal-only stage that read the binding (patch, final settings and
-  report) each parse it in their own code rather than in one shared procedure.
+  report) each parsed it in their own code. Mended after the release (commit 32ff22c) with
+  one shared reader; the stage run again on release 2.0's final database gave the same DEF,
+  netlist and path reports byte for byte (run "binding-reader", run record "Engineering
+  change 2").
 
 Release 2.0
 -----------

@@ -67,6 +67,7 @@ eco2-trial                  sign-off     +0.14      0.00       +0.04   none     
 release-2.1                 sign-off     +0.14      0.00       +0.04   none     0     record failed, no row
 eco2-record                 sign-off     +0.14      0.00       +0.04   n/a      n/a   9 checks, row recorded
 release-2.1b                sign-off     +0.14      0.00       +0.04   none     0     both chips OPEN, tool rows
+binding-reader              metal stage  +0.50      0.00       +0.04   none     0     DEF equal to release-2.1b
 =========================== ============ ========== ========== ======= ======== ===== ===========================
 
 WNS and TNS are between registers; the first sign-off row's hold is the scan-shift miss in the
@@ -99,4 +100,5 @@ The row release-2.1 is the release run on a clean
 checkout of commit e2cb16d (record eco2), with the changed chip's figures, and release-2.1b the
 second release run, on a clean checkout of commit 1543087, which holds the record row; its
 layouts equal release-2.1's byte for byte. The release-2.1 row first gave the typical corner's
-setup (+0.50) in place of the slow corner's.
+setup (+0.50) in place of the slow corner's. The row binding-reader is the stage run again with
+one binding reader after the release (record eco2), with the flow's figures, as eco2-stage.

@@ -263,5 +263,16 @@ views in 12 s on a manifest naming commit 1543087; ``spare_cells.csv`` marks 10 
 by change 2`` and 980 ``free``, and ``metal_revision.csv`` gives revision 1, with bit 0 on its
 tie-high cell. ``git status`` showed the checkout unchanged afterwards.
 
+After the release
+-----------------
+
+The patch, final and report scripts of the stage each read the binding file in their own
+code. Commit 32ff22c gives them one reader, which also stops the final and report scripts on a
+row that is not six fields (it stopped on a five-field row). Run "binding-reader" ran ``make
+eco-patch eco-repeat ECO_NAME=eco2`` with that flow in the build of run "release-2.1b": the
+stage (15 s) and its repeat (14 s) gave a final DEF and netlist equal to the release's byte for
+byte (DEF cfec7383…), with equal path reports at both corners and an equal summary. Commit
+1543087 stays the release.
+
 Not done: a trial of the cluster's diode on a net that breaks the antenna rule (no net of the
 change did).
