@@ -737,7 +737,8 @@ def gpio_case():
             f"mode_sel = {MODE_SEL[mode]}, gpio[15:8] driven to 0x{GPIO_PINS >> 8:02x}, gpio[7:0] not driven",
             "the program drives gpio[7:0] to 0x5a and reads the pins back",
             "set WDOG over SPI before the program ends; every core stops at ebreak after its DONE store,",
-            "so IRQ.stopped and fault_irq are set and wdog rises WDOG cycles after the last accepted bundle",
+            "so IRQ.stopped and fault_irq are set, and wdog rises WDOG cycles after the last accepted bundle",
+            "and sets IRQ.wdog",
         ], gpio_pins=GPIO_PINS, halted={core: "ebreak" for core in range(3)}))
     return Case("gpio", gpio_source(), scenarios, free=BOOT_FREE)
 

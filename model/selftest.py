@@ -6,7 +6,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from asm import assemble
 from modes import DUAL, INDEPENDENT, TRIPLE, Machine, Segment, retired
-from monitor import COUNT_LIMIT, DISAGREE0, IRQ, DisagreeCounters
+from monitor import COUNT_LIMIT, DISAGREE0, IRQ, DisagreeCounters, IrqFlags
 from rv32e import ModelError
 
 EQUATES = {"OUT": 0x1000, "FIFO": 0x8000_0000, "SCRATCH": 0x8000_1000}
@@ -222,6 +222,23 @@ counters.cycle(write=(DISAGREE0 + 1, 0))
 counters.cycle(cores=(1,))
 expect("count after the clear of a saturated counter", counters.read(DISAGREE0 + 1), 1)
 expect("counters after reset", [DisagreeCounters().read(DISAGREE0 + core) for core in range(3)], [0, 0, 0])
+
+# watchdog interrupt
+flags = IrqFlags()
+flags.cycle(wdog=False)
+flags.cycle(wdog=True)
+expect("IRQ.4 on the rise of wdog", (flags.read(), flags.fault_irq()), (0x10, True))
+flags.cycle(wdog=True)
+flags.cycle(wdog=True, write=(IRQ, 0x10))
+expect("IRQ.4 cleared while wdog stays high", (flags.read(), flags.fault_irq()), (0, False))
+flags.cycle(wdog=False)
+flags.cycle(wdog=True, write=(IRQ, 0x10))
+expect("rise in the cycle of the clear", flags.read(), 0x10)
+flags.cycle(wdog=True, write=(IRQ, 0x0F))
+expect("write of 0 to IRQ.4", flags.read(), 0x10)
+flags.cycle(events=0x4, wdog=False, write=(IRQ, 0x10))
+expect("another bit kept by a clear of IRQ.4", (flags.read(), flags.fault_irq()), (0x4, True))
+expect("IRQ after reset", (IrqFlags().read(), IrqFlags().fault_irq()), (0, False))
 
 for failure in failures:
     print(f"FAIL {failure}")

@@ -73,7 +73,7 @@ module spi_regs
   localparam logic [6:0] ADDR_INJECT = 7'h0F;
   localparam logic [6:0] ADDR_CYCLE = 7'h10;
 
-  // design identifier of release 2.0; bits 3 to 0 come from the metal revision
+  // design identifier of release 2.0; bits 3 to 0 come from the metal revision, 1 at release 2.1
   localparam logic [27:0] DESIGN_ID = 28'h4B4D_020;
   logic [3:0] metal_rev;
 
@@ -100,10 +100,11 @@ module spi_regs
   logic        write_strobe;
 
   logic [3:0]  control;
-  logic [3:0]  irq;
-  logic [3:0]  irq_set;
-  logic [3:0]  irq_clear;
-  logic [3:0]  irq_next;
+  logic [4:0]  irq;
+  logic [4:0]  irq_set;
+  logic [4:0]  irq_clear;
+  logic [4:0]  irq_next;
+  logic        wdog_seen;
   logic [2:0]  halted_seen;
   logic        core_stopped;
 
@@ -193,17 +194,19 @@ module spi_regs
 
   // interrupt flags
   assign core_stopped = |(core_halted & ~halted_seen);
-  assign irq_set = {group_stopped, core_stopped, mode_changed, disagree_event};
-  assign irq_clear = (write_strobe && command_address == ADDR_IRQ) ? write_data[3:0] : 4'b0;
+  assign irq_set = {wdog && !wdog_seen, group_stopped, core_stopped, mode_changed, disagree_event};
+  assign irq_clear = (write_strobe && command_address == ADDR_IRQ) ? write_data[4:0] : 5'b0;
   assign irq_next = (irq & ~irq_clear) | irq_set;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       halted_seen <= '0;
+      wdog_seen <= 1'b0;
       irq <= '0;
       fault_irq <= 1'b0;
     end else begin
       halted_seen <= core_halted;
+      wdog_seen <= wdog;
       irq <= irq_next;
       fault_irq <= |irq_next;
     end
@@ -278,7 +281,7 @@ module spi_regs
       ADDR_ID: read_value = {DESIGN_ID, metal_rev};
       ADDR_STATUS: read_value = status;
       ADDR_CONTROL: read_value = {28'b0, control};
-      ADDR_IRQ: read_value = {28'b0, irq};
+      ADDR_IRQ: read_value = {27'b0, irq};
       ADDR_WINDOW: read_value = window;
       ADDR_THRESH0: read_value = thresh0;
       ADDR_THRESH1: read_value = thresh1;
