@@ -200,8 +200,8 @@ eco-gds: $(ECO_LAYOUT)/final.gds
 # The project's own checks of the patched chip, whose chains are the release's. A metal-only change
 # is also held to its binding and to its metal revision, which the gate-level run reads over SPI
 # from the netlist as the layout wrote it.
-ECO_REVISION ?= 1
-ECO_ID ?= 4B4D0201
+ECO_REVISION ?= 9
+ECO_ID ?= 4B4D0209
 
 eco-checks: $(ECO_LAYOUT)/final.gds
 	$(MAKE) scan-flush SCAN_NETLIST=$(ECO_LAYOUT)/final.v SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains.txt SIM_DIR=$(ECO_DIR)/scan

@@ -53,7 +53,7 @@ xcheck: $(XCHECK_NETLIST) tests/scan/xcheck_tb.sv tests/scan/bondpad_70x70.v too
 # cell. A run is the moved bit (none for the netlist as it is) and the ID that it must read.
 REVISION_NETLIST ?= $(BUILD)/layout/final.v
 REVISION_DIR ?= $(BUILD)/revision
-REVISION_RUNS ?= none:4B4D0200 0:4B4D0201 3:4B4D0208
+REVISION_RUNS ?= none:4B4D0201 1:4B4D0203 3:4B4D0209
 
 revision-gatesim: $(REVISION_NETLIST) tests/revision/revision_tb.sv tests/scan/bondpad_70x70.v scripts/revision_move.py tools/sim.mk
 	@mkdir -p $(REVISION_DIR)
