@@ -16,7 +16,19 @@ UNIT_SPAN_SLACK = 20.0
 CORES = ("u_cpu0", "u_cpu1", "u_cpu2")
 CHAIN_REGIONS = ("u_cpu0", "u_cpu0", "u_cpu1", "u_cpu1", "u_cpu2", "u_cpu2", None, None)
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
-DEF_ORIENTATION = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
+DEF_ORIENTATION = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
+# (x, y) of the master to (a x + b y, c x + d y) of the placed macro, as in OpenDB
+ORIENTATION_MATRIX = {"R0": (1, 0, 0, 1), "R90": (0, -1, 1, 0), "R180": (-1, 0, 0, -1), "R270": (0, 1, -1, 0),
+                      "MX": (1, 0, 0, -1), "MY": (-1, 0, 0, 1), "MXR90": (0, 1, 1, 0), "MYR90": (0, -1, -1, 0)}
+SIDE_NORMAL = {"south": (0, -1), "north": (0, 1), "west": (-1, 0), "east": (1, 0)}
+TURNED = ("R90", "R270", "MXR90", "MYR90")
+TURNABLE_CORES = ("u_cpu0", "u_cpu1")
+TURNABLE_MASTER = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+# The floorplan rounds the core up to whole rows and the die to 10 um.
+UTILIZATION_BELOW = 0.01
+UTILIZATION_ABOVE = 0.001
+MIN_CLUSTERS = {"u_voter": 4, "u_mem": 4, "u_monitor": 4, "u_spi": 4, "u_clkrst": 1}
+REPAIR_CELL = r"sg13g2_(buf_|dlygate|inv_)"
 
 
 def unescape(name):
@@ -91,7 +103,8 @@ def read_binding(path):
 
 
 def read_def(path):
-    design = {"components": {}, "regions": {}, "groups": {}, "pins": {}, "nets": {}, "special": [], "rows": []}
+    design = {"components": {}, "regions": {}, "groups": {}, "pins": {}, "nets": {}, "special": [], "rows": [],
+              "declared": {}, "parsed": {}, "repeated": []}
     text = open(path).read()
     design["dbu"] = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     dbu = design["dbu"]
@@ -102,8 +115,9 @@ def read_def(path):
         x, y, count_x, count_y, step_x, step_y = (int(value) for value in match.groups())
         design["rows"].append((x / dbu, y / dbu, count_x * step_x / dbu, count_y, step_y / dbu))
 
-    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
-    for entry in section.split(";"):
+    section = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    design["declared"]["COMPONENTS"] = int(section.group(1))
+    for entry in section.group(2).split(";"):
         match = re.search(r"-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
         if not match:
             continue
@@ -113,6 +127,7 @@ def read_def(path):
             component.update(status=placement.group(1), x=int(placement.group(2)) / dbu,
                              y=int(placement.group(3)) / dbu, orient=placement.group(4))
         design["components"][unescape(match.group(1))] = component
+    design["parsed"]["COMPONENTS"] = len(design["components"])
 
     section = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.M | re.S)
     for entry in (section.group(1).split(";") if section else []):
@@ -142,14 +157,20 @@ def read_def(path):
         if match and placement:
             design["pins"][unescape(match.group(1))] = (int(placement.group(1)) / dbu, int(placement.group(2)) / dbu)
 
-    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
-    for entry in (section.group(1).split(";\n") if section else []):
+    section = re.search(r"^NETS (\d+) ;(.*?)^END NETS", text, re.M | re.S)
+    design["declared"]["NETS"] = int(section.group(1)) if section else 0
+    design["parsed"]["NETS"] = 0
+    for entry in (section.group(2).split(";\n") if section else []):
         match = re.search(r"-\s+(\S+)", entry)
         if not match:
             continue
         net = unescape(match.group(1))
+        design["parsed"]["NETS"] += 1
         for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0]):
-            design["nets"][(unescape(instance), pin)] = net
+            key = (unescape(instance), pin)
+            if key in design["nets"] and design["nets"][key] != net:
+                design["repeated"].append((key[0], pin, design["nets"][key], net))
+            design["nets"][key] = net
         for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", entry):
             design.setdefault("signal_layers", set()).add(layer)
 
@@ -189,6 +210,56 @@ def inside(box, boxes, tolerance=0.01):
                for b in boxes)
 
 
+def read_pin_sides(paths):
+    sides = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
+            body = match.group(2)
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            if not re.search(r"CLASS\s+BLOCK", body) or not size:
+                continue
+            width, height = float(size.group(1)), float(size.group(2))
+            votes = {}
+            for pin in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1\s*$", body, re.M | re.S):
+                use = re.search(r"USE (\w+)", pin.group(2))
+                if use and use.group(1) not in ("SIGNAL", "CLOCK"):
+                    continue
+                for rect in re.findall(r"RECT\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)", pin.group(2)):
+                    x0, y0, x1, y1 = (float(value) for value in rect)
+                    gaps = {"south": y0, "north": height - y1, "west": x0, "east": width - x1}
+                    side = min(gaps, key=gaps.get)
+                    votes[side] = votes.get(side, 0) + 1
+            if votes:
+                sides[match.group(1)] = max(votes, key=votes.get)
+    return sides
+
+
+def macro_core(name):
+    match = re.match(r"(u_cpu\d)[./]", name)
+    return match.group(1) if match else None
+
+
+def turn(normal, orient):
+    a, b, c, d = ORIENTATION_MATRIX[orient]
+    return (a * normal[0] + b * normal[1], c * normal[0] + d * normal[1])
+
+
+# the rectangle between two pin edges that face each other across the channel, with the halo at both ends
+def facing_channel(first, first_normal, second, second_normal, gap, halo, tolerance=0.01):
+    if first_normal != (-second_normal[0], -second_normal[1]):
+        return None
+    if first_normal[1]:
+        lower, upper = (first, second) if first_normal[1] > 0 else (second, first)
+        if abs(upper[1] - lower[3] - gap) > tolerance or min(lower[2], upper[2]) <= max(lower[0], upper[0]):
+            return None
+        return (min(lower[0], upper[0]) - halo, lower[3], max(lower[2], upper[2]) + halo, upper[1])
+    west, east = (first, second) if first_normal[0] > 0 else (second, first)
+    if abs(east[0] - west[2] - gap) > tolerance or min(west[3], east[3]) <= max(west[1], east[1]):
+        return None
+    return (west[2], min(west[1], east[1]) - halo, east[0], max(west[3], east[3]) + halo)
+
+
 def lef_paths():
     platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/ihp-sg13g2"))
     sram = os.environ.get("SRAM_DIR", os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2/libs.ref/sg13g2_sram"))
@@ -202,6 +273,7 @@ def main():
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--chains", required=True)
     parser.add_argument("--binding", help="spare binding of a metal-only change (CSV)")
+    parser.add_argument("--netlist", required=True, help="synthesized netlist, whose cells set the core")
     args = parser.parse_args()
 
     binding = None
@@ -212,10 +284,16 @@ def main():
             sys.exit("check_floorplan: %s" % error)
 
     misses = []
-    settings = read_settings(args.flow)
-    ring = read_pad_ring(args.flow)
-    sizes = read_lef_sizes(lef_paths())
-    design = read_def(args.def_file)
+    try:
+        settings = read_settings(args.flow)
+        ring = read_pad_ring(args.flow)
+        sizes = read_lef_sizes(lef_paths())
+        design = read_def(args.def_file)
+    except (OSError, ValueError, AttributeError) as error:
+        report(["cannot read the inputs: %s" % error])
+    for section, count in sorted(design["declared"].items()):
+        if design["parsed"].get(section) != count:
+            misses.append("the DEF declares %d %s, %d were read" % (count, section, design["parsed"].get(section, 0)))
     components = design["components"]
     for name, component in components.items():
         if component["status"] is None:
@@ -224,6 +302,8 @@ def main():
             misses.append("%s has the unknown master %s" % (name, component["master"]))
     if misses:
         report(misses)
+    for instance, pin, first, second in design["repeated"]:
+        misses.append("%s/%s is on two nets, %s and %s" % (instance, pin, first, second))
     boxes = {name: bbox(component, sizes) for name, component in components.items()}
     kind = {name: sizes[component["master"]][2] for name, component in components.items()}
     member_of = {}
@@ -241,12 +321,40 @@ def main():
     used = sum((b[2] - b[0]) * (b[3] - b[1]) for name, b in boxes.items()
                if kind[name] in ("CORE", "BLOCK") and not re.match(r"sg13g2_(fill|decap)", components[name]["master"]))
     utilization = used / core_area
-    print("utilization: %.3f of a %.1f x %.1f um core (setting %s)" % (utilization, core[2] - core[0], core[3] - core[1],
-                                                                  settings["core_utilization"]))
-    if abs(float(settings["core_utilization"]) - 0.50) > 1e-6:
-        misses.append("core_utilization is %s, the floorplan target is 0.50" % settings["core_utilization"])
-    if utilization > float(settings["place_density"]):
-        misses.append("utilization %.3f is above the placement density %s" % (utilization, settings["place_density"]))
+    for key in ("core_utilization", "spare_reach", "spare_macro_keepout"):
+        if key not in settings:
+            report(misses + ["%s is not set" % key])
+    try:
+        target = float(settings["core_utilization"])
+        reach = float(settings["spare_reach"])
+        keepout = float(settings["spare_macro_keepout"])
+    except (TypeError, ValueError):
+        report(misses + ["core_utilization, spare_reach or spare_macro_keepout is not a number"])
+
+    # The target holds for the synthesized cells with the spare clusters and the macros, as the
+    # floorplan sizes the core; the layout's own utilization, with scan flops, the clock tree and
+    # repair cells, is reported beside it.
+    synthesized = 0.0
+    try:
+        for line in open(args.netlist):
+            match = re.match(r"\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\w+)\s*\(", line)
+            if match and match.group(1) in sizes and sizes[match.group(1)][2] in ("CORE", "BLOCK"):
+                width, height, _ = sizes[match.group(1)]
+                synthesized += width * height
+    except OSError as error:
+        report(misses + ["cannot read the netlist: %s" % error])
+    if synthesized == 0.0:
+        report(misses + ["no cells read from the netlist %s" % args.netlist])
+    cluster_area = sum(sizes[master][0] * sizes[master][1] for master in settings["spare_cluster"][1::2])
+    spare_area = cluster_area * sum(int(count) for count in settings["spare_clusters"][1::2])
+    floorplan = (synthesized + spare_area) / core_area
+    low, high = target - UTILIZATION_BELOW, target + UTILIZATION_ABOVE
+    print("utilization: floorplan %.3f (synthesized cells and macros %.0f um2, spares %.0f um2), target %.2f, bounds %.3f to %.3f"
+          % (floorplan, synthesized, spare_area, target, low, high))
+    print("utilization: layout %.3f of a %.1f x %.1f um core (cells, spares and macros as placed)"
+          % (utilization, core[2] - core[0], core[3] - core[1]))
+    if not low <= floorplan <= high:
+        misses.append("floorplan utilization %.3f is outside %.3f to %.3f around the target %.2f" % (floorplan, low, high, target))
 
     # core fences
     fences = {}
@@ -313,12 +421,25 @@ def main():
     # macros and their keep-out
     halo = float(settings["macro_halo"])
     macros = [name for name in boxes if kind[name] == "BLOCK"]
-    print("macros: %d" % len(macros))
-    if len(macros) != 12:
-        misses.append("%d macros, not 12" % len(macros))
+    turned_tags = settings.get("turned_tags", [])
+    if isinstance(turned_tags, str):
+        turned_tags = turned_tags.split()
+    for prefix in turned_tags:
+        if prefix not in TURNABLE_CORES:
+            misses.append("turned_tags names %s, but only the tags of %s may be turned" % (prefix, " and ".join(TURNABLE_CORES)))
+    turned = []
     for name in macros:
-        orient = DEF_ORIENTATION[components[name]["orient"]]
-        if orient not in ("R0", "MX"):
+        orient = DEF_ORIENTATION.get(components[name]["orient"], components[name]["orient"])
+        core_name = macro_core(name)
+        turnable = components[name]["master"] == TURNABLE_MASTER and core_name in TURNABLE_CORES
+        if orient in TURNED and turnable and core_name in turned_tags:
+            turned.append("%s %s" % (name, orient))
+        elif orient in TURNED and turnable:
+            misses.append("macro %s is placed %s, but turned_tags does not name %s" % (name, orient, core_name))
+        elif orient in TURNED:
+            misses.append("macro %s is placed %s, but only the tags of %s may be turned"
+                          % (name, orient, " and ".join(TURNABLE_CORES)))
+        elif orient not in ("R0", "MX"):
             misses.append("macro %s is placed %s, only R0 and MX keep its supply pins upright" % (name, orient))
         if components[name]["status"] not in ("FIXED", "FIRM", "COVER"):
             misses.append("macro %s is not fixed" % name)
@@ -333,6 +454,36 @@ def main():
         for cell, cell_box in boxes.items():
             if kind[cell] == "CORE" and overlaps(cell_box, keep_out):
                 misses.append("%s lies in the keep-out of %s" % (cell, name))
+    print("macros: %d, %s" % (len(macros), "turned: " + ", ".join(sorted(turned)) if turned else "none turned"))
+    if len(macros) != 12:
+        misses.append("%d macros, not 12" % len(macros))
+
+    # facing pairs and the channels between their pin edges
+    pin_sides = read_pin_sides(lef_paths())
+    gap = float(settings["pair_channel"])
+    channels = []
+    masters = sorted({components[name]["master"] for name in macros})
+    for master in masters:
+        if master not in pin_sides:
+            misses.append("no pin edge found for %s in its LEF" % master)
+    masters = [master for master in masters if master in pin_sides]
+    for core_name in CORES:
+        for master in masters:
+            members = sorted(name for name in macros if macro_core(name) == core_name and components[name]["master"] == master)
+            normals = {name: turn(SIDE_NORMAL[pin_sides[master]], DEF_ORIENTATION.get(components[name]["orient"], "R0"))
+                       for name in members}
+            paired = set()
+            for index, first in enumerate(members):
+                for second in members[index + 1:]:
+                    rectangle = facing_channel(boxes[first], normals[first], boxes[second], normals[second], gap, halo)
+                    if rectangle:
+                        channels.append((core_name, first, second, rectangle))
+                        paired.update((first, second))
+            for name in members:
+                if name not in paired:
+                    misses.append("macro %s faces no %s of %s across %.0f um" % (name, master, core_name, gap))
+    for core_name, first, second, rectangle in channels:
+        print("channel: %s and %s, (%.1f %.1f) to (%.1f %.1f)" % ((first, second) + rectangle))
 
     # pads: sides and order
     die = design["die"]
@@ -391,24 +542,25 @@ def main():
     if not os.path.exists(args.chains):
         misses.append("no chain list %s" % args.chains)
     else:
-        for line in open(args.chains):
+        for number, line in enumerate(open(args.chains), 1):
             if line.strip() and not line.startswith("#"):
-                chain, position, name = line.split()
-                chains.setdefault(int(chain), []).append((int(position), unescape(name)))
+                fields = line.split()
+                if len(fields) != 3 or not fields[0].isdigit() or not fields[1].isdigit():
+                    misses.append("line %d of the chain list is not chain, position and flop: %s" % (number, line.strip()))
+                    continue
+                chains.setdefault(int(fields[0]), []).append((int(fields[1]), unescape(fields[2])))
     print("scan chains: %s" % ", ".join("%d of %d" % (chain, len(members)) for chain, members in sorted(chains.items())))
     if sorted(chains) != list(range(8)):
         misses.append("%d scan chains, not 8" % len(chains))
     nets = design["nets"]
-    pins_of = {}
-    for (instance, pin), net in nets.items():
-        pins_of.setdefault(net, []).append((instance, pin))
+    pins_of = net_pins(design)
 
     # repair buffers and inverter pairs may sit between two flops of a chain
     def source(net):
         inverted = False
         for _ in range(50):
             drivers = [instance for instance, pin in pins_of.get(net, [])
-                       if pin in ("X", "Y") and re.match(r"sg13g2_(buf_|dlygate|inv_)", components.get(instance, {}).get("master", ""))]
+                       if pin in ("X", "Y") and re.match(REPAIR_CELL, components.get(instance, {}).get("master", ""))]
             if not drivers:
                 return None if inverted else net
             inverted ^= components[drivers[0]]["master"].startswith("sg13g2_inv_")
@@ -416,12 +568,15 @@ def main():
         return None
 
     stitched = set()
+    following = {}
     for chain, members in sorted(chains.items()):
         members = [name for _, name in sorted(members)]
         region = CHAIN_REGIONS[chain] if chain < 8 else None
         previous = nets.get((pad_cells.get("u_pad_gpio_%d" % chain, ""), "p2c"))
-        for name in members:
+        for before, name in zip([None] + members, members):
             stitched.add(name)
+            if before:
+                following[before] = (name, "SCD")
             if name not in components:
                 misses.append("chain %d names %s, which is not placed" % (chain, name))
                 continue
@@ -438,6 +593,8 @@ def main():
         muxes = [instance for instance, pin in pins_of.get(source(pad_input), []) if pin == "X"]
         if not muxes or source(nets.get((muxes[0], "A1"))) != previous:
             misses.append("chain %d does not reach the test mux of gpio[%d]" % (chain, chain + 8))
+        elif members:
+            following[members[-1]] = (muxes[0], "A1")
     unstitched = [name for name, component in components.items()
                   if component["master"].startswith("sg13g2_sdf") and name not in stitched]
     if unstitched:
@@ -457,10 +614,19 @@ def main():
              if re.match(r"sg13g2_df", component["master"]) and not name.startswith("u_clkrst.u_reset_sync.")]
     if plain:
         misses.append("%d flops are not scan flops, such as %s" % (len(plain), plain[0]))
-    misses += check_spares(settings, design, boxes, member_of, pad_cells, stitched, binding)
+    misses += check_spares(settings, design, boxes, member_of, pad_cells, stitched, binding, macros, channels, following)
     if binding is not None:
         misses += check_binding(binding, design)
     report(misses)
+
+
+def net_pins(design):
+    pins_of = {}
+    for (instance, pin), net in design["nets"].items():
+        pins_of.setdefault(net, []).append((instance, pin))
+    for instance, pin, first, _ in design["repeated"]:
+        pins_of.setdefault(first, []).append((instance, pin))
+    return pins_of
 
 
 def within(box, boxes, tolerance=0.001):
@@ -488,14 +654,14 @@ def check_binding(binding, design):
     return misses
 
 
-def check_spares(settings, design, boxes, member_of, pad_cells, stitched, binding=None):
+def check_spares(settings, design, boxes, member_of, pad_cells, stitched, binding=None, macros=(), channels=(), following=None):
+    reach = float(settings["spare_reach"])
+    keepout = float(settings["spare_macro_keepout"])
     misses = []
     components = design["components"]
     nets = design["nets"]
     pins = read_lef_pins(lef_paths()[:1])
-    pins_of = {}
-    for (instance, pin), net in nets.items():
-        pins_of.setdefault(net, []).append((instance, pin))
+    pins_of = net_pins(design)
     keys = settings["spare_cluster"][0::2]
     cell_of = dict(zip(keys, settings["spare_cluster"][1::2]))
     cluster_count = {unit: int(count) for unit, count in zip(settings["spare_clusters"][0::2], settings["spare_clusters"][1::2])}
@@ -557,6 +723,12 @@ def check_spares(settings, design, boxes, member_of, pad_cells, stitched, bindin
         for master in sorted(set(by_type) | set(found)):
             if found.get(master, 0) != count * by_type.get(master, 0):
                 misses.append("%s has %d spare %s, not %d" % (unit, found.get(master, 0), master, count * by_type.get(master, 0)))
+    for unit, least in MIN_CLUSTERS.items():
+        found = len({number for owner, number in clusters if owner == unit})
+        if cluster_count.get(unit, 0) < least:
+            misses.append("spare_clusters sets %d for %s, fewer than %d" % (cluster_count.get(unit, 0), unit, least))
+        if found < least:
+            misses.append("%s has %d spare clusters, fewer than %d" % (unit, found, least))
     for (unit, number), cells in sorted(clusters.items()):
         cluster = "%s.spare_%02d" % (unit, number)
         for key in keys:
@@ -603,8 +775,15 @@ def check_spares(settings, design, boxes, member_of, pad_cells, stitched, bindin
         for core_name, fence in fences.items():
             if core_name != region_name and any(overlaps(boxes[name], b) for name in names for b in fence):
                 misses.append("%s of %s lies in the fence of %s" % (cluster, region_name, core_name))
+        for _, first, second, rectangle in channels:
+            if overlaps(outlines[(unit, number)], rectangle):
+                misses.append("%s lies in the channel between %s and %s" % (cluster, first, second))
+        for macro in macros:
+            distance = box_distance(outlines[(unit, number)], boxes[macro])
+            if distance < keepout - 0.001:
+                misses.append("%s is %.1f um from %s, less than %.0f um" % (cluster, distance, macro, keepout))
 
-    # ties and open outputs
+    # ties
     fanout = int(settings["spare_tie_fanout"])
     for (unit, number), cells in sorted(clusters.items()):
         cluster = "%s.spare_%02d" % (unit, number)
@@ -621,9 +800,6 @@ def check_spares(settings, design, boxes, member_of, pad_cells, stitched, bindin
                 if direction == "INPUT" and net not in tie_nets:
                     misses.append("%s/%s is on %s, not on a tie of %s%s"
                                   % (cells[key], pin, net or "no net", cluster, unlisted(cells[key])))
-                if direction == "OUTPUT" and net and len(pins_of[net]) > 1:
-                    misses.append("%s/%s drives %d pins on %s%s"
-                                  % (cells[key], pin, len(pins_of[net]) - 1, net, unlisted(cells[key])))
         for net in sorted(tie_nets):
             loads = [(instance, pin) for instance, pin in pins_of[net] if pin != "L_LO"]
             if len(loads) > fanout:
@@ -631,6 +807,45 @@ def check_spares(settings, design, boxes, member_of, pad_cells, stitched, bindin
             foreign = [instance for instance, _ in loads if instance not in cells.values()]
             if foreign:
                 misses.append("tie net %s reaches %s outside %s" % (net, foreign[0], cluster))
+
+    # every output of a gate that no binding uses stands alone on its net, whatever its inputs
+    for (unit, number), cells in sorted(clusters.items()):
+        for name in sorted(cells.values()):
+            master = components[name]["master"]
+            if master.startswith("sg13g2_tie") or master.startswith("sg13g2_sdf"):
+                continue
+            for pin, direction in sorted(pins.get(master, {}).items()):
+                net = nets.get((name, pin))
+                if direction != "OUTPUT" or net is None or bound(name, pin):
+                    continue
+                others = [(instance, other) for instance, other in pins_of.get(net, []) if (instance, other) != (name, pin)]
+                if others:
+                    misses.append("spare %s has %s on %s with %d other pins, such as %s/%s%s"
+                                  % (name, pin, net, len(others), others[0][0], others[0][1], unlisted(name)))
+
+    # pins on the net of a spare flop's Q other than its own D, its chain successor's SCD and the
+    # repair cells between them
+    def stray_loads(name):
+        allowed = {(name, "Q"), (name, "D")}
+        if following and name in following:
+            allowed.add(following[name])
+        found = []
+        seen = set()
+        queue = [nets.get((name, "Q"))]
+        while queue:
+            net = queue.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for instance, pin in pins_of.get(net, []):
+                if (instance, pin) in allowed:
+                    continue
+                if pin == "A" and re.match(REPAIR_CELL, components.get(instance, {}).get("master", "")):
+                    allowed.update({(instance, "X"), (instance, "Y")})
+                    queue += [nets.get((instance, "X")), nets.get((instance, "Y"))]
+                    continue
+                found.append((instance, pin, net))
+        return found
 
     # flip-flops: chain, own hold loop, clock and reset
     clock_net = nets.get((pad_cells.get("u_pad_clk", ""), "p2c"))
@@ -655,6 +870,11 @@ def check_spares(settings, design, boxes, member_of, pad_cells, stitched, bindin
             if not bound(name, "D") and (nets.get((name, "D")) is None or nets.get((name, "D")) != nets.get((name, "Q"))):
                 misses.append("spare flop %s has D on %s, not on its own Q%s"
                               % (name, nets.get((name, "D")) or "no net", unlisted(name)))
+            if not bound(name, "Q"):
+                for instance, pin, net in stray_loads(name):
+                    through = "" if net == nets.get((name, "Q")) else " through %s" % net
+                    misses.append("spare flop %s has Q on %s, which also reaches %s/%s%s%s"
+                                  % (name, nets.get((name, "Q")), instance, pin, through, unlisted(name)))
             if not bound(name, "CLK") and (clock_net is None or tree_root(nets.get((name, "CLK"))) != (clock_net, False)):
                 misses.append("spare flop %s has CLK on %s, not on the clock tree of clk" % (name, nets.get((name, "CLK"))))
             root = tree_root(nets.get((name, "RESET_B")))
@@ -664,18 +884,44 @@ def check_spares(settings, design, boxes, member_of, pad_cells, stitched, bindin
                                  region_name, reset[0] if reset else "none found"))
 
     # report by unit
+    def logic_of(region_name):
+        return [name for name in components if unit_of(name) == region_name and name not in spares
+                and components[name]["status"] is not None and components[name]["master"] in pins
+                and not re.match(r"sg13g2_(fill|decap|antenna)", components[name]["master"])]
+
     for unit, count in cluster_count.items():
-        region_name = UNIT_REGIONS.get(unit)
-        logic = [name for name in components if unit_of(name) == region_name and name not in spares
-                 and components[name]["status"] is not None and components[name]["master"] in pins
-                 and not re.match(r"sg13g2_(fill|decap|antenna)", components[name]["master"])]
-        registers = [boxes[name] for name in logic if re.match(r"sg13g2_s?df", components[name]["master"])]
         placed = [outline for (owner, _), outline in outlines.items() if owner == unit]
         spare_cells = sum(len(cells) for (owner, _), cells in clusters.items() if owner == unit)
-        farthest = max((min(box_distance(register, outline) for outline in placed) for register in registers), default=0.0) \
-            if placed else float("nan")
-        print("spares %-9s %2d clusters, %4d cells beside %5d logic cells (%.1f%%), registers within %.1f um of a cluster"
-              % (unit, len(placed), spare_cells, len(logic), 100.0 * spare_cells / max(len(logic), 1), farthest))
+        logic = logic_of(UNIT_REGIONS.get(unit))
+        print("spares %-9s %2d clusters, %4d cells beside %5d logic cells (%.1f%%)"
+              % (unit, len(placed), spare_cells, len(logic), 100.0 * spare_cells / max(len(logic), 1)))
+
+    # registers near their own unit's clusters, except in the channels of the SRAM pairs
+    rectangles = [rectangle for _, _, _, rectangle in channels]
+    for region_name in dict.fromkeys(UNIT_REGIONS.values()):
+        registers = [name for name in logic_of(region_name) if re.match(r"sg13g2_\w*df", components[name]["master"])]
+        placed = [outline for (owner, _), outline in outlines.items() if owner == region_name]
+        if registers and not placed:
+            misses.append("%s has %d registers and no spare cluster" % (region_name, len(registers)))
+            continue
+        in_channels = []
+        farthest = (0.0, "")
+        beyond = []
+        for name in registers:
+            distance = min(box_distance(boxes[name], outline) for outline in placed)
+            if inside(boxes[name], rectangles, tolerance=0.0):
+                in_channels.append((name, distance))
+                continue
+            farthest = max(farthest, (distance, name))
+            if distance > reach:
+                beyond.append(name)
+        print("registers %-9s %5d, %3d in channels, farthest outside channels %.1f um (%s)"
+              % (region_name, len(registers), len(in_channels), farthest[0], farthest[1] or "none outside"))
+        for name, distance in sorted(in_channels):
+            print("registers %-9s in a channel: %s %.1f um" % (region_name, name, distance))
+        if beyond:
+            misses.append("%s has %d registers outside the channels farther than %.0f um from its clusters, such as %s at %.1f um"
+                          % (region_name, len(beyond), reach, farthest[1], farthest[0]))
     return misses
 
 

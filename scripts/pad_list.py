@@ -240,8 +240,14 @@ def write_list(die, pads):
     ]
     for side in SIDES:
         row = sorted((pad for pad in pads if pad["side"] == side), key=lambda pad: pad["order"])
+        axis = 0 if side in ("south", "north") else 1
+        pitches = [b["bond"][axis] - a["bond"][axis] for a, b in zip(row, row[1:])]
+        if max(pitches) - min(pitches) < 0.01:
+            pitch = f"The bond pads stand {min(pitches):.2f} µm apart."
+        else:
+            pitch = f"The bond pads stand {min(pitches):.2f} to {max(pitches):.2f} µm apart."
         title = f"{side.capitalize()} side"
-        out += ["", title, "-" * len(title), "", f"Pads count from {counting[side]}.", ""]
+        out += ["", title, "-" * len(title), "", f"Pads count from {counting[side]}. {pitch}", ""]
         header = ["Order", "Signal", "Dir", "Pad cell", "Drive", "Position", "Bond pad centre", "Instance"]
         rows = []
         for pad in row:

@@ -51,6 +51,109 @@ def read_logic(path):
     return logic
 
 
+def cluster_centre(unit, components, centre):
+    spare_name = re.compile(re.escape(unit) + r"\.spare_\d\d\.")
+    points = [centre(name) for name in components if spare_name.match(name)]
+    if not points:
+        sys.exit(f"no spare clusters of {unit} in the DEF")
+    return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+
+def trial_clusters(unit, components, settings):
+    counts = settings.get("spare_clusters", [])
+    counts = dict(zip(counts[0::2], counts[1::2]))
+    spare_name = re.compile(re.escape(unit) + r"\.(spare_\d\d)\.")
+    clusters = {spare_name.match(name).group(1) for name in components if spare_name.match(name)}
+    if str(len(clusters)) != counts.get(unit):
+        sys.exit(f"the DEF has {len(clusters)} clusters of {unit}, the settings {counts.get(unit, 'none')}")
+    print(f"{len(clusters)} clusters of {unit} in the DEF, as the settings give")
+
+
+def trial_skips(logic, components, net_of_pin, skipped):
+    kept = []
+    for instance, pin, name in logic["moves"]:
+        if (instance, pin) in net_of_pin:
+            kept.append((instance, pin, name))
+        else:
+            skipped.append(f"move {instance} {pin} {name}: no pin {instance}/{pin} on a net of the DEF")
+    logic["moves"] = kept
+    kept = []
+    for pair in logic["swaps"]:
+        absent = [f"{instance}/{pin}" for instance, pin in pair if (instance, pin) not in net_of_pin]
+        if absent:
+            skipped.append(f"swap {' '.join(' '.join(side) for side in pair)}: no {', '.join(absent)} on a net of the DEF")
+        else:
+            kept.append(pair)
+    logic["swaps"] = kept
+    for name in sorted(logic["avoid"]):
+        if name not in components:
+            skipped.append(f"avoid {name}: no such cell in the DEF")
+    logic["avoid"] = {name for name in logic["avoid"] if name in components}
+
+
+def write_trial(args, logic, items, binding, cost, taps, net_of_pin, pins_of_net, components, fallback, skipped, free):
+    absent = sorted(name for name, net in taps.items() if net not in pins_of_net)
+    bound = sum(1 for cell in binding if cell)
+
+    net_of = dict(taps)
+    for index, (master, pins) in enumerate(items):
+        for pin, name in pins.items():
+            if pin in INPUT_PINS:
+                continue
+            if master == FLOP and binding[index]:
+                net_of[name] = net_of_pin[(binding[index], "Q")]
+            else:
+                net_of[name] = f"{args.unit}.{args.prefix}_{name}"
+    place_of = {name: "fallback" if name in absent else "tap" for name in taps}
+    rows = []
+    for index, (master, pins) in enumerate(items):
+        cell = binding[index] or ""
+        for pin, name in sorted(pins.items()):
+            rows.append((name, cell, master, pin, net_of_pin.get((cell, pin), ""), net_of[name], place_of.get(name, "")))
+    for instance, pin, name in logic["moves"]:
+        rows.append((name, instance, components[instance]["master"], pin, net_of_pin[(instance, pin)], net_of[name], "move"))
+    for (first, first_pin), (second, second_pin) in logic["swaps"]:
+        first_net, second_net = net_of_pin[(first, first_pin)], net_of_pin[(second, second_pin)]
+        rows.append(("swap", first, components[first]["master"], first_pin, first_net, second_net, "swap"))
+        rows.append(("swap", second, components[second]["master"], second_pin, second_net, first_net, "swap"))
+
+    # The seventh column keeps the binding reader of the metal-only stage from taking this file.
+    with open(args.out, "w") as out:
+        out.write(f"# trial binding by scripts/spare_binding.py --trial from {args.logic} and {args.def_path}\n")
+        out.write("# never an input of the metal-only stage: the layout and its nets are not the release's\n")
+        out.write(f"# {bound} of {len(items)} gates and flops bound to spares of {args.unit}\n")
+        out.write("function,cell,type,pin,old_net,new_net,place\n")
+        for row in rows:
+            out.write(",".join(row) + "\n")
+
+    print("unused spares by type: " + ", ".join(f"{master} {len(cells)}" for master, cells in sorted(free.items())))
+    if absent:
+        print(f"tapped nets absent from the DEF, placed at the centre of {args.unit}'s spares "
+              f"({fallback[0]:.1f}, {fallback[1]:.1f}) um: " + ", ".join(f"{name} ({taps[name]})" for name in absent))
+    present = sorted(name for name in taps if name not in absent)
+    if present:
+        print("tapped nets found by name: " + ", ".join(f"{name} ({taps[name]})" for name in present))
+    generated = [taps[name] for name in present if re.search(r"(^net\d+|\._\d+_)$", taps[name])]
+    if generated:
+        print("note: " + ", ".join(generated) + " are names given by synthesis or the layout, which another netlist "
+              "gives to other signals, so their distances mean little there")
+    for line in skipped:
+        print(f"skipped: {line}")
+    print()
+    print(f"{'':5} {'cell type':18} {'spare':28} {'distance':>10}  {'basis':8} pins")
+    for index, (master, pins) in enumerate(items):
+        kind = "flop" if index < len(logic["flops"]) else "gate"
+        cell = binding[index]
+        distance = f"{cost(index, cell):7.1f} um" if cell else "--"
+        basis = "fallback" if any(name in absent for name in pins.values()) else "nets"
+        print(f"{kind:5} {master:18} {cell or 'none':28} {distance:>10}  {basis:8} "
+              + " ".join(f"{pin}={name}" for pin, name in sorted(pins.items())))
+    print(f"{bound} of {len(items)} gates and flops bound, {len(skipped)} statements skipped")
+    if bound < len(items):
+        missing = collections.Counter(master for (master, _), cell in zip(items, binding) if not cell)
+        sys.exit("no unused spare left for " + ", ".join(f"{count} {master}" for master, count in sorted(missing.items())))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--logic", required=True, help="the change's logic in the clusters' cell types")
@@ -60,7 +163,11 @@ def main():
     parser.add_argument("--prefix", required=True, help="prefix of the new nets' names")
     parser.add_argument("--cones", help="cone report: its changed pins and new registers must be the logic's")
     parser.add_argument("--out", required=True, help="binding (CSV)")
+    parser.add_argument("--trial", action="store_true",
+                        help="bind on another layout of the unit, whose nets and cells may differ; not for the metal-only stage")
     args = parser.parse_args()
+    if args.trial and args.cones:
+        parser.error("--cones belongs to a binding on the release, not to --trial")
 
     logic = read_logic(args.logic)
     design = read_def(args.def_path)
@@ -78,6 +185,14 @@ def main():
         component = components[instance]
         width, height, _ = sizes[component["master"]]
         return (component["x"] + width / 2, component["y"] + height / 2)
+
+    # In a trial, statements that name cells or nets absent from the DEF are left out, and a tapped
+    # net that is absent stands at the centre of the unit's clusters.
+    skipped = []
+    if args.trial:
+        print(f"trial binding of {args.logic} on {args.def_path}, never for the metal-only stage")
+        trial_clusters(args.unit, components, settings)
+        trial_skips(logic, components, net_of_pin, skipped)
 
     # unused spares of the unit, by type
     spare_name = re.compile(re.escape(args.unit) + r"\.spare_(\d\d)\.(\w+)$")
@@ -109,7 +224,7 @@ def main():
     # the logic's nets: a tap is a release net, a flop's Q keeps its spare's net, others are new
     taps = logic["taps"]
     for name, net in taps.items():
-        if net not in pins_of_net:
+        if net not in pins_of_net and not args.trial:
             sys.exit(f"tap {name}: no net {net} in the DEF")
     items = [(FLOP, pins) for pins in logic["flops"]] + logic["gates"]
     drivers = collections.Counter()
@@ -138,7 +253,13 @@ def main():
 
     # fixed points of each logic net: a tap's remaining pins, and the release pins moved onto it
     fixed = collections.defaultdict(list)
+    fallback = None
+    if args.trial:
+        fallback = cluster_centre(args.unit, components, centre)
     for name, net in taps.items():
+        if net not in pins_of_net:
+            fixed[name].append(fallback)
+            continue
         fixed[name] += [centre(instance) for instance, pin in pins_of_net[net] if (instance, pin) not in moved]
     for instance, pin, name in logic["moves"]:
         fixed[name].append(centre(instance))
@@ -161,6 +282,8 @@ def main():
     def choose(index):
         taken = {cell for other, cell in enumerate(binding) if cell and other != index}
         candidates = [cell for cell in free[items[index][0]] if cell not in taken]
+        if not candidates and args.trial:
+            return None
         if not candidates:
             sys.exit(f"no unused {items[index][0]} left in {args.unit}'s clusters")
         return min(candidates, key=lambda cell: (round(cost(index, cell), 3), cell))
@@ -177,6 +300,10 @@ def main():
             break
     else:
         sys.exit("binding did not settle in 20 passes")
+
+    if args.trial:
+        write_trial(args, logic, items, binding, cost, taps, net_of_pin, pins_of_net, components, fallback, skipped, free)
+        return
 
     # net of each logic name
     net_of = dict(taps)
