@@ -16,7 +16,7 @@ endef
 
 .PHONY: FORCE
 .PHONY: all ci cases cases-check model bench synth place eqcheck early check-floorplan separation signoff-fast signoff clean pad-list pad-list-check top-layer port-nets \
-  metal-revision check-floorplan-routed
+  metal-revision check-floorplan-routed turned-supply spare-trial
 
 all: place
 
@@ -40,33 +40,29 @@ signoff-fast:
 early: $(BUILD)/layout/placed.def
 	signoff run signoff/kunming.toml --early $(BUILD)/layout/placed.def --out $(BUILD)/signoff/early
 
-# Whole sign-off of release 2.0's routed chip and of engineering change 2 made on it in the metal
-# layers, each with the project's own checks. The bus plans are written into the build folder, where
-# the sign-off compares them with the committed chapter, so that a run leaves the checkout as it was.
-# The two sign-off runs go side by side, and the memory in use is sampled while they run.
-ECO_RELEASE := eco2
-
+# Whole sign-off of the routed chip, with the project's own checks. The bus plan is written into the
+# build folder, where the sign-off compares it with the committed chapter, so that a run leaves the
+# checkout as it was. The memory in use is sampled while the sign-off runs.
 signoff: gds scan-flush xcheck check-floorplan check-floorplan-routed separation separation-routed top-layer port-nets \
   metal-revision revision-gatesim saturation
+	$(MAKE) turned-supply TURNED_DEF=$(LAYOUT_DIR)/final.def
+	$(MAKE) spare-access spare-trial
 	$(MAKE) bus-plan
-	$(MAKE) eco-binding eco-patch eco-repeat eco-gds eco-checks eco-bus-plan ECO_NAME=$(ECO_RELEASE)
 	@mkdir -p $(BUILD)/signoff
 	@start=$$(date +%s); status=0; \
 	signoff run signoff/kunming.toml -j $(THREADS) > $(BUILD)/signoff/kunming.log 2>&1 & release=$$!; \
-	signoff run signoff/kunming-$(ECO_RELEASE).toml -j $(THREADS) > $(BUILD)/signoff/kunming-$(ECO_RELEASE).log 2>&1 & change=$$!; \
-	while kill -0 $$release 2>/dev/null || kill -0 $$change 2>/dev/null; do \
+	while kill -0 $$release 2>/dev/null; do \
 	  free -m | awk '/^Mem:/ { print $$3 }' >> $(BUILD)/signoff/memory_mb.txt; sleep 20; \
 	done; \
-	wait $$release || status=1; wait $$change || status=1; \
-	tail -40 $(BUILD)/signoff/kunming.log; tail -40 $(BUILD)/signoff/kunming-$(ECO_RELEASE).log; \
-	echo "signoff: both runs in $$(( $$(date +%s) - start )) s, peak memory in use $$(sort -n $(BUILD)/signoff/memory_mb.txt | tail -1) MB"; \
+	wait $$release || status=1; \
+	tail -40 $(BUILD)/signoff/kunming.log; \
+	echo "signoff: run in $$(( $$(date +%s) - start )) s, peak memory in use $$(sort -n $(BUILD)/signoff/memory_mb.txt | tail -1) MB"; \
 	exit $$status
 
 # what ci runs on every landing
-ci: cases-check signoff-fast place eqcheck early check-floorplan separation scan-flush xcheck
+ci: cases-check signoff-fast place eqcheck early check-floorplan separation scan-flush xcheck turned-supply spare-trial pad-list-check
 	$(MAKE) metal-revision REVISION_DEF=$(BUILD)/layout/5_place.def REVISION_VERILOG=$(BUILD)/layout/placed.v
 	$(MAKE) revision-gatesim REVISION_NETLIST=$(BUILD)/layout/placed.v
-	$(MAKE) eco-ci ECO_NAME=$(ECO_RELEASE)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/eqcheck $(BUILD)/signoff $(BUILD)/bench
@@ -89,13 +85,30 @@ top-layer: $(LAYOUT_DIR)/final.def
 # each revision bit on one cell of an abutting tie pair whose partner's output is open
 REVISION_DEF ?= $(LAYOUT_DIR)/final.def
 REVISION_VERILOG ?= $(LAYOUT_DIR)/final.v
-REVISION_EXPECT ?= 0
+REVISION_EXPECT ?= 1
 metal-revision: $(REVISION_DEF) $(REVISION_VERILOG)
 	python3 scripts/metal_revision.py --def $(REVISION_DEF) --netlist $(REVISION_VERILOG) --expect $(REVISION_EXPECT)
 
 # the floorplan, scan and spare-cell checks again on the routed chip
 check-floorplan-routed: $(LAYOUT_DIR)/final.def
-	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/final.def --flow flow --chains $(LAYOUT_DIR)/scan_chains.txt
+	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/final.def --flow flow --chains $(LAYOUT_DIR)/scan_chains.txt \
+	  --netlist $(LAYOUT_NETLIST)
+
+# a via stack of its own net on every supply pin of the turned tag macros
+TURNED_DEF ?= $(LAYOUT_DIR)/3_pdn.def
+turned-supply: $(LAYOUT_DIR)/3_pdn.odb
+	python3 scripts/turned_supply.py --def $(TURNED_DEF) --lef $(LAYOUT_SRAM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+
+# change 2's logic bound as a trial onto this layout's u_spi spares; the result is never an input of
+# the metal-only stage
+SPARE_TRIAL_LOGIC ?= tests/spare_trial/change2_logic.txt
+SPARE_TRIAL_DEF ?= $(LAYOUT_DIR)/5_place.def
+spare-trial: $(SPARE_TRIAL_DEF)
+	@mkdir -p $(BUILD)/spare_trial
+	python3 scripts/spare_binding.py --trial --logic $(SPARE_TRIAL_LOGIC) --def $(SPARE_TRIAL_DEF) \
+	  --flow flow --unit u_spi --prefix eco2 --out $(BUILD)/spare_trial/binding.csv \
+	  > $(BUILD)/spare_trial/table.txt || { cat $(BUILD)/spare_trial/table.txt; exit 1; }
+	@cat $(BUILD)/spare_trial/table.txt
 
 # the bond pads meet their pad cells without a wire, so the load of every port is the board's alone
 port-nets: $(LAYOUT_DIR)/final.def

@@ -11,7 +11,8 @@ set fences [open_fences $block]
 
 # Left to the tree, each SRAM's clock pin hangs on a leaf far out in the pair channel and sees up to
 # 1 ns of slew, which its setup and hold tables turn into lost time at the address pins. A buffer of
-# its own stands just outside the pin edge and is kept through the tree and the repairs.
+# its own stands just outside the pin edge, whichever side a turned macro has it on, and is kept
+# through the tree and the repairs.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
@@ -20,10 +21,16 @@ foreach inst [$block getInsts] {
   set pin_box [$pin getBBox]
   set macro_box [$inst getBBox]
   set x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-  if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
-    set y [expr {[ord::dbu_to_microns [$macro_box yMin]] - $macro_halo - 4}]
-  } else {
-    set y [expr {[ord::dbu_to_microns [$macro_box yMax]] + $macro_halo + 4}]
+  set y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  set edges [dict create \
+    south [expr {[$pin_box yMin] - [$macro_box yMin]}] north [expr {[$macro_box yMax] - [$pin_box yMax]}] \
+    west [expr {[$pin_box xMin] - [$macro_box xMin]}] east [expr {[$macro_box xMax] - [$pin_box xMax]}]]
+  set edge [lindex [lsort -stride 2 -index 1 -integer $edges] 0]
+  switch -- $edge {
+    south { set y [expr {[ord::dbu_to_microns [$macro_box yMin]] - $macro_halo - 4}] }
+    north { set y [expr {[ord::dbu_to_microns [$macro_box yMax]] + $macro_halo + 4}] }
+    west { set x [expr {[ord::dbu_to_microns [$macro_box xMin]] - $macro_halo - 4}] }
+    east { set x [expr {[ord::dbu_to_microns [$macro_box xMax]] + $macro_halo + 4}] }
   }
   set driver [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins "[$inst getName]/A_CLK"] \
     -buffer_name sram_clock -net_name sram_clock -location [list $x $y]]

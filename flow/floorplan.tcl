@@ -11,9 +11,8 @@ read_verilog $::env(NETLIST)
 link_design kunming
 set_dont_use $dont_use_cells
 
-# The core side is sqrt((cell area + macro area) / 0.50), and never less than two south regions of 800 um
-# with the 70 um slot between them. The die adds 180 um of pad, 70 um of bond pad, 70 um of seal ring
-# and 20 um for the core ring on each side.
+# The core side is sqrt((cell area + spare area + macro area) / core_utilization). The die adds 180 um
+# of pad, 70 um of bond pad, 70 um of seal ring and 24 um for the core ring on each side.
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -25,11 +24,22 @@ foreach inst [$block getInsts] {
     BLOCK { set macro_area [expr {$macro_area + $area}] }
   }
 }
-set core_from_area [expr {sqrt(($cell_area + $macro_area) / $core_utilization)}]
+set cluster_area 0.0
+foreach {key type} $spare_cluster {
+  set master [[ord::get_db] findMaster $type]
+  set cluster_area [expr {$cluster_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set spare_area [expr {$cluster_area * [tcl::mathop::+ {*}[dict values $spare_clusters]]}]
+set core_size [expr {sqrt(($cell_area + $spare_area + $macro_area) / $core_utilization)}]
 
-# the two south tag pairs and the slot between them set a lower bound
-set core_from_macros [expr {2 * $south_width_at_tags + $tag_slot}]
-set core_size [expr {max($core_from_area, $core_from_macros)}]
+# the south row of turned tag pair, data pair, channel and their mirror images must fit
+set tag_master [[ord::get_db] findMaster $tag_sram]
+set data_master [[ord::get_db] findMaster $data_sram]
+set south_row [expr {2 * (2 * [ord::dbu_to_microns [$tag_master getHeight]] + $pair_channel + $macro_gap \
+  + [ord::dbu_to_microns [$data_master getWidth]]) + $region_spacing}]
+if {$south_row > $core_size} {
+  error [format "floorplan: the south row needs %.1f um of a %.1f um core" $south_row $core_size]
+}
 set site_width 0.48
 set row_height 3.78
 set core_size [expr {ceil($core_size / $row_height) * $row_height}]
@@ -37,10 +47,10 @@ set io_depth [expr {$io_length + $bond_pad_size + $seal_ring_offset}]
 set die_size [expr {ceil(($core_size + 2 * ($io_depth + $ring_margin)) / 10.0) * 10.0}]
 set core_origin_x [expr {floor(($die_size - $core_size) / 2.0 / $site_width) * $site_width}]
 set core_origin_y [expr {floor(($die_size - $core_size) / 2.0 / $row_height) * $row_height}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core from area %.1f um, from macros %.1f um" \
-  $cell_area $macro_area $core_from_area $core_from_macros]
+puts [format "floorplan: cells %.0f um2, spares %.0f um2, macros %.0f um2, south row %.1f um" \
+  $cell_area $spare_area $macro_area $south_row]
 puts [format "floorplan: core %.2f um, die %.1f um, utilization %.3f" \
-  $core_size $die_size [expr {($cell_area + $macro_area) / ($core_size * $core_size)}]]
+  $core_size $die_size [expr {($cell_area + $spare_area + $macro_area) / ($core_size * $core_size)}]]
 
 set die_file [open $::env(LAYOUT_DIR)/die_size.txt w]
 puts $die_file $die_size

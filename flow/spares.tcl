@@ -21,7 +21,7 @@ foreach row [$block getRows] {
 # The rows within 40 um of an SRAM hold its address drivers and output registers, and a cluster
 # there pushed a tag macro's data driver out, behind a 2.5 mm detour that broke the pin's slew
 # limit. Clusters keep that far from every macro.
-set macro_keepout [ord::microns_to_dbu 40.0]
+set macro_keepout [ord::microns_to_dbu $spare_macro_keepout]
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -222,6 +222,106 @@ proc unit_reset {block resets unit} {
   return [$block findNet $best]
 }
 
+# The SRAM pairs' channels, between the facing pin edges of each pair, with the macros' halo on
+# either side.
+set channels {}
+set halo [ord::microns_to_dbu $macro_halo]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend macros $inst
+  }
+}
+foreach first $macros {
+  foreach second $macros {
+    if {[string compare [$first getName] [$second getName]] >= 0 || [$first getMaster] ne [$second getMaster]
+        || [unit_of_name [$first getName]] ne [unit_of_name [$second getName]]} {
+      continue
+    }
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$a xMin] == [$b xMin]} {
+      set lower [expr {[$a yMin] < [$b yMin] ? $a : $b}]
+      set upper [expr {[$a yMin] < [$b yMin] ? $b : $a}]
+      lappend channels [list [expr {[$lower xMin] - $halo}] [$lower yMax] [expr {[$lower xMax] + $halo}] [$upper yMin]]
+    } elseif {[$a yMin] == [$b yMin]} {
+      set west [expr {[$a xMin] < [$b xMin] ? $a : $b}]
+      set east [expr {[$a xMin] < [$b xMin] ? $b : $a}]
+      lappend channels [list [$west xMax] [expr {[$west yMin] - $halo}] [$east xMin] [expr {[$west yMax] + $halo}]]
+    }
+  }
+}
+proc in_channel {x y} {
+  foreach box $::channels {
+    lassign $box left bottom right top
+    if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A first placement without the clusters gives each unit's register groups. The cells are then put
+# back as they were, so that the later placements start from the same state as before.
+set saved {}
+foreach inst [$block getInsts] {
+  lappend saved [list $inst [$inst getPlacementStatus] [$inst getLocation]]
+}
+global_placement -density $place_density -skip_io
+set registers [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [$inst getGroup] eq "NULL"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {![in_channel $x $y]} {
+    dict lappend registers [[$inst getGroup] getName] [list $x $y]
+  }
+}
+foreach entry $saved {
+  lassign $entry inst status location
+  $inst setLocation {*}$location
+  $inst setPlacementStatus $status
+}
+
+# k-means over a unit's registers, starting from registers spread through the list in order of place
+proc register_centres {points count} {
+  set points [lsort -integer -index 0 [lsort -integer -index 1 $points]]
+  set total [llength $points]
+  set centres {}
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $points [expr {int(($i + 0.5) * $total / $count)}]] x y
+    lappend centres [list [expr {double($x)}] [expr {double($y)}]]
+  }
+  for {set round 0} {$round < 40} {incr round} {
+    set sums [lrepeat $count {0.0 0.0 0}]
+    foreach point $points {
+      lassign $point x y
+      set best 0
+      set best_distance Inf
+      for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $centres $i] cx cy
+        set distance [expr {($x - $cx) ** 2 + ($y - $cy) ** 2}]
+        if {$distance < $best_distance} {
+          set best $i
+          set best_distance $distance
+        }
+      }
+      lassign [lindex $sums $best] sx sy n
+      lset sums $best [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$n + 1}]]
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [lindex $sums $i] sx sy n
+      if {$n > 0} {
+        lset centres $i [list [expr {$sx / $n}] [expr {$sy / $n}]]
+      }
+    }
+  }
+  return $centres
+}
+
 # clusters
 set cluster_width 0
 foreach {key type} $spare_cluster {
@@ -233,8 +333,12 @@ foreach {unit count} $spare_clusters {
   set group [$block findGroup $unit]
   set places [candidates [$group getRegion] $cluster_width $step]
   set reset [unit_reset $block $resets $unit]
+  if {![dict exists $registers $unit]} {
+    error "spares: no registers of $unit outside the channels"
+  }
   set index 0
-  foreach centre [spread $places $count] {
+  set placed {}
+  foreach centre [register_centres [dict get $registers $unit] $count] {
     set prefix [format "%s.spare_%02d" $unit $index]
     set insts {}
     set ties {}
@@ -273,6 +377,7 @@ foreach {unit count} $spare_clusters {
     }
     set place [nearest_free $places $centre $cluster_width]
     place_row $place $insts $group
+    lappend placed [list [expr {[lindex $place 0] + $cluster_width / 2}] [lindex $place 1]]
 
     # The flops stay free, since the tree builder stops at a sink that may not be touched.
     foreach inst $insts {
@@ -286,5 +391,22 @@ foreach {unit count} $spare_clusters {
     puts [format "spares: %s at %.2f %.2f" $prefix [ord::dbu_to_microns [lindex $place 0]] [ord::dbu_to_microns [lindex $place 1]]]
     incr index
   }
+
+  # the farthest register of the unit outside the channels from its nearest cluster
+  set farthest 0.0
+  foreach point [dict get $registers $unit] {
+    lassign $point x y
+    set nearest Inf
+    foreach centre $placed {
+      lassign $centre cx cy
+      set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set far_point [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    }
+  }
+  puts [format "spares: %s registers within %.1f um of a cluster centre in the first placement, the farthest at %s" \
+    $unit [expr {$farthest / 1000.0}] $far_point]
 }
 puts "spares: $created cells in [expr {$created / ([llength $spare_cluster] / 2)}] clusters, clock [$clock_root getName], scan enable [$scan_enable getName]"

@@ -182,7 +182,12 @@ proc place_clock_cells {block} {
       if {$loads == 0} {
         continue
       }
-      if {[$inst getGroup] eq "NULL" && [llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
+      # A cell that the tree put down in another unit's guide joined that guide, and the legalizer
+      # then held it there, up to 600 um from its loads, so it follows its loads' group instead.
+      if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL" && [$inst getGroup] ne [lindex $groups 0]} {
+        if {[$inst getGroup] ne "NULL"} {
+          [$inst getGroup] removeInst $inst
+        }
         [lindex $groups 0] addInst $inst
       }
       set box [$inst getBBox]
@@ -428,7 +433,7 @@ proc center_bus_outputs {block rounds} {
         }
       } else {
         set final [get_full_name [driver_of [get_pins $pad_pin]]]
-        for {set step 0} {$step < 4 && ![string match *_delay* $final] && [llength [get_pins -quiet $final/A]] == 1} {incr step} {
+        for {set step 0} {$step < 12 && ![string match *_delay* $final] && [llength [get_pins -quiet $final/A]] == 1} {incr step} {
           set final [get_full_name [driver_of [get_pins $final/A]]]
         }
       }

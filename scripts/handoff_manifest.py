@@ -24,6 +24,7 @@ VIEWS = [
     ("kunming_shift.sdc", "SDC", "mode shift"),
     ("spare_cells.csv", "spare cells", "all"),
     ("metal_revision.csv", "metal revision tie cells", "all"),
+    ("pad_list.rst", "pad list with bond pad centres", "all"),
 ]
 
 
