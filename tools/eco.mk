@@ -207,6 +207,7 @@ eco-checks: $(ECO_LAYOUT)/final.gds
 	$(MAKE) scan-flush SCAN_NETLIST=$(ECO_LAYOUT)/final.v SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains.txt SIM_DIR=$(ECO_DIR)/scan
 	$(MAKE) xcheck XCHECK_NETLIST=$(ECO_LAYOUT)/final.v SIM_DIR=$(ECO_DIR)/scan
 	$(LAYOUT_PYTHON) scripts/check_floorplan.py --def $(ECO_LAYOUT)/final.def --flow flow --chains $(LAYOUT_DIR)/scan_chains.txt \
+	  --netlist $(LAYOUT_NETLIST) \
 	  $(if $(ECO_METAL),--binding $(ECO_BINDING))
 	$(LAYOUT_PYTHON) scripts/separation.py --def $(ECO_LAYOUT)/final.def
 	$(REPORT_ENV) $(LAYOUT_PYTHON) scripts/separation.py --def $(ECO_LAYOUT)/final.def --routed

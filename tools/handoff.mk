@@ -63,9 +63,15 @@ $(HANDOFF_DIR)/spare_cells.csv $(HANDOFF_DIR)/metal_revision.csv &: $(HANDOFF_DI
 	  --spares $(HANDOFF_DIR)/spare_cells.csv --revision $(HANDOFF_DIR)/metal_revision.csv \
 	  $(if $(HANDOFF_BINDING),--binding $(HANDOFF_BINDING))
 
+# the pad list from the chip's floorplan, which must equal the committed chapter
+$(HANDOFF_DIR)/pad_list.rst: $(HANDOFF_DIR)/layout.md5 scripts/pad_list.py doc/interface.rst doc/pad_list.rst
+	$(HANDOFF_PYTHON) scripts/pad_list.py --def $(HANDOFF_LAYOUT_DIR)/1_floorplan.def \
+	  --lef $(HANDOFF_PLATFORM)/lef/sg13g2_io.lef --lef $(HANDOFF_PLATFORM)/lef/bondpad_70x70.lef \
+	  --pins doc/interface.rst --out $@ --compare doc/pad_list.rst
+
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,kunming.gds kunming.lef kunming.v kunming_supplies.v \
   kunming_slow.lib kunming_typ.lib kunming_fast.lib kunming_slow.spef kunming_typ.spef kunming_fast.spef \
-  kunming_func.sdc kunming_shift.sdc spare_cells.csv metal_revision.csv)
+  kunming_func.sdc kunming_shift.sdc spare_cells.csv metal_revision.csv pad_list.rst)
 
 $(HANDOFF_DIR)/manifest.csv: $(HANDOFF_VIEWS) scripts/handoff_manifest.py FORCE_HANDOFF
 	$(HANDOFF_PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --layout $(HANDOFF_LAYOUT_DIR) --run "$(HANDOFF_RUN)" --out $@

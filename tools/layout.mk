@@ -76,7 +76,8 @@ floorplan: $(LAYOUT_DIR)/3_pdn.odb
 place: $(LAYOUT_DIR)/5_place.odb
 
 check-floorplan: $(LAYOUT_DIR)/5_place.odb
-	$(LAYOUT_PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/5_place.def --flow flow --chains $(LAYOUT_DIR)/scan_chains.txt
+	$(LAYOUT_PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/5_place.def --flow flow --chains $(LAYOUT_DIR)/scan_chains.txt \
+	  --netlist $(LAYOUT_NETLIST)
 
 separation: $(LAYOUT_DIR)/5_place.odb
 	$(LAYOUT_PYTHON) scripts/separation.py --def $(LAYOUT_DIR)/5_place.def
@@ -200,3 +201,14 @@ groute: $(LAYOUT_DIR)/7_groute.odb
 route: $(LAYOUT_DIR)/9_final.odb
 
 gds: $(LAYOUT_DIR)/final.gds
+
+# Pin access of every spare on the routed chip, counted and listed. The probe rounds leave the
+# router's DRT-0073 errors in the log on purpose, so the report's own check decides.
+$(LAYOUT_DIR)/spare_access.rpt: $(LAYOUT_DIR)/9_final.odb flow/spare_access.tcl flow/config.tcl
+	rm -f $@
+	START_DB=$(CURDIR)/$(LAYOUT_DIR)/9_final.odb $(LAYOUT_ENV) $(LAYPNR) flow/spare_access.tcl \
+	  > $(LAYOUT_DIR)/spare_access.log 2>&1 || { tail -20 $(LAYOUT_DIR)/spare_access.log; exit 1; }
+
+.PHONY: spare-access
+spare-access: $(LAYOUT_DIR)/spare_access.rpt
+	$(LAYOUT_PYTHON) scripts/spare_access.py --report $< --unit u_spi
