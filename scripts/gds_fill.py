@@ -14,12 +14,15 @@ PAD_OPENING_SPACE = 11.2
 # cell outline. That also covers AFil.c, AFil.d, GFil.d and GFil.e, whose shapes all lie in cells.
 CELL_SPACE = 1.2
 
-# Front-end fill unit of 5 um: a 4 um Activ square crossed by two 1.3 um GatPoly bars 0.8 um apart
-# (GFil.c) that overhang it by 0.5 um (GFil.j). Units abut, so the bars join into columns. GatPoly
-# fill is this dense because the little room outside the cells must make up 2% of the die.
+# Front-end fill unit of 5 um: a 3.8 by 4 um Activ square under one 4.18 um GatPoly bar that
+# overhangs it by 0.19 um on either side and runs the whole unit's height (GFil.j), so the bars of
+# abutting units join into columns 0.82 um apart (GFil.c) and under 5 um wide (GFil.a). The compact
+# die's rows hold few fill cells, whose GatPoly had made up a third of the layer at release 2.0, so
+# the room outside the cells must carry GatPoly at 84%: with two 1.3 um bars it fell to 13.2% of
+# the die against the 15% of GFil.g.
 FRONT_UNIT = 5.0
-FRONT_ACTIV = [(0.0, 0.5, 4.0, 4.5)]
-FRONT_GATPOLY = [(0.3, 0.0, 1.6, 5.0), (2.4, 0.0, 3.7, 5.0)]
+FRONT_ACTIV = [(0.6, 0.5, 4.4, 4.5)]
+FRONT_GATPOLY = [(0.41, 0.0, 4.59, 5.0)]
 
 # Metal tiles are 1 to 5 um (MFil.a1, MFil.a2), 0.42 um from drawn metal (MFil.c) and from each other
 # (MFil.b). A pass is (width, height, space, origin), the origin an offset from the die's lower left
