@@ -89,6 +89,7 @@ foreach {key type} $spare_cluster {
 set spare_area [dict map {unit count} $spare_clusters {expr {$count * $cluster_area}}]
 set wing_width [expr {$notch_left - $x0}]
 set channel_half [expr {($channel_right - $channel_left) / 2.0}]
+set piece_bottoms {}
 foreach {unit side} {u_spi west u_monitor east} {
   set need [expr {([dict get $cell_area $unit] + [dict get $spare_area $unit]) / $guide_density - $wing_width * $north_gap}]
   set depth [expr {max($need / $channel_half, 4 * 3.78)}]
@@ -100,6 +101,7 @@ foreach {unit side} {u_spi west u_monitor east} {
     set piece [list $x_mid [expr {$voter_bottom - $depth}] $channel_right $voter_bottom]
   }
   dict set guides $unit [list $wing $piece]
+  lappend piece_bottoms [lindex $piece 1]
 }
 # The memory port takes the middle of the channel's foot, and a strip above it to bring it to its
 # own density. The lanes on either side of the foot carry the data pairs' channel nets up to their
@@ -113,7 +115,16 @@ set mem_top [expr {$lower_top + max($need / ($channel_right - $channel_left), 2 
 dict set guides u_mem [list \
   [list $foot_left $y0 $foot_right $lower_top] \
   [list $channel_left $lower_top $channel_right $mem_top]]
-set clkrst_height [expr {8 * 3.78}]
+# The clock and reset logic stands between the memory port's strip and the SPI and monitor pieces,
+# at most eight rows tall and a row clear of each, since overlapping guides fail the placement
+# check (run record "Compact die").
+set room [expr {[tcl::mathfunc::min {*}$piece_bottoms] - $mem_top}]
+set clkrst_rows [expr {min(8, int(floor($room / 3.78)) - 2)}]
+if {$clkrst_rows < 2} {
+  error "regions: $room um between the memory port's strip and the pieces above it"
+}
+set mem_top [expr {$mem_top + 3.78}]
+set clkrst_height [expr {$clkrst_rows * 3.78}]
 set clkrst_width [expr {([dict get $cell_area u_clkrst] / $clkrst_density + [dict get $spare_area u_clkrst] / $guide_density) / $clkrst_height}]
 set clkrst_width [expr {max($clkrst_width, $cluster_area / 3.78 + 10.0)}]
 dict set guides u_clkrst [list \
