@@ -7,8 +7,10 @@ show, each with its failing case (DR-01 to DR-21). A second review of the plan, 
 reading, found six more cases (R2-1 to R2-6). The plan of release 2.0, for spare cells and
 a metal revision, was reviewed once before its design work for failures of ordinary
 operation, limits, mode changes and budgets (DR-22 to DR-26), and the plan of release 2.1, its
-first change in the metal layers, likewise (DR-27 to DR-30). Every fix below is part of the
-specification, the interface chapter or the layout flow.
+first change in the metal layers, likewise (DR-27 to DR-30). The plan of release 3.0, the same
+chip in a compact die, was reviewed once in the same way, with the kit's macro views beside it
+(DR-31 to DR-38). Every fix below is part of the specification, the interface chapter or the
+layout flow.
 
 The last column names the testbench run (by its plusargs), the flow run or the model
 that covers each case. Each run ends in BENCH PASS only when every check in it held.
@@ -309,3 +311,82 @@ that covers each case. Each run ends in BENCH PASS only when every check in it h
        clears it.
      - ``test=gpio,wdog_irq,case=gpio`` of the patched bench on the patched RTL and, in the
        sign-off's gatesim, on the changed chip's netlist; release runs "release-2.1" and "release-2.1b"
+   * - DR-31
+     - The requirements set the core area by 50% utilization at RTL freeze, and the floorplan
+       check stopped on any other target and on a utilization above the placement density of
+       0.62, so every landing of the compact die at 65% would fail it.
+     - serious
+     - The 50% rule holds for releases 1.0 to 2.1, which are rebuilt from commit 1543087. The
+       compact die's floorplan settings set 65%, and the check takes each chip's target from
+       the settings it is given.
+     - Floorplan check on the compact die's placed and routed DEFs (floorplan utilization 0.649
+       against 0.65, layout 0.722), seen failing on a target of 0.50; runs compact-7 and
+       release-3.0; integration notes and README naming both chips
+   * - DR-32
+     - A turned tag feeds its array over 64 VDDARRAY pins 45.5 to 64.4 µm from the pin edge. A
+       strap over the VDD band alone misses all of them on four macros, and the global
+       connection ties them to VDD on paper.
+     - serious
+     - Each turned tag gets its own TopMetal1 straps, a VDD strap over each band and VSS straps
+       beside them, and a via stack on every supply pin that a strap of its net crosses.
+     - ``make turned-supply``: 200 of 200 supply pins reached on each turned tag, on the grid
+       and the routed DEF (compact-7, release-3.0); with the strap over the VDD band alone it
+       failed with 128 pins unreached and the grid's connectivity check failed too; grid, IR
+       drop and LVS of sign-off runs compact-record and release-3.0
+   * - DR-33
+     - The voter and ``u_mode`` in the notch and the gap below it stand at a density of 1.21,
+       the SPI registers in a 547 by 60 µm strip at 0.89, while the upper channel holds no unit.
+     - serious
+     - The voter and ``u_mode`` also take the channel's top 230 µm, and the monitor and SPI
+       registers the gap's wings and the channel below the voter.
+     - Floorplan run compact-7: ``u_voter`` 0.593, ``u_spi`` 0.575, ``u_monitor`` 0.569,
+       ``u_mem`` 0.495, ``u_clkrst`` 0.131; floorplan check, every unit 100% inside its fence or
+       guide (compact-7, release-3.0)
+   * - DR-34
+     - At about 2% and at least one cluster, ``u_spi`` (1,510 logic cells) would get one
+       cluster, where change 2 bound two AND2 and two A21O, so a change of that size would no
+       longer fit in metal.
+     - serious
+     - At least four clusters in each shared guide, one for ``u_clkrst``, which may also bind
+       to the memory port's clusters beside it.
+     - Cluster count by unit in the floorplan check (42 clusters, four in each shared guide);
+       ``make spare-trial``, change 2's logic file bound onto the compact die's ``u_spi``
+       clusters without a layout change: 10 of 10 (compact-7, release-3.0)
+   * - DR-35
+     - No cluster fits the 50 µm channel of a turned pair and clusters keep 40 µm from every
+       macro, so a capture register in a channel stands far from every cluster and would fail
+       a 200 µm bound.
+     - serious
+     - The 200 µm bound holds for registers outside the SRAM pairs' channels, and the channels'
+       registers are listed with their distance. The 50 µm between a turned tag pair and its
+       data pair is a placement blockage for the same reason.
+     - Floorplan check's register-to-cluster report: farthest register outside the channels
+       139.9 µm (``u_cpu2``), 236, 238 and 270 channel registers listed (compact-7); seen
+       failing on clusters moved in an edited DEF
+   * - DR-36
+     - Both dies read ID 0x4B4D0201, and the next metal-only change on either would read
+       0x4B4D0202, so software could not tell which fixes a chip carries.
+     - minor
+     - The compact die's changes step the revision with bit 3 set (first 0x4B4D0209), release
+       2.1's base counts on from 2. At release 3.0 the ID alone does not tell the dies apart,
+       which is listed.
+     - ``make revision-gatesim`` with bit 3 moved reading 0x4B4D0209 (compact-7, release-3.0);
+       integration and release notes
+   * - DR-37
+     - The revision runs of release 2.1 (unmoved 0x4B4D0200, bit 0 moved 0x4B4D0201, bit 3
+       moved 0x4B4D0208) fail on a die drawn at revision 1.
+     - minor
+     - Runs unmoved 0x4B4D0201, bit 1 moved 0x4B4D0203, bit 3 moved 0x4B4D0209; the revision
+       check expects revision 1.
+     - ``make revision-gatesim`` and ``make metal-revision`` on the placed netlist in CI and on
+       the routed netlist (compact-7, release-3.0)
+   * - DR-38
+     - A turned tag's signal pins are 0.26 µm Metal2 squares under a Metal3 obstruction over
+       the whole macro, left only by a horizontal Metal2 stub, with 79 pin pairs 0.51 µm
+       apart, and global routing does not judge pin access.
+     - minor
+     - Pin access is judged on the turned pairs at the first routed run; an unrotated
+       floorplan is designed if it fails, and the goal on the die stands.
+     - The router's pin access of every cell (no pin without an access point) and the detailed
+       route of compact-2 and compact-7, which routed every net of the four turned tags with 0
+       markers, no open and no message of a pin without an access point

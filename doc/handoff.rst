@@ -4,8 +4,9 @@ Hand-off views
 The views of ``kunming`` that chip integration, package and board work need are written
 from the routed database of one layout run into ``build/handoff/``. None of them is
 committed. A manifest names each file with its corner or mode, its size and checksum, the
-commit it was built from and the run whose database it was written from. The pad list is
-part of the hand-off too, and is kept as a chapter of its own.
+commit it was built from and the run whose database it was written from. The views below are
+those of release 3.0, the compact die. Its pad list is one of them, and must equal the
+chapter "Pad list".
 
 Views
 -----
@@ -27,6 +28,7 @@ File                         View                              Corner or mode
 ``kunming_shift.sdc``        constraints                       shift
 ``spare_cells.csv``          spare cells and their places      all
 ``metal_revision.csv``       tie cells of the metal revision   all
+``pad_list.rst``             pad list                          all
 ``manifest.csv``             list of the views                 --
 ============================ ================================= ==================================
 
@@ -35,19 +37,28 @@ Building
 
 ``make handoff`` builds every view and the manifest. The layout folder is given by
 ``HANDOFF_LAYOUT_DIR``, by default ``build/layout``. The output folder is given by
-``HANDOFF_DIR`` (default ``build/handoff``). ``HANDOFF_RUN`` names the run in the manifest, for example the title of
-its run record. ``HANDOFF_BINDING`` names the binding of a metal-only change made on the chip,
-whose spares the spare list then marks as used. The views of release 2.1, engineering change 2
-on release 2.0's chip, are built by::
-
-   make handoff HANDOFF_LAYOUT_DIR=build/eco/eco2/layout HANDOFF_DIR=build/handoff-eco2 \
-     HANDOFF_BINDING=eco/eco2/binding.csv HANDOFF_RUN=<run>
+``HANDOFF_DIR`` (default ``build/handoff``). ``HANDOFF_RUN`` names the run in the manifest,
+for example the title of its run record. ``HANDOFF_BINDING`` names the binding of a
+metal-only change made on the chip, whose spares the spare list then marks as used. The
+compact die carries no such change, so its views are built without it.
 
 In the flow's own folder the routed database and the GDS are brought up to date first.
 Any other folder, such as a kept copy of a run, is read as it stands and is never written.
 A view is rebuilt when the content of the routed database or of the GDS changes, or when
 a script that writes it changes. In the release 1.1 run every view was built in 33 s, and the
 views took 422 MB; in the release 1.2 run, of the patched chip, 28 s and 425 MB.
+
+Releases 2.0 and 2.1 are rebuilt by ``make signoff`` in a clean checkout of commit 1543087,
+which builds release 2.0's chip in ``build/layout`` and engineering change 2 on it in
+``build/eco/eco2/layout``. In that checkout ``make handoff`` writes the views of release 2.0's
+chip, and the views of release 2.1 are built by::
+
+   make handoff HANDOFF_LAYOUT_DIR=build/eco/eco2/layout HANDOFF_DIR=build/handoff-eco2 \
+     HANDOFF_BINDING=eco/eco2/binding.csv HANDOFF_RUN=<run>
+
+The command reads the patch folder of that commit, which is no longer on the main branch.
+The views of those releases hold no pad list. Their pad centres are those of the chapter
+"Pad list" at that commit.
 
 The manifest (``manifest.csv``) has one row a view with the columns file, view, corner or
 mode, bytes, sha256, commit and run. The commit is that of the work tree, with ``-dirty``
@@ -64,23 +75,23 @@ chip's GDS of the release 1.2 run. The kit's pad, corner,
 filler and SRAM cells are not checked inside, and the 1,095 markers where a bond pad meets its
 I/O cell (rules ``Pad.fR``) lie within them and are not counted.
 
-``kunming.lef`` is an abstract of the whole die (2,390 µm square) written from the routed
-database. Its 43 signal pins are 70 µm squares on TopMetal2 at the bond pads. The four
-supply pins hold the bond pads of their supply pads and, for VDD and VSS, the rings and
-stripes of the core grid on TopMetal1 and TopMetal2. Every layer from Metal1 to TopMetal2
-is blocked where the chip has metal. The pins carry the
-metal antenna area of the bond pad only. Gate and diffusion antenna areas are left out,
-because the pad cells give none.
+``kunming.lef`` is an abstract of the whole die (2,190 µm square, 2,390 µm up to release
+2.1) written from the routed database. Its 43 signal pins are 70 µm squares on TopMetal2 at
+the bond pads. The four supply pins hold the bond pads of their supply pads and, for VDD and
+VSS, the rings and stripes of the core grid on TopMetal1 and TopMetal2. Every layer from
+Metal1 to TopMetal2 is blocked where the chip has metal. The pins carry the metal antenna
+area of the bond pad only. Gate and diffusion antenna areas are left out, because the pad
+cells give none.
 
 Netlists
 --------
 
 ``kunming.v`` and ``kunming_supplies.v`` are written from the routed database, the second
 with the supply nets connected to every cell. Both hold every instance of the layout,
-including the 72 bond pads, the I/O fillers and corner cells and about 99,000 core fill
-cells. The supplies are written as constants in the netlist without supply connections.
-The scan chains are part of both netlists. The order of each chain's flops is in
-``scan_chains.txt`` of the layout folder.
+including the 72 bond pads, the I/O fillers and corner cells and the core fill cells
+(about 99,000 in release 1.1). The supplies are written as constants in the netlist without
+supply connections. The scan chains are part of both netlists. The order of each chain's
+flops is in ``scan_chains.txt`` of the layout folder.
 
 Timing models
 -------------
@@ -152,7 +163,11 @@ revision, two for each bit of the revision in ID (SPI address 0x00). The cell th
 the bit's net sets the bit: the tie-low cell reads 0 and the tie-high cell 1. At release 2.0
 every bit is on its tie-low cell, so the chip reads revision 0. Release 2.1 uses 10 of the
 spares, which its list marks ``used by change 2``, and carries bit 0 on its tie-high cell, so
-it reads revision 1; the tie-low cell of that pair drives ``open_net[0]``.
+it reads revision 1; the tie-low cell of that pair drives ``open_net[0]``. Release 3.0 is
+drawn with bit 0 on its tie-high cell and reads revision 1 as well. Its list marks every
+spare free, because no change has been made on it. The trial binding of change 2's logic
+onto its ``u_spi`` spares (``make spare-trial``) leaves the layout unchanged and is not read
+by the list.
 
 ================== ======================================================================
 Column             Content
@@ -184,4 +199,6 @@ direction, on the same side where the table gives a side, and no pad may carry a
 that the table lacks. It also checks 18 pads a side, the south order of the previous part,
 8 core and 6 I/O supply pairs and the one spare. On any difference it writes nothing and
 fails. ``make pad-list-check`` writes the list into the output folder and fails if it
-differs from the committed chapter.
+differs from the committed chapter. ``make handoff`` writes the same list as the view
+``pad_list.rst``, from the floorplan DEF of ``HANDOFF_LAYOUT_DIR``, and fails in the same
+way.

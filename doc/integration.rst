@@ -1,11 +1,27 @@
 Integration notes
 =================
 
-``kunming`` is a complete die of 2,390 µm square with its own pad ring, seal ring and
-fill, for a ceramic quad flat pack of 72 leads. It is signed off flat as one level. The
-pinout keeps the memory bus of the earlier single-core part on the south edge, so boards
-of that part can be reused. The views that are handed over, and what each leaves out, are
-described in the chapter "Hand-off views".
+``kunming`` is a complete die with its own pad ring, seal ring and fill, for a ceramic quad
+flat pack of 72 leads. It is signed off flat as one level. The pinout keeps the memory bus of
+the earlier single-core part on the south edge, so boards of that part can be reused. The
+views that are handed over, and what each leaves out, are described in the chapter
+"Hand-off views".
+
+Release 3.0, the compact die, is release 2.1's chip laid out again in a smaller die. Its
+function, pins, package and board are those of release 2.1, and software and production test
+programs of release 2.1 run on it unchanged.
+
+================== ===================== =====================
+Figure             Release 3.0           Release 2.1
+================== ===================== =====================
+die                2,190 µm square       2,390 µm square
+core utilization   65%                   50%
+bond pad pitch     85.00 µm              96 µm
+================== ===================== =====================
+
+The core of the compact die is 1,496.88 µm square. In it the south cores' tag SRAM pairs are
+turned by 90 degrees onto the west and east core edges, which software and the pins do not
+see.
 
 Pins and pads
 -------------
@@ -15,14 +31,17 @@ interface", section "Pins"). The position of every pad, with its cell, drive and
 centre, is given in the chapter "Pad list", which is generated from the floorplan and
 checked against that pin table.
 
-Each edge holds 18 pads between two ``sg13g2_Corner`` cells. The signal pads are the
-kit's input, output and bidirectional pad cells, each with a 70 µm bond pad, and the pad
-list gives the cell and drive of each. ``clk``, ``rst_n``, the SPI pins and the monitor outputs are placed on the north edge,
-facing the north core and the junction where the voter, the mode control and the SPI
-registers sit. ``mode_sel``, ``upset_in`` and ``scan_en`` are placed at the north ends
-of the west and east edges, next to the gap that leads to the junction. The GPIO pins are
-split between west and east, so in test mode the scan inputs (``gpio[7:0]``) enter on the
-west and the scan outputs (``gpio[15:8]``) leave on the east.
+Each edge holds 18 pads between two ``sg13g2_Corner`` cells, in the same order and with the
+same corner cells as release 2.1. The signal pads are the kit's input, output and
+bidirectional pad cells, each with a 70 µm bond pad, and the pad list gives the cell and
+drive of each. On the compact die every bond pad centre differs from release 2.1's, and the
+bonding must follow the centres of the chapter "Pad list". ``clk``, ``rst_n``, the SPI pins
+and the monitor outputs are placed on the north edge, facing the north core and the junction
+where the voter, the mode control and the SPI registers sit. ``mode_sel``, ``upset_in`` and
+``scan_en`` are placed at the north ends of the west and east edges, next to the gap that
+leads to the junction. The GPIO pins are split between west and east, so in test mode the
+scan inputs (``gpio[7:0]``) enter on the west and the scan outputs (``gpio[15:8]``) leave on
+the east.
 
 ============ ======= ========
 Supply       Pairs   Voltage
@@ -121,10 +140,22 @@ data.
 ID, the watchdog interrupt and the disagreement counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-ID reads 0x4B4D0201 at release 2.1 and 0x4B4D0200 at release 2.0. Bits 31 to 4 hold the
-design identifier 0x4B4D020 and bits 3 to 0 the metal revision, which is 1 at release 2.1 and
-0 at release 2.0. Software should compare bits 31 to 4 to identify the design and read bits 3
-to 0 for the revision, which tells the two releases apart.
+ID reads 0x4B4D0201 at releases 2.1 and 3.0 and 0x4B4D0200 at release 2.0. Bits 31 to 4
+hold the design identifier 0x4B4D020 and bits 3 to 0 the metal revision, which is 1 at
+releases 2.1 and 3.0 and 0 at release 2.0. Software should compare bits 31 to 4 to identify
+the design and read bits 3 to 0 for the revision.
+
+The revision tells release 2.1 from release 2.0, but it cannot tell release 3.0 from release
+2.1. The compact die is drawn with revision bit 0 on its tie-high cell, and the two have the
+same registers and pins. This is a known weakness of release 3.0. Later metal-only changes
+step the revision differently on the two dies, so that they can be told apart:
+
+=================== ======================================== =======================
+Die                 Later metal-only changes                 First change reads ID
+=================== ======================================== =======================
+release 2.1's base  count on from revision 2                 0x4B4D0202
+compact die         step the revision with bit 3 set         0x4B4D0209
+=================== ======================================== =======================
 
 From release 2.1 a rise of ``wdog`` sets IRQ bit 4 in the next ``clk`` cycle, and
 ``fault_irq`` stays high until software clears the bit by writing 1 to it, even after
@@ -172,9 +203,11 @@ Chain     Flops of           Scan in       Length
 ========= ================== ============= =============
 
 The chains hold 7,584 flops, 90 of them spare flip-flops, which hold their own value in
-functional use. A full load takes 1,289 shift cycles, 51.6 µs at 25 MHz. The order of the
-flops in each chain is written by the layout flow with the routed database. The chains are
-tested by a flush simulation through all eight, and no test patterns are handed over.
+functional use. A full load takes 1,289 shift cycles, 51.6 µs at 25 MHz. These lengths and
+counts are those of release 2.1. The compact die's chains are formed by its own layout, and
+their figures are not given here yet. The order of the flops in each chain is written by the
+layout flow with the routed database. The chains are tested by a flush simulation through
+all eight, and no test patterns are handed over.
 
 Spare cells
 -----------
@@ -195,10 +228,13 @@ File                     Contents
 
 Release 2.1 is the first such change: it uses 10 spares of ``u_spi``'s clusters, which its
 ``spare_cells.csv`` marks ``used by change 2``, and leaves 980 free, the whole cluster
-``u_spi.spare_01`` among them.
+``u_spi.spare_01`` among them. No change has been made on the compact die, and its
+``spare_cells.csv`` marks every spare free.
 
 Known misses
 ------------
+
+The sign-off result of release 3.0 is not given here yet.
 
 Release 2.0 (commit e1098e1, tag ``v2.0``) is not signed off. Its release run, one ``make
 signoff`` on a clean checkout, gave SIGNOFF OPEN with only the two items of release 1.1 below

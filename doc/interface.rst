@@ -197,7 +197,8 @@ Registers
 Address Name         Acc  Reset      Fields
 ======= ============ ==== ========== ==============================================
 0x00    ID           RO   0x4B4D0201 31:4 design identifier, 3:0 metal revision
-                                     (0x4B4D0200 at release 2.0)
+                                     (releases 2.1 and 3.0, and 0x4B4D0200 at
+                                     release 2.0)
 0x01    STATUS       RO   --         1:0 mode, 2 mode change waiting for a
                                      checkpoint, 3 override active, 6:4 active
                                      voting members, 10:8 halted cores, 11 group
@@ -236,16 +237,22 @@ ID identifies the design and its metal revision:
 Bits  Field              Value
 ===== ================== ===========================================================
 31:4  design identifier  0x4B4D020
-3:0   metal revision     0 at release 2.0 and 1 at release 2.1, stepped by a
-                         metal-only change
+3:0   metal revision     0 at release 2.0 and 1 at releases 2.1 and 3.0, stepped
+                         by a metal-only change
 ===== ================== ===========================================================
 
 Each revision bit is read from a pair of tie cells in ``u_spi``, one tie-low and one
 tie-high, with the bit's net on one of them and the other's output open. At release 2.0
 every bit is on its tie-low cell. A metal-only change steps the revision by moving a bit's
-net from the tie-low to the tie-high cell of its pair on Metal1 or Metal2. The read follows
-the connection, so ID changes with the metal layers alone. Release 2.1 has bit 0 on its
-tie-high cell and reads 0x4B4D0201.
+net to the other cell of its pair on Metal1 or Metal2. The read follows the connection, so ID
+changes with the metal layers alone. Release 2.1 has bit 0 on its tie-high cell and reads
+0x4B4D0201. Release 3.0, the same chip on a smaller die, is drawn with bit 0 on its tie-high
+cell and reads 0x4B4D0201 too, so ID does not tell it from release 2.1.
+
+The revision steps by die, so that later changes of the two dies can be told apart.
+Metal-only changes of release 2.1's base count on from revision 2, and the first reads
+0x4B4D0202. Metal-only changes of the compact die (release 3.0) step the revision with bit 3
+set, and the first reads 0x4B4D0209.
 
 A write of any data to DISAGREEn clears the counter of core n. The other two counters,
 EVENTS, LAST_EVENTS, WINDOW, the thresholds and the IRQ bits keep their values. A

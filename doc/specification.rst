@@ -383,8 +383,8 @@ The ``clk`` tree is built from one root at the junction of the central channel a
 northern gap and balanced across the three core regions and the channel. The voter
 pipeline crosses between regions at every edge, so skew between regions counts in
 every one of its paths. The forwarded clock register and the memory output registers
-sit together in the slot between the two south tag pairs, on one branch of the tree,
-next to their pads. Their launch edges then differ only by local skew, and their pad
+sit together in the memory port's guide at the foot of the channel, on one branch of the
+tree, near their pads on the south edge. Their launch edges then differ only by local skew, and their pad
 delays match because they use the same pad cell and load.
 
 Resets
@@ -491,100 +491,158 @@ Floorplan
 Core and die
 ~~~~~~~~~~~~
 
-At 50% utilization the core is √((0.62 + 0.781) mm² / 0.5) = 1.674 mm square by the
-estimate. The south edge must also hold two south regions of at least 800 µm with the
-70 µm slot between them, 1,670 µm, so the area sets the core. The floorplan takes the
-synthesized netlist's own area (0.656 mm² of cells at release 1.1 and 0.658 mm² at
-release 2.0), which gives a core of 1,696.8 × 1,697.2 µm in both. The spare clusters
-(0.013 mm²) are placed after the core is sized. Each side adds 180 µm of I/O cell, 70 µm of bond pad, 70 µm of seal
-ring and 24 µm for the core ring, so the die is 1.697 + 2 × 0.344 = 2.385 mm, and 2,390 µm
-square on the placement grid. The ring has 18 pads a side, 18 × 80 µm plus two 180 µm
-corners, 1,800 µm, which fits within the 2,110 µm between the bond pad rows.
+Release 3.0, the compact die, is release 2.1's chip laid out again in a smaller die. Its
+floorplan settings set 65% utilization (``core_utilization``), and the core side is the square
+root of the synthesized cells, the spare clusters and the macros over that target. At the
+floorplan the netlist's cells take 659,848 µm² (0.660 mm²), the 42 spare clusters 12,498 µm²
+(297.6 µm² each) and the macros 781,254 µm², so the core needs
+√(1,453,600 µm² / 0.65) = 1,495.4 µm. This is rounded up to 396 rows of 3.78 µm, 1,496.88 µm,
+and the rows hold 3,118 sites (1,496.64 µm). Each side adds 180 µm of I/O cell, 70 µm of bond
+pad, 70 µm of seal ring and 24 µm for the core ring, 344 µm in all, so the die is
+1,496.88 + 2 × 344 = 2,184.9 µm, and 2,190 µm square on the 10 µm grid. That is 4,796,100 µm²,
+16% less than the 5,712,100 µm² of release 2.1. Utilization at the floorplan is 0.649.
+
+The south edge of the core must hold a turned tag pair (178.72 µm), the 50 µm gap beside it and
+a data pair (416.64 µm) for each south core, and 60 µm between the two cores. That is
+2 × 645.36 + 60 = 1,350.7 µm, which fits in the core with 146 µm to spare.
+
+The floorplan check takes each chip's target from its floorplan settings. It holds the
+synthesized cells, the spares and the macros over the core to the target (0.640 to 0.651) and
+reports the layout's utilization beside it, which also counts the scan flops, the clock tree
+and the repair cells. In run compact-8 the figures are 0.649 against 0.65, with the layout at
+0.730 when placed and 0.757 when routed. Releases 1.0 to 2.1 keep the 50% rule and are rebuilt
+from commit 1543087. Their core was 1,696.8 µm and their die 2,390 µm square.
+
+The pad ring has release 2.1's 18 pads a side, in the same order and with the same corner
+cells. A side needs 18 × 80 µm plus two 180 µm corners, 1,800 µm, which fits within the
+1,910 µm between the bond pad rows. The bond pitch is 85.00 µm (96 µm at release 2.1), and the
+chapter Pad list gives every pad centre.
 
 Macro pairs
 ~~~~~~~~~~~
 
-The SRAMs are placed unrotated or mirrored about the x axis (R0, MX), so their Metal4
-supply pins stay vertical and the Metal5 straps cross them. The 64x64 tag macro has
-every signal pin on one long edge, so each core's two tag macros face each other pin
-edge to pin edge across a 50 µm channel that holds their address drivers and output
-registers: 784 µm wide and 2 × 64.36 + 50 = 179 µm tall. The two data macros face each
-other in the same way: 417 µm wide and 2 × 191.34 + 50 = 433 µm tall. Each core has
-one tag pair and one data pair, 0.26 mm² of macros.
+The two macros of a pair face each other pin edge to pin edge across a 50 µm channel that
+holds their address drivers and output registers. Each core has one tag pair and one data
+pair, 0.26 mm² of macros. The data pairs are placed unrotated and mirrored about the x axis
+(R0, MX), 416.64 µm wide and 2 × 191.34 + 50 = 432.68 µm tall.
+
+The 64x64 tag macro (784.48 × 64.36 µm) has every signal pin on one long edge. At 784 µm it is
+longer than half the core, so the south cores turn their tag pairs by 90 degrees. The west
+macro is placed R90, with its pins on its east edge, and the east macro R270, with its pins on
+its west edge, so the pair is 2 × 64.36 + 50 = 178.72 µm wide and 784.48 µm tall. The north
+core's pairs stay unrotated, the tag pair at the north-west corner of the core and the data
+pair at the north-east corner, as in release 2.1. Releases 1.0 to 2.1 placed every SRAM R0 or
+MX, with the south tag pairs along the south edge and the data pairs along the west and east
+edges above them.
+
+The turned tags' signal pins are small Metal2 pins under an obstruction that covers the macro
+on Metal3, so their access was judged on the first routed runs (DR-38 in the chapter Design
+review). The router reported no cell pin without an access point, and the detailed route of
+the whole chip in runs compact-7 and compact-8 routed every net of the four turned tags with no
+marker and no open.
 
 Regions
 ~~~~~~~
 
-=========== ============================================ ===================================
-Region      Place                                        Macros
-=========== ============================================ ===================================
-``u_cpu2``  across the north of the core, about 500 µm   tag pair and data pair along the
-            deep                                         north edge, side by side (1,201 µm)
-``u_cpu0``  south-west, at least 800 µm wide along its   tag pair along the south edge, data
-            tag pair and narrower above it               pair along the west edge above it
-``u_cpu1``  south-east, the mirror image of ``u_cpu0``   tag pair along the south edge, data
-                                                         pair along the east edge above it
-=========== ============================================ ===================================
+Coordinates below are in µm from the core's south-west corner, and a box is given by its
+south-west and north-east corners.
 
-Each region is a fence for its core's cells and four SRAMs. The regions stand at least
-60 µm apart (50 µm required, with margin for legalization), so one strike cannot upset
-two copies. The south regions narrow above their tag pairs and open a central channel
-of about 250 µm, and a gap about 160 µm tall runs between them and the north region. The voter
-and ``u_mode`` sit at the junction of the channel and the gap, the fault monitor and the
-SPI registers in the gap on either side of the voter, and the memory port in the channel
-just above the tag pairs. The memory pads' nets and output registers use the 70 µm slot
-between the two south tag pairs. About 7,500 uncore cells (0.14 mm², estimate) share the
-channel and the gap with the bus pipeline registers, and the channel width is set from
-their area at the first placement.
+=========== ============================================ ======================================
+Region      Boxes                                        Macros
+=========== ============================================ ======================================
+``u_cpu0``  (0, 0) to (645.60, 483.84),                  turned tag pair from (0, 0) to
+            (0, 483.84) to (560.16, 997.92)              (178.72, 784.48), data pair from
+                                                         x = 228.72 to 645.36 along the south
+                                                         edge
+``u_cpu1``  (851.52, 0) to (1,496.64, 483.84),           the mirror image of those of
+            (936.48, 483.84) to (1,496.64, 997.92)       ``u_cpu0``
+``u_cpu2``  (0, 1,058.40) to (548.16, 1,496.88),         tag pair at the north-west corner,
+            (948.48, 1,058.40) to (1,496.64, 1,496.88),  data pair at the north-east corner
+            (548.16, 1,205.82) to (948.48, 1,496.88)
+=========== ============================================ ======================================
+
+Each region is a fence for its core's cells and four SRAMs. ``u_cpu2`` takes the north band,
+438.48 µm deep, less a notch 400.32 µm wide and 147.42 µm deep in the middle of its south side.
+The south fences are 645.60 µm wide up to 50 µm above their data pairs and 560.16 µm wide above
+that. Between them they leave the central channel, 376.32 µm wide above the data pairs and
+205.92 µm at its foot between them, and a gap 60.48 µm tall separates them from ``u_cpu2``. The
+50 µm between a turned tag pair and its data pair is a placement blockage and is left to wires,
+because a register there would stand beyond the reach of every spare cluster (section Spare
+cells).
+
+The fences must stand at least 50 µm apart, so that one strike cannot upset two copies. On the
+placed and routed DEFs of run compact-8, ``u_cpu0`` and ``u_cpu1`` are 205.9 µm apart and each
+south core is 60.5 µm from ``u_cpu2``. Releases 1.0 to 2.1 had a north band about 500 µm deep,
+a central channel of about 250 µm, a gap of 160 µm and a 70 µm slot between the south tag
+pairs.
+
+The voter and ``u_mode`` sit in the notch, the middle of the gap below it and the top of the
+channel, where the three retire buses meet. The SPI registers and the fault monitor take the
+gap's wings and pieces of the channel below the voter, and the memory port takes the middle of
+the channel's foot, next to the memory bus pads on the south edge, with a strip of the channel
+above it.
 
 Guides of the shared units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every shared unit has a guide: a box that holds its cells, and the gates that drive only
-that unit, while other cells may stand in it too. The voter's guide is the 700 µm of the
-gap at the junction and the top 250 µm of the channel below it, and the memory port's is
-the channel's lowest 400 µm and the slot. The other guides are sized from their cells'
-area at the floorplan, at a density of 0.60, and placed by their connections:
+Every shared unit has a guide: a set of boxes that holds its cells, and the gates that drive
+only that unit, while other cells may stand in it too. The voter's guide holds ``u_voter`` and
+``u_mode``. The guides of the SPI registers and the monitor are sized from their cells' area at
+the floorplan, with their spare clusters, at a density of 0.60 (``guide_density``), and every
+guide is placed by its unit's connections:
 
-- The fault monitor takes the mismatch events of the voter and ``u_mode``, ``upset_in``
-  from the east edge and its thresholds from the SPI registers, and drives ``fault_irq``
-  on the north edge at x = 1,528 µm. Its guide fills the gap east of the voter, from the
-  voter's edge (x = 1,545 µm) eastwards, below ``fault_irq``.
-- The SPI registers talk to the SPI pads on the north edge (x = 568 to 856 µm), to the
-  monitor and to ``u_mode``. Their guide fills the gap west of the voter, from its edge
-  (x = 844 µm) westwards, below the SPI pads.
+- The voter and ``u_mode`` take the notch, the part of the gap below it and the channel's top
+  230 µm (``voter_channel_depth``).
+- The SPI registers talk to the SPI pads on the north edge, to the monitor and to ``u_mode``.
+  Their guide is the gap's west wing, below the SPI pads, and the west half of the channel just
+  below the voter, 94.50 µm deep.
+- The fault monitor takes the mismatch events of the voter and ``u_mode``, ``upset_in`` from
+  the east edge and its thresholds from the SPI registers, and drives ``fault_irq`` on the north
+  edge. Its guide is the gap's east wing, below ``fault_irq``, and the east half of the channel
+  just below the voter, 45.36 µm deep.
+- The memory port takes the middle 125.76 µm of the channel's foot, from the south edge to the
+  top of the south fences' lower boxes, and a strip of the channel above it that brings it to
+  a density of 0.50 (``mem_density``). A lane of 40 µm (``foot_lane``) is left free on
+  either side of the foot. The lanes carry the data pairs' channel nets up to their cores. In
+  the first compact runs the memory port filled the whole foot at the guide density, and global
+  routing overflowed there, up to 136% of the tracks near the foot's east edge, which stopped one
+  run (run record "Compact die").
 - The clock and reset logic holds the memory port's phase counter and forwarded-clock
-  register, which time the bus registers, the reset synchronizer, whose output feeds
-  the whole die, and the SPI clock's multiplexer, which selects the core clock in test mode. Its guide sits at the top of the
-  memory port's guide, at the die's centre line. Its cells are joined there by the leaves
-  of their clock tree, the forwarded clock's delay cells and the first buffers of the
-  reset tree, about twice their own area, so it is sized at a density of 0.25 and eight
-  rows tall.
+  register, which time the bus registers, the reset synchronizer, whose output feeds the whole
+  die, and the SPI clock's multiplexer, which selects the core clock in test mode. Its guide sits
+  at the die's centre line between the memory port's strip and the SPI and monitor pieces, a row
+  clear of each and at most eight rows tall, which leaves it three rows. Guides that overlap fail
+  the placement check, and in run compact-7 an eight-row guide on the strip overlapped the SPI
+  piece, so the stage now stops when fewer than two rows fit. Its cells are joined there by the
+  leaves of their clock tree, the forwarded clock's delay cells and the first buffers of the
+  reset tree, about twice their own area, so it is sized at a density of 0.25, and it is at
+  least as wide as a spare cluster and 10 µm.
 
-The gap was widened from 120 µm to 160 µm to give the monitor and SPI guides a shape of
-about 1.5 to 1 and 2 to 1. The south regions lost the 40 µm at their top, which held
-neither SRAMs nor, at release 1.0, more than a few cells. The guides of the monitor, the
-SPI registers and the clock and reset logic also take their spare clusters (section Spare
-cells) at the guide density of 0.60. Figures from the floorplan of release 2.0 (cell area
-of each unit's cells and the gates that drive only it, without the spare cells, the fences
-with their SRAMs):
+Releases 1.0 to 2.1 gave the voter 700 µm of the gap and the top 250 µm of the channel, and the
+memory port the channel's lowest 400 µm and the slot. Figures from the floorplan of run
+compact-8 (cell area of each unit's cells and of the gates that drive only it, without the spare
+cells, over the room that the macros leave):
 
-============== =============== =============== ========= ====================================
-Region         Area (µm²)      Cell area (µm²) Density   Outline
-============== =============== =============== ========= ====================================
-``u_cpu0``     768,983         407,531         0.53      fence, south-west
-``u_cpu1``     768,983         408,032         0.53      fence, south-east
-``u_cpu2``     846,635         407,778         0.48      fence, north
-``u_voter``    176,220         101,499         0.58      700 × 163 µm and 250 × 250 µm
-``u_mem``      115,461         60,213          0.52      250 × 401 µm and 70 × 219 µm
-``u_monitor``  42,130          23,694          0.56      259 × 163 µm
-``u_spi``      51,415          29,179          0.57      316 × 163 µm
-``u_clkrst``   3,382           350             0.10      112 × 30 µm
-============== =============== =============== ========= ====================================
+============== ========== =============== ======= ==========================================
+Region         Room (µm²) Cell area (µm²) Density Boxes
+============== ========== =============== ======= ==========================================
+``u_cpu0``     339,916    147,757         0.435   fence, south-west
+``u_cpu1``     339,684    148,035         0.436   fence, south-east
+``u_cpu2``     336,813    148,140         0.440   fence, north
+``u_voter``    169,998    100,870         0.593   (548.16, 997.92) to (948.48, 1,205.82),
+                                                  (560.16, 767.34) to (936.48, 997.92)
+``u_spi``      50,934     29,270          0.575   (0, 997.92) to (548.16, 1,058.40),
+                                                  (560.16, 672.84) to (748.32, 767.34)
+``u_monitor``  41,688     23,721          0.569   (948.48, 997.92) to (1,496.64, 1,058.40),
+                                                  (748.32, 721.98) to (936.48, 767.34)
+``u_mem``      123,437    61,040          0.495   (685.44, 0) to (811.20, 483.84),
+                                                  (560.16, 483.84) to (936.48, 650.16)
+``u_clkrst``   1,894      350             0.185   (664.80, 653.94) to (831.84, 665.28)
+============== ========== =============== ======= ==========================================
 
-The voter's guide holds ``u_voter`` and ``u_mode``. The floorplan check holds every unit
-to its fence or guide: at least 99% of its cells inside, and their span within the
-guide's outline and 20 µm.
+Each fence also holds 260,418 µm² of macros, and the guides take 387,951 µm² together. The
+floorplan check holds every unit to its fence or guide: at least 99% of its cells inside, and
+their span within the guide's outline and 20 µm.
 
 A net may cross another core's region and may be buffered there, but no register of
 one core or of its buses sits in another core's region. The retire register, the bus
@@ -595,21 +653,22 @@ pipeline registers may sit.
 .. image:: layout_units.png
    :width: 600
 
-The picture shows the routed chip of release 2.0 with its cells coloured by unit, the three
-fences, the guides of the shared units, the central channel, the twelve SRAMs, the spare
-clusters (black bars) and the metal revision's tie pairs (red outline).
+The picture shows the routed chip of the compact die (run compact-8) with its cells coloured by
+unit, the three fences, the guides of the shared units, the central channel, the twelve SRAMs,
+the spare clusters (black bars) and the metal revision's tie pairs (red outline).
 
 Spare cells
 ~~~~~~~~~~~
 
 Each unit carries clusters of spare cells for changes of the metal layers alone. A
-cluster is one row segment of 22 cells, 78.72 µm long, placed FIXED before global
+cluster is one row segment of 22 cells, 78.72 µm long, placed FIXED before the main global
 placement inside the fence of its core or the guide of its unit, and its cells join that
 unit's group. The voter's guide serves ``u_voter`` and ``u_mode``, so its clusters are
-named ``u_voter``. The clusters of a unit hold about 2% of its logic cells, and each shared
-guide holds at least four. Cells are named ``<unit>.spare_<NN>.<key>`` (for
-example ``u_cpu1.spare_03.nand2_0``) and stand in the row in the order of ``spare_cluster``
-in ``flow/config.tcl``:
+named ``u_voter``. The clusters of a unit hold about 2% of its logic cells. Each shared guide
+holds at least four, and ``u_clkrst`` one, which a change may supplement with the memory port's
+clusters beside it (DR-34 in the chapter Design review). Cells are named
+``<unit>.spare_<NN>.<key>`` (for example ``u_cpu1.spare_03.nand2_0``) and stand in the row in
+the order of ``spare_cluster`` in ``flow/config.tcl``:
 
 ========= ==================== ================================================
 Key       Cell                 Connection
@@ -636,72 +695,90 @@ sdff_1    ``sg13g2_sdfrbpq_1`` as sdff_0
 ========= ==================== ================================================
 
 A tie holds at most eight inputs (``spare_tie_fanout``), the fanout limit of the library,
-and the ties are never split by tie-fanout repair. The clusters of a unit are spread evenly
-over the rows of its fence or guide (k-means over the places where a whole cluster fits), and
-every cluster stands at least 40 µm from every SRAM, because the rows beside an SRAM hold its
-address drivers and output registers. The nets of the ties carry the tie cell's name with the
-suffix ``_net``. A flip-flop holds its value in
-functional mode. Its CLK is on the clock tree of ``clk``, its RESET_B on the reset net
-that most registers of its unit use, and its SCD is stitched into the scan chains of its
-region (a core's two chains, or the two chains of the rest).
+and the ties are never split by tie-fanout repair. The nets of the ties carry the tie cell's
+name with the suffix ``_net``. A flip-flop holds its value in functional mode. Its CLK is on
+the clock tree of ``clk``, its RESET_B on the reset net that most registers of its unit use,
+and its SCD is stitched into the scan chains of its region (a core's two chains, or the two
+chains of the rest).
+
+The clusters stand where their unit's registers are. The scan swap stage runs a first global
+placement without the clusters and takes the places of each unit's registers outside the SRAM
+pairs' channels. k-means over these places gives as many centres as the unit has clusters, and
+each cluster is put on the free place of its fence or guide nearest to its centre, never in a
+channel and at least 40 µm (``spare_macro_keepout``) from every macro, because the rows beside
+an SRAM hold its address drivers and output registers. The clusters are fixed there, and every
+other cell is put back where it stood before that first placement. Releases 2.0 and 2.1 spread
+the clusters evenly over the free places of the fence or guide by k-means, with four clusters
+for ``u_clkrst``.
 
 The floorplan check (``make check-floorplan``) holds the clusters on the placed DEF, and
-on the routed DEF as well:
+``make check-floorplan-routed`` on the routed DEF as well:
 
-* Each unit has the clusters of ``spare_clusters``, numbered from 00, and each cluster
-  holds every cell of ``spare_cluster`` once with its own cell type, so the count of each
-  type in a unit is that type's count in a cluster times the unit's clusters.
+* Each unit has the clusters of ``spare_clusters``, numbered from 00, with at least four in each
+  shared guide and one for ``u_clkrst``. Each cluster holds every cell of ``spare_cluster`` once
+  with its own cell type, so the count of each type in a unit is that type's count in a cluster
+  times the unit's clusters.
 * The cells of a cluster are FIXED, on one row, abutting in the order above, and wholly
   inside the fence or guide of their unit and in its group. No cell of a cluster lies in
-  the fence of another core.
+  the fence of another core or in an SRAM pair's channel, and no cluster stands within 40 µm of
+  a macro.
+* Every register of a unit outside the channels stands within 200 µm (``spare_reach``) of one
+  of the unit's clusters. The registers in the channels are listed with their distance and are
+  not held to it.
 * Every input of a spare gate and the diode's pin is on a tie net of its own cluster. A
   tie net holds no more pins than ``spare_tie_fanout`` and none outside the cluster, and
-  every gate output has no load.
-* Both flip-flops are in ``scan_chains.txt``, with D on their own Q, and their SCE, like
-  that of every scan flop, traces back through buffers and an even number of inverters to
-  the ``scan_en`` pad. Their CLK must trace back through buffers to the ``clk`` pad, and their RESET_B to the net that most of the
-  unit's reset registers reach through their buffers. Registers whose RESET_B is tied high
-  do not count.
+  every gate output has no load, whatever its inputs, so an output moved alone onto a net is
+  found.
+* Both flip-flops are in ``scan_chains.txt``, with D on their own Q, and their Q reaches no
+  pin other than their own D, the next flop's scan input and the repair cells between them.
+  Their SCE, like that of every scan flop, traces back through buffers and an even number of
+  inverters to the ``scan_en`` pad. Their CLK must trace back through buffers to the ``clk``
+  pad, and their RESET_B to the net that most of the unit's reset registers reach through their
+  buffers. Registers whose RESET_B is tied high do not count.
 
-For each unit it also prints the spare cells, the logic cells beside them and the largest
-distance from any register of the unit to the nearest cluster. Figures from the routed DEF
-of the run "spares-routed" (run record "Release 2.0 layout and sign-off"):
+The checks on the channels, the keep-out, the cluster counts, a moved output and the loads of a
+flip-flop's Q were each seen failing on an edited DEF. For each unit the check also prints the
+spare cells, the logic cells beside them, the farthest register outside the channels from the
+unit's clusters, and every register in a channel with its distance. Figures from the routed DEF of run compact-8 (run record "Compact die"):
 
-============= ======== =========== =========== ======= ======================
-Unit          Clusters Spare cells Logic cells Share   Register to cluster
-============= ======== =========== =========== ======= ======================
-``u_cpu0``    8        176         8,533       2.1%    371 µm
-``u_cpu1``    8        176         8,530       2.1%    376 µm
-``u_cpu2``    8        176         8,679       2.0%    282 µm
-``u_voter``   5        110         4,800       2.3%    144 µm
-``u_mem``     4        88          3,288       2.7%    266 µm
-``u_monitor`` 4        88          1,512       5.8%    86 µm
-``u_spi``     4        88          1,510       5.8%    98 µm
-``u_clkrst``  4        88          13          --      4 µm
-total         45       990         36,865
-============= ======== =========== =========== ======= ======================
+============= ======== ====== =========== ======= ========= =========== ================
+Unit          Clusters Spare  Logic cells Share   Registers In channels Farthest outside
+                       cells                                            the channels
+============= ======== ====== =========== ======= ========= =========== ================
+``u_cpu0``    8        176    8,637       2.0%    1,653     242         110.6 µm
+``u_cpu1``    8        176    8,619       2.0%    1,653     240         138.0 µm
+``u_cpu2``    8        176    8,550       2.1%    1,653     273         124.1 µm
+``u_voter``   5        110    4,752       2.3%    1,255     0           109.7 µm
+``u_mem``     4        88     3,359       2.6%    674       0           132.3 µm
+``u_monitor`` 4        88     1,500       5.9%    235       0           62.5 µm
+``u_spi``     4        88     1,538       5.7%    363       0           61.1 µm
+``u_clkrst``  1        22     13          --      6         0           13.4 µm
+total         42       924    36,968              7,492
+============= ======== ====== =========== ======= ========= =========== ================
 
-The logic cells of ``u_voter`` include those of ``u_mode``. By cell type:
+The logic cells and registers of ``u_voter`` include those of ``u_mode``. The registers in the
+channels are mostly the SRAMs' capture registers, and the farthest of them stand 332 µm
+(``u_cpu0``), 353 µm (``u_cpu1``) and 395 µm (``u_cpu2``) from a cluster. By cell type:
 
 ==================== ====== ====== ====== ====== ===== ======= ===== ======== =====
 Cell                 cpu0   cpu1   cpu2   voter  mem   monitor spi   clkrst   total
 ==================== ====== ====== ====== ====== ===== ======= ===== ======== =====
-``sg13g2_sdfrbpq_1`` 16     16     16     10     8     8       8     8        90
-``sg13g2_tielo``     32     32     32     20     16    16      16    16       180
-``sg13g2_nand2_1``   16     16     16     10     8     8       8     8        90
-``sg13g2_nor2_1``    16     16     16     10     8     8       8     8        90
-``sg13g2_inv_1``     16     16     16     10     8     8       8     8        90
-``sg13g2_a22oi_1``   8      8      8      5      4     4       4     4        45
-``sg13g2_buf_1``     8      8      8      5      4     4       4     4        45
-``sg13g2_buf_2``     8      8      8      5      4     4       4     4        45
-``sg13g2_a21oi_1``   8      8      8      5      4     4       4     4        45
-``sg13g2_o21ai_1``   8      8      8      5      4     4       4     4        45
-``sg13g2_xor2_1``    8      8      8      5      4     4       4     4        45
-``sg13g2_a21o_1``    8      8      8      5      4     4       4     4        45
-``sg13g2_xnor2_1``   8      8      8      5      4     4       4     4        45
-``sg13g2_and2_1``    8      8      8      5      4     4       4     4        45
-``sg13g2_antennanp`` 8      8      8      5      4     4       4     4        45
-total                176    176    176    110    88    88      88    88       990
+``sg13g2_sdfrbpq_1`` 16     16     16     10     8     8       8     2        84
+``sg13g2_tielo``     32     32     32     20     16    16      16    4        168
+``sg13g2_nand2_1``   16     16     16     10     8     8       8     2        84
+``sg13g2_nor2_1``    16     16     16     10     8     8       8     2        84
+``sg13g2_inv_1``     16     16     16     10     8     8       8     2        84
+``sg13g2_a22oi_1``   8      8      8      5      4     4       4     1        42
+``sg13g2_buf_1``     8      8      8      5      4     4       4     1        42
+``sg13g2_buf_2``     8      8      8      5      4     4       4     1        42
+``sg13g2_a21oi_1``   8      8      8      5      4     4       4     1        42
+``sg13g2_o21ai_1``   8      8      8      5      4     4       4     1        42
+``sg13g2_xor2_1``    8      8      8      5      4     4       4     1        42
+``sg13g2_a21o_1``    8      8      8      5      4     4       4     1        42
+``sg13g2_xnor2_1``   8      8      8      5      4     4       4     1        42
+``sg13g2_and2_1``    8      8      8      5      4     4       4     1        42
+``sg13g2_antennanp`` 8      8      8      5      4     4       4     1        42
+total                176    176    176    110    88    88      88    22       924
 ==================== ====== ====== ====== ====== ===== ======= ===== ======== =====
 
 A metal-only change keeps every cell where it stands, fill included. Its patch is mapped
@@ -717,6 +794,16 @@ gate, a delay cell, a cell of higher drive than ``sg13g2_buf_2`` or a register o
 clusters, and cannot move logic between units. A change that needs any of these is made as
 a new base.
 
+Two checks judge whether the compact die's clusters can take a change. A trial binding of
+change 2's logic onto the ``u_spi`` clusters, with the layout unchanged (``make spare-trial``),
+bound all 10 of its gates and flip-flops. On the routed chip the router judges every pin of the
+spares and the revision ties with every other wire held as an obstruction
+(``make spare-access``), and its report lists the pins that it cannot reach. In run compact-8
+these are 88 of 2,654. Eighty-four of them are outputs left without an access point, the open
+output of revision bit 0's tie-low cell and six spare outputs of ``u_spi`` among them, and four
+are pins of the two NOR2 of ``u_mem.spare_02`` whose trial routes left markers. On
+release 2.0 the same check found 63 of 2,843 unreachable, ``u_spi.spare_02.and2/X`` among them.
+
 Metal revision
 ~~~~~~~~~~~~~~
 
@@ -730,9 +817,17 @@ every bit's net is on exactly one cell of its pair and on no other driver, that 
 abuts in the guide, that the partner's output has no load and that the net reaches a logic
 input, and that the open cell's output is on a net of its own. With ``--expect`` it also
 fails when the pairs give another revision. It fails on a DEF or netlist that it cannot read
-or parse. The four pairs stand in adjacent rows at x = 682.08 µm. Release 2.0 reads revision 0
-and release 2.1 revision 1. The unit picture marks
-the clusters in black and the revision pairs with a red outline.
+or parse.
+
+On the compact die the four pairs stand in adjacent rows in the west wing of the ``u_spi``
+guide, at x = 404.64 µm (751.20 µm on the die) and y = 1,001.70 to 1,013.04 µm. The compact
+die is drawn at revision 1, with bit 0's net on its tie-high cell, and reads ID 0x4B4D0201, so
+the revision check expects revision 1. The gate-level revision runs on its netlist read
+0x4B4D0201 unmoved, 0x4B4D0203 with bit 1 moved and 0x4B4D0209 with bit 3 moved. Later
+metal-only changes of the compact die step the revision with bit 3 set, the first reading
+0x4B4D0209, while those of release 2.1's base count on from 2. Release 2.0 reads revision 0 and
+release 2.1 revision 1. The unit picture marks the clusters in black and the revision pairs
+with a red outline.
 
 Bus routes
 ~~~~~~~~~~
@@ -746,16 +841,16 @@ Bus          Width a core            Route as planned
 ============ ======================= ==========================================================
 retire       104                     from the retire register of each core to its voter input
                                      register at the junction, the south cores' buses from the
-                                     sides of the channel and the north core's across the
-                                     northern gap
+                                     sides of the channel and the north core's from the edges
+                                     of the notch
 verdict      3                       from the verdict registers of ``u_voter`` back to the
                                      verdict register in each core, over the same distance
 shadow write 68, shared              inside ``u_voter``, from the voted-bundle registers to the
                                      16 shadow words
 resync       512 and ``load_state``  from the shadow words and ``u_mode`` at the junction to
                                      each core's register file and PC
-request      35                      from each core to ``u_mem`` in the channel above the tag
-                                     pairs, the north core's down the length of the channel
+request      35                      from each core to ``u_mem`` at the foot of the channel,
+                                     the north core's down the length of the channel
 store        69 and the head valid   the same way as the request
 fill         36, data shared         from the fill registers of ``u_mem`` straight to the SRAM
                                      write pins of each core, the north core's up the channel
@@ -777,20 +872,31 @@ Pad edges
 
 The south edge carries the memory bus in the order inherited from the single-core part
 and one I/O supply pair and one core supply pair. The other signals sit on the edge
-nearest their logic. The full list is in the chapter Pad list.
+nearest their logic. Every edge keeps the order of release 2.1, and the full list is in the
+chapter Pad list.
 
 Clock tree
 ~~~~~~~~~~
 
 One tree carries ``clk`` to about 7,400 registers and the 12 SRAMs. Each clock gate has its own
 subtree below it, and every buffer of the tree and every gate is placed at the middle of the
-loads that it drives, so that no leaf drives a long wire. The rows of the gaps between the
-regions are full of the shared units' logic, so a buffer whose loads lie there is placed just
-inside the nearest region, up to 80 µm away. A leaf that still stands more than 40 µm from one
-of its registers is made a ``sg13g2_buf_8``. Each SRAM clock pin has its own buffer 4 µm from
-the pin. The tree is balanced to within the skew that the timing
-repair allows, and a report of the layout flow gives latency, skew and clock-pin slew for each
-gate's subtree and for the free registers at the slow, typical and fast corners.
+loads that it drives, so that no leaf drives a long wire. A clock cell whose loads all belong to
+one unit's group joins that group, and leaves any other, so that the legalizer keeps it among
+its loads. In the first compact runs a subtree root of ``u_cpu2`` that the tree builder had put
+down in the memory port's guide joined that guide and was held there, 600 µm from its loads.
+Two gated branches of ``u_cpu2`` (``u_e_payload``, ``u_w_payload``) then came 1.0 and 1.3 ns
+late at the slow corner, and the I-cache tag address pins of ``u_cpu2`` were 0.31 ns short. With the cell
+following its loads their mean latencies are 2.23 and 2.43 ns, like those of the other branches
+(run record "Compact die").
+
+The rows of the gaps between the regions are full of the shared units' logic, so a buffer whose
+loads lie there is placed just inside the nearest region, up to 80 µm away. A leaf that still
+stands more than 40 µm from one of its registers is made a ``sg13g2_buf_8``. Each SRAM clock pin
+has its own buffer 4 µm outside the macro's halo on the edge that holds the pin, which is found
+from the pin's place (the east or west edge of a turned tag). The tree is balanced to within the
+skew that the timing repair allows, and a report of the layout flow gives latency, skew and
+clock-pin slew for each gate's subtree and for the free registers at the slow, typical and fast
+corners.
 
 Three groups of registers are clocked or launched apart on purpose, for timing at the pins:
 
@@ -809,12 +915,30 @@ Power grid
 ~~~~~~~~~~
 
 The core ring and the straps are on TopMetal1 and TopMetal2, which carry nothing else.
-Metal5 straps over the SRAMs cross their vertical Metal4 supply pins, and signals use
-the rest of Metal5 there. Standard-cell rails are on Metal1. Eight core supply pairs
-feed the ring (one south, two west, three north, two east), and six I/O supply pairs
-feed the pad ring. Static IR drop is at most 3% on each core rail, 36 mV at the
-nominal 1.2 V. The chip is signed off flat, so this limit is not shared with another
-level.
+Standard-cell rails are on Metal1. The upright SRAMs, the data pairs and the north core's tags,
+have vertical Metal4 supply pins, which Metal5 straps cross, and signals use the rest of Metal5
+there. Eight core supply pairs feed the ring (one south, two west, three north, two east), and
+six I/O supply pairs feed the pad ring.
+
+A turned tag's Metal4 supply pins lie across the macro as bars at a pitch of 11.24 µm, 200 pins
+a macro. The 68 VDD pins lie within 38.8 µm of the pin edge, some of them over the whole depth,
+the 64 VDDARRAY pins, which feed the array, from 45.5 to 64.4 µm, and the 68 VSS pins over the
+whole depth. Each turned tag therefore has a separate grid on TopMetal1. Its straps are 4 µm
+wide, VDD and VSS 4 µm apart, and the two sets 32 µm apart, beginning 4 µm (R90) or 20 µm
+(R270) from the macro's west edge, so one VDD strap crosses each band and both VSS straps cross
+the VSS bars. A via stack from Metal4 through Metal5 to TopMetal1 joins every bar that a strap
+of its net crosses, and the TopMetal1 straps are joined to the core's TopMetal2 straps.
+
+The check of the turned tags' supply pins (``make turned-supply``) counts the pins reached. It
+finds 200 of 200 on each of the four turned tags, on the grid and on the routed DEFs of runs
+compact-7 and compact-8. With the R90 offset at 20 µm, which leaves one strap over the VDD band alone (DR-32 in
+the chapter Design review), it failed with 128 pins unreached, and the grid's connectivity
+check failed too, with VDDARRAY cut off. Releases 1.0 to 2.1 had no turned macro, and Metal5
+straps fed every SRAM.
+
+Static IR drop is at most 3% on each core rail, 36 mV at the nominal 1.2 V, and the sign-off's
+static IR drop analysis gives the figure of each run. The chip is signed off flat, so this
+limit is not shared with another level.
 
 Timing budgets
 --------------
@@ -918,8 +1042,8 @@ interface chapter gives the protocol, which this does not change). With the 30 m
 bidirectional pad, whose disable arcs differ by 1.2 ns between rise and fall, the release
 would have no margin left, and the 16 mA pad (0.6 ns) is used.
 
-Each ``mem_ad`` pad has its own data, enable and release registers. They stand in the slot of
-the memory port, 100 to 800 µm from their pads, so every output path ends in a delay chain
+Each ``mem_ad`` pad has its own data, enable and release registers. They stand at the foot
+of the channel in the memory port's guide, 100 to 800 µm from their pads, so every output path ends in a delay chain
 whose last cell, a buffer, drives the wire to the pad. The layout sizes each chain so that
 its output lands in the middle of the window (section Clock tree of the chapter
 Floorplan), three delay cells ahead of the ``mem_clk`` register set the window, and the

@@ -6,11 +6,16 @@ device on the bus, a monitor of the bus pins and an SPI master. It drives ``clk`
 8.333 ns (``+period_ns``), ``rst_n``, ``mode_sel``, ``upset_in``, the GPIO inputs and the
 two test pins, and it judges only what is seen at the pins and in the SPI registers.
 Each run is one line of plusargs in ``design.json`` (``bench.plusargs``, repeated in
-``tb/runs.txt``). A passing run ends with ``BENCH PASS``. Every error prints a ``BENCH
-FAIL`` line, and the first ends the run 2 µs later unless ``+keep_going`` is given. A
-run watchdog of ``+limit_us`` (3,000 µs by default) fails a run that hangs. A failed run
-ends in ``$fatal`` and a passing run in ``$finish``, so the simulator's exit status is 0
-only for a run that ends with ``BENCH PASS``.
+``tb/runs.txt``). ``+test`` takes a list of tests, which run in order with a reset of four
+cycles between them. Every test ends with a read of ID, which must be 0x4B4D0201. A passing
+run ends with ``BENCH PASS``. Every error prints a ``BENCH FAIL`` line, and the first ends
+the run 2 µs later unless ``+keep_going`` is given. A run watchdog of ``+limit_us``
+(3,000 µs by default) fails a run that hangs. A failed run ends in ``$fatal`` and a passing
+run in ``$finish``, so the simulator's exit status is 0 only for a run that ends with
+``BENCH PASS``.
+
+The bench is that of release 2.1 and is held fixed for release 3.0, the compact die, which
+has the same function and pins.
 
 Test programs
 -------------
@@ -56,8 +61,8 @@ Checkers
    * - ``kunming_tb``
      - Memory and scratch words against the ``.exp`` files, the bus writes of a faulty
        run against those of the fault-free run (as a multiset), the number of FIFO
-       reads, register values, IRQ with ``fault_irq``, DISAGREE counters and STATUS
-       fields.
+       reads, register values, IRQ as five bits with bits 31:5 read as 0 and
+       ``fault_irq`` against them, DISAGREE counters and STATUS fields.
 
 Runs
 ----
@@ -96,9 +101,10 @@ Runs
    * - ``test=program,case=hazards,modes=12,long_wait=150,...``
      - The hazards case in dual and triple mode with ``mem_wait`` held for 150 bus
        cycles on every fourth transaction, reaching both a read and a write.
-   * - ``test=gpio,case=gpio``
-     - GPIO through the synchronizers, the watchdog, cores stopped by EBREAK, by an
-       illegal instruction and by an unknown CSR, and ``fault_irq``.
+   * - ``test=gpio,wdog_irq,case=gpio``
+     - GPIO through the synchronizers, the watchdog with IRQ bit 4, cores stopped by
+       EBREAK, by an illegal instruction and by an unknown CSR, and ``fault_irq``, then
+       the watchdog interrupt test ``wdog_irq`` (section Engineering change 2).
    * - ``test=monitor,limit_us=12000``
      - The fault-rate monitor's windows and thresholds with ``upset_in`` pulses, and the
        override against it.
@@ -149,14 +155,15 @@ revision-gatesim`` copies the routed netlist (``REVISION_NETLIST``, by default
 ``build/layout/final.v``) and has ``scripts/revision_move.py`` write copies in which the
 net ``u_spi.u_metal_revision.bit_net[b]`` is moved from ``u_bit<b>_lo`` to
 ``u_bit<b>_hi`` and the tie-low output is left open, as a metal-only change does. The
-testbench ``tests/revision/revision_tb.sv`` then reads each netlist over SPI.
+testbench ``tests/revision/revision_tb.sv`` then reads each netlist over SPI. The chip is
+drawn with bit 0 on its tie-high cell (revision 1), so the copies move bits 1 and 3.
 
 =================== ========= ============
 Netlist             Bit moved ID read
 =================== ========= ============
-as routed           none      0x4B4D0200
-copy                0         0x4B4D0201
-copy                3         0x4B4D0208
+as routed           none      0x4B4D0201
+copy                1         0x4B4D0203
+copy                3         0x4B4D0209
 =================== ========= ============
 
 The testbench holds ``test_mode`` and ``scan_en`` low, starts with every register at X and
@@ -173,8 +180,9 @@ another type, the bit's net is not on the tie-low cell or has no other load, or 
 tie-high cell drives a net other than ``open_net[b]`` or one with a load. A netlist whose
 bit has already been moved is therefore refused.
 
-The target was seen failing on four bad inputs. With the moved copy expected to read the
-unchanged ID, the run of bit 0 failed:
+The target was seen failing on four bad inputs at release 2.0, whose runs expected
+0x4B4D0200 as routed, 0x4B4D0201 with bit 0 moved and 0x4B4D0208 with bit 3 moved. With the
+moved copy expected to read the unchanged ID, the run of bit 0 failed:
 
 .. code-block:: text
 
@@ -186,8 +194,11 @@ with bit 0 already moved was refused for that bit, and the other two runs read 0
 and 0x4B4D0209. The routed netlist of release 1.1, which has no revision cells, read
 0x4B4D0100 and both moves were refused.
 
-Until the routed netlist of release 2.0 exists, the target has been run on the synthesized
-and the placed netlist, where all three runs pass.
+``make ci`` runs the target on the placed netlist and ``make signoff`` on the routed one. On
+the compact die's routed netlist (run compact-8) the three runs read 0x4B4D0201, 0x4B4D0203 and
+0x4B4D0209 as expected. The checks of
+a later metal-only change read its routed netlist as it stands and expect 0x4B4D0209 by
+default, the first revision with bit 3 set.
 
 The scan_en window of the reset run
 -----------------------------------
@@ -281,13 +292,13 @@ mutant run catches 27 of 30 drawn mutants and 19 of 20 in control logic.
 Engineering change 2
 --------------------
 
-Release 2.1 runs the bench as patched in ``eco/eco2/`` (``tb.patch``, ``design.patch``) on the
-patched RTL. The patch brings every IRQ check to five bits, with bits 31:5 read as 0, and every
-test ends with a read of ID, which must be 0x4B4D0201. ``+test`` takes a list of tests, run in
-order with a reset of four cycles between them, so that the new test shares a line and the bench
-keeps twelve runs. The gpio line becomes ``+test=gpio,wdog_irq +case=gpio``. Its two watchdog
-expiries (WDOG 400 during a held fill and 300 after the cores stop) now set IRQ bit 4, which the
-run expects and clears. No other line lets the watchdog expire.
+Engineering change 2 (release 2.1) added IRQ bit 4, watchdog expired, and its test is part of
+the bench. The test ``wdog_irq`` shares the gpio line (``+test=gpio,wdog_irq +case=gpio``), so
+the bench keeps twelve runs. The two watchdog expiries of the gpio test (WDOG 400 during a held
+fill and 300 after the cores stop) set IRQ bit 4, which the run expects and clears. No other
+line lets the watchdog expire. Release 2.1 ran this bench as a patch of release 2.0's, and
+releases 2.0 and 2.1 are rebuilt with their own benches by ``make signoff`` in a clean
+checkout of commit 1543087.
 
 The test ``wdog_irq`` sets WDOG to 100 and runs the program ``walk``. Its parts are chosen with
 ``+wdog_parts`` (all four by default):
@@ -313,4 +324,4 @@ The test fails on release 2.0's RTL with 17 errors, and each part alone fails th
 part 3 relies on ``wdog`` rising at the same edge after each reset, which it checks in every
 attempt, and only its attempt at the set's own cycle tells a set that wins from a clear that
 wins. The run record "Engineering change 2" gives the runs and the hand-made mutants of the
-patched lines.
+lines that the change added.
