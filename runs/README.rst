@@ -68,6 +68,16 @@ release-2.1                 sign-off     +0.14      0.00       +0.04   none     
 eco2-record                 sign-off     +0.14      0.00       +0.04   n/a      n/a   9 checks, row recorded
 release-2.1b                sign-off     +0.14      0.00       +0.04   none     0     both chips OPEN, tool rows
 binding-reader              metal stage  +0.50      0.00       +0.04   none     0     DEF equal to release-2.1b
+compact-1                   global route -0.38      -4.16      -0.35   278      n/a   die 2,190 µm, stopped
+compact-2                   routed       +0.06      0.00       +0.09   262      0     stopped at the fill check
+compact-3                   global route n/a        n/a        n/a     136%     n/a   stopped, GRT-0232
+compact-4                   global route -0.31      n/a        +0.09   241      n/a   stopped at the gate
+compact-4-route             ECO          -0.35      n/a        +0.01   n/a      0     outside the flow
+compact-5                   global route -0.63      n/a        +0.03   n/a      n/a   stopped at the gate
+compact-6                   global route -0.63      n/a        +0.03   n/a      n/a   outside the flow
+compact-7                   routed       +0.03      0.00       +0.03   584      0     GatPoly 13.2%, then 15.8%
+compact-record              sign-off     n/a        n/a        n/a     n/a      n/a   placement check failed
+compact-8                   routed       +0.02      0.00       +0.01   289      0     die 2,190 µm
 =========================== ============ ========== ========== ======= ======== ===== ===========================
 
 WNS and TNS are between registers; the first sign-off row's hold is the scan-shift miss in the
@@ -102,3 +112,10 @@ second release run, on a clean checkout of commit 1543087, which holds the recor
 layouts equal release-2.1's byte for byte. The release-2.1 row first gave the typical corner's
 setup (+0.50) in place of the slow corner's. The row binding-reader is the stage run again with
 one binding reader after the release (record eco2), with the flow's figures, as eco2-stage.
+The rows compact-* are the layouts of the compact die of release 3.0 (record compact-die), with
+the flow's figures: WNS at the slow corner, hold the worse corner's, and overflow the count of
+global routing's edges short of tracks at its last pass (compact-3 stopped at its first pass at
+136% of the tracks near the foot of the channel). compact-1's figures are those of its clock
+tree stage. compact-4-route and compact-6 were run outside the flow on the databases of compact-4
+and compact-5. compact-record is the sign-off command's run on compact-7: its placement
+check failed, and it was stopped during DRC, after LVS, IR drop and the macro check had passed.

@@ -42,9 +42,10 @@ compact-7 GDS       front-end fill unit with one wide       GatPoly 15.8%, Activ
 compact-record      sign-off of compact-7 with ``--record`` placement failed: 10 cells of ``u_clkrst`` and its
                                                             clock and reset buffers stood where its guide
                                                             overlapped the SPI registers' (DPL-0008)
-compact-8           the clock and reset guide placed a row  see below
-                    clear of the memory port's strip and
-                    of the SPI and monitor pieces
+compact-8           the clock and reset guide placed a row  routed: setup +0.021 ns, hold +0.010 ns; sign-off
+                    clear of the memory port's strip and    run compact-8-record (``--record``): SIGNOFF FAIL
+                    of the SPI and monitor pieces           on DRC alone, NW.b 853 and pSD.b 60 markers
+compact-9           each segment of a row filled            see below
 =================== ======================================= ======================================================
 
 Congestion at the foot
@@ -117,6 +118,18 @@ than two rows fit. compact-8 routed with setup +0.021 ns at the slow corner, hol
 (slow) and +0.023 ns (fast), clock-pin slew 86.1 ps at the typical corner and 0 router markers;
 its global routes stood at +0.144 and +0.100 ns, and the ECO took three rounds (2,644, 12 and
 5 violations at their starts).
+
+Rows left unfilled
+------------------
+
+compact-8's sign-off failed DRC on 853 NW.b and 60 pSD.b markers, each a gap of one to four
+sites between two cells with no fill cell in it. The routed DEF held 2,553 such gaps (release
+2.0's none). The fill step kept one row segment for each row height, the last one it read, and
+filled only that one. Release 2.0's rows were cut only at their ends, but the turned tag pairs
+cut every row of the south cores into segments, so most segments there were never filled, and
+where two cells stood one site apart the wells did not merge. compact-9 fills every segment. The
+other checks of that sign-off run passed: LVS, IR drop, power, equivalence, slack, clocks,
+gatesim (24 of 24), mutants and the die goal.
 
 Checks of the routed chip (compact-8)
 -------------------------------------
