@@ -41,12 +41,23 @@ proc fill_regions {fill_cells {prefix FILLER_}} {
       error "row at $bottom is off the row pitch of $pitch"
     }
   }
+  # placement blockages stay empty, like the cells' own spans
   set taken [dict create]
+  set spans {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
-      continue
+    if {[$inst getPlacementStatus] in {PLACED FIRM LOCKED COVER}} {
+      lappend spans [$inst getBBox]
     }
-    set bounds [$inst getBBox]
+  }
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_step [$site getWidth]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set left [expr {([$box xMin] / $site_step) * $site_step}]
+    set right [expr {(([$box xMax] + $site_step - 1) / $site_step) * $site_step}]
+    lappend spans [odb::Rect $left [$box yMin] $right [$box yMax]]
+  }
+  foreach bounds $spans {
     set bottom [expr {$first + max(0, ([$bounds yMin] - $first) / $pitch) * $pitch}]
     for {} {$bottom < [$bounds yMax]} {incr bottom $pitch} {
       if {[dict exists $rows $bottom] && [lindex [dict get $rows $bottom] 0 3] > [$bounds yMin]} {
