@@ -16,10 +16,9 @@ CELL_SPACE = 1.2
 
 # Front-end fill unit of 5 um: a 3.8 by 4 um Activ square under one 4.18 um GatPoly bar that
 # overhangs it by 0.19 um on either side and runs the whole unit's height (GFil.j), so the bars of
-# abutting units join into columns 0.82 um apart (GFil.c) and under 5 um wide (GFil.a). The compact
-# die's rows hold few fill cells, whose GatPoly had made up a third of the layer at release 2.0, so
-# the room outside the cells must carry GatPoly at 84%: with two 1.3 um bars it fell to 13.2% of
-# the die against the 15% of GFil.g.
+# abutting units join into columns 0.82 um apart (GFil.c) and under 5 um wide (GFil.a). GatPoly
+# comes mostly from the cells and the fill cells, and the room outside them carries it at 84%
+# because the compact die's first GDS held 13.2% against the 15% of GFil.g with two 1.3 um bars.
 FRONT_UNIT = 5.0
 FRONT_ACTIV = [(0.6, 0.5, 4.4, 4.5)]
 FRONT_GATPOLY = [(0.41, 0.0, 4.59, 5.0)]
