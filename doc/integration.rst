@@ -234,7 +234,9 @@ Release 2.1 is the first such change: it uses 10 spares of ``u_spi``'s clusters,
 Known misses
 ------------
 
-The sign-off result of release 3.0 is not given here yet.
+Release 3.0 (commit fbd42dc) is not signed off. Its release run, one ``make signoff`` on a
+clean checkout, gave SIGNOFF OPEN with only the two items below open, both faults of the
+sign-off command (run record "Compact die", run "release-3.0").
 
 Release 2.0 (commit e1098e1, tag ``v2.0``) is not signed off. Its release run, one ``make
 signoff`` on a clean checkout, gave SIGNOFF OPEN with only the two items of release 1.1 below

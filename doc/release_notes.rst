@@ -1,6 +1,88 @@
 Release notes
 =============
 
+Release 3.0
+-----------
+
+Release 3.0 is release 2.1's chip in a compact die, commit fbd42dc. Its figures come from one
+``make signoff`` and one ``make handoff`` on a clean checkout of that commit with an empty build
+folder (run "release-3.0", run record "Compact die").
+
+The function, pins, package and board are those of release 2.1, and software and production
+test programs of release 2.1 run on it unchanged. Engineering change 2 is now part of the
+sources as ordinary RTL, testbench, model and test-case changes, and the testbench is release
+2.1's, held fixed. ID reads 0x4B4D0201, with revision bit 0 drawn on its tie-high cell.
+
+The die is 2,190 µm square (4,796,100 µm², 16% less than release 2.1's 2,390 µm), from 65%
+utilization of the synthesized cells, the spare clusters and the macros. The ring keeps 18 pads
+a side in release 2.1's order with the same corner cells; the bond pitch falls from 96 to 85 µm,
+and every pad centre moves (chapter "Pad list"). The north core keeps its place along the north
+edge, the south cores turn their tag SRAM pairs onto the west and east edges and put their data
+pairs along the south edge, and the shared units take the channel between them, the gap and a
+notch in the north core. The turned tags have TopMetal1 straps of their own over both bands of
+their Metal4 supply pins, with a via stack on all 200 pins of each. The spare clusters, 42 of
+them, stand at the centres of their units' register groups, at least four in each shared guide
+and one for the clock and reset logic.
+
+The sign-off command gave SIGNOFF OPEN with 29 checks passing and only the two 'tool:'
+rows open:
+
+================================= ======================= ==========================================
+Item                              Figure                  Status
+================================= ======================= ==========================================
+shapes above Metal5               43 port pins            fault of the command, ``make top-layer``
+capacitance at the inout pads     10.39 pF on 10 pF       fault of the command, ``make port-nets``
+================================= ======================= ==========================================
+
+Figures of the release run beside release 2.1's (run "release-2.1b", the changed chip):
+
+================================= ======================= ==========================================
+Figure                            Release 2.1             Release 3.0
+================================= ======================= ==========================================
+die, core                         5.712 mm², 2.880 mm²    4.796 mm², 2.240 mm²
+utilization at the floorplan      0.50                    0.649 (layout 0.757 as routed)
+wire, vias                        5.601 m, 483,608        4.884 m, 477,343
+setup, func, slow / typ / fast    +0.142 / +0.505 /       +0.022 / +0.478 / +0.597 ns
+                                  +0.632 ns
+hold, every mode and corner       +0.041 ns               +0.009 ns
+clock-pin slew at typical         105.8 ps                85.7 ps
+power on the workload             82.6 mW                 83.1 mW
+static IR drop                    0.21%                   0.39%
+================================= ======================= ==========================================
+
+The hand-off views were built in the same checkout (``make handoff HANDOFF_RUN=release-3.0``, 15 views in 13 s, manifest naming commit fbd42dc), with the pad list, a spare list
+that marks all 924 spares free, and ``metal_revision.csv`` giving revision 1.
+
+Known weaknesses:
+
+* ID reads 0x4B4D0201 on release 3.0 as on release 2.1, so software cannot tell the two dies
+  apart. Later metal-only changes step the revision with bit 3 set on the compact die (first
+  0x4B4D0209) and count on from 2 on release 2.1's base.
+* Timing margins are thin: setup +0.022 ns at the slow corner and hold +0.009 ns, against
+  +0.142 and +0.041 ns at release 2.1. Global routing ended with 289 gcell edges short of tracks,
+  most of them in the notch and the north core, which the detailed router closed with no marker.
+* On the routed chip the router cannot reach 88 of the 2,654 spare pins (``make
+  spare-access``), nearly all of them outputs that other wires now cover, six of them in
+  ``u_spi``. The trial binding of change 2 binds by cell type and does not read that list.
+* Registers in the SRAM pairs' channels are held to no distance from a cluster; the farthest
+  stand 332, 353 and 395 µm from one (capture registers of the caches).
+* ``u_clkrst`` has one cluster, 22 spare cells beside 13 logic cells, and may bind to the memory
+  port's clusters beside it.
+* The layout's own utilization is 0.757 as routed against 0.65 at the floorplan (scan
+  flops, clock tree and repair cells).
+* The front-end fill unit was widened to one 84% GatPoly bar while the fill step still left most
+  row segments of the south cores empty; with that mended GatPoly is 16.8% and Activ 36.7%, and
+  whether the old unit would now suffice was not judged again.
+* The floorplan check does not look for guides that overlap; the sign-off's placement check
+  found the one overlap of run compact-7.
+* The goal on the die area was committed after the first two layout runs of the new outline
+  (compact-1 and compact-2) and five seconds after compact-3 started, not before the first. None
+  of the three reached a signed-off chip, and the goal was never changed.
+* Still open from release 2.1: ``scripts/revision_move.py`` edits the netlist only, the spare list
+  takes "used" from a binding file, and the bench tells a clear that wins over a set in the same
+  cycle only at one offset.
+
+
 Release 2.1
 -----------
 

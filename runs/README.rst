@@ -78,6 +78,8 @@ compact-6                   global route -0.63      n/a        +0.03   n/a      
 compact-7                   routed       +0.03      0.00       +0.03   584      0     GatPoly 13.2%, then 15.8%
 compact-record              sign-off     n/a        n/a        n/a     n/a      n/a   placement check failed
 compact-8                   routed       +0.02      0.00       +0.01   289      0     die 2,190 µm
+compact-9                   routed       +0.02      0.00       +0.01   289      0     fill of every row segment
+release-3.0                 sign-off     +0.022      0.00       +0.009   289      0     OPEN, tool rows only
 =========================== ============ ========== ========== ======= ======== ===== ===========================
 
 WNS and TNS are between registers; the first sign-off row's hold is the scan-shift miss in the
@@ -119,3 +121,6 @@ global routing's edges short of tracks at its last pass (compact-3 stopped at it
 tree stage. compact-4-route and compact-6 were run outside the flow on the databases of compact-4
 and compact-5. compact-record is the sign-off command's run on compact-7: its placement
 check failed, and it was stopped during DRC, after LVS, IR drop and the macro check had passed.
+The row compact-9 is compact-8 with every row segment filled, and release-3.0 the release run
+on a clean checkout of commit fbd42dc (record compact-die), with the sign-off command's figures;
+its layout equals compact-9's byte for byte.

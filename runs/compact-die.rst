@@ -45,7 +45,10 @@ compact-record      sign-off of compact-7 with ``--record`` placement failed: 10
 compact-8           the clock and reset guide placed a row  routed: setup +0.021 ns, hold +0.010 ns; sign-off
                     clear of the memory port's strip and    run compact-8-record (``--record``): SIGNOFF FAIL
                     of the SPI and monitor pieces           on DRC alone, NW.b 853 and pSD.b 60 markers
-compact-9           each segment of a row filled            see below
+compact-9           each segment of a row filled, the       the same routes and timing as compact-8 (setup
+                    blockages left empty                    +0.021 ns, hold +0.010 ns, wire 4.884 m), 0 gaps
+                                                            left; GatPoly 16.8%, Activ 36.7%
+release-3.0         ``make signoff`` on a clean checkout    see the section Release run
 =================== ======================================= ======================================================
 
 Congestion at the foot
@@ -90,11 +93,14 @@ Fill
 
 The first GDS of compact-7 failed GatPoly's global density: 13.2% against 15%. Release 2.0 had
 16.1%, a third of it from the 69,112 ``sg13g2_fill_8`` cells in its half-empty rows (5.2 µm²
-of GatPoly each). The compact die has 12,767 of them. The front-end fill outside the cells now
+of GatPoly each). The compact die had 12,767 of them, fewer than its emptier rows called for,
+because the fill step was leaving most row segments of the south cores empty (section Rows left
+unfilled), which was not known then. The front-end fill outside the cells now
 has one 4.18 µm GatPoly bar over a 3.8 by 4 µm Activ square in each 5 µm unit, 84% GatPoly in
 place of 52%. An array of the new unit passed the kit's DRC deck with its filler rules, and a
 copy with 0.72 µm between the bars failed GFil.c, so the deck does check them. With the same
-16,073 units GatPoly is 15.8% and Activ 36.0%.
+16,073 units GatPoly is 15.8% and Activ 36.0%, and with every segment filled (compact-9)
+16.8% and 36.7%.
 
 Overlapping guides
 ------------------
@@ -127,8 +133,13 @@ sites between two cells with no fill cell in it. The routed DEF held 2,553 such 
 2.0's none). The fill step kept one row segment for each row height, the last one it read, and
 filled only that one. Release 2.0's rows were cut only at their ends, but the turned tag pairs
 cut every row of the south cores into segments, so most segments there were never filled, and
-where two cells stood one site apart the wells did not merge. compact-9 fills every segment. The
-other checks of that sign-off run passed: LVS, IR drop, power, equivalence, slack, clocks,
+where two cells stood one site apart the wells did not merge. Filling every segment put 2,971
+fill cells under the blockages beside the turned tag pairs, which the placement check refused,
+so the fill now leaves the blockages empty, snapped out to the site grid. compact-9 holds no
+unfilled gap, and its routes, ECO and timing equal compact-8's (the fill cells go in before
+routing and changed no wire). With every segment filled GatPoly rose to 16.8% and Activ to
+36.7%; the wide GatPoly bar of the fill unit, chosen when GatPoly stood at 13.2% with most
+segments empty, was kept and not judged again. The other checks of compact-8's sign-off run passed: LVS, IR drop, power, equivalence, slack, clocks,
 gatesim (24 of 24), mutants and the die goal.
 
 Checks of the routed chip (compact-8)
@@ -167,3 +178,68 @@ outside the flow on the placed databases of compact-1 and compact-7, found no ce
 an access point. The failing-once inputs of the new checks were edited copies of release 2.0's
 and the compact die's DEFs and settings, described in the commits that brought the checks. The
 figures of the sign-off run follow.
+
+Release run
+-----------
+
+Run "release-3.0" was one ``make signoff THREADS=8`` on a clean checkout of commit fbd42dc
+with an empty build folder (53 min 46 s, exit 0). Its DEF, netlist and GDS equal compact-9's byte
+for byte, and its bus plan equals the committed chapter. The sign-off command ran for
+34 min 41 s with a peak of 19.0 GB of 47 in use::
+
+    SIGNOFF OPEN kunming (not signed off): 29 passed; open: routing, electrical; not applicable: frozen, levels, faults
+
+The checks of that run, as the command printed them (the two open rows are the 'tool:' rows)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 8 s
+    PASS  structure    6 of 6 items passed, 45 s
+    PASS  crossings    8 of 8 items passed, 159 s
+    PASS  placement    3 of 3 items passed, 165 s
+    PASS  rtl          6 of 6 items passed, 318 s
+    PASS  equiv        6 of 6 items passed, 318 s
+    PASS  bench        16 of 16 items passed, 455 s
+    PASS  coverage     3 of 3 items passed, 458 s
+    PASS  antenna      1 of 1 items passed, 484 s
+    PASS  parasitics   3 of 3 items passed, 591 s
+    OPEN  electrical   13 of 19 items passed, 591 s
+    PASS  corners      12 of 12 items passed, 592 s
+    PASS  slack        42 of 42 items passed, 592 s
+    PASS  constrained  19 of 19 items passed, 784 s
+    PASS  clocks       13 of 13 items passed, 784 s
+    PASS  sdc          23 of 23 items passed, 784 s
+    PASS  exceptions   3 of 3 items passed, 784 s
+    PASS  grid         11 of 11 items passed, 806 s
+    OPEN  routing      5 of 6 items passed, 1167 s
+    PASS  power        4 of 4 items passed, 1306 s
+    PASS  lvs          23 of 23 items passed, 1327 s
+    PASS  macros       11 of 11 items passed, 1355 s
+    PASS  ir           2 of 2 items passed, 1529 s
+    PASS  gatesim      24 of 24 items passed, 1853 s
+    PASS  mutants      2 of 2 items passed, 1893 s
+    PASS  drc          3 of 3 items passed, 2059 s
+    N/A   levels       no macro is a hardened block with a gds a
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       21 of 21 items passed, 0 s
+
+Release 2.1's figures are those of the changed chip in run "release-2.1b":
+
+================================= ======================= ==========================================
+Figure                            Release 2.1             Release 3.0
+================================= ======================= ==========================================
+die area, core area               5.712 mm², 2.880 mm²    4.796 mm², 2.240 mm²
+utilization at the floorplan      0.50                    0.649 (layout 0.757 as routed)
+wire, vias                        5.601 m, 483,608        4.884 m, 477,343
+setup, func, slow / typ / fast    +0.142 / +0.505 /       +0.022 / +0.478 / +0.597 ns
+                                  +0.632 ns
+hold, every mode and corner       +0.041 ns               +0.009 ns
+clock-pin slew at typical         105.8 ps                85.7 ps
+power on the workload             82.6 mW                 83.1 mW
+static IR drop                    0.21%                   0.39%
+================================= ======================= ==========================================
+
+``make handoff HANDOFF_RUN=release-3.0`` in the same checkout built 15 views in 13 s on a manifest naming commit fbd42dc, the pad list equal to its chapter, ``spare_cells.csv`` with all 924 spares free and ``metal_revision.csv`` giving revision 1, and ``git status`` was clean afterwards.
