@@ -15,38 +15,8 @@ close $names
 
 # The router also moves neighbours and clock wires that are marked fixed, so every other net is held
 # here as special wiring with its own shapes, and only the changed nets are left to route.
-set shapes [odb::dbWireShapeItr]
-set shape [odb::dbShape]
-set held {}
-set held_shapes 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $changed [string map {\\ ""} [$net getName]]]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  set special [odb::dbSWire_create $net ROUTED]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      lassign [$shape getViaXY] x y
-      odb::dbSBox_create $special $via $x $y NONE
-    } else {
-      set box [$shape getBox]
-      odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-    }
-    incr held_shapes
-  }
-  odb::dbWire_destroy $wire
-  $net setSpecial
-  lappend held $net
-}
+source $::env(FLOW_DIR)/held_wiring.tcl
+lassign [hold_wiring $block $changed] held held_shapes
 puts "metal route: [llength $held] nets held as special wiring ($held_shapes shapes), [dict size $changed] to route"
 
 set unrouted 0

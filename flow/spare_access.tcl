@@ -62,34 +62,13 @@ foreach iterm $probed {
 }
 
 # every other wire held as special wiring, as in the metal route stage
-set shapes [odb::dbWireShapeItr]
-set shape [odb::dbShape]
+source $::env(FLOW_DIR)/held_wiring.tcl
+set free [dict create]
+foreach name [dict keys $freed] {
+  dict set free [string map {\\ ""} $name] 1
+}
 set held [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $freed [$net getName]]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  set special [odb::dbSWire_create $net ROUTED]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      lassign [$shape getViaXY] x y
-      odb::dbSBox_create $special $via $x $y NONE
-    } else {
-      set box [$shape getBox]
-      odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-    }
-  }
-  odb::dbWire_destroy $wire
-  $net setSpecial
+foreach net [lindex [hold_wiring $block $free] 0] {
   dict set held [$net getName] 1
 }
 puts "spare access: [llength $probed] pins probed, [llength $wired] wired, [dict size $freed] nets freed,\

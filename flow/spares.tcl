@@ -73,21 +73,18 @@ proc candidates {region width step} {
   return [lsort -integer -index 0 [lsort -integer -index 1 $found]]
 }
 
-# k-means over the free places spreads the clusters evenly over the region's rows
-proc spread {places count} {
-  set total [llength $places]
-  if {$total < $count} {
-    error "spares: $total places for $count clusters"
-  }
+# k-means, from points spread through the list in its order
+proc kmeans {points count rounds} {
+  set total [llength $points]
   set centres {}
   for {set i 0} {$i < $count} {incr i} {
-    lassign [lindex $places [expr {int(($i + 0.5) * $total / $count)}]] x y
+    lassign [lindex $points [expr {int(($i + 0.5) * $total / $count)}]] x y
     lappend centres [list [expr {double($x)}] [expr {double($y)}]]
   }
-  for {set round 0} {$round < 25} {incr round} {
+  for {set round 0} {$round < $rounds} {incr round} {
     set sums [lrepeat $count {0.0 0.0 0}]
-    foreach place $places {
-      lassign $place x y
+    foreach point $points {
+      lassign $point x y
       set best 0
       set best_distance Inf
       for {set i 0} {$i < $count} {incr i} {
@@ -109,6 +106,14 @@ proc spread {places count} {
     }
   }
   return $centres
+}
+
+# k-means over the free places spreads the clusters evenly over the region's rows
+proc spread {places count} {
+  if {[llength $places] < $count} {
+    error "spares: [llength $places] places for $count clusters"
+  }
+  return [kmeans $places $count 25]
 }
 
 proc nearest_free {places centre width} {
@@ -288,38 +293,7 @@ foreach entry $saved {
 
 # k-means over a unit's registers, starting from registers spread through the list in order of place
 proc register_centres {points count} {
-  set points [lsort -integer -index 0 [lsort -integer -index 1 $points]]
-  set total [llength $points]
-  set centres {}
-  for {set i 0} {$i < $count} {incr i} {
-    lassign [lindex $points [expr {int(($i + 0.5) * $total / $count)}]] x y
-    lappend centres [list [expr {double($x)}] [expr {double($y)}]]
-  }
-  for {set round 0} {$round < 40} {incr round} {
-    set sums [lrepeat $count {0.0 0.0 0}]
-    foreach point $points {
-      lassign $point x y
-      set best 0
-      set best_distance Inf
-      for {set i 0} {$i < $count} {incr i} {
-        lassign [lindex $centres $i] cx cy
-        set distance [expr {($x - $cx) ** 2 + ($y - $cy) ** 2}]
-        if {$distance < $best_distance} {
-          set best $i
-          set best_distance $distance
-        }
-      }
-      lassign [lindex $sums $best] sx sy n
-      lset sums $best [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$n + 1}]]
-    }
-    for {set i 0} {$i < $count} {incr i} {
-      lassign [lindex $sums $i] sx sy n
-      if {$n > 0} {
-        lset centres $i [list [expr {$sx / $n}] [expr {$sy / $n}]]
-      }
-    }
-  }
-  return $centres
+  return [kmeans [lsort -integer -index 0 [lsort -integer -index 1 $points]] $count 40]
 }
 
 # clusters
