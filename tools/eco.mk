@@ -128,7 +128,7 @@ eco-binding-update: $(ECO_DIR)/cone.rst $(LAYOUT_DIR)/final.def
 # Metal-only patch of the release's final database: the binding's pins move and the changed nets
 # lose their wires; the changed nets are routed in a session of their own, with every other net held
 # as special wiring, and their wires are spliced into the patched DEF.
-ECO_METAL_STAGE := $(ECO_BINDING) flow/config.tcl flow/binding.tcl flow/metal_patch.tcl flow/metal_route.tcl flow/metal_final.tcl \
+ECO_METAL_STAGE := $(ECO_BINDING) flow/config.tcl flow/binding.tcl flow/held_wiring.tcl flow/metal_patch.tcl flow/metal_route.tcl flow/metal_final.tcl \
   flow/metal_report.tcl scripts/splice_def.py tools/eco.mk
 
 define eco_metal_stage

@@ -204,7 +204,7 @@ gds: $(LAYOUT_DIR)/final.gds
 
 # Pin access of every spare on the routed chip, counted and listed. The probe rounds leave the
 # router's DRT-0073 errors in the log on purpose, so the report's own check decides.
-$(LAYOUT_DIR)/spare_access.rpt: $(LAYOUT_DIR)/9_final.odb flow/spare_access.tcl flow/config.tcl
+$(LAYOUT_DIR)/spare_access.rpt: $(LAYOUT_DIR)/9_final.odb flow/spare_access.tcl flow/held_wiring.tcl flow/config.tcl
 	rm -f $@
 	START_DB=$(CURDIR)/$(LAYOUT_DIR)/9_final.odb $(LAYOUT_ENV) $(LAYPNR) flow/spare_access.tcl \
 	  > $(LAYOUT_DIR)/spare_access.log 2>&1 || { tail -20 $(LAYOUT_DIR)/spare_access.log; exit 1; }
