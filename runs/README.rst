@@ -68,6 +68,7 @@ release-2.1                 sign-off     +0.14      0.00       +0.04   none     
 eco2-record                 sign-off     +0.14      0.00       +0.04   n/a      n/a   9 checks, row recorded
 release-2.1b                sign-off     +0.14      0.00       +0.04   none     0     both chips OPEN, tool rows
 binding-reader              metal stage  +0.50      0.00       +0.04   none     0     DEF equal to release-2.1b
+merged-sources              sign-off     n/a        n/a        n/a     n/a      n/a   lock to mutants, 5 passed
 compact-1                   global route -0.38      -4.16      -0.35   278      n/a   die 2,190 µm, stopped
 compact-2                   routed       +0.06      0.00       +0.09   262      0     stopped at the fill check
 compact-3                   global route n/a        n/a        n/a     136%     n/a   stopped, GRT-0232
@@ -78,8 +79,10 @@ compact-6                   global route -0.63      n/a        +0.03   n/a      
 compact-7                   routed       +0.03      0.00       +0.03   584      0     GatPoly 13.2%, then 15.8%
 compact-record              sign-off     n/a        n/a        n/a     n/a      n/a   placement check failed
 compact-8                   routed       +0.02      0.00       +0.01   289      0     die 2,190 µm
+compact-8-record            sign-off     +0.02      0.00       +0.01   n/a      913   DRC only failed
 compact-9                   routed       +0.02      0.00       +0.01   289      0     fill of every row segment
 release-3.0                 sign-off     +0.022      0.00       +0.009   289      0     OPEN, tool rows only
+shared-procs                scan swap    n/a        n/a        n/a     n/a      n/a   equal to release-3.0
 =========================== ============ ========== ========== ======= ======== ===== ===========================
 
 WNS and TNS are between registers; the first sign-off row's hold is the scan-shift miss in the
@@ -124,3 +127,9 @@ check failed, and it was stopped during DRC, after LVS, IR drop and the macro ch
 The row compact-9 is compact-8 with every row segment filled, and release-3.0 the release run
 on a clean checkout of commit fbd42dc (record compact-die), with the sign-off command's figures;
 its layout equals compact-9's byte for byte.
+The row merged-sources is the sign-off command's lock, design, bench, coverage and mutant checks
+on the sources with engineering change 2 merged (record compact-die); compact-8-record is its
+whole run with ``--record`` on compact-8, whose DRC column counts the kit deck's markers (853
+NW.b, 60 pSD.b); shared-procs reran the scan swap stage, the spare access session and change 2's
+metal-only stage with the layout scripts' shared procs after the release, each equal to the
+release's or release-2.1b's result.

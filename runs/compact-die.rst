@@ -7,7 +7,9 @@ notch for the voter, the south cores' tag pairs turned onto the west and east ed
 data pairs along the south edge, the shared units in the channel, the gap and the notch. The
 sources are release 2.1's with engineering change 2 merged, and synthesis gives the netlist of
 release 2.1's changed chip (equal but for its comment lines). Every run below started from a
-clean build folder or from the stage that changed, at four threads a stage.
+clean build folder or from the stage that changed, at four threads a stage. Before them, the
+sign-off command's lock, design, bench, coverage and mutant checks passed on the merged sources
+(run merged-sources: 16 of 16 bench runs, mutants 27 of 30 and 19 of 20).
 
 Runs
 ----
@@ -243,3 +245,14 @@ static IR drop                    0.21%                   0.39%
 ================================= ======================= ==========================================
 
 ``make handoff HANDOFF_RUN=release-3.0`` in the same checkout built 15 views in 13 s on a manifest naming commit fbd42dc, the pad list equal to its chapter, ``spare_cells.csv`` with all 924 spares free and ``metal_revision.csv`` giving revision 1, and ``git status`` was clean afterwards.
+
+After the release
+-----------------
+
+The two copies of the k-means in the spare placement and the two copies of the loop that holds
+every other net as special wiring (the metal-only routing session and the spare access session)
+were each made one proc. Run shared-procs checked that nothing moved: the scan swap stage on the
+compact die's floorplan printed every cluster and revision pair at release-3.0's places, the spare
+access report equals release-3.0's (88 of 2,654), and change 2's metal-only stage run on release
+2.0's routed database with the binding of commit 1543087 gave release-2.1b's changed DEF byte for
+byte (48,872 nets and 1,107,674 shapes held, 0 router markers). Commit fbd42dc stays the release.
