@@ -16,7 +16,7 @@ endef
 
 .PHONY: FORCE
 .PHONY: all ci cases cases-check model bench synth place eqcheck early check-floorplan separation signoff-fast signoff clean pad-list pad-list-check top-layer port-nets \
-  metal-revision check-floorplan-routed turned-supply spare-trial
+  metal-revision check-floorplan-routed spare-trial
 
 all: place
 
@@ -45,7 +45,6 @@ early: $(BUILD)/layout/placed.def
 # checkout as it was. The memory in use is sampled while the sign-off runs.
 signoff: gds scan-flush xcheck check-floorplan check-floorplan-routed separation separation-routed top-layer port-nets \
   metal-revision revision-gatesim saturation
-	$(MAKE) turned-supply TURNED_DEF=$(LAYOUT_DIR)/final.def
 	$(MAKE) spare-access spare-trial
 	$(MAKE) bus-plan
 	@mkdir -p $(BUILD)/signoff
@@ -60,7 +59,7 @@ signoff: gds scan-flush xcheck check-floorplan check-floorplan-routed separation
 	exit $$status
 
 # what ci runs on every landing
-ci: cases-check signoff-fast place eqcheck early check-floorplan separation scan-flush xcheck turned-supply spare-trial pad-list-check
+ci: cases-check signoff-fast place eqcheck early check-floorplan separation scan-flush xcheck spare-trial pad-list-check
 	$(MAKE) metal-revision REVISION_DEF=$(BUILD)/layout/5_place.def REVISION_VERILOG=$(BUILD)/layout/placed.v
 	$(MAKE) revision-gatesim REVISION_NETLIST=$(BUILD)/layout/placed.v
 
@@ -93,11 +92,6 @@ metal-revision: $(REVISION_DEF) $(REVISION_VERILOG)
 check-floorplan-routed: $(LAYOUT_DIR)/final.def
 	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/final.def --flow flow --chains $(LAYOUT_DIR)/scan_chains.txt \
 	  --netlist $(LAYOUT_NETLIST)
-
-# a via stack of its own net on every supply pin of the turned tag macros
-TURNED_DEF ?= $(LAYOUT_DIR)/3_pdn.def
-turned-supply: $(LAYOUT_DIR)/3_pdn.odb
-	python3 scripts/turned_supply.py --def $(TURNED_DEF) --lef $(LAYOUT_SRAM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 
 # change 2's logic bound as a trial onto this layout's u_spi spares; the result is never an input of
 # the metal-only stage

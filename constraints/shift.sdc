@@ -3,7 +3,7 @@ create_clock -name clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
-# test mode selects clk for the spi logic and bypasses the reset synchronizers
+# test mode clocks the spi logic from clk and resets its frame logic from rst_n alone
 set_case_analysis 1 [get_ports test_mode]
 # every flop takes its scan input while shifting
 set_case_analysis 1 [get_ports scan_en]

@@ -16,8 +16,8 @@ set slow_libs [list \
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # floorplan
-# The compact die's core is set by 65% utilization of the synthesized cells, spares and macros.
-set core_utilization 0.65
+# The core is set by 50% utilization of the synthesized cells, spares and macros.
+set core_utilization 0.50
 set site CoreSite
 set io_length 180
 set bond_pad_size 70
@@ -31,22 +31,16 @@ set data_sram RM_IHPSG13_1P_512x32_c2_bm_bist
 set tag_sram RM_IHPSG13_1P_64x64_c2_bm_bist
 set pair_channel 50
 set macro_halo 4
-# The south cores' tag pairs are turned onto the west and east edges, with the data pair beside them
-# along the south edge.
-set turned_tags {u_cpu0 u_cpu1}
-set macro_gap 50
-set data_band_margin 50
-set south_upper_width 560
-set north_depth 440
-set north_gap 60
-set notch_width 400
-set notch_depth 150
-set voter_channel_depth 230
+set macro_gap 30
+set north_depth 500
+set south_width_at_tags 800
+set tag_slot 70
+set central_channel 250
 set region_spacing 60
+set tag_band_margin 40
+set north_gap 160
 # cell area over guide area of the shared units that get a guide from their size
 set guide_density 0.60
-set mem_density 0.50
-set foot_lane 40
 # The clock and reset logic is joined in its guide by the leaves of its clock tree, the forwarded
 # clock's delay cells and the first buffers of the reset tree, twice its own area.
 set clkrst_density 0.25
@@ -100,11 +94,6 @@ set strap_width 6
 set strap_pitch 60
 set sram_strap_width 3
 set sram_strap_pitch 20
-set turned_strap_width 4
-set turned_strap_spacing 4
-set turned_strap_pitch 32
-set turned_strap_offset_west 4
-set turned_strap_offset_east 20
 set rail_width 0.44
 
 # routing

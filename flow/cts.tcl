@@ -11,8 +11,7 @@ set fences [open_fences $block]
 
 # Left to the tree, each SRAM's clock pin hangs on a leaf far out in the pair channel and sees up to
 # 1 ns of slew, which its setup and hold tables turn into lost time at the address pins. A buffer of
-# its own stands just outside the pin edge, whichever side a turned macro has it on, and is kept
-# through the tree and the repairs.
+# its own stands just outside the pin edge and is kept through the tree and the repairs.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue

@@ -32,13 +32,11 @@ foreach {key type} $spare_cluster {
 set spare_area [expr {$cluster_area * [tcl::mathop::+ {*}[dict values $spare_clusters]]}]
 set core_size [expr {sqrt(($cell_area + $spare_area + $macro_area) / $core_utilization)}]
 
-# the south row of turned tag pair, data pair, channel and their mirror images must fit
-set tag_master [[ord::get_db] findMaster $tag_sram]
-set data_master [[ord::get_db] findMaster $data_sram]
-set south_row [expr {2 * (2 * [ord::dbu_to_microns [$tag_master getHeight]] + $pair_channel + $macro_gap \
-  + [ord::dbu_to_microns [$data_master getWidth]]) + $region_spacing}]
-if {$south_row > $core_size} {
-  error [format "floorplan: the south row needs %.1f um of a %.1f um core" $south_row $core_size]
+# the two south tag pairs and the slot between them set a lower bound
+set core_from_macros [expr {2 * $south_width_at_tags + $tag_slot}]
+if {$core_from_macros > $core_size} {
+  puts [format "floorplan: the south tag pairs need %.1f um, more than the %.1f um from the cell area" $core_from_macros $core_size]
+  set core_size $core_from_macros
 }
 set site_width 0.48
 set row_height 3.78
@@ -47,8 +45,8 @@ set io_depth [expr {$io_length + $bond_pad_size + $seal_ring_offset}]
 set die_size [expr {ceil(($core_size + 2 * ($io_depth + $ring_margin)) / 10.0) * 10.0}]
 set core_origin_x [expr {floor(($die_size - $core_size) / 2.0 / $site_width) * $site_width}]
 set core_origin_y [expr {floor(($die_size - $core_size) / 2.0 / $row_height) * $row_height}]
-puts [format "floorplan: cells %.0f um2, spares %.0f um2, macros %.0f um2, south row %.1f um" \
-  $cell_area $spare_area $macro_area $south_row]
+puts [format "floorplan: cells %.0f um2, spares %.0f um2, macros %.0f um2, south tag pairs %.1f um" \
+  $cell_area $spare_area $macro_area $core_from_macros]
 puts [format "floorplan: core %.2f um, die %.1f um, utilization %.3f" \
   $core_size $die_size [expr {($cell_area + $spare_area + $macro_area) / ($core_size * $core_size)}]]
 

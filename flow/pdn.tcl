@@ -31,39 +31,10 @@ add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # The SRAMs' supply pins run upright on Metal4, so Metal5 straps cross them and climb to TopMetal1.
-set upright {}
-set turned_west {}
-set turned_east {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "BLOCK"} {
-    continue
-  }
-  switch -- [$inst getOrient] {
-    R90 { lappend turned_west [$inst getName] }
-    R270 { lappend turned_east [$inst getName] }
-    default { lappend upright [$inst getName] }
-  }
-}
-define_pdn_grid -name sram_grid -macro -instances $upright -halo $macro_halo -grid_over_boundary
+define_pdn_grid -name sram_grid -macro -cells [list $data_sram $tag_sram] -halo $macro_halo -grid_over_boundary
 add_pdn_stripe -grid sram_grid -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch -offset 5
 add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
-
-# A turned tag's supply pins lie across, as bars on Metal4: VDD within 38.8 um of the pin edge,
-# VDDARRAY, which feeds the array, from 45.5 um to the far edge, and VSS over the whole depth. Two
-# sets of VDD and VSS straps on TopMetal1 run along the macro, one over each band, and a via stack
-# joins every bar that a strap of its net crosses. The offsets count from the macro's west edge, where
-# an R90 macro has its VDDARRAY band and an R270 macro its VDD band.
-define_pdn_grid -name turned_west_grid -macro -instances $turned_west -halo $macro_halo -grid_over_boundary
-add_pdn_stripe -grid turned_west_grid -layer TopMetal1 -width $turned_strap_width -spacing $turned_strap_spacing \
-  -pitch $turned_strap_pitch -offset $turned_strap_offset_west
-add_pdn_connect -grid turned_west_grid -layers {Metal4 TopMetal1}
-add_pdn_connect -grid turned_west_grid -layers {TopMetal1 TopMetal2}
-define_pdn_grid -name turned_east_grid -macro -instances $turned_east -halo $macro_halo -grid_over_boundary
-add_pdn_stripe -grid turned_east_grid -layer TopMetal1 -width $turned_strap_width -spacing $turned_strap_spacing \
-  -pitch $turned_strap_pitch -offset $turned_strap_offset_east
-add_pdn_connect -grid turned_east_grid -layers {Metal4 TopMetal1}
-add_pdn_connect -grid turned_east_grid -layers {TopMetal1 TopMetal2}
 
 pdngen
 

@@ -37,8 +37,7 @@ if {$findings ne ""} {
   error "unconstrained endpoints, see $setup_report"
 }
 
-# macros stay where the floorplan put them: fixed, inside the core, apart, R0 or MX but for the
-# turned tags
+# macros stay where the floorplan put them: fixed, inside the core, R0 or MX, apart
 set core [$block getCoreArea]
 set macros {}
 foreach inst [$block getInsts] {
@@ -49,8 +48,7 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
     error "macro [$inst getName] is not fixed"
   }
-  set turned [expr {[[$inst getMaster] getName] eq $tag_sram && [lsearch -exact $turned_tags [lindex [split [$inst getName] .] 0]] >= 0}]
-  if {[$inst getOrient] ni [expr {$turned ? {R90 R270} : {R0 MX}}]} {
+  if {[$inst getOrient] ni {R0 MX}} {
     error "macro [$inst getName] is turned [$inst getOrient]"
   }
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
@@ -80,7 +78,7 @@ foreach inst [$block getInsts] {
 set_false_path -from [get_ports {gpio[*] mem_ad[*]}]
 set_false_path -to [get_ports {mem_ad[*] mem_cs_n[*] mem_we_n mem_ale gpio[*]}]
 
-global_placement -timing_driven -routability_driven -density $place_density -skip_io
+global_placement -timing_driven -density $place_density -skip_io
 
 # The placer can pull a synchronizer's first stage towards its pad, up to 1,100 um from the second
 # stage, which spends the settling time on wire and gives both stages' clock pins a leaf as wide.

@@ -24,7 +24,9 @@ SIDE_NORMAL = {"south": (0, -1), "north": (0, 1), "west": (-1, 0), "east": (1, 0
 TURNED = ("R90", "R270", "MXR90", "MYR90")
 TURNABLE_CORES = ("u_cpu0", "u_cpu1")
 TURNABLE_MASTER = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-# The floorplan rounds the core up to whole rows and the die to 10 um.
+# The specification's floorplan target: 50% utilization at RTL freeze sets the core area. The floorplan
+# rounds the core up to whole rows and the die to 10 um.
+TARGET_UTILIZATION = 0.50
 UTILIZATION_BELOW = 0.01
 UTILIZATION_ABOVE = 0.001
 MIN_CLUSTERS = {"u_voter": 4, "u_mem": 4, "u_monitor": 4, "u_spi": 4, "u_clkrst": 1}
@@ -321,15 +323,16 @@ def main():
     used = sum((b[2] - b[0]) * (b[3] - b[1]) for name, b in boxes.items()
                if kind[name] in ("CORE", "BLOCK") and not re.match(r"sg13g2_(fill|decap)", components[name]["master"]))
     utilization = used / core_area
-    for key in ("core_utilization", "spare_reach", "spare_macro_keepout"):
+    for key in ("core_utilization", "spare_reach", "spare_macro_keepout", "place_density"):
         if key not in settings:
             report(misses + ["%s is not set" % key])
     try:
-        target = float(settings["core_utilization"])
+        setting = float(settings["core_utilization"])
         reach = float(settings["spare_reach"])
         keepout = float(settings["spare_macro_keepout"])
+        density = float(settings["place_density"])
     except (TypeError, ValueError):
-        report(misses + ["core_utilization, spare_reach or spare_macro_keepout is not a number"])
+        report(misses + ["core_utilization, spare_reach, spare_macro_keepout or place_density is not a number"])
 
     # The target holds for the synthesized cells with the spare clusters and the macros, as the
     # floorplan sizes the core; the layout's own utilization, with scan flops, the clock tree and
@@ -348,13 +351,18 @@ def main():
     cluster_area = sum(sizes[master][0] * sizes[master][1] for master in settings["spare_cluster"][1::2])
     spare_area = cluster_area * sum(int(count) for count in settings["spare_clusters"][1::2])
     floorplan = (synthesized + spare_area) / core_area
-    low, high = target - UTILIZATION_BELOW, target + UTILIZATION_ABOVE
-    print("utilization: floorplan %.3f (synthesized cells and macros %.0f um2, spares %.0f um2), target %.2f, bounds %.3f to %.3f"
-          % (floorplan, synthesized, spare_area, target, low, high))
-    print("utilization: layout %.3f of a %.1f x %.1f um core (cells, spares and macros as placed)"
-          % (utilization, core[2] - core[0], core[3] - core[1]))
+    low, high = TARGET_UTILIZATION - UTILIZATION_BELOW, TARGET_UTILIZATION + UTILIZATION_ABOVE
+    print("utilization: floorplan %.3f (synthesized cells and macros %.0f um2, spares %.0f um2), target %.2f, bounds %.3f to %.3f, setting %s"
+          % (floorplan, synthesized, spare_area, TARGET_UTILIZATION, low, high, settings["core_utilization"]))
+    print("utilization: layout %.3f of a %.1f x %.1f um core (cells, spares and macros as placed), placement density %s"
+          % (utilization, core[2] - core[0], core[3] - core[1], settings["place_density"]))
+    if abs(setting - TARGET_UTILIZATION) > 1e-6:
+        misses.append("core_utilization is %s, the floorplan target is %.2f" % (settings["core_utilization"], TARGET_UTILIZATION))
     if not low <= floorplan <= high:
-        misses.append("floorplan utilization %.3f is outside %.3f to %.3f around the target %.2f" % (floorplan, low, high, target))
+        misses.append("floorplan utilization %.3f is outside %.3f to %.3f around the target %.2f"
+                      % (floorplan, low, high, TARGET_UTILIZATION))
+    if utilization > density:
+        misses.append("utilization %.3f is above the placement density %.2f" % (utilization, density))
 
     # core fences
     fences = {}
@@ -485,6 +493,30 @@ def main():
     for core_name, first, second, rectangle in channels:
         print("channel: %s and %s, (%.1f %.1f) to (%.1f %.1f)" % ((first, second) + rectangle))
 
+    # Slots: the gaps between two macros that are not a pair, too narrow for a spare cluster (one row
+    # of its cells), which keeps spare_macro_keepout from every macro.
+    cluster_width = sum(sizes[master][0] for master in settings["spare_cluster"][1::2])
+    cluster_height = max(sizes[master][1] for master in settings["spare_cluster"][1::2])
+    slots = []
+    paired = {frozenset((first, second)) for _, first, second, _ in channels}
+    for index, first in enumerate(macros):
+        for second in macros[index + 1:]:
+            if frozenset((first, second)) in paired:
+                continue
+            a, b = boxes[first], boxes[second]
+            for axis in (0, 1):
+                other = 1 - axis
+                low_edge, high_edge = max(a[other], b[other]), min(a[other + 2], b[other + 2])
+                near, far = (a, b) if a[axis] < b[axis] else (b, a)
+                width = far[axis] - near[axis + 2]
+                if high_edge > low_edge and 0.0 < width < 2.0 * keepout + (cluster_width, cluster_height)[axis]:
+                    rectangle = [0.0] * 4
+                    rectangle[axis], rectangle[axis + 2] = near[axis + 2], far[axis]
+                    rectangle[other], rectangle[other + 2] = low_edge, high_edge
+                    slots.append((first, second, tuple(rectangle)))
+    for first, second, rectangle in slots:
+        print("slot: %s and %s, (%.1f %.1f) to (%.1f %.1f)" % ((first, second) + rectangle))
+
     # pads: sides and order
     die = design["die"]
     pad_cells = {}
@@ -614,7 +646,7 @@ def main():
              if re.match(r"sg13g2_df", component["master"]) and not name.startswith("u_clkrst.u_reset_sync.")]
     if plain:
         misses.append("%d flops are not scan flops, such as %s" % (len(plain), plain[0]))
-    misses += check_spares(settings, design, boxes, member_of, pad_cells, stitched, binding, macros, channels, following)
+    misses += check_spares(settings, design, boxes, member_of, pad_cells, stitched, binding, macros, channels, following, slots)
     if binding is not None:
         misses += check_binding(binding, design)
     report(misses)
@@ -654,7 +686,8 @@ def check_binding(binding, design):
     return misses
 
 
-def check_spares(settings, design, boxes, member_of, pad_cells, stitched, binding=None, macros=(), channels=(), following=None):
+def check_spares(settings, design, boxes, member_of, pad_cells, stitched, binding=None, macros=(), channels=(), following=None,
+                 slots=()):
     reach = float(settings["spare_reach"])
     keepout = float(settings["spare_macro_keepout"])
     misses = []
@@ -896,8 +929,9 @@ def check_spares(settings, design, boxes, member_of, pad_cells, stitched, bindin
         print("spares %-9s %2d clusters, %4d cells beside %5d logic cells (%.1f%%)"
               % (unit, len(placed), spare_cells, len(logic), 100.0 * spare_cells / max(len(logic), 1)))
 
-    # registers near their own unit's clusters, except in the channels of the SRAM pairs
-    rectangles = [rectangle for _, _, _, rectangle in channels]
+    # registers near their own unit's clusters, except in the channels of the SRAM pairs and in the
+    # slots between macro ends, where no cluster can stand
+    rectangles = [rectangle for _, _, _, rectangle in channels] + [rectangle for _, _, rectangle in slots]
     for region_name in dict.fromkeys(UNIT_REGIONS.values()):
         registers = [name for name in logic_of(region_name) if re.match(r"sg13g2_\w*df", components[name]["master"])]
         placed = [outline for (owner, _), outline in outlines.items() if owner == region_name]
@@ -915,12 +949,12 @@ def check_spares(settings, design, boxes, member_of, pad_cells, stitched, bindin
             farthest = max(farthest, (distance, name))
             if distance > reach:
                 beyond.append(name)
-        print("registers %-9s %5d, %3d in channels, farthest outside channels %.1f um (%s)"
+        print("registers %-9s %5d, %3d in channels or slots, farthest outside them %.1f um (%s)"
               % (region_name, len(registers), len(in_channels), farthest[0], farthest[1] or "none outside"))
         for name, distance in sorted(in_channels):
-            print("registers %-9s in a channel: %s %.1f um" % (region_name, name, distance))
+            print("registers %-9s in a channel or slot: %s %.1f um" % (region_name, name, distance))
         if beyond:
-            misses.append("%s has %d registers outside the channels farther than %.0f um from its clusters, such as %s at %.1f um"
+            misses.append("%s has %d registers outside the channels and slots farther than %.0f um from its clusters, such as %s at %.1f um"
                           % (region_name, len(beyond), reach, farthest[1], farthest[0]))
     return misses
 

@@ -11,7 +11,3 @@ gds = "build/layout/final.gds"
 committed = "doc/bus_plan.rst"
 built = "build/busplan/bus_plan.rst"
 
-# The compact die: 2,190 um square, from 65% utilization of the synthesized cells, spares and macros.
-[[goal]]
-figure = "die_area_um2"
-max = 4796100
