@@ -201,16 +201,21 @@ Address Name         Acc  Reset      Fields
                                      release 2.0)
 0x01    STATUS       RO   --         1:0 mode, 2 mode change waiting for a
                                      checkpoint, 3 override active, 6:4 active
-                                     voting members, 10:8 halted cores, 11 group
-                                     stopped (uncorrectable), 13 wdog, 17:16
-                                     ``mode_sel`` as sampled
+                                     voting members (the cores not excluded, 111
+                                     in every mode while none is), 10:8 halted
+                                     cores, 11 group stopped (uncorrectable), 13
+                                     wdog, 17:16 ``mode_sel`` as sampled
 0x02    CONTROL      RW   0x00000008 0 override enable, 2:1 override mode (3 is
                                      taken as 2), 3 monitor enable (acts only
                                      with ``mode_sel`` 3)
 0x03    IRQ          W1C  0          0 disagreement, 1 mode changed, 2 core
-                                     stopped, 3 uncorrectable, 4 watchdog
+                                     stopped, 3 uncorrectable, set until reset (a
+                                     write of 1 does not clear it), 4 watchdog
                                      expired (from release 2.1)
-0x04    WINDOW       RW   0x000FFFFF window length in cycles, minus 1
+0x04    WINDOW       RW   0x000FFFFF window length in cycles, minus 1. A write
+                                     takes effect at the end of the running
+                                     window (the first window after reset lasts
+                                     0x100000 cycles whatever is written).
 0x05    THRESH0      RW   1          below it at a window's end: independent
 0x06    THRESH1      RW   4          at or above: dual
 0x07    THRESH2      RW   16         at or above: triple
@@ -228,8 +233,9 @@ Address Name         Acc  Reset      Fields
 0x10    CYCLE        RO   --         bits 31:0 of the shared cycle counter
 ======= ============ ==== ========== ==============================================
 
-Other addresses read 0 and ignore writes. WC marks a register that reads like RO and is
-cleared by a write of any data.
+Other addresses, and the bits outside the listed fields, read 0 and ignore writes.
+WINDOW, THRESH0 to THRESH2, WDOG and RELEASE are 32 bits wide, and RELEASE must be a word
+address. WC marks a register that reads like RO and is cleared by a write of any data.
 
 ID identifies the design and its metal revision:
 
@@ -254,23 +260,28 @@ Metal-only changes of release 2.1's base count on from revision 2, and the first
 0x4B4D0202. Metal-only changes of the compact die (release 3.0) step the revision with bit 3
 set, and the first reads 0x4B4D0209.
 
-A write of any data to DISAGREEn clears the counter of core n. The other two counters,
+A dual mismatch, or a triple disagreement without majority, counts in the counter of every
+member, and a disagreement that excludes a core counts in that core's counter only. A
+write of any data to DISAGREEn clears the counter of core n. The other two counters,
 EVENTS, LAST_EVENTS, WINDOW, the thresholds and the IRQ bits keep their values. A
 counter takes a disagreement one cycle after the disagreement sets IRQ bit 0. A
 disagreement of core n that is counted in the cycle in which the write takes effect is
 counted after the clear, so the counter then reads 1. As in IRQ, no event is lost to a
 clear.
 
-An event is a disagreement (a retire or request disagreement counts once) or a
-rising edge of ``upset_in``. At the end of each window the monitor compares the
-window's count with the thresholds: at or above THRESH2 it requests triple, at or
-above THRESH1 dual, below THRESH0 independent, and otherwise it keeps its request.
+An event is a disagreement or a rising edge of ``upset_in``. A fault that shows both in
+a read request and in a bundle is one disagreement: one event, one count for each core,
+and IRQ bit 0 set once. At the end of each window the monitor compares the window's count
+with the thresholds, tested in this order: at or above THRESH2 it requests triple, else at
+or above THRESH1 dual, else below THRESH0 independent, and else it keeps its request.
 The request takes effect when ``mode_sel`` is 3, CONTROL.3 is set and no override
 is active. Its first request after reset is triple.
 
 ``fault_irq`` is high while any IRQ bit is set. A disagreement, a mode change, a
-core stopping and an uncorrectable error each set their bit. Writing 1 clears a
-bit, and an event in the same cycle sets it again.
+core stopping and an uncorrectable error each set their bit. A lockstep member that
+stops sets bit 2 even when the recovery that follows restarts the member, and
+STATUS.10:8 then shows no halted core. Writing 1 clears a bit other than bit 3, and an event in the same
+cycle sets it again.
 
 ``wdog`` rises when WDOG is not 0 and no bundle has been accepted for WDOG cycles,
 and falls at the next accepted bundle.
@@ -289,8 +300,10 @@ and for a store its queued address), and is dropped unless the core is in a
 lockstep group. A shadow injection inverts bit 5:0 of the stored 39-bit codeword
 of the chosen word. A store-queue injection inverts bit 6:0 of the chosen core's
 queue head entry (69 bits, see the unit interfaces), and does nothing to an empty
-queue. A pointer injection inverts bit 2:0 of the chosen core's queue head
-pointer and leaves its parity bit, so the next pointer check fails.
+queue. The head pointer is one-hot with SQ_DEPTH bits (2 in this design). A pointer
+injection inverts the bit of the chosen core's head pointer given by bit 2:0 and leaves
+its parity bit, so the next pointer check fails. A bit number at or above SQ_DEPTH
+leaves the pointer unchanged.
 
 Ordering
 --------

@@ -97,7 +97,9 @@ Signal                 Dir   Meaning
 ``inject_sq``          in    one cycle: invert ``inject_bit`` of the head slot of the
                              store queue (no effect on an empty queue)
 ``inject_sq_pointer``  in    one cycle: invert ``inject_bit[2:0]`` of the store
-                             queue's head pointer, its parity bit unchanged
+                             queue's one-hot head pointer, its parity bit
+                             unchanged, and nothing when that bit number is at or
+                             above ``SQ_DEPTH``
 ``inject_bit``         in    7-bit bit number
 ``scan_en``            in    test enable of the clock gates
 ====================== ===== ======================================================
