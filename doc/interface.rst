@@ -41,7 +41,9 @@ release:
 0            independent, fixed
 1            dual, fixed
 2            triple, fixed
-3            triple, adaptive: the fault-rate monitor may change the mode
+3            triple, adaptive. With CONTROL.3 set the fault-rate monitor
+             may change the mode. With CONTROL.3 clear and no override
+             the mode is triple.
 ============ ==========================================================
 
 An SPI override (CONTROL) forces a mode in every setting.
@@ -114,8 +116,12 @@ Address                   Target              Cached  Access
 0xFFFF_F008               GPIO DIR            no      1 drives the pin, reset 0
 ========================= =================== ======= ==========================
 
-The other addresses of 0xFFFF_F000..0xFFFF_FFFF read 0 and ignore stores. GPIO
-inputs pass a two-stage synchronizer. GPIO accesses make no bus cycles.
+OUT and DIR are 16 bits wide. Their bits 31:16 read 0, as do those of IN, and byte
+lanes 2 and 3 of a store to them are ignored. The other addresses of
+0xFFFF_F000..0xFFFF_FFFF read 0 and ignore stores. GPIO inputs pass a two-stage
+synchronizer. GPIO accesses make no bus cycles but wait while a bus transaction runs.
+Instructions are fetched from external memory only. The chip does not check this, and
+a fetch from a higher address is made as a line read on ``mem_cs_n[1]``.
 
 Instruction set
 ---------------
@@ -124,9 +130,10 @@ The cores execute RV32E with the Zicsr reads ``csrr`` of ``mhartid`` (0xF14),
 ``cycle`` (0xC00) and ``cycleh`` (0xC80). ``mhartid`` gives the core's number, and
 in a lockstep group the leader's (0). ``cycle`` and ``cycleh`` come from one shared
 counter, cleared by reset. An illegal instruction, a CSR write or another CSR,
-ECALL, EBREAK, or a misaligned halfword or word access stops the core and sets
-IRQ.stopped. FENCE waits until the core's store queue is empty. FENCE.I clears the
-core's I-cache valid bits by a 64-cycle sweep. Registers x1 to x15 reset to 0.
+ECALL, EBREAK, a misaligned halfword or word access, or a jump or taken branch to an
+address that is not word-aligned stops the core and sets IRQ.stopped. FENCE waits
+until the core's store queue is empty. FENCE.I clears the core's I-cache valid bits
+by a 64-cycle sweep. Registers x1 to x15 reset to 0.
 
 Redundancy modes
 ----------------
@@ -156,8 +163,10 @@ Disagreements:
   the disagreement is accepted, and no store after it leaves the chip.
 * A store in dual mode goes out from the queue head whose parity checks, and so does a
   store in triple mode while one core is excluded and two members remain. Two heads
-  that both check and differ, and a double error in the shadow state, stop the
-  group and set IRQ.uncorrectable until reset.
+  that both check and differ, two heads that both fail their parity, and a
+  double error in the shadow state stop the group and set IRQ.uncorrectable until
+  reset. A core that runs alone (in independent mode, and ``u_cpu2`` in dual mode)
+  has its queue head sent without a parity check.
 
 Every recovery clears the affected cores' tag valid bits and starts them again from
 the shadow state.

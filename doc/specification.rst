@@ -173,8 +173,8 @@ members cycle-exact by these rules:
    is a disagreement like a retire mismatch.
 4. A store leaves the chip only after its retire bundle was voted. In triple mode the
    store sent is the majority of the active members' queue heads. In dual mode it is the
-   head whose parity checks, and two heads that both check yet differ stop the group as
-   uncorrectable.
+   head whose parity checks. Two heads that both check yet differ, and two heads that
+   both fail their parity, stop the group as uncorrectable.
 5. In a lockstep mode every member reads the leader's ``mhartid``, and ``cycle`` comes
    from the one counter in ``u_voter``, so members never read different values.
 
@@ -262,7 +262,8 @@ Recovery
      - A disagreement of that core: exclusion in triple, rollback in dual. The core's
        whole queue is emptied, and the other members' voted stores drain before the
        restart.
-   * - double error in the shadow state, or two good but differing dual queue heads
+   * - double error in the shadow state, two good but differing dual queue heads, or two
+       dual queue heads that both fail their parity
      - The group stops and IRQ.uncorrectable is set until reset.
    * - any rollback or resync
      - The affected cores sweep their tag valid bits, because a store may have written

@@ -66,8 +66,9 @@ Signal                 Dir   Meaning
 ``cycle_count``        in    64-bit shared cycle counter, for ``cycle`` and ``cycleh``
 ``idle``               out   no instruction in any stage, retire register empty, no
                              read outstanding, store queue empty, no sweep running
-``halted``             out   stopped by an illegal instruction, ECALL, EBREAK or a
-                             misaligned access
+``halted``             out   stopped by an illegal instruction, ECALL, EBREAK, a
+                             misaligned access, or a jump or taken branch to an
+                             address that is not word-aligned
 ``sq_error``           out   a store-queue pointer failed its parity check
 ``ihit``               out   *comb*: the I-cache tag in D matches (lockstep rule)
 ``dhit``               out   *comb*: the D-cache tag in W matches (lockstep rule)
