@@ -80,6 +80,12 @@ Pins                                                      Requirement at the pin
 ``spi_miso``                                              valid 25 ns after the falling ``spi_sck``
                                                           edge
 ``gpio``, ``rst_n``, ``upset_in``, ``mode_sel``           asynchronous, synchronized on chip
+``upset_in``                                              each pulse high, and each gap between
+                                                          two pulses low, for at least one
+                                                          ``clk`` period plus the synchronizer's
+                                                          setup and hold at the slow corner,
+                                                          about 10 ns. A shorter pulse or gap
+                                                          may be missed or merged.
 ``scan_en``, ``test_mode``                                held at 0 in use
 ========================================================= =========================================
 
