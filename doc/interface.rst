@@ -326,8 +326,8 @@ two cores on one address          served in bus order, round robin between
                                   requesters (a group is one); the order is free
 a fill and another core's store   order free; caches are not coherent between cores
 to its line                       
-store hit and later load, one     the load waits in D while a store is in E or W,
-core                              and reads the new value
+store hit and later load, one     the load waits in D until the store's write
+core                              cycle after W has passed, and reads the new value
 SPI write and a monitor or        the SPI write takes effect, except in IRQ (a
 hardware update of one register   same-cycle event sets its bit again) and in
                                   DISAGREEn (next row)

@@ -73,11 +73,12 @@ either address, add) is checked, 1,296 programs in each starting mode. Up to two
 changes and one reset may happen at any time, and the tag macros may hold any contents
 at power-up.
 
-Only the stalls and bypasses of the specification are modelled: the three one-cycle
-interlocks, forwarding from E and W, a store waiting in W for a queue entry, a miss
-that squashes and restarts at the load after the fill, fills that wait for an empty
-store queue, and store hits written in W. The group hit is the AND of both members'
-hits.
+Only the stalls and bypasses of the specification are modelled: the three interlocks,
+forwarding from E and W, a store waiting in W for a queue entry, a miss that squashes
+and restarts at the load after the fill, fills that wait for an empty store queue, and
+store hits written in W. The store interlock therefore ends with W in the model, where
+the RTL holds it one cycle longer for its write cycle after W. The group hit is the AND
+of both members' hits.
 
 The model checks that every retired instruction is the next one in program order, that
 every load returns the reference value and every store writes the register value, that

@@ -86,7 +86,8 @@ W     D-cache tag compare and group hit, load alignment, register write, store-h
       entered into the store queue, retire register loaded.
 ===== ==========================================================================
 
-Three interlocks each hold an instruction in D for one cycle:
+Three interlocks hold an instruction in D. Interlocks 1 and 2 hold it for one cycle, and
+interlock 3 until the store's write cycle has passed:
 
 1. A load or store waits while its base register is the destination of the
    instruction in E, because the address add in D cannot take a result from E.
