@@ -103,8 +103,8 @@ Writing the models needed these choices, which the specification now states:
    verdict on the bundles ahead of the request, one of which may be the load that made
    the kept read.
 3. The kept uncached read survives a mode change and belongs to the requester that
-   contains ``u_cpu0``. The interface chapter drops it at a mode change, which reads a
-   device twice (see below).
+   contains ``u_cpu0``, because dropping it at a mode change reads a device twice (see
+   below).
 4. After a recovery, ``u_mode`` may hold fetch for a mode change that was waiting as
    soon as the group restarts. The model allows this, because the RTL does it.
 5. A dual-mode store is sent from the queue heads that are valid and whose parity

@@ -294,10 +294,6 @@ kept read:
   followed at once by the checkpoint of a mode change that was waiting, and the first
   load after that checkpoint is then the repeated one.
 
-The last rule differs from the interface chapter, which drops the kept read at a mode
-change. The store-protocol model shows the second device read that this causes (see
-Model checking).
-
 Fault-rate monitor
 ------------------
 
