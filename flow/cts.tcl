@@ -53,6 +53,14 @@ place_clock_cells $block
 join_regions $block $fences
 detailed_placement
 
+# Moved to the middle of its loads, a small inverter of a gated subtree can be left driving a wire
+# between registers 550 um apart, as the I-cache capture gate's inv_1 did with 1.7 ns of slew and
+# 1.8 ns of late launch. The buffer repair judges that wire too short to buffer, so clock cells that
+# drive more than 300 um get at least the drive of a 4x cell.
+strengthen_clock_drivers $block 300
+join_regions $block $fences
+detailed_placement
+
 # port delays count from the built tree
 read_built_constraints $::env(SDC)
 set_repair_margins

@@ -201,6 +201,34 @@ proc place_clock_cells {block} {
   puts "clock cells: [llength $cells] placed by their loads"
 }
 
+proc strengthen_clock_drivers {block span_um} {
+  set span [ord::microns_to_dbu $span_um]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    if {![regexp {^(sg13g2_(?:inv|buf))_([12])$} [[$inst getMaster] getName] -> family drive]} {
+      continue
+    }
+    set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+    set xs {}
+    set ys {}
+    foreach term [[$output getNet] getITerms] {
+      set box [[$term getInst] getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width > $span} {
+      $inst swapMaster [[ord::get_db] findMaster ${family}_4]
+      incr swapped
+      puts [format "clock drivers: %s %s_%s to %s_4, %.0f um" [$inst getName] $family $drive $family [ord::dbu_to_microns $width]]
+    }
+  }
+  puts "clock drivers: $swapped raised to 4x"
+}
+
 # The rows outside the regions, in the gaps between them, are full of the shared units' logic, so a
 # clock cell whose loads lie there is moved just inside the nearest region within 80 um, where
 # the legalizer finds room next to them. A point inside a region, or far from all, stays.
