@@ -380,10 +380,13 @@ uncertainty 50 ps on every clock, with 5% on-chip variation.
 The ``clk`` tree is built from one root at the junction of the central channel and the
 northern gap and balanced across the three core regions and the channel. The voter
 pipeline crosses between regions at every edge, so skew between regions counts in
-every one of its paths. The forwarded clock register and the memory output registers
-sit together in the memory port's guide at the foot of the channel, on one branch of the
-tree, near their pads on the south edge. Their launch edges then differ only by local skew, and their pad
-delays match because they use the same pad cell and load.
+every one of its paths. The memory output registers sit between the two south tag pairs,
+in the memory port's guide next to their pads on the south edge. The forwarded clock
+register sits about 600 µm north of them, in the clock and reset logic's guide at the top of
+the memory port's guide. The skew between them counts in the output window at the pins. The
+delay chain at the end of each output path takes it up, because the layout sizes each chain
+after the clock tree and again after routing until its output lies in the middle of the
+window (chapter Floorplan, section Clock tree).
 
 Resets
 ------
@@ -489,158 +492,135 @@ Floorplan
 Core and die
 ~~~~~~~~~~~~
 
-Release 3.0, the compact die, is release 2.1's chip laid out again in a smaller die. Its
-floorplan settings set 65% utilization (``core_utilization``), and the core side is the square
-root of the synthesized cells, the spare clusters and the macros over that target. At the
+Utilization of 50% at RTL freeze sets the core area (``core_utilization``). The core side is the
+square root of the synthesized cells, the spare clusters and the macros over that target. At the
 floorplan the netlist's cells take 659,848 µm² (0.660 mm²), the 42 spare clusters 12,498 µm²
 (297.6 µm² each) and the macros 781,254 µm², so the core needs
-√(1,453,600 µm² / 0.65) = 1,495.4 µm. This is rounded up to 396 rows of 3.78 µm, 1,496.88 µm,
-and the rows hold 3,118 sites (1,496.64 µm). Each side adds 180 µm of I/O cell, 70 µm of bond
+√(1,453,600 µm² / 0.5) = 1,705.1 µm. This is rounded up to 452 rows of 3.78 µm, 1,708.56 µm,
+and the rows hold 3,559 sites (1,708.32 µm). Each side adds 180 µm of I/O cell, 70 µm of bond
 pad, 70 µm of seal ring and 24 µm for the core ring, 344 µm in all, so the die is
-1,496.88 + 2 × 344 = 2,184.9 µm, and 2,190 µm square on the 10 µm grid. That is 4,796,100 µm²,
-16% less than the 5,712,100 µm² of release 2.1. Utilization at the floorplan is 0.649.
+1,708.56 + 2 × 344 = 2,396.6 µm, and 2,400 µm square on the 10 µm grid. Utilization at the
+floorplan is 0.498. Releases 1.0 to 2.1 sized the core from the cells and the macros alone,
+without the spare clusters, and had a core of 1,696.8 µm and a die of 2,390 µm square.
 
-The south edge of the core must hold a turned tag pair (178.72 µm), the 50 µm gap beside it and
-a data pair (416.64 µm) for each south core, and 60 µm between the two cores. That is
-2 × 645.36 + 60 = 1,350.7 µm, which fits in the core with 146 µm to spare.
+The south edge must also hold the two south regions, each at least 800 µm wide along its tag
+pair (``south_width_at_tags``), with 70 µm between them (``tag_slot``), 1,670 µm in all. The
+floorplan takes the larger of this and the side from the area, so here the area sets the core.
 
-The floorplan check takes each chip's target from its floorplan settings. It holds the
-synthesized cells, the spares and the macros over the core to the target (0.640 to 0.651) and
-reports the layout's utilization beside it, which also counts the scan flops, the clock tree
-and the repair cells. In run compact-8 the figures are 0.649 against 0.65, with the layout at
-0.730 when placed and 0.757 when routed. Releases 1.0 to 2.1 keep the 50% rule and are rebuilt
-from commit 1543087. Their core was 1,696.8 µm and their die 2,390 µm square.
+The floorplan check (``make check-floorplan``) holds ``core_utilization`` to 0.50 and the
+synthesized cells, the spares and the macros over the core to 0.490 to 0.501. It also holds the
+layout's utilization, which counts the scan flops, the clock tree and the repair cells as well,
+to at most the placement density of 0.62 (``place_density``). The figures of this chapter come
+from run repair-1, a run of this floorplan from a working tree. There the floorplan's
+utilization is 0.498 and the placed layout's 0.556. Release 3.0's compact die (65% utilization,
+2,190 µm square) is rebuilt from commit fbd42dc.
 
 The pad ring has release 2.1's 18 pads a side, in the same order and with the same corner
 cells. A side needs 18 × 80 µm plus two 180 µm corners, 1,800 µm, which fits within the
-1,910 µm between the bond pad rows. The bond pitch is 85.00 µm (96 µm at release 2.1), and the
-chapter Pad list gives every pad centre.
+2,120 µm between the bond pad rows. The bond pads stand 96.00 µm apart, and the chapter Pad
+list gives every pad centre.
 
 Macro pairs
 ~~~~~~~~~~~
 
-The two macros of a pair face each other pin edge to pin edge across a 50 µm channel that
-holds their address drivers and output registers. Each core has one tag pair and one data
-pair, 0.26 mm² of macros. The data pairs are placed unrotated and mirrored about the x axis
-(R0, MX), 416.64 µm wide and 2 × 191.34 + 50 = 432.68 µm tall.
+The SRAMs are placed unrotated or mirrored about the x axis (R0, MX), so their Metal4 supply
+pins stay vertical and the Metal5 straps cross them. The two macros of a pair face each other
+pin edge to pin edge across a 50 µm channel that holds their address drivers and output
+registers. The 64x64 tag macro has every signal pin on one long edge, so a tag pair is
+784.48 µm wide and 2 × 64.36 + 50 = 178.72 µm tall. A data pair is 416.64 µm wide and
+2 × 191.34 + 50 = 432.68 µm tall. Each core has one tag pair and one data pair, 0.26 mm² of
+macros.
 
-The 64x64 tag macro (784.48 × 64.36 µm) has every signal pin on one long edge. At 784 µm it is
-longer than half the core, so the south cores turn their tag pairs by 90 degrees. The west
-macro is placed R90, with its pins on its east edge, and the east macro R270, with its pins on
-its west edge, so the pair is 2 × 64.36 + 50 = 178.72 µm wide and 784.48 µm tall. The north
-core's pairs stay unrotated, the tag pair at the north-west corner of the core and the data
-pair at the north-east corner, as in release 2.1. Releases 1.0 to 2.1 placed every SRAM R0 or
-MX, with the south tag pairs along the south edge and the data pairs along the west and east
-edges above them.
-
-The turned tags' signal pins are small Metal2 pins under an obstruction that covers the macro
-on Metal3, so their access was judged on the first routed runs (DR-38 in the chapter Design
-review). The router reported no cell pin without an access point, and the detailed route of
-the whole chip in runs compact-7 and compact-8 routed every net of the four turned tags with no
-marker and no open.
+Each south core's tag pair stands in its corner of the core along the south edge, and its data
+pair 30 µm above it (``macro_gap``) along the west or east edge. The north core's tag pair
+stands at the north-west corner of the core and its data pair at the north-east corner. The
+placement stage stops unless every macro is fixed, R0 or MX, inside the core and clear of the
+others.
 
 Regions
 ~~~~~~~
 
-Coordinates below are in µm from the core's south-west corner, and a box is given by its
-south-west and north-east corners.
+Coordinates below are in µm from the core's south-west corner, which lies at (345.60, 343.98)
+on the die, and a box is given by its south-west and north-east corners.
 
 =========== ============================================ ======================================
 Region      Boxes                                        Macros
 =========== ============================================ ======================================
-``u_cpu0``  (0, 0) to (645.60, 483.84),                  turned tag pair from (0, 0) to
-            (0, 483.84) to (560.16, 997.92)              (178.72, 784.48), data pair from
-                                                         x = 228.72 to 645.36 along the south
-                                                         edge
-``u_cpu1``  (851.52, 0) to (1,496.64, 483.84),           the mirror image of those of
-            (936.48, 483.84) to (1,496.64, 997.92)       ``u_cpu0``
-``u_cpu2``  (0, 1,058.40) to (548.16, 1,496.88),         tag pair at the north-west corner,
-            (948.48, 1,058.40) to (1,496.64, 1,496.88),  data pair at the north-east corner
-            (548.16, 1,205.82) to (948.48, 1,496.88)
+``u_cpu0``  (0, 0) to (819.36, 219.24),                  tag pair from (0, 0) to
+            (0, 219.24) to (729.12, 1,047.06)            (784.48, 178.72), data pair from
+                                                         (0, 208.72) to (416.64, 641.40)
+``u_cpu1``  (888.96, 0) to (1,708.32, 219.24),           the mirror image of those of
+            (979.20, 219.24) to (1,708.32, 1,047.06)     ``u_cpu0``
+``u_cpu2``  (0, 1,209.60) to (1,708.32, 1,708.56)        tag pair from (0, 1,529.84) to
+                                                         (784.48, 1,708.56), data pair from
+                                                         (1,291.68, 1,275.88) to
+                                                         (1,708.32, 1,708.56)
 =========== ============================================ ======================================
 
 Each region is a fence for its core's cells and four SRAMs. ``u_cpu2`` takes the north band,
-438.48 µm deep, less a notch 400.32 µm wide and 147.42 µm deep in the middle of its south side.
-The south fences are 645.60 µm wide up to 50 µm above their data pairs and 560.16 µm wide above
-that. Between them they leave the central channel, 376.32 µm wide above the data pairs and
-205.92 µm at its foot between them, and a gap 60.48 µm tall separates them from ``u_cpu2``. The
-50 µm between a turned tag pair and its data pair is a placement blockage and is left to wires,
-because a register there would stand beyond the reach of every spare cluster (section Spare
-cells).
+498.96 µm deep (``north_depth``). The south fences are 819.36 µm wide up to about 40 µm above
+their tag pairs (``tag_band_margin``) and 729.12 µm wide above that. Their lower boxes leave the
+tag slot between them, 69.60 µm wide, and their upper boxes the central channel, 250.08 µm wide
+(``central_channel``). A gap 162.54 µm tall (``north_gap``) separates them from ``u_cpu2``.
 
 The fences must stand at least 50 µm apart, so that one strike cannot upset two copies. On the
-placed and routed DEFs of run compact-8, ``u_cpu0`` and ``u_cpu1`` are 205.9 µm apart and each
-south core is 60.5 µm from ``u_cpu2``. Releases 1.0 to 2.1 had a north band about 500 µm deep,
-a central channel of about 250 µm, a gap of 160 µm and a 70 µm slot between the south tag
-pairs.
+placed DEF of run repair-1, ``u_cpu0`` and ``u_cpu1`` are 69.6 µm apart and each south core is
+162.5 µm from ``u_cpu2``.
 
-The voter and ``u_mode`` sit in the notch, the middle of the gap below it and the top of the
-channel, where the three retire buses meet. The SPI registers and the fault monitor take the
-gap's wings and pieces of the channel below the voter, and the memory port takes the middle of
-the channel's foot, next to the memory bus pads on the south edge, with a strip of the channel
-above it.
+The voter and ``u_mode`` sit at the junction of the channel and the gap, where the three retire
+buses meet. The fault monitor and the SPI registers take the gap on either side of the voter,
+and the memory port the channel just above the tag pairs and the tag slot, next to the memory
+bus pads on the south edge. About 7,500 uncore cells (0.14 mm², estimate) share the channel and
+the gap with the bus pipeline registers.
 
 Guides of the shared units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every shared unit has a guide: a set of boxes that holds its cells, and the gates that drive
 only that unit, while other cells may stand in it too. The voter's guide holds ``u_voter`` and
-``u_mode``. The guides of the SPI registers and the monitor are sized from their cells' area at
-the floorplan, with their spare clusters, at a density of 0.60 (``guide_density``), and every
-guide is placed by its unit's connections:
+``u_mode`` and is the middle 700 µm of the gap with the top 250 µm of the channel below it. The
+memory port's guide is the channel's lowest 400 µm and the tag slot. The other guides are sized
+from their cells' area at the floorplan, with their spare clusters, at a density of 0.60
+(``guide_density``), and placed by their unit's connections:
 
-- The voter and ``u_mode`` take the notch, the part of the gap below it and the channel's top
-  230 µm (``voter_channel_depth``).
-- The SPI registers talk to the SPI pads on the north edge, to the monitor and to ``u_mode``.
-  Their guide is the gap's west wing, below the SPI pads, and the west half of the channel just
-  below the voter, 94.50 µm deep.
+- The SPI registers talk to the SPI pads on the north edge (x = 568 to 856 µm on the die), to
+  the monitor and to ``u_mode``. Their guide fills the gap west of the voter, from the voter's
+  edge (x = 849.60 µm on the die) westwards, below the SPI pads.
 - The fault monitor takes the mismatch events of the voter and ``u_mode``, ``upset_in`` from
-  the east edge and its thresholds from the SPI registers, and drives ``fault_irq`` on the north
-  edge. Its guide is the gap's east wing, below ``fault_irq``, and the east half of the channel
-  just below the voter, 45.36 µm deep.
-- The memory port takes the middle 125.76 µm of the channel's foot, from the south edge to the
-  top of the south fences' lower boxes, and a strip of the channel above it that brings it to
-  a density of 0.50 (``mem_density``). A lane of 40 µm (``foot_lane``) is left free on
-  either side of the foot. The lanes carry the data pairs' channel nets up to their cores. In
-  the first compact runs the memory port filled the whole foot at the guide density, and global
-  routing overflowed there, up to 136% of the tracks near the foot's east edge, which stopped one
-  run (run record "Compact die").
+  the east edge and its thresholds from the SPI registers, and drives ``fault_irq`` and ``wdog``
+  on the north edge at x = 1,528 and 1,624 µm on the die. Its guide fills the gap east of the voter, from
+  the voter's edge (x = 1,549.92 µm on the die) eastwards.
 - The clock and reset logic holds the memory port's phase counter and forwarded-clock
   register, which time the bus registers, the reset synchronizer, whose output feeds the whole
   die, and the SPI clock's multiplexer, which selects the core clock in test mode. Its guide sits
-  at the die's centre line between the memory port's strip and the SPI and monitor pieces, a row
-  clear of each and at most eight rows tall, which leaves it three rows. Guides that overlap fail
-  the placement check, and in run compact-7 an eight-row guide on the strip overlapped the SPI
-  piece, so the stage now stops when fewer than two rows fit. Its cells are joined there by the
-  leaves of their clock tree, the forwarded clock's delay cells and the first buffers of the
-  reset tree, about twice their own area, so it is sized at a density of 0.25, and it is at
-  least as wide as a spare cluster and 10 µm.
+  on the die's centre line at the top of the memory port's guide and is eight rows tall. Its
+  cells are joined there by the leaves of their clock tree, the forwarded clock's delay cells and
+  the first buffers of the reset tree, about twice their own area, so it is sized at a density
+  of 0.25. It is at least as wide as a spare cluster and 10 µm, and that width, 88.80 µm, is the
+  larger here.
 
-Releases 1.0 to 2.1 gave the voter 700 µm of the gap and the top 250 µm of the channel, and the
-memory port the channel's lowest 400 µm and the slot. Figures from the floorplan of run
-compact-8 (cell area of each unit's cells and of the gates that drive only it, without the spare
-cells, over the room that the macros leave):
+Figures from the floorplan of run repair-1 (cell area of each unit's cells and of the gates that
+drive only it, without the spare cells, over the room that the macros leave):
 
 ============== ========== =============== ======= ==========================================
 Region         Room (µm²) Cell area (µm²) Density Boxes
 ============== ========== =============== ======= ==========================================
-``u_cpu0``     339,916    147,757         0.435   fence, south-west
-``u_cpu1``     339,684    148,035         0.436   fence, south-east
-``u_cpu2``     336,813    148,140         0.440   fence, north
-``u_voter``    169,998    100,870         0.593   (548.16, 997.92) to (948.48, 1,205.82),
-                                                  (560.16, 767.34) to (936.48, 997.92)
-``u_spi``      50,934     29,270          0.575   (0, 997.92) to (548.16, 1,058.40),
-                                                  (560.16, 672.84) to (748.32, 767.34)
-``u_monitor``  41,688     23,721          0.569   (948.48, 997.92) to (1,496.64, 1,058.40),
-                                                  (748.32, 721.98) to (936.48, 767.34)
-``u_mem``      123,437    61,040          0.495   (685.44, 0) to (811.20, 483.84),
-                                                  (560.16, 483.84) to (936.48, 650.16)
-``u_clkrst``   1,894      350             0.185   (664.80, 653.94) to (831.84, 665.28)
+``u_cpu0``     522,799    147,757         0.283   fence, south-west
+``u_cpu1``     522,799    148,035         0.283   fence, south-east
+``u_cpu2``     591,965    148,140         0.250   fence, north
+``u_voter``    176,220    100,870         0.572   (504.00, 1,047.06) to (1,204.32, 1,209.60),
+                                                  (729.12, 797.58) to (979.20, 1,047.06)
+``u_spi``      51,571     29,270          0.568   (186.72, 1,047.06) to (504.00, 1,209.60)
+``u_monitor``  42,130     23,721          0.563   (1,204.32, 1,047.06) to (1,463.52, 1,209.60)
+``u_mem``      115,461    61,040          0.529   (729.12, 219.24) to (979.20, 619.92),
+                                                  (819.36, 0) to (888.96, 219.24)
+``u_clkrst``   2,685      350             0.130   (809.76, 619.92) to (898.56, 650.16)
 ============== ========== =============== ======= ==========================================
 
-Each fence also holds 260,418 µm² of macros, and the guides take 387,951 µm² together. The
+Each fence also holds 260,418 µm² of macros, and the guides take 388,067 µm² together. The
 floorplan check holds every unit to its fence or guide: at least 99% of its cells inside, and
-their span within the guide's outline and 20 µm.
+their span within the guide's outline and 20 µm. In run repair-1 every unit has all its cells
+inside.
 
 A net may cross another core's region and may be buffered there, but no register of
 one core or of its buses sits in another core's region. The retire register, the bus
@@ -651,9 +631,10 @@ pipeline registers may sit.
 .. image:: layout_units.png
    :width: 600
 
-The picture shows the routed chip of the compact die (run compact-8) with its cells coloured by
-unit, the three fences, the guides of the shared units, the central channel, the twelve SRAMs,
-the spare clusters (black bars) and the metal revision's tie pairs (red outline).
+The picture is of release 3.0's routed chip (run compact-8), not of this floorplan. It shows the
+cells coloured by unit, the three fences, the guides of the shared units, the central channel,
+the twelve SRAMs, the spare clusters (black bars) and the metal revision's tie pairs (red
+outline).
 
 Spare cells
 ~~~~~~~~~~~
@@ -720,9 +701,14 @@ The floorplan check (``make check-floorplan``) holds the clusters on the placed 
   inside the fence or guide of their unit and in its group. No cell of a cluster lies in
   the fence of another core or in an SRAM pair's channel, and no cluster stands within 40 µm of
   a macro.
-* Every register of a unit outside the channels stands within 200 µm (``spare_reach``) of one
-  of the unit's clusters. The registers in the channels are listed with their distance and are
-  not held to it.
+* Every register of a unit outside the channels and the slots stands within 200 µm
+  (``spare_reach``) of one of the unit's clusters. A slot is a gap between two macros that are
+  not a pair and too narrow for a cluster with its keep-out on either side: less than
+  2 × 40 + 78.72 = 158.72 µm between macros side by side, or 2 × 40 + 3.78 = 83.78 µm between
+  macros one above the other. Here these are the 139.36 µm between the two south tag pairs, at
+  the height of either tag row, and the 30 µm between each south core's tag pair and its data
+  pair. The registers in the channels and slots are listed with their distance and are not held
+  to it.
 * Every input of a spare gate and the diode's pin is on a tie net of its own cluster. A
   tie net holds no more pins than ``spare_tie_fanout`` and none outside the cluster, and
   every gate output has no load, whatever its inputs, so an output moved alone onto a net is
@@ -736,27 +722,30 @@ The floorplan check (``make check-floorplan``) holds the clusters on the placed 
 
 The checks on the channels, the keep-out, the cluster counts, a moved output and the loads of a
 flip-flop's Q were each seen failing on an edited DEF. For each unit the check also prints the
-spare cells, the logic cells beside them, the farthest register outside the channels from the
-unit's clusters, and every register in a channel with its distance. Figures from the routed DEF of run compact-8 (run record "Compact die"):
+spare cells, the logic cells beside them, the farthest register outside the channels and slots
+from the unit's clusters, and every register in a channel or slot with its distance. Figures
+from the placed DEF of run repair-1:
 
 ============= ======== ====== =========== ======= ========= =========== ================
 Unit          Clusters Spare  Logic cells Share   Registers In channels Farthest outside
-                       cells                                            the channels
+                       cells                                or slots    them
 ============= ======== ====== =========== ======= ========= =========== ================
-``u_cpu0``    8        176    8,637       2.0%    1,653     242         110.6 µm
-``u_cpu1``    8        176    8,619       2.0%    1,653     240         138.0 µm
-``u_cpu2``    8        176    8,550       2.1%    1,653     273         124.1 µm
-``u_voter``   5        110    4,752       2.3%    1,255     0           109.7 µm
-``u_mem``     4        88     3,359       2.6%    674       0           132.3 µm
-``u_monitor`` 4        88     1,500       5.9%    235       0           62.5 µm
-``u_spi``     4        88     1,538       5.7%    363       0           61.1 µm
-``u_clkrst``  1        22     13          --      6         0           13.4 µm
-total         42       924    36,968              7,492
+``u_cpu0``    8        176    8,655       2.0%    1,653     161         171.5 µm
+``u_cpu1``    8        176    8,648       2.0%    1,653     154         185.2 µm
+``u_cpu2``    8        176    8,757       2.0%    1,653     123         142.2 µm
+``u_voter``   5        110    4,779       2.3%    1,255     0           121.1 µm
+``u_mem``     4        88     3,435       2.6%    674       67          155.0 µm
+``u_monitor`` 4        88     1,514       5.8%    235       0           44.8 µm
+``u_spi``     4        88     1,536       5.7%    363       0           86.9 µm
+``u_clkrst``  1        22     13          --      6         0           11.3 µm
+total         42       924    37,337              7,492     505
 ============= ======== ====== =========== ======= ========= =========== ================
 
-The logic cells and registers of ``u_voter`` include those of ``u_mode``. The registers in the
-channels are mostly the SRAMs' capture registers, and the farthest of them stand 332 µm
-(``u_cpu0``), 353 µm (``u_cpu1``) and 395 µm (``u_cpu2``) from a cluster. By cell type:
+The logic cells and registers of ``u_voter`` include those of ``u_mode``. The cores' registers
+in the channels are mostly the SRAMs' capture registers, and the farthest of them stand 406 µm
+(``u_cpu0``), 336 µm (``u_cpu1``) and 249 µm (``u_cpu2``) from a cluster. The 67 of ``u_mem``
+stand in the slots between the south tag pairs, the bus output and sampling registers among
+them, up to 219 µm from a cluster. By cell type:
 
 ==================== ====== ====== ====== ====== ===== ======= ===== ======== =====
 Cell                 cpu0   cpu1   cpu2   voter  mem   monitor spi   clkrst   total
@@ -792,15 +781,12 @@ gate, a delay cell, a cell of higher drive than ``sg13g2_buf_2`` or a register o
 clusters, and cannot move logic between units. A change that needs any of these is made as
 a new base.
 
-Two checks judge whether the compact die's clusters can take a change. A trial binding of
-change 2's logic onto the ``u_spi`` clusters, with the layout unchanged (``make spare-trial``),
-bound all 10 of its gates and flip-flops. On the routed chip the router judges every pin of the
-spares and the revision ties with every other wire held as an obstruction
-(``make spare-access``), and its report lists the pins that it cannot reach. In run compact-8
-these are 88 of 2,654. Eighty-four of them are outputs left without an access point, the open
-output of revision bit 0's tie-low cell and six spare outputs of ``u_spi`` among them, and four
-are pins of the two NOR2 of ``u_mem.spare_02`` whose trial routes left markers. On
-release 2.0 the same check found 63 of 2,843 unreachable, ``u_spi.spare_02.and2/X`` among them.
+Two checks judge whether the clusters can take a change. A trial binding of change 2's logic
+onto the ``u_spi`` clusters, with the layout unchanged (``make spare-trial``), bound all 10 of
+its gates and flip-flops on the placed DEF of run repair-1. On the routed chip the router judges
+every pin of the spares and the revision ties with every other wire held as an obstruction
+(``make spare-access``), and its report lists the pins that it cannot reach. On release 2.0 it
+found 63 of 2,843 unreachable, ``u_spi.spare_02.and2/X`` among them.
 
 Metal revision
 ~~~~~~~~~~~~~~
@@ -817,15 +803,13 @@ input, and that the open cell's output is on a net of its own. With ``--expect``
 fails when the pairs give another revision. It fails on a DEF or netlist that it cannot read
 or parse.
 
-On the compact die the four pairs stand in adjacent rows in the west wing of the ``u_spi``
-guide, at x = 404.64 µm (751.20 µm on the die) and y = 1,001.70 to 1,013.04 µm. The compact
-die is drawn at revision 1, with bit 0's net on its tie-high cell, and reads ID 0x4B4D0201, so
-the revision check expects revision 1. The gate-level revision runs on its netlist read
-0x4B4D0201 unmoved, 0x4B4D0203 with bit 1 moved and 0x4B4D0209 with bit 3 moved. Later
-metal-only changes of the compact die step the revision with bit 3 set, the first reading
-0x4B4D0209, while those of release 2.1's base count on from 2. Release 2.0 reads revision 0 and
-release 2.1 revision 1. The unit picture marks the clusters in black and the revision pairs
-with a red outline.
+The four pairs stand in adjacent rows in the middle of the ``u_spi`` guide, at x = 341.28 µm
+(686.88 µm on the die) and y = 1,118.88 to 1,130.22 µm in run repair-1. The chip is drawn at
+revision 1, with bit 0's net on its tie-high cell, and reads ID 0x4B4D0201, so the revision
+check expects revision 1. Release 2.0 reads revision 0, and releases 2.1 and 3.0 revision 1.
+Later metal-only changes of release 3.0 step the revision with bit 3 set, the first reading
+0x4B4D0209, while those of release 2.1 count on from 2. The unit picture marks the clusters in
+black and the revision pairs with a red outline.
 
 Bus routes
 ~~~~~~~~~~
@@ -839,16 +823,16 @@ Bus          Width a core            Route as planned
 ============ ======================= ==========================================================
 retire       104                     from the retire register of each core to its voter input
                                      register at the junction, the south cores' buses from the
-                                     sides of the channel and the north core's from the edges
-                                     of the notch
+                                     sides of the channel and the north core's across the
+                                     northern gap
 verdict      3                       from the verdict registers of ``u_voter`` back to the
                                      verdict register in each core, over the same distance
 shadow write 68, shared              inside ``u_voter``, from the voted-bundle registers to the
                                      16 shadow words
 resync       512 and ``load_state``  from the shadow words and ``u_mode`` at the junction to
                                      each core's register file and PC
-request      35                      from each core to ``u_mem`` at the foot of the channel,
-                                     the north core's down the length of the channel
+request      35                      from each core to ``u_mem`` in the channel above the tag
+                                     pairs, the north core's down the length of the channel
 store        69 and the head valid   the same way as the request
 fill         36, data shared         from the fill registers of ``u_mem`` straight to the SRAM
                                      write pins of each core, the north core's up the channel
@@ -880,21 +864,18 @@ One tree carries ``clk`` to about 7,400 registers and the 12 SRAMs. Each clock g
 subtree below it, and every buffer of the tree and every gate is placed at the middle of the
 loads that it drives, so that no leaf drives a long wire. A clock cell whose loads all belong to
 one unit's group joins that group, and leaves any other, so that the legalizer keeps it among
-its loads. In the first compact runs a subtree root of ``u_cpu2`` that the tree builder had put
-down in the memory port's guide joined that guide and was held there, 600 µm from its loads.
-Two gated branches of ``u_cpu2`` (``u_e_payload``, ``u_w_payload``) then came 1.0 and 1.3 ns
-late at the slow corner, and the I-cache tag address pins of ``u_cpu2`` were 0.31 ns short. With the cell
-following its loads their mean latencies are 2.23 and 2.43 ns, like those of the other branches
-(run record "Compact die").
+its loads. On release 3.0's compact die a subtree root of ``u_cpu2`` that the tree builder had
+put down in the memory port's guide joined that guide and was held there, 600 µm from its loads,
+and two gated branches of ``u_cpu2`` came 1.0 and 1.3 ns late at the slow corner (run record
+"Compact die").
 
 The rows of the gaps between the regions are full of the shared units' logic, so a buffer whose
 loads lie there is placed just inside the nearest region, up to 80 µm away. A leaf that still
 stands more than 40 µm from one of its registers is made a ``sg13g2_buf_8``. Each SRAM clock pin
-has its own buffer 4 µm outside the macro's halo on the edge that holds the pin, which is found
-from the pin's place (the east or west edge of a turned tag). The tree is balanced to within the
-skew that the timing repair allows, and a report of the layout flow gives latency, skew and
-clock-pin slew for each gate's subtree and for the free registers at the slow, typical and fast
-corners.
+has its own buffer 4 µm outside the macro's halo on the edge that holds the pin. The tree is
+balanced to within the skew that the timing repair allows, and a report of the layout flow gives
+latency, skew and clock-pin slew for each gate's subtree and for the free registers at the slow,
+typical and fast corners.
 
 Three groups of registers are clocked or launched apart on purpose, for timing at the pins:
 
@@ -913,26 +894,10 @@ Power grid
 ~~~~~~~~~~
 
 The core ring and the straps are on TopMetal1 and TopMetal2, which carry nothing else.
-Standard-cell rails are on Metal1. The upright SRAMs, the data pairs and the north core's tags,
-have vertical Metal4 supply pins, which Metal5 straps cross, and signals use the rest of Metal5
-there. Eight core supply pairs feed the ring (one south, two west, three north, two east), and
-six I/O supply pairs feed the pad ring.
-
-A turned tag's Metal4 supply pins lie across the macro as bars at a pitch of 11.24 µm, 200 pins
-a macro. The 68 VDD pins lie within 38.8 µm of the pin edge, some of them over the whole depth,
-the 64 VDDARRAY pins, which feed the array, from 45.5 to 64.4 µm, and the 68 VSS pins over the
-whole depth. Each turned tag therefore has a separate grid on TopMetal1. Its straps are 4 µm
-wide, VDD and VSS 4 µm apart, and the two sets 32 µm apart, beginning 4 µm (R90) or 20 µm
-(R270) from the macro's west edge, so one VDD strap crosses each band and both VSS straps cross
-the VSS bars. A via stack from Metal4 through Metal5 to TopMetal1 joins every bar that a strap
-of its net crosses, and the TopMetal1 straps are joined to the core's TopMetal2 straps.
-
-The check of the turned tags' supply pins (``make turned-supply``) counts the pins reached. It
-finds 200 of 200 on each of the four turned tags, on the grid and on the routed DEFs of runs
-compact-7 and compact-8. With the R90 offset at 20 µm, which leaves one strap over the VDD band alone (DR-32 in
-the chapter Design review), it failed with 128 pins unreached, and the grid's connectivity
-check failed too, with VDDARRAY cut off. Releases 1.0 to 2.1 had no turned macro, and Metal5
-straps fed every SRAM.
+Standard-cell rails are on Metal1. Metal5 straps over the SRAMs cross their vertical Metal4
+supply pins and climb to TopMetal1, and signals use the rest of Metal5 there. Eight core supply
+pairs feed the ring (one south, two west, three north, two east), and six I/O supply pairs feed
+the pad ring.
 
 Static IR drop is at most 3% on each core rail, 36 mV at the nominal 1.2 V, and the sign-off's
 static IR drop analysis gives the figure of each run. The chip is signed off flat, so this
@@ -1040,10 +1005,10 @@ interface chapter gives the protocol, which this does not change). With the 30 m
 bidirectional pad, whose disable arcs differ by 1.2 ns between rise and fall, the release
 would have no margin left, and the 16 mA pad (0.6 ns) is used.
 
-Each ``mem_ad`` pad has its own data, enable and release registers. They stand at the foot
-of the channel in the memory port's guide, 100 to 800 µm from their pads, so every output path ends in a delay chain
-whose last cell, a buffer, drives the wire to the pad. The layout sizes each chain so that
-its output lands in the middle of the window (section Clock tree of the chapter
+Each ``mem_ad`` pad has its own data, enable and release registers. They stand between the
+two south tag pairs in the memory port's guide, up to about 860 µm from their bond pads in run
+repair-1, so every output path ends in a delay chain whose last cell, a buffer, drives the wire
+to the pad. The layout sizes each chain so that its output lands in the middle of the window (section Clock tree of the chapter
 Floorplan), three delay cells ahead of the ``mem_clk`` register set the window, and the
 figures of each run are in its run record.
 
