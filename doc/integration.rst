@@ -7,21 +7,22 @@ the earlier single-core part on the south edge, so boards of that part can be re
 views that are handed over, and what each leaves out, are described in the chapter
 "Hand-off views".
 
-Release 3.0, the compact die, is release 2.1's chip laid out again in a smaller die. Its
-function, pins, package and board are those of release 2.1, and software and production test
-programs of release 2.1 run on it unchanged.
+The chip is release 2.1's, laid out again on release 2.1's floorplan at 50% utilization, with
+the spare cells now counted in the core area. Its function, pins, package and board are those of
+release 2.1, and software and production test programs of release 2.1 run on it unchanged.
 
 ================== ===================== =====================
-Figure             Release 3.0           Release 2.1
+Figure             Current layout        Release 2.1
 ================== ===================== =====================
-die                2,190 µm square       2,390 µm square
-core utilization   65%                   50%
-bond pad pitch     85.00 µm              96 µm
+die                2,400 µm square       2,390 µm square
+core               1,708.56 µm square    1,696.8 µm square
+core utilization   50%                   50%
+bond pad pitch     96.00 µm              96 µm
 ================== ===================== =====================
 
-The core of the compact die is 1,496.88 µm square. In it the south cores' tag SRAM pairs are
-turned by 90 degrees onto the west and east core edges, which software and the pins do not
-see.
+Every SRAM stands unrotated or mirrored, as at release 2.1. Release 3.0's compact die (65%
+utilization, 2,190 µm square, bond pads 85.00 µm apart, the south cores' tag SRAM pairs turned
+by 90 degrees) is rebuilt from commit fbd42dc.
 
 Pins and pads
 -------------
@@ -34,7 +35,8 @@ checked against that pin table.
 Each edge holds 18 pads between two ``sg13g2_Corner`` cells, in the same order and with the
 same corner cells as release 2.1. The signal pads are the kit's input, output and
 bidirectional pad cells, each with a 70 µm bond pad, and the pad list gives the cell and
-drive of each. On the compact die every bond pad centre differs from release 2.1's, and the
+drive of each. The bond pads of the south and west edges stand where release 2.1's did, and
+those of the north and east edges 10 µm further out, because the die is 10 µm larger. The
 bonding must follow the centres of the chapter "Pad list". ``clk``, ``rst_n``, the SPI pins
 and the monitor outputs are placed on the north edge, facing the north core and the junction
 where the voter, the mode control and the SPI registers sit. ``mode_sel``, ``upset_in`` and
@@ -146,21 +148,23 @@ data.
 ID, the watchdog interrupt and the disagreement counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-ID reads 0x4B4D0201 at releases 2.1 and 3.0 and 0x4B4D0200 at release 2.0. Bits 31 to 4
-hold the design identifier 0x4B4D020 and bits 3 to 0 the metal revision, which is 1 at
-releases 2.1 and 3.0 and 0 at release 2.0. Software should compare bits 31 to 4 to identify
-the design and read bits 3 to 0 for the revision.
+ID reads 0x4B4D0201 on the current layout and at releases 2.1 and 3.0, and 0x4B4D0200 at
+release 2.0. Bits 31 to 4 hold the design identifier 0x4B4D020 and bits 3 to 0 the metal
+revision, which is 1 on the current layout and at releases 2.1 and 3.0 and 0 at release 2.0.
+Software should compare bits 31 to 4 to identify the design and read bits 3 to 0 for the
+revision.
 
-The revision tells release 2.1 from release 2.0, but it cannot tell release 3.0 from release
-2.1. The compact die is drawn with revision bit 0 on its tie-high cell, and the two have the
-same registers and pins. This is a known weakness of release 3.0. Later metal-only changes
-step the revision differently on the two dies, so that they can be told apart:
+The revision tells release 2.1 from release 2.0, but it cannot tell release 3.0 or the
+current layout from release 2.1. All three are drawn with revision bit 0 on its tie-high cell
+and have the same registers and pins. This is a known weakness of release 3.0. Later
+metal-only changes step the revision differently on release 2.1's and release 3.0's dies, so
+that they can be told apart:
 
 =================== ======================================== =======================
 Die                 Later metal-only changes                 First change reads ID
 =================== ======================================== =======================
 release 2.1's base  count on from revision 2                 0x4B4D0202
-compact die         step the revision with bit 3 set         0x4B4D0209
+release 3.0         step the revision with bit 3 set         0x4B4D0209
 =================== ======================================== =======================
 
 From release 2.1 a rise of ``wdog`` sets IRQ bit 4 in the next ``clk`` cycle, and
@@ -204,14 +208,13 @@ Chain     Flops of           Scan in       Length
 3         ``u_cpu1``         ``gpio[3]``   834
 4         ``u_cpu2``         ``gpio[4]``   835
 5         ``u_cpu2``         ``gpio[5]``   834
-6         the rest           ``gpio[6]``   1,289
-7         the rest           ``gpio[7]``   1,288
+6         the rest           ``gpio[6]``   1,287
+7         the rest           ``gpio[7]``   1,286
 ========= ================== ============= =============
 
-The chains hold 7,584 flops, 90 of them spare flip-flops, which hold their own value in
-functional use. A full load takes 1,289 shift cycles, 51.6 µs at 25 MHz. These lengths and
-counts are those of release 2.1. The compact die's chains are formed by its own layout, and
-their figures are not given here yet. The order of the flops in each chain is written by the
+The chains hold 7,580 flops, 84 of them spare flip-flops, which hold their own value in
+functional use. A full load takes 1,287 shift cycles, 51.5 µs at 25 MHz. These lengths and
+counts are those of run repair-1. The order of the flops in each chain is written by the
 layout flow with the routed database. The chains are tested by a flush simulation through
 all eight, and no test patterns are handed over.
 
@@ -234,8 +237,8 @@ File                     Contents
 
 Release 2.1 is the first such change: it uses 10 spares of ``u_spi``'s clusters, which its
 ``spare_cells.csv`` marks ``used by change 2``, and leaves 980 free, the whole cluster
-``u_spi.spare_01`` among them. No change has been made on the compact die, and its
-``spare_cells.csv`` marks every spare free.
+``u_spi.spare_01`` among them. No change has been made on the current layout, whose 924 spare
+cells in 42 clusters its ``spare_cells.csv`` marks free.
 
 Known misses
 ------------
