@@ -5,8 +5,8 @@ The views of ``kunming`` that chip integration, package and board work need are 
 from the routed database of one layout run into ``build/handoff/``. None of them is
 committed. A manifest names each file with its corner or mode, its size and checksum, the
 commit it was built from and the run whose database it was written from. The views below are
-those of release 3.0, the compact die. Its pad list is one of them, and must equal the
-chapter "Pad list".
+those of the current layout, on the 50% floorplan. Its pad list is one of them, and must equal
+the chapter "Pad list".
 
 Views
 -----
@@ -40,7 +40,7 @@ Building
 ``HANDOFF_DIR`` (default ``build/handoff``). ``HANDOFF_RUN`` names the run in the manifest,
 for example the title of its run record. ``HANDOFF_BINDING`` names the binding of a
 metal-only change made on the chip, whose spares the spare list then marks as used. The
-compact die carries no such change, so its views are built without it.
+current layout carries no such change, so its views are built without it.
 
 In the flow's own folder the routed database and the GDS are brought up to date first.
 Any other folder, such as a kept copy of a run, is read as it stands and is never written.
@@ -60,6 +60,9 @@ The command reads the patch folder of that commit, which is no longer on the mai
 The views of those releases hold no pad list. Their pad centres are those of the chapter
 "Pad list" at that commit.
 
+Release 3.0, the compact die, is rebuilt the same way from commit fbd42dc, where
+``make handoff`` writes its views and its pad list.
+
 The manifest (``manifest.csv``) has one row a view with the columns file, view, corner or
 mode, bytes, sha256, commit and run. The commit is that of the work tree, with ``-dirty``
 appended when the tree holds changes or files that are not committed. The run gives the
@@ -75,10 +78,10 @@ chip's GDS of the release 1.2 run. The kit's pad, corner,
 filler and SRAM cells are not checked inside, and the 1,095 markers where a bond pad meets its
 I/O cell (rules ``Pad.fR``) lie within them and are not counted.
 
-``kunming.lef`` is an abstract of the whole die (2,190 µm square, 2,390 µm up to release
-2.1) written from the routed database. Its 43 signal pins are 70 µm squares on TopMetal2 at
-the bond pads. The four supply pins hold the bond pads of their supply pads and, for VDD and
-VSS, the rings and stripes of the core grid on TopMetal1 and TopMetal2. Every layer from
+``kunming.lef`` is an abstract of the whole die (2,400 µm square, 2,190 µm at release 3.0 and
+2,390 µm up to release 2.1) written from the routed database. Its 43 signal pins are 70 µm
+squares on TopMetal2 at the bond pads. The four supply pins hold the bond pads of their
+supply pads and, for VDD and VSS, the rings and stripes of the core grid on TopMetal1 and TopMetal2. Every layer from
 Metal1 to TopMetal2 is blocked where the chip has metal. The pins carry the metal antenna
 area of the bond pad only. Gate and diffusion antenna areas are left out, because the pad
 cells give none.
@@ -157,17 +160,17 @@ Spare cells and metal revision
 ------------------------------
 
 ``spare_cells.csv`` lists every spare cell of the routed DEF (``final.def`` of the layout
-folder), one row a cell, by unit, cluster and place in the row. Release 2.0 has 990 spare
-cells in 45 clusters. ``metal_revision.csv`` lists the eight tie cells of the metal
-revision, two for each bit of the revision in ID (SPI address 0x00). The cell that carries
-the bit's net sets the bit: the tie-low cell reads 0 and the tie-high cell 1. At release 2.0
-every bit is on its tie-low cell, so the chip reads revision 0. Release 2.1 uses 10 of the
-spares, which its list marks ``used by change 2``, and carries bit 0 on its tie-high cell, so
-it reads revision 1; the tie-low cell of that pair drives ``open_net[0]``. Release 3.0 is
-drawn with bit 0 on its tie-high cell and reads revision 1 as well. Its list marks every
-spare free, because no change has been made on it. The trial binding of change 2's logic
-onto its ``u_spi`` spares (``make spare-trial``) leaves the layout unchanged and is not read
-by the list.
+folder), one row a cell, by unit, cluster and place in the row. The current layout has 924
+spare cells in 42 clusters, as had release 3.0, and release 2.0 990 in 45.
+``metal_revision.csv`` lists the eight tie cells of the metal revision, two for each bit of the
+revision in ID (SPI address 0x00). The cell that carries the bit's net sets the bit: the
+tie-low cell reads 0 and the tie-high cell 1. At release 2.0 every bit is on its tie-low cell,
+so the chip reads revision 0. Release 2.1 uses 10 of the spares, which its list marks
+``used by change 2``, and carries bit 0 on its tie-high cell, so it reads revision 1; the
+tie-low cell of that pair drives ``open_net[0]``. The current layout, like release 3.0, is
+drawn with bit 0 on its tie-high cell and reads revision 1 as well. Its list marks every spare
+free, because no change has been made on it. The trial binding of change 2's logic onto its
+``u_spi`` spares (``make spare-trial``) leaves the layout unchanged and is not read by the list.
 
 ================== ======================================================================
 Column             Content
