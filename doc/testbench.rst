@@ -14,8 +14,9 @@ the run 2 µs later unless ``+keep_going`` is given. A run watchdog of ``+limit_
 run in ``$finish``, so the simulator's exit status is 0 only for a run that ends with
 ``BENCH PASS``.
 
-The bench is that of release 2.1 and is held fixed for release 3.0, the compact die, which
-has the same function and pins.
+The bench is that of release 2.1 and is held fixed for the later layouts of the same chip,
+release 3.0's compact die and the current 50% floorplan, which have the same function and
+pins.
 
 Test programs
 -------------
@@ -195,9 +196,9 @@ and 0x4B4D0209. The routed netlist of release 1.1, which has no revision cells, 
 0x4B4D0100 and both moves were refused.
 
 ``make ci`` runs the target on the placed netlist and ``make signoff`` on the routed one. On
-the compact die's routed netlist (run compact-8) the three runs read 0x4B4D0201, 0x4B4D0203 and
-0x4B4D0209 as expected. The checks of
-a later metal-only change read its routed netlist as it stands and expect 0x4B4D0209 by
+the placed netlist of run repair-1 the three runs read 0x4B4D0201, 0x4B4D0203 and 0x4B4D0209
+as expected, as they did on release 3.0's routed netlist (run compact-8). The checks of a
+later metal-only change read its routed netlist as it stands and expect 0x4B4D0209 by
 default, the first revision with bit 3 set.
 
 The scan_en window of the reset run
