@@ -252,8 +252,8 @@ ID identifies the design and its metal revision:
 Bits  Field              Value
 ===== ================== ===========================================================
 31:4  design identifier  0x4B4D020
-3:0   metal revision     0 at release 2.0 and 1 at releases 2.1 and 3.0, stepped
-                         by a metal-only change
+3:0   metal revision     0 at release 2.0 and 1 at releases 2.1 and 3.0 and on
+                         the current layout, stepped by a metal-only change
 ===== ================== ===========================================================
 
 Each revision bit is read from a pair of tie cells in ``u_spi``, one tie-low and one
@@ -261,8 +261,9 @@ tie-high, with the bit's net on one of them and the other's output open. At rele
 every bit is on its tie-low cell. A metal-only change steps the revision by moving a bit's
 net to the other cell of its pair on Metal1 or Metal2. The read follows the connection, so ID
 changes with the metal layers alone. Release 2.1 has bit 0 on its tie-high cell and reads
-0x4B4D0201. Release 3.0, the same chip on a smaller die, is drawn with bit 0 on its tie-high
-cell and reads 0x4B4D0201 too, so ID does not tell it from release 2.1.
+0x4B4D0201. Release 3.0, the same chip on a smaller die, and the current layout, on release
+2.1's floorplan at 50% utilization, are drawn with bit 0 on its tie-high cell and read
+0x4B4D0201 too, so ID does not tell them from release 2.1.
 
 The revision steps by die, so that later changes of the two dies can be told apart.
 Metal-only changes of release 2.1's base count on from revision 2, and the first reads
