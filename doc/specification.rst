@@ -871,11 +871,13 @@ and two gated branches of ``u_cpu2`` came 1.0 and 1.3 ns late at the slow corner
 
 The rows of the gaps between the regions are full of the shared units' logic, so a buffer whose
 loads lie there is placed just inside the nearest region, up to 80 µm away. A leaf that still
-stands more than 40 µm from one of its registers is made a ``sg13g2_buf_8``. Each SRAM clock pin
-has its own buffer 4 µm outside the macro's halo on the edge that holds the pin. The tree is
-balanced to within the skew that the timing repair allows, and a report of the layout flow gives
-latency, skew and clock-pin slew for each gate's subtree and for the free registers at the slow,
-typical and fast corners.
+stands more than 40 µm from one of its registers is made a ``sg13g2_buf_8``. A clock inverter or
+buffer of drive 1 or 2 whose loads then span more than 300 µm (width and height of their box
+added) is given drive 4, since the timing repair judges such a wire too short to buffer. Each
+SRAM clock pin has its own buffer 4 µm outside the macro's halo on the edge that holds the pin.
+The tree is balanced to within the skew that the timing repair allows, and a report of the
+layout flow gives latency, skew and clock-pin slew for each gate's subtree and for the free
+registers at the slow, typical and fast corners.
 
 Three groups of registers are clocked or launched apart on purpose, for timing at the pins:
 
