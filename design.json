@@ -81,9 +81,9 @@
       "+test=program +case=hazards +modes=012",
       "+test=program +case=boot +modes=0123",
       "+test=modes +case=modes",
-      "+test=inject +case=inject",
-      "+test=replay +case=replay",
-      "+test=spi",
+      "+test=inject,queue_pointer +case=inject",
+      "+test=replay,replay_pair +case=replay",
+      "+test=spi,spi_reset",
       "+test=reset +case=reset",
       "+test=program +case=hazards +modes=12 +long_wait=150 +long_every=4 +wait_first=1 +wait_each=1 +stream_limit=300000",
       "+test=gpio,wdog_irq +case=gpio",

@@ -17,6 +17,7 @@ module bus_monitor (
   int word_reads;
   int stores;
   int fill_cycles;
+  int word_reads_at [logic [31:0]];
   longint cycle;
 
   // pin samples at the falling clk edge
@@ -61,6 +62,14 @@ module bus_monitor (
     if (!checking) return;
     $display("BENCH FAIL bus: %s at %0.1f ns", message, $realtime);
     errors++;
+  endfunction
+
+  function automatic int reads_of(logic [31:0] word);
+    return word_reads_at.exists(word) ? word_reads_at[word] : 0;
+  endfunction
+
+  function automatic void clear_reads();
+    word_reads_at.delete();
   endfunction
 
   always @(posedge clk) cycle <= cycle + 1;
@@ -132,6 +141,7 @@ module bus_monitor (
     end else begin
       kind = "word read";
       word_reads++;
+      word_reads_at[address] = reads_of(address) + 1;
       if (data_bytes != 4) fail($sformatf("word read of %0d bytes", data_bytes));
       if (address[1:0] != 0) fail($sformatf("word read at %08h is not word aligned", address));
       expected = 9;

@@ -32,6 +32,10 @@ module kunming_tb;
   localparam int INJECT_QUEUE = 2;
   localparam int INJECT_POINTER = 3;
 
+  localparam logic [31:0] PAIR_LINE = 32'h0000_0080;
+  localparam int QUEUE_WAIT = 1500;
+  localparam logic [31:0] SPI_RESET_DATA = 32'h0012_3456;
+
   localparam int HOLD_ANY = 0;
   localparam int HOLD_LINE = 1;
   localparam int HOLD_WORD = 2;
@@ -306,6 +310,58 @@ module kunming_tb;
         device.memory[7] = 32'h0003_0293;
         device.memory[8] = 32'h0000_A383;
         device.memory[9] = 32'h0000_006F;
+      end
+      // harts other than 0 park in line 0 ; a1 = 0x9000_0000, a4 = scratch ; line 0x80 holds
+      // lw t0, 0x10(a1) ; lw t1, 0x20(a1) ; sw t0, 0(a4) ; sw t1, 4(a4) ; then j .
+      "pair": begin
+        device.memory[0] = 32'hF140_2573;
+        device.memory[1] = 32'h0005_1463;
+        device.memory[2] = 32'h0380_006F;
+        device.memory[3] = 32'h0000_006F;
+        device.memory[16] = 32'h9000_05B7;
+        device.memory[17] = 32'h8000_1737;
+        device.memory[18] = 32'h0380_006F;
+        device.memory[32] = 32'h0105_A283;
+        device.memory[33] = 32'h0205_A303;
+        device.memory[34] = 32'h0057_2023;
+        device.memory[35] = 32'h0067_2223;
+        device.memory[36] = 32'h0000_006F;
+      end
+      // Hart 0 counts tp down from 300 in line 0x60, which also holds its first two stores to
+      // scratch 0x40 and 0x44, then stores scratch 0x48 and DONE. Hart 2 counts down from 100,
+      // loads the FIFO, stores the value to scratch 0x80 and DONE.
+      "queue": begin
+        device.memory[0] = 32'hF140_2573;
+        device.memory[1] = 32'h8000_15B7;
+        device.memory[2] = 32'h0A05_1C63;
+        device.memory[3] = 32'h0340_006F;
+        device.memory[16] = 32'h5101_0337;
+        device.memory[17] = 32'h0013_0313;
+        device.memory[18] = 32'h5202_03B7;
+        device.memory[19] = 32'h0023_8393;
+        device.memory[20] = 32'h5303_0437;
+        device.memory[21] = 32'h0034_0413;
+        device.memory[22] = 32'h12C0_0213;
+        device.memory[23] = 32'h0000_0013;
+        device.memory[24] = 32'hFFF2_0213;
+        device.memory[25] = 32'hFE02_1EE3;
+        device.memory[26] = 32'h0465_A023;
+        device.memory[27] = 32'h0475_A223;
+        device.memory[28] = 32'h0485_A423;
+        device.memory[29] = 32'h600D_02B7;
+        device.memory[30] = 32'h8000_0637;
+        device.memory[31] = 32'h1056_2023;
+        device.memory[32] = 32'h0000_006F;
+        device.memory[48] = 32'h8000_0637;
+        device.memory[49] = 32'h0640_0213;
+        device.memory[50] = 32'hFFF2_0213;
+        device.memory[51] = 32'hFE02_1EE3;
+        device.memory[52] = 32'h0006_2283;
+        device.memory[53] = 32'h0855_A023;
+        device.memory[54] = 32'h600D_0337;
+        device.memory[55] = 32'h0023_0313;
+        device.memory[56] = 32'h1066_2023;
+        device.memory[57] = 32'h0000_006F;
       end
       default: fail($sformatf("no built-in program %s", name));
     endcase
@@ -2239,6 +2295,184 @@ module kunming_tb;
     end
   endtask
 
+  // a check that is reported whether it passes or not
+  function automatic void judge(bit passed, string what);
+    if (passed) $display("check passed: %s", what);
+    else fail(what);
+  endfunction
+
+  // uncached read replay
+
+  // Every read of the region at 0x9000_0000 returns a new value, so a load that a rollback repeats
+  // stores the first value only if the port replays the kept read. Both loads must be read once.
+  task automatic replay_pair_attempt(input int mode);
+    logic [31:0] words [2] = '{32'h9000_0010, 32'h9000_0020};
+    logic [31:0] irq;
+    string what;
+
+    what = $sformatf("replay_pair %s", mode_names[mode]);
+    $display("%s: retire injection into the first of two uncached loads", what);
+    load_builtin("pair");
+    device.hold_address = PAIR_LINE;
+    device.arm_hold(HOLD_LINE);
+    reset_chip(2'(mode));
+    monitor.clear_reads();
+    wait_holding("the fetch of the loads' line", 5000);
+    device.hold_address = '1;
+    clocks(30);
+    spi_write(REG_INJECT, inject_word(INJECT_RETIRE, 0, 0, 3));
+    if (mode == 2) spi_write(REG_INJECT, inject_word(INJECT_RETIRE, 1, 0, 1));
+    device.release_hold();
+    wait_write(SCRATCH + 4, 5000);
+    clocks(500);
+
+    foreach (words[i]) begin
+      int reads;
+      int stores;
+      logic [31:0] first;
+      reads = monitor.reads_of(words[i]);
+      stores = count_writes(SCRATCH + 4 * i);
+      first = device.first_fresh(words[i]);
+      judge(reads == 1, $sformatf("%s: word %08h read %0d times on the bus, expected once", what, words[i], reads));
+      judge(stores == 1, $sformatf("%s: its load's value stored %0d times, expected once", what, stores));
+      judge(device.scratch[i] === first,
+            $sformatf("%s: stored %08h, the first read of %08h returned %08h", what, device.scratch[i], words[i],
+                      first));
+    end
+    spi_read(REG_IRQ, irq);
+    judge(irq === 32'h0000_0001 && fault_irq === 1'b1,
+          $sformatf("%s: IRQ %08h and fault_irq %b, expected 00000001 after the rollback", what, irq, fault_irq));
+  endtask
+
+  task automatic test_replay_pair();
+    replay_pair_attempt(1);
+    replay_pair_attempt(2);
+  endtask
+
+  // store-queue pointer parity
+
+  // In dual mode the group's first two stores wait in the queue behind u_cpu2's FIFO read, which
+  // is held until after the injection. In triple mode the first store is held at its first data
+  // byte with the second one queued. The pointer check then fails in the injected core alone.
+  task automatic queue_pointer_attempt(input int mode, input int core, input int bit_number);
+    logic [31:0] stores [3] = '{32'h5101_0001, 32'h5202_0002, 32'h5303_0003};
+    int counts [3];
+    logic [31:0] irq;
+    logic [31:0] events;
+    string what;
+
+    what = $sformatf("queue_pointer %s, u_cpu%0d bit %0d", mode_names[mode], core, bit_number);
+    $display("%s: pointer injection with group stores queued", what);
+    load_builtin("queue");
+    if (mode == 1) begin
+      device.hold_address = 32'h8000_0000;
+      device.arm_hold(HOLD_WORD);
+    end else begin
+      device.arm_hold(HOLD_STORE);
+    end
+    reset_chip(2'(mode));
+    wait_holding(mode == 1 ? "the FIFO read of u_cpu2" : "the first group store", 10000);
+    device.hold_address = '1;
+    clocks(mode == 1 ? QUEUE_WAIT : 30);
+    judge(count_writes(SCRATCH + 32'h44) == 0, $sformatf("%s: no store to %08h before the injection", what,
+                                                         SCRATCH + 32'h44));
+    spi_write(REG_INJECT, inject_word(INJECT_POINTER, core, 0, bit_number));
+    clocks(30);
+    device.release_hold();
+    wait_streams(mode, 20000);
+    clocks(300);
+
+    foreach (stores[i])
+      judge(count_writes(SCRATCH + 32'h40 + 4 * i) == 1 && device.scratch[16 + i] === stores[i],
+            $sformatf("%s: store %0d went out %0d times and left %08h, expected once with %08h", what, i,
+                      count_writes(SCRATCH + 32'h40 + 4 * i), device.scratch[16 + i], stores[i]));
+    spi_read(REG_IRQ, irq);
+    judge(irq[0] === 1'b1 && fault_irq === 1'b1,
+          $sformatf("%s: IRQ %08h and fault_irq %b, expected bit 0 set", what, irq, fault_irq));
+    read_disagreements(counts);
+    judge(counts[core] == 1, $sformatf("%s: DISAGREE0..2 read %0d, %0d, %0d, expected 1 for u_cpu%0d", what,
+                                       counts[0], counts[1], counts[2], core));
+    spi_read(REG_EVENTS, events);
+    judge(events == 1, $sformatf("%s: EVENTS reads %0d, expected 1", what, events));
+  endtask
+
+  task automatic test_queue_pointer();
+    queue_pointer_attempt(1, 1, 0);
+    queue_pointer_attempt(1, 0, 1);
+    queue_pointer_attempt(2, 2, 1);
+    queue_pointer_attempt(2, 0, 0);
+  endtask
+
+  // SPI frames around the release of rst_n
+
+  task automatic assert_reset();
+    #(period_ns * 0.37);
+    rst_n = 0;
+    mode_sel = 2;
+    device.clear_io();
+    clocks(6);
+  endtask
+
+  // A frame that started while rst_n was low must leave WDOG at 0, and the frame after the next
+  // rise of spi_cs_n must be performed.
+  task automatic expect_frame_ignored(input string what);
+    logic [31:0] value;
+    clocks(10);
+    spi_write(REG_RELEASE, 32'h0000_0400);
+    spi_read(REG_WDOG, value);
+    judge(value == 0, $sformatf("%s: WDOG reads %08h, expected 0", what, value));
+    spi_read(REG_RELEASE, value);
+    judge(value == 32'h0000_0400,
+          $sformatf("%s: RELEASE reads %08h after the next frame wrote 00000400", what, value));
+    spi_write(REG_RELEASE, 0);
+    spi_write(REG_WDOG, 0);
+  endtask
+
+  task automatic test_spi_reset();
+    logic [31:0] unused;
+    logic [31:0] value;
+    string what;
+
+    load_builtin("spin");
+
+    what = "spi_reset, spi_cs_n low 10 ns before the release";
+    $display("%s: write of WDOG with its first edge 10 ns after rst_n rises", what);
+    assert_reset();
+    fork
+      spi.frame({1'b0, REG_WDOG}, SPI_RESET_DATA, 40, 10.0, unused);
+      begin
+        #(spi.lead_ns - 10.0);
+        rst_n = 1;
+        reset_cycle = cycle;
+      end
+    join
+    expect_frame_ignored(what);
+
+    what = "spi_reset, one spi_sck clock before the release";
+    $display("%s: a 1 clocked in reset, then a write of WDOG after rst_n rises", what);
+    assert_reset();
+    fork
+      spi.transfer({1'b1, 1'b0, REG_WDOG, SPI_RESET_DATA, 7'h0}, 41, 10.0, 0, unused);
+      begin
+        #(spi.lead_ns + spi.period_ns / 2 + 10.0);
+        rst_n = 1;
+        reset_cycle = cycle;
+      end
+    join
+    expect_frame_ignored(what);
+
+    what = "spi_reset, frame in the first cycle after the reset ends";
+    $display("%s: write of WDOG", what);
+    reset_chip(2'(2));
+    @(posedge clk);
+    @(posedge clk);
+    #1;
+    spi_write(REG_WDOG, SPI_RESET_DATA);
+    spi_read(REG_WDOG, value);
+    judge(value == SPI_RESET_DATA, $sformatf("%s: WDOG reads %08h, expected %08h", what, value, SPI_RESET_DATA));
+    spi_write(REG_WDOG, 0);
+  endtask
+
   // between two tests of one run
   task automatic reset_between();
     #(period_ns * 0.37);
@@ -2303,6 +2537,9 @@ module kunming_tb;
         "monitor": test_monitor();
         "disagree_clear": test_disagree_clear();
         "wdog_irq": test_wdog_irq();
+        "replay_pair": test_replay_pair();
+        "queue_pointer": test_queue_pointer();
+        "spi_reset": test_spi_reset();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       expect_register(REG_ID, '1, ID_VALUE, {"ID at the end of ", test_name});

@@ -16,6 +16,8 @@ module memory_device (
   localparam logic [31:0] DONE_ADDR = 32'h8000_0100;
   localparam logic [31:0] FAIL_ADDR = 32'h8000_0104;
   localparam logic [31:0] SCRATCH_BASE = 32'h8000_1000;
+  localparam logic [31:0] FRESH_BASE = 32'h9000_0000;
+  localparam logic [31:0] FRESH_END = 32'hFFFF_F000;
 
   typedef enum logic [2:0] {IDLE, ADDRESS, TURNAROUND, READ, WRITE} phase_t;
 
@@ -32,6 +34,11 @@ module memory_device (
   logic [31:0] scratch [SCRATCH_WORDS];
   logic [31:0] fifo_next;
   int          fifo_reads;
+
+  // every read from FRESH_BASE on returns address bits 15:0 and the read's number in the region
+  int          fresh_reads;
+  logic [31:0] fresh_addresses [$];
+  logic [31:0] fresh_values [$];
 
   // mailboxes
   logic [2:0]  done_mask;
@@ -105,6 +112,9 @@ module memory_device (
     for (int i = 0; i < SCRATCH_WORDS; i++) scratch[i] = 0;
     fifo_next = 1;
     fifo_reads = 0;
+    fresh_reads = 0;
+    fresh_addresses.delete();
+    fresh_values.delete();
     done_mask = 0;
     allowed_done = 3'b111;
     for (int i = 0; i < 3; i++) done_count[i] = 0;
@@ -244,7 +254,20 @@ module memory_device (
     end
     if (address >= SCRATCH_BASE && address < SCRATCH_BASE + 4 * SCRATCH_WORDS)
       return scratch[(address - SCRATCH_BASE) >> 2];
+    if (address >= FRESH_BASE && address < FRESH_END) begin
+      fresh_reads++;
+      fresh_addresses.push_back(address);
+      fresh_values.push_back({address[15:0], 16'(fresh_reads)});
+      return {address[15:0], 16'(fresh_reads)};
+    end
     return 0;
+  endfunction
+
+  // the value of the first read of address, X if it was never read
+  function automatic logic [31:0] first_fresh(logic [31:0] address);
+    foreach (fresh_addresses[i])
+      if (fresh_addresses[i] == address) return fresh_values[i];
+    return 32'hxxxx_xxxx;
   endfunction
 
   function automatic void end_transaction();

@@ -35,10 +35,12 @@ module spi_master (
   // tail_ns the time from the last rising edge to spi_cs_n rising.
   task automatic frame(input logic [7:0] command, input logic [31:0] write_data, input int edges,
                        input real tail_ns, output logic [31:0] read_data);
-    logic [47:0] bits;
-    bit reading;
-    reading = command[7];
-    bits = reading ? {command, 40'h0} : {command, write_data, 8'h0};
+    transfer(command[7] ? {command, 40'h0} : {command, write_data, 8'h0}, edges, tail_ns, command[7], read_data);
+  endtask
+
+  // bits are sent from bit 47 on, and read data is taken after the 16th edge when reading is set
+  task automatic transfer(input logic [47:0] bits, input int edges, input real tail_ns, input bit reading,
+                          output logic [31:0] read_data);
     read_data = 0;
 
     // MOSI is valid only from setup_ns before to hold_ns after its rising edge, and
