@@ -433,6 +433,8 @@ module kunming_tb;
 
   // reset and streams
 
+  // Returns 1 ns into the first cycle after the reset ends, the earliest start that the interface
+  // promises for a frame. A frame begun at the release may be taken as begun in reset.
   task automatic reset_chip(input logic [1:0] select);
     #(period_ns * 0.37);
     rst_n = 0;
@@ -442,6 +444,8 @@ module kunming_tb;
     #(period_ns * 0.29);
     rst_n = 1;
     reset_cycle = cycle;
+    clocks(2);
+    #1;
   endtask
 
   function automatic logic [2:0] streams(int mode);
@@ -1977,9 +1981,6 @@ module kunming_tb;
     expected = '{1, 0, 0};
     expect_disagreements(expected, "before the reset");
     reset_chip(2'(2));
-    @(posedge clk);
-    @(posedge clk);
-    #1;
     spi_write(REG_DISAGREE0, 32'hFFFF_FFFF);
     expected = '{0, 0, 0};
     expect_disagreements(expected, "after a write in the first cycle");
@@ -2464,9 +2465,6 @@ module kunming_tb;
     what = "spi_reset, frame in the first cycle after the reset ends";
     $display("%s: write of WDOG", what);
     reset_chip(2'(2));
-    @(posedge clk);
-    @(posedge clk);
-    #1;
     spi_write(REG_WDOG, SPI_RESET_DATA);
     spi_read(REG_WDOG, value);
     judge(value == SPI_RESET_DATA, $sformatf("%s: WDOG reads %08h, expected %08h", what, value, SPI_RESET_DATA));
