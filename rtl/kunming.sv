@@ -912,6 +912,7 @@ module kunming
     .sq_head(sq_head),
     .sq_pop(sq_pop),
     .voted_uncached(voted_uncached),
+    .restarted(reject_clear),
     .req_disagree(req_disagree),
     .req_disagree_mask(req_disagree_mask),
     .req_rollback(req_rollback),

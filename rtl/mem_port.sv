@@ -25,6 +25,7 @@ module mem_port
 
   // uncached replay
   input  logic                        voted_uncached,
+  input  logic                        restarted,
 
   // status to mode control
   output logic                        req_disagree,
@@ -146,6 +147,7 @@ module mem_port
   logic [2:0]                 local_members;
 
   logic                       replay_ready;
+  logic                       replay_pending;
   logic [31:0]                replay_data;
   logic [31:0]                gpio_read_data;
 
@@ -270,6 +272,9 @@ module mem_port
   );
 
   // slot candidates
+  // A group read that the kept read cannot answer waits while the kept read's load is pending, so
+  // that the kept read is still there for a rollback of that load. u_cpu0 alone cannot roll back,
+  // so it never waits for a verdict.
   always_comb begin
     for (int slot = 0; slot < 3; slot++) begin
       if (solo[slot]) begin
@@ -290,7 +295,7 @@ module mem_port
         slot_address[slot] = group_address;
         slot_read_gpio[slot] = group_gpio;
         slot_read_replay[slot] = group_io && group_kept;
-        slot_read_wait[slot] = group_io && group_kept && !replay_ready;
+        slot_read_wait[slot] = group_io && (group_kept ? !replay_ready : replay_pending);
         slot_store[slot] = leader[slot] && group_store_valid && !store_uncorrectable;
         slot_entry[slot] = group_store_entry;
         slot_store_gpio[slot] = group_store_gpio;
@@ -439,13 +444,15 @@ module mem_port
     .lookup_address(core_address),
     .hit(core_kept),
     .ready(replay_ready),
+    .pending(replay_pending),
     .kept_data(replay_data),
     .replayed(local_start && selected_read_replay),
     .open(bus_start && !selected_store && selected_keeper && (selected_kind == READ_WORD) && selected_address[31]),
     .open_address(selected_address),
     .fill(word_done),
     .fill_data(word_data),
-    .accepted(voted_uncached)
+    .accepted(voted_uncached),
+    .restarted(restarted)
   );
 
   // gpio registers

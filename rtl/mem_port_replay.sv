@@ -6,6 +6,7 @@ module mem_port_replay (
   input  logic [2:0][31:0] lookup_address,
   output logic [2:0]  hit,
   output logic        ready,
+  output logic        pending,
   output logic [31:0] kept_data,
   input  logic        replayed,
 
@@ -16,7 +17,8 @@ module mem_port_replay (
   input  logic [31:0] fill_data,
 
   // end of life
-  input  logic        accepted
+  input  logic        accepted,
+  input  logic        restarted
 );
 
   // A back-to-back load of the same address can ask before the first one is accepted, so a kept
@@ -31,16 +33,27 @@ module mem_port_replay (
   logic        armed;
   logic [3:0]  age;
 
+  // The load of a bus read or replay is pending until its verdict. A rollback discards it instead,
+  // but the request copies of the flushed cores can still be taken in the cycle after the flush,
+  // so the verdict is given up only when the cores restart after the checkpoint.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       kept_valid <= 1'b0;
       kept_address <= '0;
       kept_data <= '0;
       armed <= 1'b0;
+      pending <= 1'b0;
       age <= '0;
     end else begin
       if (accepted) begin
         kept_valid <= 1'b0;
+      end
+
+      if (accepted || restarted) begin
+        pending <= 1'b0;
+      end
+      if (open || replayed) begin
+        pending <= 1'b1;
       end
 
       if (age != HOLD_CYCLES) begin
