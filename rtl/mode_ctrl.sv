@@ -120,6 +120,7 @@ module mode_ctrl (
   logic       voter_event;
   logic       memory_event;
   logic [2:0] queue_fail;
+  logic       fresh_disagreement;
   logic       rollback_in;
   logic [2:0] exclude_in;
   logic [2:0] remaining;
@@ -163,6 +164,10 @@ module mode_ctrl (
   assign voter_event = accepting && disagree && (voter_cores != 3'b000);
   assign memory_event = accepting && req_disagree && (memory_cores != 3'b000);
   assign queue_fail = accepting ? (core_sq_error & lockstep & active & ~cleared_cores) : 3'b000;
+
+  // A disagreement that stays visible after its recovery began is counted only once. A pointer
+  // error is counted whenever it is taken, since cleared_cores already lets it in once a recovery.
+  assign fresh_disagreement = (voter_event || memory_event) && (((voter_cores | memory_cores) & ~recover_cores) != 3'b000);
 
   assign rollback_in = (voter_event && rollback) || (memory_event && req_rollback) || (!triple && (queue_fail != 3'b000));
   assign exclude_in = ((voter_event && !rollback) ? voter_cores : 3'b000) | ((memory_event && !req_rollback) ? memory_cores : 3'b000) | (triple ? queue_fail : 3'b000);
@@ -250,8 +255,8 @@ module mode_ctrl (
         flush <= new_cores | new_clears;
         sq_clear <= new_clears;
         active <= active & ~exclusion_applied;
-        disagree_event <= (voter_event || memory_event) && (((voter_cores | memory_cores) & ~recover_cores) != 3'b000);
-        disagree_cores <= voter_cores | memory_cores;
+        disagree_event <= fresh_disagreement || (queue_fail != 3'b000);
+        disagree_cores <= (fresh_disagreement ? (voter_cores | memory_cores) : 3'b000) | queue_fail;
       end
 
       if (stop_now) begin
