@@ -23,6 +23,8 @@ module clock_reset (
 );
 
   logic reset_released;
+  logic select_high;
+  logic frame_allowed;
   logic [2:0] phase;
 
   // core reset
@@ -36,12 +38,35 @@ module clock_reset (
   );
 
   // The synchronizer stays out of the scan chains, so with rst_n held high it keeps the logic out
-  // of reset while the chains shift, and the raw pin never reaches another register.
+  // of reset while the chains shift. Of the other clk registers only the spi_cs_n synchronizer
+  // sees the raw pin.
   assign rst_sync_n = reset_released;
 
+  // spi_cs_n seen high since the reset
+  // The synchronizer is reset by the pin, not by rst_sync_n, so that it samples spi_cs_n from the
+  // first edge after the release and a frame that begins in the first cycle after the reset is
+  // still let through before its first spi_sck edge.
+  sync_2ff #(
+    .RESET_VALUE(1'b0)
+  ) u_select_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(spi_cs_n),
+    .q(select_high)
+  );
+
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      frame_allowed <= 1'b0;
+    end else if (select_high) begin
+      frame_allowed <= 1'b1;
+    end
+  end
+
   // spi resets
+  // A frame whose spi_cs_n fell before the chip saw it high after the reset stays in reset whole.
   assign spi_rst_n = rst_n;
-  assign spi_frame_rst_n = rst_n & (test_mode | ~spi_cs_n);
+  assign spi_frame_rst_n = rst_n & (test_mode | (~spi_cs_n & frame_allowed));
 
   // spi clock
   clock_mux u_spi_clock_mux (
