@@ -94,6 +94,11 @@ set miso_register [get_cells {u_spi.u_frame.spi_miso*}]
 set_multicycle_path -setup 2 -end -from [get_ports spi_cs_n] -to $miso_register
 set_multicycle_path -hold 1 -end -from [get_ports spi_cs_n] -to $miso_register
 
+# spi_cs_n also enters a two-stage synchronizer on clk, which lets the frame logic out of reset only
+# once spi_cs_n has been seen high after the reset. Its delay counts from the spi_sck edge behind the
+# input delay, so the bound is those 46.667 ns of board time and one core clock period on chip.
+set_max_delay 55.0 -from [get_ports spi_cs_n] -to [get_cells {u_clkrst.u_select_sync.*}]
+
 # spi_miso launched on the falling edge, valid 25 ns later, ahead of the next rising edge
 set_output_delay -clock spi_sck -max 8.333 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]

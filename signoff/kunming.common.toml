@@ -78,7 +78,19 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 scheme = "other"
 from = ["rst_n"]
 to = ["u_spi.u_frame.*"]
-reason = "the SPI frame logic and its request toggles are reset straight from rst_n and spi_cs_n, and released by the falling spi_cs_n at least 20 ns before the first spi_sck edge; spi_sck runs only inside a frame, so a release never meets an edge"
+reason = "rst_n resets the SPI frame logic and the held requests asynchronously but never releases the frame logic, since it also clears u_clkrst.frame_allowed, which gates that reset; the held requests are released by rst_n, and they change only at a frame's 8th and 40th spi_sck edges, which no frame started while rst_n was low reaches"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clkrst.frame_allowed"]
+to = ["u_spi.u_frame.*"]
+reason = "frame_allowed releases the frame logic only when it rises with spi_cs_n already low, which happens only for a frame whose spi_cs_n fell in the first clk cycle after the reset ended; it rises at the end of that cycle, at most 8.3 ns after the falling spi_cs_n, which comes at least 20 ns before the first spi_sck edge, and it falls only with rst_n; otherwise the falling spi_cs_n releases the frame logic and spi_sck runs only inside a frame, so no release meets an edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_clkrst.*"]
+reason = "spi_cs_n is timed against spi_sck only, and clk takes it through a two-stage synchronizer to learn that it has been high since the reset"
 
 [[crossing]]
 scheme = "reset"
@@ -100,7 +112,7 @@ reason = "each SPI request toggles once a frame and the clk side takes it throug
 [[crossing]]
 scheme = "qualified"
 from = ["u_spi.u_frame.command_address", "u_spi.u_frame.write_data"]
-reason = "the held address and data change only at a frame's last edge, and the clk side reads them after the synchronized toggle"
+reason = "command_address changes only at a frame's 8th rising spi_sck edge, with read_toggle for a read, and write_data only at its 40th, with write_toggle; the clk side reads them after that toggle has passed its two-stage synchronizer, and they hold until the 8th edge of the next frame, at least 533 ns after its falling spi_cs_n"
 
 [[crossing]]
 scheme = "other"
