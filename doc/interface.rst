@@ -63,8 +63,18 @@ The SPI frame logic (bit counter and command) is reset asynchronously while
 the frame: a write whose 40th rising edge has not come is not performed, and
 nothing else changes. The SPI request toggles and the address and data held for
 the ``clk`` domain are reset by ``rst_n`` alone, so a frame ending soon after its
-last bit still makes exactly one access. An SPI frame started while ``rst_n`` is
-low is ignored, and a frame may begin in the first cycle after the reset ends.
+last bit still makes exactly one access.
+
+After a reset the frame logic also stays in reset until ``spi_cs_n`` has been seen
+high: ``spi_cs_n`` passes a two-stage synchronizer on ``clk``, and a frame is taken
+only if ``spi_cs_n`` was high at a rising ``clk`` edge after ``rst_n`` rose and before
+the frame's falling ``spi_cs_n``. An SPI frame started while ``rst_n`` is low is
+therefore ignored whole, including the bits that follow the release, and the next
+frame after ``spi_cs_n`` has been high is performed. A frame may begin in the first
+cycle after the reset ends if ``spi_cs_n`` was high at the first rising ``clk`` edge
+after ``rst_n`` rose. Its frame logic is then released at most one ``clk`` period after
+the falling ``spi_cs_n``, before the first rising ``spi_sck`` edge. A frame that begins after ``rst_n`` rises
+but before the reset ends may be performed or ignored.
 
 ``scan_en`` must stay low in functional use. Raised there, it shifts the scan chains:
 no output is specified while it is high, the bus may write the external memory, and
@@ -176,9 +186,15 @@ device: the memory port returns the data of the first read to the first re-execu
 load of the same address. Only the requester that contains ``u_cpu0`` (the group, or
 ``u_cpu0`` alone after a change to independent mode) keeps such a read, and a kept
 read is never returned before the verdict on its own load could have arrived. The
-kept data is dropped once that load has been accepted, or when the same requester
-reads another uncached address. It survives a mode change, because a change can
-follow a rollback before the load is executed again.
+kept data is dropped once that load has been accepted. From the start of a group's
+uncached read, or of its replay, until that load has been accepted or the cores
+restart after a checkpoint, a group read of another uncached address waits. Every
+uncached read of the group is therefore made for a load that no earlier rollback can
+discard, each word is read once, and no load waits for the verdict of a load that a
+rollback discarded. After a restart the group's first read of another uncached
+address replaces the kept read. ``u_cpu0`` alone gets no verdicts, so it never waits,
+and each of its uncached reads replaces the kept read. The kept read survives a mode
+change, because a change can follow a rollback before the load is executed again.
 
 SPI port
 --------
@@ -272,6 +288,9 @@ set, and the first reads 0x4B4D0209.
 
 A dual mismatch, or a triple disagreement without majority, counts in the counter of every
 member, and a disagreement that excludes a core counts in that core's counter only. A
+store-queue pointer parity error of a lockstep member is a disagreement of that core
+alone, in dual mode too: it sets IRQ bit 0, is an event and counts in that core's
+counter only. A
 write of any data to DISAGREEn clears the counter of core n. The other two counters,
 EVENTS, LAST_EVENTS, WINDOW, the thresholds and the IRQ bits keep their values. A
 counter takes a disagreement one cycle after the disagreement sets IRQ bit 0. A

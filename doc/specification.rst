@@ -285,12 +285,21 @@ first load of the same address after a rollback. These rules bound the life of t
 kept read:
 
 * The kept read is dropped when the bundle of its load is accepted
-  (``voted_uncached``), and when the group reads another uncached address.
+  (``voted_uncached``).
+* From the start of a group's uncached bus read or replay until that load is accepted
+  or the cores restart after a checkpoint (``reject_clear``), a group read of another
+  uncached address waits (``pending`` in ``mem_port_replay``). A younger uncached load
+  is then never read from the device while a rollback may still discard it or repeat
+  the older one, and the kept read is still there when the older one is repeated. A
+  restart ends the wait, so a load that a rollback discarded and the restarted program
+  does not repeat holds nothing back, and the group's next read of another address
+  replaces the kept read.
 * A request is never answered from the kept read before the verdict on the load that
   made it. The acceptance arrives some cycles after the data, and a second load of the
   same address can already be asking in that window.
 * Only the requester that contains ``u_cpu0`` (the group, or ``u_cpu0`` alone) uses or
-  drops the kept read. The kept read survives a mode change, because a rollback can be
+  drops the kept read. ``u_cpu0`` alone gets no verdicts, so it never waits, and each of
+  its uncached reads replaces the kept read. The kept read survives a mode change, because a rollback can be
   followed at once by the checkpoint of a mode change that was waiting, and the first
   load after that checkpoint is then the repeated one.
 
@@ -321,10 +330,15 @@ with the address and data held beside it. A read sends its request during the
 turnaround byte and takes the value back through a snapshot register. At 15 MHz the
 turnaround byte lasts 8 × 66.667 = 533 ns, against about 3 cycles for the toggle
 synchronizer, 1 for the register read and 2 more for the snapshot to settle (about
-50 ns). The frame logic (bit counter and command) is reset while ``rst_n`` is low or
-``spi_cs_n`` is high. The toggles and the held address and data are reset by
-``rst_n`` only, so a frame that ends soon after its last bit still makes exactly one
-access.
+50 ns). The frame logic (bit counter and command) is reset while ``rst_n`` is low,
+while ``spi_cs_n`` is high, and after a reset until ``spi_cs_n`` has been seen high.
+For the last, ``u_clkrst`` takes ``spi_cs_n`` through a two-stage synchronizer on
+``clk`` and sets ``frame_allowed`` at the first edge at which it reads high.
+``frame_allowed`` is cleared with the core reset and gates the frame reset's release.
+A frame whose ``spi_cs_n`` fell before the chip saw it high after the reset therefore
+stays in reset whole, and ``rst_n`` alone never releases the frame logic. The toggles
+and the held address and data are reset by ``rst_n`` only, so a frame that ends soon
+after its last bit still makes exactly one access.
 
 The disagreement counters are held in ``u_monitor``. ``u_spi`` decodes a write to
 DISAGREEn into ``disagree_clear[n]``, which is high for one cycle, the cycle in which any
@@ -409,7 +423,9 @@ Resets
    * - ``spi_cs_n`` high (SPI frame logic)
      - The frame logic is reset and a frame in progress is aborted. A write before its
        40th rising edge is not performed. The toggles, the held address and data and
-       every ``clk`` register keep their values.
+       every ``clk`` register keep their values. After ``rst_n`` the frame logic also
+       stays in reset until ``spi_cs_n`` has been seen high at a ``clk`` edge, so a
+       frame started while ``rst_n`` was low is ignored whole.
 
 No port accepts a transfer while the logic behind it is in reset. The memory port
 starts no transaction and the SPI port ignores a frame started while ``rst_n`` is low.

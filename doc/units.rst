@@ -168,8 +168,9 @@ sequence: hold fetch on all three cores, wait until every core is idle,
 ``voter_empty`` and ``mem_idle``, apply the new mode, sweep and scrub, then load
 state or restart and release all cores in one cycle. Disagreements from the voter
 and from ``u_mem`` (request mismatches), and ``sq_error`` of a lockstep member,
-start a recovery: exclusion (triple, one core) or rollback (no majority, dual). A
-recovery uses the same sequence. An excluded core, and a member whose queue pointers
+start a recovery: exclusion (triple, one core) or rollback (no majority, dual). Each
+is reported on ``disagree_event`` with its cores, a pointer error with the failing core
+alone. A recovery uses the same sequence. An excluded core, and a member whose queue pointers
 failed, gets ``flush`` with ``sq_clear`` and loses its whole store queue, voted
 entries too, because the other members hold the voted stores and a stale entry would
 keep the checkpoint from being reached. ``store_uncorrectable`` and
