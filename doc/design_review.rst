@@ -9,8 +9,11 @@ a metal revision, was reviewed once before its design work for failures of ordin
 operation, limits, mode changes and budgets (DR-22 to DR-26), and the plan of release 2.1, its
 first change in the metal layers, likewise (DR-27 to DR-30). The plan of release 3.0, the same
 chip in a compact die, was reviewed once in the same way, with the kit's macro views beside it
-(DR-31 to DR-38). Every fix below is part of the specification, the interface chapter or the
-layout flow.
+(DR-31 to DR-38). DR-31, DR-32 and DR-38 concern the compact die alone, which is rebuilt from
+commit fbd42dc. Three defects of release 3.0's RTL, seen at the pins after that release, and its
+departure from the requirements' 50% utilization are DR-39 to DR-42. They were not found by a
+review of the plan, and their fixes were not reviewed by another reader. Every fix below is part
+of the specification, the interface chapter or the layout flow.
 
 The last column names the testbench run (by its plusargs), the flow run or the model
 that covers each case. Each run ends in BENCH PASS only when every check in it held.
@@ -199,10 +202,10 @@ that covers each case. Each run ends in BENCH PASS only when every check in it h
      - The uncached replay gives the data of an earlier read to a new load of the same
        address.
      - serious
-     - The kept read is dropped once its load is accepted or when its keeper reads
-       another uncached address. It is never replayed before its load's verdict could
-       have come, and it survives a mode change, as the store-protocol model showed it
-       must (see Model checking).
+     - The kept read is dropped once its load is accepted, and a group read of another
+       uncached address waits for that verdict or for the restart (DR-39). It is never
+       replayed before its load's verdict could have come, and it survives a mode change,
+       as the store-protocol model showed it must (see Model checking).
      - ``test=replay``; store-protocol model
    * - R2-5
      - Cache tags survive a reset, and a line written by a store hit whose store was
@@ -390,3 +393,44 @@ that covers each case. Each run ends in BENCH PASS only when every check in it h
      - The router's pin access of every cell (no pin without an access point) and the detailed
        route of compact-2 and compact-7, which routed every net of the four turned tags with 0
        markers, no open and no message of a pin without an access point
+   * - DR-39
+     - Dual mode, ``lw x5,0x10(x11); lw x6,0x20(x11)`` from a device that returns a new
+       value at each read, with a retire fault on the first load: the group's read of
+       0x9000_0020 starts before the verdict on the first load and replaces its kept read,
+       so after the rollback 0x9000_0010 is read from the device again and the store of
+       ``x5`` carries the second value. Triple mode without majority does the same.
+     - serious
+     - A group read of another uncached address waits from the start of the kept read's
+       bus read or replay until its load is accepted or the cores restart after a
+       checkpoint. ``u_cpu0`` alone has no verdicts and never waits.
+     - ``test=replay,replay_pair,case=replay`` (failed on release 3.0's RTL: 0x9000_0010
+       read 2 times)
+   * - DR-40
+     - A store-queue pointer parity error of a lockstep member starts its recovery, but
+       IRQ bit 0, DISAGREEn and EVENTS stay 0, so the fault-rate monitor misses the event.
+     - serious
+     - The error is reported on ``disagree_event`` as a disagreement of the failing core
+       alone.
+     - ``test=inject,queue_pointer,case=inject`` (failed on release 3.0's RTL: IRQ
+       0x00000000)
+   * - DR-41
+     - ``spi_cs_n`` falls while ``rst_n`` is low and the frame's clocks follow the
+       release: the frame logic is released by ``rst_n`` with ``spi_cs_n`` low, at any
+       ``spi_sck`` phase, so the bits after the release are decoded as a frame of their
+       own and can write any register (WDOG read 0x00123456).
+     - serious
+     - The frame logic is released only once ``spi_cs_n`` has been seen high after the
+       reset, through a synchronizer on ``clk`` and ``frame_allowed``. A frame that
+       begins in the first cycle after the reset is released within one ``clk`` period of
+       its falling ``spi_cs_n``.
+     - ``test=spi,spi_reset`` (failed on release 3.0's RTL: WDOG read 0x00123456);
+       sign-off crossings check
+   * - DR-42
+     - Release 3.0 sets its core by 65% utilization against the requirements' 50%, and its
+       floorplan check compared the floorplan with the flow's own setting, so it passed
+       whatever the setting was.
+     - serious
+     - The chip returns to release 2.1's outline, floorplan and guides at 50%, with the
+       spares counted in the core area, and the floorplan check holds the setting and the
+       floorplan to 0.50 again.
+     - CI floorplan check (seen failing on a setting of 0.65); run record "Repaired chip"

@@ -12,11 +12,14 @@ run ends with ``BENCH PASS``. Every error prints a ``BENCH FAIL`` line, and the 
 the run 2 µs later unless ``+keep_going`` is given. A run watchdog of ``+limit_us``
 (3,000 µs by default) fails a run that hangs. A failed run ends in ``$fatal`` and a passing
 run in ``$finish``, so the simulator's exit status is 0 only for a run that ends with
-``BENCH PASS``.
+``BENCH PASS``. A test starts 1 ns into the first ``clk`` cycle after the reset ends, the
+earliest start that the interface chapter promises for an SPI frame.
 
-The bench is that of release 2.1 and is held fixed for the later layouts of the same chip,
-release 3.0's compact die and the current 50% floorplan, which have the same function and
-pins.
+The bench is that of release 2.1 with three tests added for the defects of release 3.0's
+RTL that the current chip repairs: ``replay_pair`` (two uncached loads around a rollback),
+``queue_pointer`` (the report of a store-queue pointer parity error) and ``spi_reset`` (an
+SPI frame begun while ``rst_n`` is low). Each failed on that RTL and passes on the current
+one (run record "Repaired chip").
 
 Test programs
 -------------
@@ -29,8 +32,8 @@ scratch area, with the bench's procedure in its header. The model runs every sce
 under several schedules and fault positions and fails when a checked word depends on
 them. ``make cases-check`` fails when a file in ``tests/cases`` is out of date. A few
 short programs (``spin``, ``refetch``, ``echo``, ``zero``, ``walk``, ``request``,
-``join``, ``choice``, ``csr`` and ``vote``) are written into the device by the bench
-itself.
+``join``, ``choice``, ``csr``, ``vote``, ``pair`` and ``queue``) are written into the
+device by the bench itself.
 
 Checkers
 --------
@@ -44,7 +47,9 @@ Checkers
    * - ``memory_device``
      - External memory of 64K words on ``mem_cs_n[0]``, and on ``mem_cs_n[1]`` a FIFO at
        0x8000_0000 that returns a new value at each read, the DONE and FAIL mailboxes at
-       0x8000_0100 and 0x8000_0104 and 4 KB of scratch at 0x8000_1000. Read data and
+       0x8000_0100 and 0x8000_0104, 4 KB of scratch at 0x8000_1000, and from 0x9000_0000
+       a region whose every read returns the address bits 15:0 and the read's number in
+       the region, remembering the value of each address's first read. Read data and
        ``mem_wait`` are valid only from 16 ns after a rising ``mem_clk`` edge to 2 ns
        after the next one and inverted outside, so a chip that samples in another phase
        reads wrong data. Wait states, long waits and holds of a chosen transaction are
@@ -55,7 +60,7 @@ Checkers
        ``rst_n`` is low. Framing, lengths without wait states (line read 21 bus cycles,
        word read 9, store 4 plus its bytes), alignment, the target of each chip select,
        the idle cycle between transactions, and 63 ``clk`` cycles for a line read at the
-       pins.
+       pins. It counts the word reads of each address.
    * - ``spi_master``
      - Mode 0 frames. ``spi_mosi`` is valid only within setup and hold of its edge and
        inverted outside. ``spi_miso`` is 0 outside a read's data bits.
@@ -84,17 +89,31 @@ Runs
    * - ``test=modes,case=modes``
      - Every mode change with a fill in flight (DR-05, DR-14, review case 1), then
        ``cycleh`` read by every core and a join that continues from ``u_cpu0``.
-   * - ``test=inject,case=inject``
+   * - ``test=inject,queue_pointer,case=inject``
      - Resync, rollbacks, shadow and queue upsets and request disagreements in dual and
        triple mode (DR-06, DR-07, DR-10, DR-11, review cases 2 and 3), and the store
-       choice with one core excluded.
-   * - ``test=replay,case=replay``
+       choice with one core excluded. Then ``queue_pointer`` (DR-40): pointer injections
+       into ``u_cpu1`` bit 0 and ``u_cpu0`` bit 1 in dual mode, with the group's stores
+       queued behind a held read of ``u_cpu2``, and into ``u_cpu2`` bit 1 and ``u_cpu0``
+       bit 0 in triple mode, with a group store held at its first data byte. Every store
+       goes out once, IRQ bit 0 is set, the injected core's DISAGREE counter reads 1 and
+       EVENTS reads 1.
+   * - ``test=replay,replay_pair,case=replay``
      - Held FIFO loads with rollbacks, joins and mode changes (DR-07, DR-12, DR-13,
        review case 4, model case 5), shadow double errors, and two shadow upsets of one
-       word around its vote.
-   * - ``test=spi``
+       word around its vote. Then ``replay_pair`` (DR-39): loads of 0x9000_0010 and
+       0x9000_0020 and stores of both, with the fetch of their line held while a retire
+       injection into ``u_cpu0`` is written, in dual mode and in triple mode with a
+       second injection into ``u_cpu1`` (no majority). Each word is read once on the bus,
+       each store goes out once with the first value read, and IRQ reads 0x00000001.
+   * - ``test=spi,spi_reset``
      - Register reset values, read and write, aborted frames, frames in and just after
        reset, IRQ clearing and back-to-back CYCLE reads (DR-08 to DR-10, review case 6).
+       Then ``spi_reset`` (DR-41): a write of WDOG whose ``spi_cs_n`` falls 10 ns before
+       ``rst_n`` rises, with its first ``spi_sck`` edge 10 ns after the release, and one
+       with a single ``spi_sck`` clock before the release and the 40 clocks after it. WDOG
+       must read 0, and a frame whose ``spi_cs_n`` falls in the first cycle after the
+       reset ends is performed.
    * - ``test=reset,case=reset``
      - The ``scan_en`` window below, ``rst_n`` with the bus busy and an SPI frame
        running, and boots again with the memory unchanged and with new boot code (review
