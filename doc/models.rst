@@ -19,21 +19,22 @@ Results
 ================== ================ ============= ========== ==================
 Model              States           Rules fired   Time       Result
 ================== ================ ============= ========== ==================
-store protocol     4,119            9,043         below 1 s  no error, no deadlock
+store protocol     8,174            17,942        below 1 s  no error, no deadlock
 D-cache pipeline   15,682,989       38,613,390    64 to 69 s no error, no deadlock
 ================== ================ ============= ========== ==================
 
 These figures were taken with Rumur 2025.02.02 and GCC 12.4 on two threads. Every one
-of the eleven rules below, turned off alone, gave a counterexample, each within 40 s.
+of the twelve rules below, turned off alone, gave a counterexample, each within 40 s.
 
 Store protocol
 --------------
 
 The model holds three cores and every mode. At reset the mode is any of the three, and
 one mode change to any other mode may be requested at any time. The group runs a
-program of two stores followed by two uncached loads of one address. The device
-returns a new value at every read, so a load that is given the data of another read,
-and a load that reads the device twice, are both visible. Store queues hold two
+program of two stores followed by two uncached loads, of one address or of two
+addresses as chosen at reset. The device returns a new value at every read of an
+address, so a load that is given the data of another read, and a word that is read
+twice, are both visible. Store queues hold two
 entries, up to three bundles are between retire and verdict, and one read is
 outstanding. One fault is injected in a lockstep member, at any time, of one of four
 kinds: a wrong value in the next retiring instruction only, a wrong register used by
@@ -113,6 +114,10 @@ Writing the models needed these choices, which the specification now states:
 6. The verdict on a minority core's bundle does not mark its queue entry as voted.
 7. A request disagreement is raised only by a fault that changes the address (a wrong
    register), not by one that changes the loaded value.
+8. A group read of another uncached address waits until the load of the group's last
+   uncached read has been accepted or the group has restarted. Up to release 3.0 the
+   model had loads of one address only, and its memory port held back every read while
+   a kept read's bundle was ahead, which the RTL did not (DR-39).
 
 Counterexamples
 ---------------
@@ -129,6 +134,7 @@ exclusion empties the whole queue         deadlock at the resync checkpoint     
 replay only after the verdict             second load gets the first load's data        ``test=replay``
 replay dropped when its load is accepted  later load gets the first load's data         ``test=replay``
 kept read survives a mode change          the device is read twice                      ``test=replay``
+another address waits for the verdict     the device is read twice                      ``test=replay,replay_pair``
 base-register interlock                   address add uses the result of E              ``test=program,case=hazards``
 load-use interlock                        store writes a stale register value           ``test=program,case=hazards``
 store interlock                           macro read and written at one edge            ``test=program,case=hazards``
@@ -176,6 +182,13 @@ check.
 9. Independent mode: load a word, store a new value to it (a store hit) with ``mem_wait`` held high so the
    store is still queued, then assert ``rst_n``. After the reset, load the word and
    check that it returns the value in memory.
+10. Dual mode, two uncached loads of different addresses of that device, and a fault
+    that rolls the pair back to the first load after the second has asked for its read.
+    Check that each word is read once and that each load gets the first value of its
+    word. The model's trace rolls back by a pointer error of ``u_cpu1``. The run
+    ``test=replay,replay_pair,case=replay`` rolls back by a retire fault on the first
+    load, in dual mode and in triple mode without majority; a pointer-error form of it
+    is not run.
 
 Findings
 --------
@@ -193,3 +206,8 @@ fixed there and in the RTL:
 
 The unit interfaces now also state that an exclusion empties the minority core's whole
 queue (``sq_clear`` with ``flush``), as the RTL does.
+
+The models did not find that the group's read of a second uncached address replaced the
+kept read before the verdict on the first load (DR-39), because the store protocol had
+loads of one address only. That defect was seen at the pins of release 3.0. With loads of
+two addresses and the new rule turned off, the model now gives it as case 10.

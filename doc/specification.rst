@@ -1070,7 +1070,8 @@ from them. These rules of this chapter come from the models:
   the restart.
 * Exclusion and a pointer parity error empty the core's whole store queue.
 * A kept uncached read is never replayed before the verdict on its load, is dropped at
-  that load's acceptance, and survives a mode change.
+  that load's acceptance, and survives a mode change. A group read of another uncached
+  address waits for that acceptance or for the restart.
 * A lockstep store that misses as a group invalidates a valid line of the same tag in
   each member.
 * Every reset sweeps the tag valid bits before the first fetch.

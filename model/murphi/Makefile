@@ -8,7 +8,8 @@ CFLAGS := -O2 -mcx16
 
 # each rule switch of a model, turned off, must give a counterexample
 STORE_PROTOCOL_RULES := VOTER_REJECTS_AFTER_MISMATCH POINTER_PARITY EXCLUSION_CLEARS_QUEUE \
-  REPLAY_ONLY_AFTER_VERDICT REPLAY_DROPPED_ON_ACCEPT REPLAY_KEPT_OVER_MODE_CHANGE
+  REPLAY_ONLY_AFTER_VERDICT REPLAY_DROPPED_ON_ACCEPT REPLAY_KEPT_OVER_MODE_CHANGE \
+  REPLAY_OTHER_ADDRESS_WAITS
 DCACHE_PIPELINE_RULES := BASE_INTERLOCK LOAD_USE_INTERLOCK STORE_INTERLOCK \
   GROUP_STORE_MISS_INVALIDATES RESET_SWEEP
 

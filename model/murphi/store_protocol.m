@@ -6,6 +6,7 @@ const
   REPLAY_ONLY_AFTER_VERDICT: true;
   REPLAY_DROPPED_ON_ACCEPT: true;
   REPLAY_KEPT_OVER_MODE_CHANGE: true;
+  REPLAY_OTHER_ADDRESS_WAITS: true;
 
 -- sizes
 const
@@ -22,6 +23,7 @@ type
   Position: 0 .. PROGRAM_LENGTH;
   Word: 0 .. LOAD_COUNT;
   ReadCount: 0 .. LOAD_COUNT + 1;
+  Address: 0 .. LOAD_COUNT - 1;
   StoreNumber: 0 .. STORE_COUNT;
   ReadState: enum { READ_IDLE, READ_REQUESTED, READ_TAKEN };
   Recovery: enum { NO_RECOVERY, ROLLBACK, EXCLUSION };
@@ -64,8 +66,11 @@ var
   read_data: Word;
   read_flushed: boolean;
   kept_valid: boolean;
+  kept_address: Address;
   kept_data: Word;
-  device_reads: ReadCount;
+  kept_pending: boolean;
+  device_reads: array [Address] of ReadCount;
+  same_address: boolean;
 
   recovery: Recovery;
   recovery_core: Core;
@@ -75,7 +80,7 @@ var
   change_allowed: boolean;
   fault_allowed: boolean;
 
--- program of the group: two stores, then two uncached loads of one address
+-- program of the group: two stores, then two uncached loads of one address or of two
 function is_store(p: Position): boolean;
 begin
   return p <= 1;
@@ -86,9 +91,30 @@ begin
   return p;
 end;
 
+function load_address(p: Position): Address;
+begin
+  if same_address then
+    return 0;
+  endif;
+  return p - 2;
+end;
+
+-- the device read that a load must see, counted at its own address
 function load_number(p: Position): Word;
 begin
-  return p - 2;
+  if same_address then
+    return p - 2;
+  endif;
+  return 0;
+end;
+
+function device_read_limit(a: Address): ReadCount;
+begin
+  if same_address then
+    if a = 0 then return LOAD_COUNT; endif;
+    return 0;
+  endif;
+  return 1;
 end;
 
 function member(m: Mode; c: Core): boolean;
@@ -240,8 +266,10 @@ begin
   assert b.position = shadow_pc "accepted bundle is not the next instruction";
   if !is_store(b.position) then
     assert b.data = load_number(b.position) "load got data of another device read";
+    kept_pending := false;
     if REPLAY_DROPPED_ON_ACCEPT then
       kept_valid := false;
+      undefine kept_address;
       undefine kept_data;
     endif;
   else
@@ -252,11 +280,12 @@ begin
   shadow_pc := b.position + 1;
 end;
 
--- mode at reset, as mode_sel selects it
-ruleset m: Mode do
+-- mode at reset, as mode_sel selects it, and the program's load addresses
+ruleset m: Mode; same: boolean do
   startstate "reset"
   begin
     mode := m;
+    same_address := same;
     for c: Core do
       active[c] := member(m, c);
       corrupt[c] := CLEAN;
@@ -272,8 +301,12 @@ ruleset m: Mode do
     undefine read_data;
     read_flushed := false;
     kept_valid := false;
+    undefine kept_address;
     undefine kept_data;
-    device_reads := 0;
+    kept_pending := false;
+    for a: Address do
+      device_reads[a] := 0;
+    endfor;
     recovery := NO_RECOVERY;
     undefine recovery_core;
     recovery_flushed := false;
@@ -323,11 +356,14 @@ begin
   return n;
 end;
 
--- a kept read waits for the verdict on the bundles ahead, which may be its own load
+-- A kept read waits for the verdict on the bundles ahead, which may be its own load. A read of
+-- another address waits until the load of the last read is accepted or the group restarts, so that
+-- the kept read is still there if that load is rolled back.
 rule "memory port takes read"
   read_state = READ_REQUESTED
   & (request_wrong_count() = 0 | recovery = NO_RECOVERY)
-  & !(REPLAY_ONLY_AFTER_VERDICT & kept_valid & retire_count > 0)
+  & !(REPLAY_ONLY_AFTER_VERDICT & kept_valid & kept_address = load_address(pc) & retire_count > 0)
+  & !(REPLAY_OTHER_ADDRESS_WAITS & kept_pending & kept_valid & kept_address != load_address(pc))
 ==>
 var wrong_core: Core;
 begin
@@ -342,13 +378,16 @@ begin
       active[wrong_core] := false;
       start_recovery(EXCLUSION, wrong_core);
     endif;
-    if kept_valid then
+    kept_pending := true;
+    if kept_valid & kept_address = load_address(pc) then
       read_data := kept_data;
     else
-      assert device_reads < LOAD_COUNT "device read more often than the program loads";
-      read_data := device_reads;
-      device_reads := device_reads + 1;
+      assert device_reads[load_address(pc)] < device_read_limit(load_address(pc))
+        "device read more often than the program loads";
+      read_data := device_reads[load_address(pc)];
+      device_reads[load_address(pc)] := device_reads[load_address(pc)] + 1;
       kept_valid := true;
+      kept_address := load_address(pc);
       kept_data := read_data;
     endif;
     read_state := READ_TAKEN;
@@ -516,6 +555,7 @@ begin
   endfor;
   assert recovery = ROLLBACK | pc = shadow_pc "resync before the group drained";
   pc := shadow_pc;
+  kept_pending := false;
   recovery := NO_RECOVERY;
   undefine recovery_core;
   recovery_flushed := false;
@@ -539,12 +579,14 @@ rule "checkpoint"
 begin
   assert pc = shadow_pc "checkpoint with unvoted instructions";
   mode := change_target;
+  kept_pending := false;
   for c: Core do
     active[c] := member(mode, c);
     corrupt[c] := CLEAN;
   endfor;
   if !REPLAY_KEPT_OVER_MODE_CHANGE then
     kept_valid := false;
+    undefine kept_address;
     undefine kept_data;
   endif;
   change_pending := false;
@@ -598,7 +640,8 @@ invariant "every store sent once at the end"
   -> (stores_sent = STORE_COUNT & shadow_pc = PROGRAM_LENGTH)
 
 invariant "device read once for each load"
-  (pc = PROGRAM_LENGTH & idle() & recovery = NO_RECOVERY) -> device_reads = LOAD_COUNT
+  (pc = PROGRAM_LENGTH & idle() & recovery = NO_RECOVERY)
+  -> forall a: Address do device_reads[a] = device_read_limit(a) endforall
 
 invariant "shadow state never ahead of the group"
   shadow_pc <= pc
