@@ -95,9 +95,14 @@ set_multicycle_path -setup 2 -end -from [get_ports spi_cs_n] -to $miso_register
 set_multicycle_path -hold 1 -end -from [get_ports spi_cs_n] -to $miso_register
 
 # spi_cs_n also enters a two-stage synchronizer on clk, which lets the frame logic out of reset only
-# once spi_cs_n has been seen high after the reset. Its delay counts from the spi_sck edge behind the
-# input delay, so the bound is those 46.667 ns of board time and one core clock period on chip.
-set_max_delay 55.0 -from [get_ports spi_cs_n] -to [get_cells {u_clkrst.u_select_sync.*}]
+# once spi_cs_n has been seen high after the reset. To that synchronizer it is an asynchronous pin:
+# its relation to spi_sck does not hold there, and it keeps a bound of one core clock period from a
+# launch on clk, as the other asynchronous pins do.
+set select_sync [get_cells {u_clkrst.u_select_sync.*}]
+set_input_delay -clock clk 0.0 -add_delay [get_ports spi_cs_n]
+set_false_path -from [get_clocks spi_sck] -through [get_ports spi_cs_n] -to $select_sync
+set_max_delay 8.333 -ignore_clock_latency -from [get_ports spi_cs_n] -to $select_sync
+set_false_path -hold -from [get_ports spi_cs_n] -to $select_sync
 
 # spi_miso launched on the falling edge, valid 25 ns later, ahead of the next rising edge
 set_output_delay -clock spi_sck -max 8.333 [get_ports spi_miso]

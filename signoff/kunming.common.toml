@@ -84,7 +84,7 @@ reason = "rst_n resets the SPI frame logic and the held requests asynchronously 
 scheme = "other"
 from = ["u_clkrst.frame_allowed"]
 to = ["u_spi.u_frame.*"]
-reason = "frame_allowed releases the frame logic only when it rises with spi_cs_n already low, which happens only for a frame whose spi_cs_n fell in the first clk cycle after the reset ended; it rises at the end of that cycle, at most 8.3 ns after the falling spi_cs_n, which comes at least 20 ns before the first spi_sck edge, and it falls only with rst_n; otherwise the falling spi_cs_n releases the frame logic and spi_sck runs only inside a frame, so no release meets an edge"
+reason = "frame_allowed releases the frame logic by itself only for the first frame after a reset, when it rises with spi_cs_n already low; with spi_cs_n high at two rising clk edges before that frame, as the interface chapter requires, it rises at most one clk period after the falling spi_cs_n, and the release reaches the frame logic well inside the 20 ns before the first spi_sck edge; frame_allowed falls only with rst_n, which holds the frame logic in reset already, and afterwards only the falling spi_cs_n releases it while spi_sck runs only inside a frame, so no release meets an edge"
 
 [[crossing]]
 scheme = "synchroniser"
