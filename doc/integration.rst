@@ -119,8 +119,10 @@ in progress. A write whose 40th rising ``spi_sck`` edge has not come is not perf
 nothing else changes. The next frame starts at the falling ``spi_cs_n``, at least 20 ns
 before its first rising ``spi_sck`` edge. After a reset, a frame is taken only if
 ``spi_cs_n`` was high at a rising ``clk`` edge after ``rst_n`` rose and before the frame
-began, so the board should hold ``spi_cs_n`` high while ``rst_n`` is low. A frame cut by
-``rst_n`` is ignored whole, and so is any part of it that follows the release.
+began, and before the first frame it must be high at two such edges (interface chapter,
+section Resets). The board should therefore hold ``spi_cs_n`` high while ``rst_n`` is low,
+or keep it high for 16.7 ns after the release. A frame cut by ``rst_n`` is ignored whole,
+and so is any part of it that follows the release.
 
 Clocks
 ------

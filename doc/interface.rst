@@ -68,13 +68,16 @@ last bit still makes exactly one access.
 After a reset the frame logic also stays in reset until ``spi_cs_n`` has been seen
 high: ``spi_cs_n`` passes a two-stage synchronizer on ``clk``, and a frame is taken
 only if ``spi_cs_n`` was high at a rising ``clk`` edge after ``rst_n`` rose and before
-the frame's falling ``spi_cs_n``. An SPI frame started while ``rst_n`` is low is
-therefore ignored whole, including the bits that follow the release, and the next
-frame after ``spi_cs_n`` has been high is performed. A frame may begin in the first
-cycle after the reset ends if ``spi_cs_n`` was high at the first rising ``clk`` edge
-after ``rst_n`` rose. Its frame logic is then released at most one ``clk`` period after
-the falling ``spi_cs_n``, before the first rising ``spi_sck`` edge. A frame that begins after ``rst_n`` rises
-but before the reset ends may be performed or ignored.
+the frame began. An SPI frame started while ``rst_n`` is low is therefore ignored
+whole, including the bits that follow the release, and so is the rest of a frame cut
+by a reset. Before the first frame after a reset, ``spi_cs_n`` must be high at two
+rising ``clk`` edges with ``rst_n`` high. It is for a frame that begins in the first
+cycle after the reset ends when ``spi_cs_n`` was high as ``rst_n`` rose, and for any
+frame after ``spi_cs_n`` has been high for two ``clk`` periods (16.7 ns) with ``rst_n``
+high. The frame logic of such a frame is released at most one ``clk`` period after its
+falling ``spi_cs_n``, before its first rising ``spi_sck`` edge. A frame that begins
+sooner may be ignored, or released as late as its first ``spi_sck`` edge, and must not
+be used.
 
 ``scan_en`` must stay low in functional use. Raised there, it shifts the scan chains:
 no output is specified while it is high, the bus may write the external memory, and
@@ -192,7 +195,7 @@ restart after a checkpoint, a group read of another uncached address waits. Ever
 uncached read of the group is therefore made for a load that no earlier rollback can
 discard, each word is read once, and no load waits for the verdict of a load that a
 rollback discarded. After a restart the group's first read of another uncached
-address replaces the kept read. ``u_cpu0`` alone gets no verdicts, so it never waits,
+address replaces the kept read. ``u_cpu0`` alone cannot roll back, so it never waits,
 and each of its uncached reads replaces the kept read. The kept read survives a mode
 change, because a change can follow a rollback before the load is executed again.
 

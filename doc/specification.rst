@@ -298,7 +298,7 @@ kept read:
   made it. The acceptance arrives some cycles after the data, and a second load of the
   same address can already be asking in that window.
 * Only the requester that contains ``u_cpu0`` (the group, or ``u_cpu0`` alone) uses or
-  drops the kept read. ``u_cpu0`` alone gets no verdicts, so it never waits, and each of
+  drops the kept read. ``u_cpu0`` alone cannot roll back, so it never waits, and each of
   its uncached reads replaces the kept read. The kept read survives a mode change, because a rollback can be
   followed at once by the checkpoint of a mode change that was waiting, and the first
   load after that checkpoint is then the repeated one.
@@ -333,7 +333,8 @@ synchronizer, 1 for the register read and 2 more for the snapshot to settle (abo
 50 ns). The frame logic (bit counter and command) is reset while ``rst_n`` is low,
 while ``spi_cs_n`` is high, and after a reset until ``spi_cs_n`` has been seen high.
 For the last, ``u_clkrst`` takes ``spi_cs_n`` through a two-stage synchronizer on
-``clk`` and sets ``frame_allowed`` at the first edge at which it reads high.
+``clk`` (``u_select_sync``, reset by ``rst_n`` to low) and sets ``frame_allowed`` at the
+first edge at which it reads high.
 ``frame_allowed`` is cleared with the core reset and gates the frame reset's release.
 A frame whose ``spi_cs_n`` fell before the chip saw it high after the reset therefore
 stays in reset whole, and ``rst_n`` alone never releases the frame logic. The toggles
