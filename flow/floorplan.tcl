@@ -11,8 +11,9 @@ read_verilog $::env(NETLIST)
 link_design kunming
 set_dont_use $dont_use_cells
 
-# The core side is sqrt((cell area + spare area + macro area) / core_utilization). The die adds 180 um
-# of pad, 70 um of bond pad, 70 um of seal ring and 24 um for the core ring on each side.
+# The core side is sqrt((cell area + macro area) / core_utilization), from the synthesized cells as
+# at RTL freeze. The spare clusters are placed in that core afterwards. The die adds 180 um of pad,
+# 70 um of bond pad, 70 um of seal ring and 24 um for the core ring on each side.
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -30,7 +31,7 @@ foreach {key type} $spare_cluster {
   set cluster_area [expr {$cluster_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 set spare_area [expr {$cluster_area * [tcl::mathop::+ {*}[dict values $spare_clusters]]}]
-set core_size [expr {sqrt(($cell_area + $spare_area + $macro_area) / $core_utilization)}]
+set core_size [expr {sqrt(($cell_area + $macro_area) / $core_utilization)}]
 
 # the two south tag pairs and the slot between them set a lower bound
 set core_from_macros [expr {2 * $south_width_at_tags + $tag_slot}]
@@ -47,8 +48,9 @@ set core_origin_x [expr {floor(($die_size - $core_size) / 2.0 / $site_width) * $
 set core_origin_y [expr {floor(($die_size - $core_size) / 2.0 / $row_height) * $row_height}]
 puts [format "floorplan: cells %.0f um2, spares %.0f um2, macros %.0f um2, south tag pairs %.1f um" \
   $cell_area $spare_area $macro_area $core_from_macros]
-puts [format "floorplan: core %.2f um, die %.1f um, utilization %.3f" \
-  $core_size $die_size [expr {($cell_area + $spare_area + $macro_area) / ($core_size * $core_size)}]]
+puts [format "floorplan: core %.2f um, die %.1f um, utilization %.3f, %.3f with the spares" \
+  $core_size $die_size [expr {($cell_area + $macro_area) / ($core_size * $core_size)}] \
+  [expr {($cell_area + $spare_area + $macro_area) / ($core_size * $core_size)}]]
 
 set die_file [open $::env(LAYOUT_DIR)/die_size.txt w]
 puts $die_file $die_size

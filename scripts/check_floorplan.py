@@ -334,9 +334,9 @@ def main():
     except (TypeError, ValueError):
         report(misses + ["core_utilization, spare_reach, spare_macro_keepout or place_density is not a number"])
 
-    # The target holds for the synthesized cells with the spare clusters and the macros, as the
-    # floorplan sizes the core; the layout's own utilization, with scan flops, the clock tree and
-    # repair cells, is reported beside it.
+    # The target holds for the synthesized cells and the macros, as at RTL freeze, and the floorplan
+    # sizes the core from them; the spare clusters are placed in that core afterwards. The layout's
+    # own utilization, with spares, scan flops, the clock tree and repair cells, is reported beside it.
     synthesized = 0.0
     try:
         for line in open(args.netlist):
@@ -350,10 +350,11 @@ def main():
         report(misses + ["no cells read from the netlist %s" % args.netlist])
     cluster_area = sum(sizes[master][0] * sizes[master][1] for master in settings["spare_cluster"][1::2])
     spare_area = cluster_area * sum(int(count) for count in settings["spare_clusters"][1::2])
-    floorplan = (synthesized + spare_area) / core_area
+    floorplan = synthesized / core_area
     low, high = TARGET_UTILIZATION - UTILIZATION_BELOW, TARGET_UTILIZATION + UTILIZATION_ABOVE
-    print("utilization: floorplan %.3f (synthesized cells and macros %.0f um2, spares %.0f um2), target %.2f, bounds %.3f to %.3f, setting %s"
-          % (floorplan, synthesized, spare_area, TARGET_UTILIZATION, low, high, settings["core_utilization"]))
+    print("utilization: floorplan %.3f (synthesized cells and macros %.0f um2), %.3f with the spares (%.0f um2), target %.2f, bounds %.3f to %.3f, setting %s"
+          % (floorplan, synthesized, (synthesized + spare_area) / core_area, spare_area, TARGET_UTILIZATION, low, high,
+             settings["core_utilization"]))
     print("utilization: layout %.3f of a %.1f x %.1f um core (cells, spares and macros as placed), placement density %s"
           % (utilization, core[2] - core[0], core[3] - core[1], settings["place_density"]))
     if abs(setting - TARGET_UTILIZATION) > 1e-6:
