@@ -78,6 +78,37 @@ proc violations {} {
   return $count
 }
 
+# The hold repair of earlier stages leaves buffers on paths whose hold later has room to spare, and
+# the setup repair cannot take them out. On the memory bus read data they cost a setup miss of
+# 0.029 ns with 0.47 ns of hold left at the fast corner (run repair-7). Each violating setup path
+# gives back its hold buffers, counted at 0.1 ns each, while 0.15 ns of hold stay in every scene.
+proc trim_hold_buffers {} {
+  set removed {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200] {
+    set endpoint [get_property $path endpoint]
+    set hold Inf
+    foreach scene $::scenes {
+      set early [lindex [find_timing_paths -to $endpoint -path_delay min -scenes $scene] 0]
+      if {$early ne ""} {
+        set hold [expr {min($hold, [get_property $early slack])}]
+      }
+    }
+    set cell [driver_of $endpoint]
+    while {$cell ne "" && [string match hold* [get_full_name $cell]] && $hold - 0.1 >= 0.15} {
+      set name [get_full_name $cell]
+      if {$name ni $removed} {
+        lappend removed $name
+        set hold [expr {$hold - 0.1}]
+      }
+      set cell [driver_of [get_pins $name/A]]
+    }
+  }
+  if {[llength $removed] > 0} {
+    remove_buffers [get_cells $removed]
+  }
+  puts "eco: [llength $removed] hold buffers taken off setup paths"
+}
+
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   read_signoff_parasitics eco_round$round
   report_worst_slack -max
@@ -95,6 +126,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   free_scan_enable 1
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   free_scan_enable 0
+  trim_hold_buffers
   repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
   repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
   center_bus_outputs $block 2
