@@ -7,15 +7,16 @@ the earlier single-core part on the south edge, so boards of that part can be re
 views that are handed over, and what each leaves out, are described in the chapter
 "Hand-off views".
 
-The chip is release 2.1's, laid out again on release 2.1's floorplan at 50% utilization, with
-the spare cells now counted in the core area. Its function, pins, package and board are those of
+The chip is release 2.1's, laid out again on release 2.1's floorplan at 50% utilization. As at
+release 2.1, the core is sized from the synthesized cells and the macros, and the spare cells are
+not counted in its size. Its function, pins, package and board are those of
 release 2.1, and software and production test programs of release 2.1 run on it unchanged.
 
 ================== ===================== =====================
 Figure             Current layout        Release 2.1
 ================== ===================== =====================
-die                2,400 µm square       2,390 µm square
-core               1,708.56 µm square    1,696.8 µm square
+die                2,390 µm square       2,390 µm square
+core               1,696.8 × 1,697.2 µm  1,696.8 µm square
 core utilization   50%                   50%
 bond pad pitch     96.00 µm              96 µm
 ================== ===================== =====================
@@ -35,8 +36,8 @@ checked against that pin table.
 Each edge holds 18 pads between two ``sg13g2_Corner`` cells, in the same order and with the
 same corner cells as release 2.1. The signal pads are the kit's input, output and
 bidirectional pad cells, each with a 70 µm bond pad, and the pad list gives the cell and
-drive of each. The bond pads of the south and west edges stand where release 2.1's did, and
-those of the north and east edges 10 µm further out, because the die is 10 µm larger. The
+drive of each. The bond pads of every edge stand where release 2.1's did, because the die is
+release 2.1's size. The
 bonding must follow the centres of the chapter "Pad list". ``clk``, ``rst_n``, the SPI pins
 and the monitor outputs are placed on the north edge, facing the north core and the junction
 where the voter, the mode control and the SPI registers sit. ``mode_sel``, ``upset_in`` and
@@ -213,13 +214,13 @@ Chain     Flops of           Scan in       Length
 3         ``u_cpu1``         ``gpio[3]``   834
 4         ``u_cpu2``         ``gpio[4]``   835
 5         ``u_cpu2``         ``gpio[5]``   834
-6         the rest           ``gpio[6]``   1,287
-7         the rest           ``gpio[7]``   1,286
+6         the rest           ``gpio[6]``   1,289
+7         the rest           ``gpio[7]``   1,288
 ========= ================== ============= =============
 
-The chains hold 7,580 flops, 84 of them spare flip-flops, which hold their own value in
-functional use. A full load takes 1,287 shift cycles, 51.5 µs at 25 MHz. These lengths and
-counts are those of run repair-1. The order of the flops in each chain is written by the
+The chains hold 7,584 flops, 84 of them spare flip-flops, which hold their own value in
+functional use. A full load takes 1,289 shift cycles, 51.6 µs at 25 MHz. These lengths and
+counts are those of run "repair-8". The order of the flops in each chain is written by the
 layout flow with the routed database. The chains are tested by a flush simulation through
 all eight, and no test patterns are handed over.
 

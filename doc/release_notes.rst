@@ -1,6 +1,33 @@
 Release notes
 =============
 
+After release 3.0
+-----------------
+
+The sources on main after release 3.0 mend three defects of its RTL (DR-39 to DR-41) and return
+the chip to 50% utilization in release 2.1's 2,390 µm die (DR-42, run record "Repaired chip").
+They are not released: no ``make signoff`` of a clean checkout has been run on them. Known
+weaknesses of these sources:
+
+* The sign-off's ``constrained`` check stays open on the path from ``spi_cs_n`` into the
+  synchronizer of the SPI frame reset (a row of ``signoff/pending``, not a fault of the command).
+* Before the first SPI frame after a reset, ``spi_cs_n`` must be high at two rising ``clk``
+  edges with ``rst_n`` high. A frame that begins sooner, one begun before the reset ends among
+  them, may be released as late as its first ``spi_sck`` edge (interface chapter, Resets).
+* A store-queue pointer parity error in a core that runs alone (in independent mode, and
+  ``u_cpu2`` in dual mode) is neither reported nor recovered. In a simulation of the RTL
+  ``u_cpu2`` then never finished its program and a later change to triple waited forever. The
+  specification gives no rule for it.
+* A dual member whose queue head fails its parity while the other member has no valid head
+  (after a pointer error, for example) stops the group as uncorrectable, a case that the
+  documents do not list.
+* If a rollback's restarted program takes another path and later loads the kept address as a
+  new load, it gets the kept data. This was so before the mend too. The store-protocol model
+  always repeats the load after a rollback, so it does not check that the wait ends at the
+  restart; that rests on the RTL's clear at the restart.
+* ID reads 0x4B4D0201 as on releases 2.1 and 3.0, and no revision step has been chosen for
+  metal-only changes of this chip.
+
 Release 3.0
 -----------
 

@@ -510,31 +510,34 @@ Core and die
 ~~~~~~~~~~~~
 
 Utilization of 50% at RTL freeze sets the core area (``core_utilization``). The core side is the
-square root of the synthesized cells, the spare clusters and the macros over that target. At the
-floorplan the netlist's cells take 659,848 µm² (0.660 mm²), the 42 spare clusters 12,498 µm²
-(297.6 µm² each) and the macros 781,254 µm², so the core needs
-√(1,453,600 µm² / 0.5) = 1,705.1 µm. This is rounded up to 452 rows of 3.78 µm, 1,708.56 µm,
-and the rows hold 3,559 sites (1,708.32 µm). Each side adds 180 µm of I/O cell, 70 µm of bond
+square root of the synthesized cells and the macros over that target. The spare clusters are
+not counted in the core's size, as at RTL freeze and as the outline goal of this
+specification counts them, and are placed in the core afterwards. In run "repair-8" the
+netlist's cells take 657,945 µm² (0.658 mm²) and the macros 781,254 µm², so the core needs
+√(1,439,199 µm² / 0.5) = 1,696.6 µm. This is rounded up to 449 rows of 3.78 µm, 1,697.22 µm,
+and the rows hold 3,535 sites (1,696.80 µm). Each side adds 180 µm of I/O cell, 70 µm of bond
 pad, 70 µm of seal ring and 24 µm for the core ring, 344 µm in all, so the die is
-1,708.56 + 2 × 344 = 2,396.6 µm, and 2,400 µm square on the 10 µm grid. Utilization at the
-floorplan is 0.498. Releases 1.0 to 2.1 sized the core from the cells and the macros alone,
-without the spare clusters, and had a core of 1,696.8 µm and a die of 2,390 µm square.
+1,697.22 + 2 × 344 = 2,385.2 µm, and 2,390 µm square on the 10 µm grid. Utilization at the
+floorplan is 0.500. The 42 spare clusters add 12,498 µm² (297.6 µm² each), and with them the
+utilization is 0.504. Releases 1.0 to 2.1 sized the core in the same way and had a die of
+2,390 µm square.
 
 The south edge must also hold the two south regions, each at least 800 µm wide along its tag
 pair (``south_width_at_tags``), with 70 µm between them (``tag_slot``), 1,670 µm in all. The
 floorplan takes the larger of this and the side from the area, so here the area sets the core.
 
 The floorplan check (``make check-floorplan``) holds ``core_utilization`` to 0.50 and the
-synthesized cells, the spares and the macros over the core to 0.490 to 0.501. It also holds the
+synthesized cells and the macros over the core to 0.490 to 0.501, and reports the quotient with
+the spares as well. It also holds the
 layout's utilization, which counts the scan flops, the clock tree and the repair cells as well,
 to at most the placement density of 0.62 (``place_density``). The figures of this chapter come
-from run repair-1, a run of this floorplan from a working tree. There the floorplan's
-utilization is 0.498 and the placed layout's 0.556. Release 3.0's compact die (65% utilization,
+from run "repair-8", a run of this floorplan from a working tree. There the floorplan's
+utilization is 0.500 (0.504 with the spares) and the placed layout's 0.564. Release 3.0's compact die (65% utilization,
 2,190 µm square) is rebuilt from commit fbd42dc.
 
 The pad ring has release 2.1's 18 pads a side, in the same order and with the same corner
 cells. A side needs 18 × 80 µm plus two 180 µm corners, 1,800 µm, which fits within the
-2,120 µm between the bond pad rows. The bond pads stand 96.00 µm apart, and the chapter Pad
+2,110 µm between the bond pad rows. The bond pads stand 96.00 µm apart, and the chapter Pad
 list gives every pad centre.
 
 Macro pairs
@@ -557,31 +560,31 @@ others.
 Regions
 ~~~~~~~
 
-Coordinates below are in µm from the core's south-west corner, which lies at (345.60, 343.98)
+Coordinates below are in µm from the core's south-west corner, which lies at (346.08, 343.98)
 on the die, and a box is given by its south-west and north-east corners.
 
 =========== ============================================ ======================================
 Region      Boxes                                        Macros
 =========== ============================================ ======================================
-``u_cpu0``  (0, 0) to (819.36, 219.24),                  tag pair from (0, 0) to
-            (0, 219.24) to (729.12, 1,047.06)            (784.48, 178.72), data pair from
+``u_cpu0``  (0, 0) to (813.60, 219.24),                  tag pair from (0, 0) to
+            (0, 219.24) to (723.36, 1,035.72)            (784.48, 178.72), data pair from
                                                          (0, 208.72) to (416.64, 641.40)
-``u_cpu1``  (888.96, 0) to (1,708.32, 219.24),           the mirror image of those of
-            (979.20, 219.24) to (1,708.32, 1,047.06)     ``u_cpu0``
-``u_cpu2``  (0, 1,209.60) to (1,708.32, 1,708.56)        tag pair from (0, 1,529.84) to
-                                                         (784.48, 1,708.56), data pair from
-                                                         (1,291.68, 1,275.88) to
-                                                         (1,708.32, 1,708.56)
+``u_cpu1``  (883.20, 0) to (1,696.80, 219.24),           the mirror image of those of
+            (973.44, 219.24) to (1,696.80, 1,035.72)     ``u_cpu0``
+``u_cpu2``  (0, 1,198.26) to (1,696.80, 1,697.22)        tag pair from (0, 1,518.50) to
+                                                         (784.48, 1,697.22), data pair from
+                                                         (1,280.16, 1,264.54) to
+                                                         (1,696.80, 1,697.22)
 =========== ============================================ ======================================
 
 Each region is a fence for its core's cells and four SRAMs. ``u_cpu2`` takes the north band,
-498.96 µm deep (``north_depth``). The south fences are 819.36 µm wide up to about 40 µm above
-their tag pairs (``tag_band_margin``) and 729.12 µm wide above that. Their lower boxes leave the
+498.96 µm deep (``north_depth``). The south fences are 813.60 µm wide up to about 40 µm above
+their tag pairs (``tag_band_margin``) and 723.36 µm wide above that. Their lower boxes leave the
 tag slot between them, 69.60 µm wide, and their upper boxes the central channel, 250.08 µm wide
 (``central_channel``). A gap 162.54 µm tall (``north_gap``) separates them from ``u_cpu2``.
 
 The fences must stand at least 50 µm apart, so that one strike cannot upset two copies. On the
-placed DEF of run repair-1, ``u_cpu0`` and ``u_cpu1`` are 69.6 µm apart and each south core is
+placed DEF of run "repair-8", ``u_cpu0`` and ``u_cpu1`` are 69.6 µm apart and each south core is
 162.5 µm from ``u_cpu2``.
 
 The voter and ``u_mode`` sit at the junction of the channel and the gap, where the three retire
@@ -602,11 +605,11 @@ from their cells' area at the floorplan, with their spare clusters, at a density
 
 - The SPI registers talk to the SPI pads on the north edge (x = 568 to 856 µm on the die), to
   the monitor and to ``u_mode``. Their guide fills the gap west of the voter, from the voter's
-  edge (x = 849.60 µm on the die) westwards, below the SPI pads.
+  edge (x = 844.32 µm on the die) westwards, below the SPI pads.
 - The fault monitor takes the mismatch events of the voter and ``u_mode``, ``upset_in`` from
   the east edge and its thresholds from the SPI registers, and drives ``fault_irq`` and ``wdog``
   on the north edge at x = 1,528 and 1,624 µm on the die. Its guide fills the gap east of the voter, from
-  the voter's edge (x = 1,549.92 µm on the die) eastwards.
+  the voter's edge (x = 1,544.64 µm on the die) eastwards.
 - The clock and reset logic holds the memory port's phase counter and forwarded-clock
   register, which time the bus registers, the reset synchronizer, whose output feeds the whole
   die, and the SPI clock's multiplexer, which selects the core clock in test mode. Its guide sits
@@ -616,27 +619,27 @@ from their cells' area at the floorplan, with their spare clusters, at a density
   of 0.25. It is at least as wide as a spare cluster and 10 µm, and that width, 88.80 µm, is the
   larger here.
 
-Figures from the floorplan of run repair-1 (cell area of each unit's cells and of the gates that
+Figures from the floorplan of run "repair-8" (cell area of each unit's cells and of the gates that
 drive only it, without the spare cells, over the room that the macros leave):
 
 ============== ========== =============== ======= ==========================================
 Region         Room (µm²) Cell area (µm²) Density Boxes
 ============== ========== =============== ======= ==========================================
-``u_cpu0``     522,799    147,757         0.283   fence, south-west
-``u_cpu1``     522,799    148,035         0.283   fence, south-east
-``u_cpu2``     591,965    148,140         0.250   fence, north
-``u_voter``    176,220    100,870         0.572   (504.00, 1,047.06) to (1,204.32, 1,209.60),
-                                                  (729.12, 797.58) to (979.20, 1,047.06)
-``u_spi``      51,571     29,270          0.568   (186.72, 1,047.06) to (504.00, 1,209.60)
-``u_monitor``  42,130     23,721          0.563   (1,204.32, 1,047.06) to (1,463.52, 1,209.60)
-``u_mem``      115,461    61,040          0.529   (729.12, 219.24) to (979.20, 619.92),
-                                                  (819.36, 0) to (888.96, 219.24)
-``u_clkrst``   2,685      350             0.130   (809.76, 619.92) to (898.56, 650.16)
+``u_cpu0``     508,565    147,015         0.289   fence, south-west
+``u_cpu1``     508,565    147,050         0.289   fence, south-east
+``u_cpu2``     586,217    147,061         0.251   fence, north
+``u_voter``    176,220    101,146         0.574   (498.24, 1,035.72) to (1,198.56, 1,198.26),
+                                                  (723.36, 786.24) to (973.44, 1,035.72)
+``u_spi``      51,571     29,297          0.568   (180.96, 1,035.72) to (498.24, 1,198.26)
+``u_monitor``  42,052     23,671          0.563   (1,198.56, 1,035.72) to (1,457.28, 1,198.26)
+``u_mem``      115,461    61,530          0.533   (723.36, 219.24) to (973.44, 619.92),
+                                                  (813.60, 0) to (883.20, 219.24)
+``u_clkrst``   2,685      512             0.191   (804.00, 619.92) to (892.80, 650.16)
 ============== ========== =============== ======= ==========================================
 
-Each fence also holds 260,418 µm² of macros, and the guides take 388,067 µm² together. The
+Each fence also holds 260,418 µm² of macros, and the guides take 387,989 µm² together. The
 floorplan check holds every unit to its fence or guide: at least 99% of its cells inside, and
-their span within the guide's outline and 20 µm. In run repair-1 every unit has all its cells
+their span within the guide's outline and 20 µm. In run "repair-8" every unit has all its cells
 inside.
 
 A net may cross another core's region and may be buffered there, but no register of
@@ -741,28 +744,28 @@ The checks on the channels, the keep-out, the cluster counts, a moved output and
 flip-flop's Q were each seen failing on an edited DEF. For each unit the check also prints the
 spare cells, the logic cells beside them, the farthest register outside the channels and slots
 from the unit's clusters, and every register in a channel or slot with its distance. Figures
-from the placed DEF of run repair-1:
+from the placed DEF of run "repair-8":
 
 ============= ======== ====== =========== ======= ========= =========== ================
 Unit          Clusters Spare  Logic cells Share   Registers In channels Farthest outside
                        cells                                or slots    them
 ============= ======== ====== =========== ======= ========= =========== ================
-``u_cpu0``    8        176    8,655       2.0%    1,653     161         171.5 µm
-``u_cpu1``    8        176    8,648       2.0%    1,653     154         185.2 µm
-``u_cpu2``    8        176    8,757       2.0%    1,653     123         142.2 µm
-``u_voter``   5        110    4,779       2.3%    1,255     0           121.1 µm
-``u_mem``     4        88     3,435       2.6%    674       67          155.0 µm
-``u_monitor`` 4        88     1,514       5.8%    235       0           44.8 µm
-``u_spi``     4        88     1,536       5.7%    363       0           86.9 µm
-``u_clkrst``  1        22     13          --      6         0           11.3 µm
-total         42       924    37,337              7,492     505
+``u_cpu0``    8        176    8,502       2.1%    1,653     170         165.2 µm
+``u_cpu1``    8        176    8,501       2.1%    1,653     164         155.0 µm
+``u_cpu2``    8        176    8,577       2.1%    1,653     132         132.3 µm
+``u_voter``   5        110    4,766       2.3%    1,255     0           128.5 µm
+``u_mem``     4        88     3,475       2.5%    675       57          151.2 µm
+``u_monitor`` 4        88     1,513       5.8%    235       0           41.6 µm
+``u_spi``     4        88     1,533       5.7%    363       0           68.0 µm
+``u_clkrst``  1        22     18          --      9         0           11.3 µm
+total         42       924    36,885              7,496     523
 ============= ======== ====== =========== ======= ========= =========== ================
 
 The logic cells and registers of ``u_voter`` include those of ``u_mode``. The cores' registers
-in the channels are mostly the SRAMs' capture registers, and the farthest of them stand 406 µm
-(``u_cpu0``), 336 µm (``u_cpu1``) and 249 µm (``u_cpu2``) from a cluster. The 67 of ``u_mem``
+in the channels are mostly the SRAMs' capture registers, and the farthest of them stand 408 µm
+(``u_cpu0``), 306 µm (``u_cpu1``) and 263 µm (``u_cpu2``) from a cluster. The 57 of ``u_mem``
 stand in the slots between the south tag pairs, the bus output and sampling registers among
-them, up to 219 µm from a cluster. By cell type:
+them, up to 216 µm from a cluster. By cell type:
 
 ==================== ====== ====== ====== ====== ===== ======= ===== ======== =====
 Cell                 cpu0   cpu1   cpu2   voter  mem   monitor spi   clkrst   total
@@ -800,7 +803,7 @@ a new base.
 
 Two checks judge whether the clusters can take a change. A trial binding of change 2's logic
 onto the ``u_spi`` clusters, with the layout unchanged (``make spare-trial``), bound all 10 of
-its gates and flip-flops on the placed DEF of run repair-1. On the routed chip the router judges
+its gates and flip-flops on the placed DEF of run "repair-8". On the routed chip the router judges
 every pin of the spares and the revision ties with every other wire held as an obstruction
 (``make spare-access``), and its report lists the pins that it cannot reach. On release 2.0 it
 found 63 of 2,843 unreachable, ``u_spi.spare_02.and2/X`` among them.
@@ -820,8 +823,8 @@ input, and that the open cell's output is on a net of its own. With ``--expect``
 fails when the pairs give another revision. It fails on a DEF or netlist that it cannot read
 or parse.
 
-The four pairs stand in adjacent rows in the middle of the ``u_spi`` guide, at x = 341.28 µm
-(686.88 µm on the die) and y = 1,118.88 to 1,130.22 µm in run repair-1. The chip is drawn at
+The four pairs stand in adjacent rows in the middle of the ``u_spi`` guide, at x = 335.52 µm
+(681.60 µm on the die) and y = 1,107.54 to 1,118.88 µm in run "repair-8". The chip is drawn at
 revision 1, with bit 0's net on its tie-high cell, and reads ID 0x4B4D0201, so the revision
 check expects revision 1. Release 2.0 reads revision 0, and releases 2.1 and 3.0 revision 1.
 Later metal-only changes of release 3.0 step the revision with bit 3 set, the first reading
@@ -1025,8 +1028,8 @@ bidirectional pad, whose disable arcs differ by 1.2 ns between rise and fall, th
 would have no margin left, and the 16 mA pad (0.6 ns) is used.
 
 Each ``mem_ad`` pad has its own data, enable and release registers. They stand between the
-two south tag pairs in the memory port's guide, up to about 860 µm from their bond pads in run
-repair-1, so every output path ends in a delay chain whose last cell, a buffer, drives the wire
+two south tag pairs in the memory port's guide, up to about 870 µm from their bond pads in run
+"repair-8", so every output path ends in a delay chain whose last cell, a buffer, drives the wire
 to the pad. The layout sizes each chain so that its output lands in the middle of the window (section Clock tree of the chapter
 Floorplan), three delay cells ahead of the ``mem_clk`` register set the window, and the
 figures of each run are in its run record.

@@ -83,6 +83,15 @@ compact-8-record            sign-off     +0.02      0.00       +0.01   n/a      
 compact-9                   routed       +0.02      0.00       +0.01   289      0     fill of every row segment
 release-3.0                 sign-off     +0.022      0.00       +0.009   289      0     OPEN, tool rows only
 shared-procs                scan swap    n/a        n/a        n/a     n/a      n/a   equal to release-3.0
+bench-old-rtl               sign-off     n/a        n/a        n/a     n/a      n/a   3 new tests fail, 13 of 16
+repair-1                    scan swap    n/a        n/a        n/a     n/a      n/a   stopped, clock guide narrow
+repair-2                    global route -0.51      n/a        +0.09   none     n/a   stopped at the gate
+repair-3                    global route -0.56      n/a        +0.08   none     n/a   stopped at the gate
+repair-4                    routed       +0.43      0.00       +0.07   none     0     die 2,400 µm, old RTL
+repair-5                    global route -40.56     n/a        +0.09   none     n/a   stopped, spi_cs_n path
+repair-6                    sign-off     +0.175     0.00       +0.061  none     0     FAIL: sdc, goals
+repair-7                    routed       -0.03      n/a        +0.05   none     0     die 2,390 µm, read window
+repair-8                    routed       +0.18      0.00       +0.05   none     0     die 2,390 µm
 =========================== ============ ========== ========== ======= ======== ===== ===========================
 
 WNS and TNS are between registers; the first sign-off row's hold is the scan-shift miss in the
@@ -133,3 +142,9 @@ whole run with ``--record`` on compact-8, whose DRC column counts the kit deck's
 NW.b, 60 pSD.b); shared-procs reran the scan swap stage, the spare access session and change 2's
 metal-only stage with the layout scripts' shared procs after the release, each equal to the
 release's or release-2.1b's result.
+The rows bench-old-rtl and repair-* belong to the record repair (the mended RTL and the return
+to 50% utilization). bench-old-rtl is the sign-off command's bench run of the new tests on
+release 3.0's RTL. repair-1 to repair-4 lay out release 3.0's RTL on the 50% floorplan, repair-5
+on the mended RTL; repair-6 is the sign-off command's whole run on the 2,400 µm die with its
+figures, and repair-7 and repair-8 are the 2,390 µm die with the flow's figures, WNS between
+registers (repair-7 missed by 0.029 ns at a memory bus input pin).
