@@ -21,9 +21,6 @@ DEF_ORIENTATION = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "
 ORIENTATION_MATRIX = {"R0": (1, 0, 0, 1), "R90": (0, -1, 1, 0), "R180": (-1, 0, 0, -1), "R270": (0, 1, -1, 0),
                       "MX": (1, 0, 0, -1), "MY": (-1, 0, 0, 1), "MXR90": (0, 1, 1, 0), "MYR90": (0, -1, -1, 0)}
 SIDE_NORMAL = {"south": (0, -1), "north": (0, 1), "west": (-1, 0), "east": (1, 0)}
-TURNED = ("R90", "R270", "MXR90", "MYR90")
-TURNABLE_CORES = ("u_cpu0", "u_cpu1")
-TURNABLE_MASTER = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 # The specification's floorplan target: 50% utilization at RTL freeze sets the core area. The floorplan
 # rounds the core up to whole rows and the die to 10 um.
 TARGET_UTILIZATION = 0.50
@@ -430,25 +427,9 @@ def main():
     # macros and their keep-out
     halo = float(settings["macro_halo"])
     macros = [name for name in boxes if kind[name] == "BLOCK"]
-    turned_tags = settings.get("turned_tags", [])
-    if isinstance(turned_tags, str):
-        turned_tags = turned_tags.split()
-    for prefix in turned_tags:
-        if prefix not in TURNABLE_CORES:
-            misses.append("turned_tags names %s, but only the tags of %s may be turned" % (prefix, " and ".join(TURNABLE_CORES)))
-    turned = []
     for name in macros:
         orient = DEF_ORIENTATION.get(components[name]["orient"], components[name]["orient"])
-        core_name = macro_core(name)
-        turnable = components[name]["master"] == TURNABLE_MASTER and core_name in TURNABLE_CORES
-        if orient in TURNED and turnable and core_name in turned_tags:
-            turned.append("%s %s" % (name, orient))
-        elif orient in TURNED and turnable:
-            misses.append("macro %s is placed %s, but turned_tags does not name %s" % (name, orient, core_name))
-        elif orient in TURNED:
-            misses.append("macro %s is placed %s, but only the tags of %s may be turned"
-                          % (name, orient, " and ".join(TURNABLE_CORES)))
-        elif orient not in ("R0", "MX"):
+        if orient not in ("R0", "MX"):
             misses.append("macro %s is placed %s, only R0 and MX keep its supply pins upright" % (name, orient))
         if components[name]["status"] not in ("FIXED", "FIRM", "COVER"):
             misses.append("macro %s is not fixed" % name)
@@ -463,7 +444,7 @@ def main():
         for cell, cell_box in boxes.items():
             if kind[cell] == "CORE" and overlaps(cell_box, keep_out):
                 misses.append("%s lies in the keep-out of %s" % (cell, name))
-    print("macros: %d, %s" % (len(macros), "turned: " + ", ".join(sorted(turned)) if turned else "none turned"))
+    print("macros: %d" % len(macros))
     if len(macros) != 12:
         misses.append("%d macros, not 12" % len(macros))
 
