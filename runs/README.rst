@@ -92,6 +92,10 @@ repair-5                    global route -40.56     n/a        +0.09   none     
 repair-6                    sign-off     +0.175     0.00       +0.061  none     0     FAIL: sdc, goals
 repair-7                    routed       -0.03      n/a        +0.05   none     0     die 2,390 µm, read window
 repair-8                    routed       +0.18      0.00       +0.05   none     0     die 2,390 µm
+repair-8-timing             sign-off     +0.024     0.00       +0.048  n/a      0     6 checks, tool rows open
+rtl-mend-bench              sign-off     n/a        n/a        n/a     n/a      n/a   16 of 16 bench runs
+rtl-mend-fast               sign-off     n/a        n/a        n/a     n/a      n/a   coverage, mutants passed
+sdc-try                     sign-off     +0.175     n/a        +0.061  n/a      n/a   constrained failed
 =========================== ============ ========== ========== ======= ======== ===== ===========================
 
 WNS and TNS are between registers; the first sign-off row's hold is the scan-shift miss in the
@@ -147,4 +151,9 @@ to 50% utilization). bench-old-rtl is the sign-off command's bench run of the ne
 release 3.0's RTL. repair-1 to repair-4 lay out release 3.0's RTL on the 50% floorplan, repair-5
 on the mended RTL; repair-6 is the sign-off command's whole run on the 2,400 µm die with its
 figures, and repair-7 and repair-8 are the 2,390 µm die with the flow's figures, WNS between
-registers (repair-7 missed by 0.029 ns at a memory bus input pin).
+registers (repair-7 missed by 0.029 ns at a memory bus input pin). repair-8-timing is the sign-off
+command's placement, antenna, slack, clocks, electrical and routing checks on repair-8, with its
+figures over all endpoints. rtl-mend-bench and rtl-mend-fast are the sign-off command's bench,
+and coverage and mutant checks on the mended RTL with the new tests, before the RTL was committed;
+sdc-try its sdc, constrained, exceptions and slack checks of the current constraints on
+repair-6's layout.

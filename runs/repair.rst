@@ -157,7 +157,21 @@ The constraints of repair-7 and later were judged by the sign-off command's ``sd
 Release run
 -----------
 
-Not run yet. Run repair-8 has had neither the sign-off command nor the project's checks of
-``make signoff`` beyond the flow's own (routing with 0 markers, bus plan, floorplan picture),
-and ``runs/signoff.csv`` still holds release 3.0's figures, so the record check will fail
-until a run with ``--record`` on this layout is committed.
+Not run yet. Run repair-8 (commit bb4d99a's sources) had the sign-off command's placement,
+antenna, slack, clocks, electrical and routing checks only (run repair-8-timing, about 3 min)::
+
+    PASS  placement    3 of 3 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  slack        42 of 42 items passed
+    OPEN  electrical   13 of 19 items passed     (the 'tool:' capacitance row, 10.39 pF)
+    PASS  clocks       13 of 13 items passed
+    OPEN  routing      5 of 6 items passed       (the 'tool:' top_layer row, 43 port pins)
+    figures: die_area_um2=5.7121e+06 core_area_um2=2.8798e+06 wire_length_um=5.8372e+06
+      setup_slack_ns=0.024237 hold_slack_ns=0.047812
+
+Setup is +0.439 and +0.583 ns at the typical and fast corners, clock-pin slew 90.8 ps at the
+typical corner, 513,807 vias and 0 router markers. Its DRC, LVS, IR drop, power, netlist
+simulations, equivalence and the project's checks of ``make signoff`` beyond the flow's own
+(bus plan 28 stages with 0 misses) were not run, and ``runs/signoff.csv`` still holds release
+3.0's figures, so the record check will fail until a run with ``--record`` on this layout is
+committed.
