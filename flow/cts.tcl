@@ -150,6 +150,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair at both corners
+set reach_before [register_reach $block]
 # Repair moves some cells out of their regions, and legalizing pulls them back up to 500 um, so a
 # second round that moves no cells mends what that cost.
 repair_design
@@ -170,6 +171,7 @@ size_far_clock_buffers $block 40
 join_regions $block $fences
 close_fences $fences
 detailed_placement
+hold_register_reach $block $reach_before $spare_reach
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

@@ -21,6 +21,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair on global routes, as after the tree: a round that may move cells, then one that moves none
+set reach_before [register_reach $block]
 set fences [open_fences $block]
 global_route -start_incremental
 repair_design
@@ -38,6 +39,7 @@ split_wide_leaves $block 300
 join_regions $block $fences
 close_fences $fences
 detailed_placement
+hold_register_reach $block $reach_before $spare_reach
 check_placement -verbose
 global_route -end_incremental
 

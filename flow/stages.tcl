@@ -557,3 +557,107 @@ proc clear_port_parasitics {} {
   close $spef
   read_spef $file
 }
+
+# Registers stay within spare_reach of one of their unit's spare clusters (floorplan chapter of the
+# specification), so that a metal-only change finds spare gates near any register. The timing repair
+# may move a register that placement left within reach beyond it: in run repair-8 the repair after the
+# tree moved an I-cache capture register of u_cpu1 53 um, to 200.8 um from its nearest cluster.
+# register_reach notes each register's place and distance before a repair; keep_register_reach puts
+# back every register that was within reach then and is beyond it now, and legalizes.
+proc register_unit {name} {
+  if {![regexp {^(u_[a-z0-9]+)[./]} $name -> unit]} {
+    return ""
+  }
+  # the mode controller's registers stand in the voter's guide, with its clusters
+  if {$unit eq "u_mode"} {
+    return u_voter
+  }
+  return $unit
+}
+
+proc cluster_boxes {block} {
+  set boxes [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(u_[a-z0-9]+)[./]spare_(\d\d)[./]} [$inst getName] -> unit number]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set key [list $unit $number]
+    if {[dict exists $boxes $key]} {
+      lassign [dict get $boxes $key] x0 y0 x1 y1
+      dict set boxes $key [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+      dict set boxes $key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set by_unit [dict create]
+  dict for {key box} $boxes {
+    dict lappend by_unit [lindex $key 0] $box
+  }
+  return $by_unit
+}
+
+proc register_reach {block} {
+  set clusters [cluster_boxes $block]
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_\w*df} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set unit [register_unit [$inst getName]]
+    if {$unit eq "" || ![dict exists $clusters $unit]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set nearest ""
+    foreach cluster [dict get $clusters $unit] {
+      lassign $cluster x0 y0 x1 y1
+      set dx [expr {max(0, max([$box xMin], $x0) - min([$box xMax], $x1))}]
+      set dy [expr {max(0, max([$box yMin], $y0) - min([$box yMax], $y1))}]
+      set distance [expr {hypot($dx, $dy)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    lassign [$inst getLocation] x y
+    dict set places [$inst getName] [list $x $y [$inst getOrient] [ord::dbu_to_microns [expr {round($nearest)}]]]
+  }
+  return $places
+}
+
+proc keep_register_reach {block before reach} {
+  set now [register_reach $block]
+  set moved 0
+  dict for {name place} $now {
+    if {![dict exists $before $name]} {
+      continue
+    }
+    lassign [dict get $before $name] x y orient distance
+    set distance_now [lindex $place 3]
+    if {$distance <= $reach && $distance_now > $reach} {
+      set inst [$block findInst $name]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr moved
+      puts [format "register reach: %s put back from %.1f um to its place at %.1f um" $name $distance_now $distance]
+    }
+  }
+  puts "register reach: $moved registers put back within $reach um"
+  return $moved
+}
+
+# puts registers back and legalizes, up to three rounds, since legalizing may push one out again
+proc hold_register_reach {block before reach} {
+  for {set round 1} {$round <= 3} {incr round} {
+    if {[keep_register_reach $block $before $reach] == 0} {
+      return
+    }
+    detailed_placement
+  }
+  if {[keep_register_reach $block $before $reach] > 0} {
+    detailed_placement
+    puts "register reach: registers still beyond $reach um after three rounds"
+  }
+}
