@@ -11,7 +11,8 @@ first change in the metal layers, likewise (DR-27 to DR-30). The plan of release
 chip in a compact die, was reviewed once in the same way, with the kit's macro views beside it
 (DR-31 to DR-38). DR-31, DR-32 and DR-38 concern the compact die alone, which is rebuilt from
 commit fbd42dc. Three defects of release 3.0's RTL, seen at the pins after that release, and its
-departure from the requirements' 50% utilization are DR-39 to DR-42. They were not found by a
+departure from the requirements' 50% utilization are DR-39 to DR-42, and a fault of the layout
+flow found on the way is DR-43. They were not found by a
 review of the plan, and their fixes were not reviewed by another reader. Every fix below is part
 of the specification, the interface chapter or the layout flow.
 
@@ -430,7 +431,18 @@ that covers each case. Each run ends in BENCH PASS only when every check in it h
        floorplan check compared the floorplan with the flow's own setting, so it passed
        whatever the setting was.
      - serious
-     - The chip returns to release 2.1's outline, floorplan and guides at 50%, with the
-       spares counted in the core area, and the floorplan check holds the setting and the
-       floorplan to 0.50 again.
-     - CI floorplan check (seen failing on a setting of 0.65); run record "Repaired chip"
+     - The chip returns to release 2.1's outline, floorplan and guides at 50%, with the core
+       sized from the synthesized cells and the macros alone (0.500, 0.504 with the spares),
+       and the floorplan check holds the setting and the floorplan to 0.50 again.
+     - CI floorplan check (seen failing on a setting of 0.65); release run "release-3.1",
+       run record "Repaired chip"
+   * - DR-43
+     - The timing repair after the tree may size and move a register that placement left
+       within 200 µm of its unit's clusters beyond that reach: an I-cache capture register of
+       ``u_cpu1`` moved 53 µm to 200.8 µm (run repair-8), and the floorplan check of the
+       routed chip failed.
+     - minor
+     - The repairs after the tree and at global route put back every register that was
+       within reach before them and is not after, and legalize.
+     - Floorplan check of the routed chip in ``make signoff`` (failed on repair-8, 0 misses
+       on release run "release-3.1", farthest register outside channels and slots 194.7 µm)

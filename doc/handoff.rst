@@ -79,7 +79,7 @@ filler and SRAM cells are not checked inside, and the 1,095 markers where a bond
 I/O cell (rules ``Pad.fR``) lie within them and are not counted.
 
 ``kunming.lef`` is an abstract of the whole die (2,390 µm square as up to release 2.1, and 2,190 µm
-at release 3.0) written from the routed database. Its 43 signal pins are 70 µm
+at release 3.0, 2,390 µm again at release 3.1) written from the routed database. Its 43 signal pins are 70 µm
 squares on TopMetal2 at the bond pads. The four supply pins hold the bond pads of their
 supply pads and, for VDD and VSS, the rings and stripes of the core grid on TopMetal1 and TopMetal2. Every layer from
 Metal1 to TopMetal2 is blocked where the chip has metal. The pins carry the metal antenna

@@ -1,16 +1,73 @@
 Release notes
 =============
 
-After release 3.0
------------------
+Release 3.1
+-----------
 
-The sources on main after release 3.0 mend three defects of its RTL (DR-39 to DR-41) and return
-the chip to 50% utilization in release 2.1's 2,390 µm die (DR-42, run record "Repaired chip").
-They are not released: no ``make signoff`` of a clean checkout has been run on them. Known
-weaknesses of these sources:
+Release 3.1 is release 3.0's function with three defects of its RTL mended (DR-39 to DR-41),
+laid out again at the specification's 50% utilization in release 2.1's 2,390 µm die (DR-42),
+commit 4b6e0a0. Its figures come from one ``make signoff`` and one ``make handoff`` on a clean
+checkout of that commit with an empty build folder (run "release-3.1", run record "Repaired
+chip").
+
+Changes at the pins, each with a test of the bench that failed on release 3.0's RTL:
+
+* A group's uncached read of another address waits until the verdict on the first load, or the
+  restart after a checkpoint, so a rollback no longer reads a device twice and the re-executed
+  load gets the first read's data (interface chapter, Redundancy modes).
+* A store-queue pointer parity error of a core in a group is reported as a disagreement of that
+  core: IRQ bit 0, its DISAGREE counter and an event of the fault-rate monitor.
+* An SPI frame begun while ``rst_n`` is low is ignored whole; the frame logic leaves reset only
+  once ``spi_cs_n`` has been seen high after the reset (interface chapter, Resets).
+
+Pins, package, pad order and board are release 2.1's: the die is 2,390 µm square again
+(5,712,100 µm², the specification's goal), with release 2.1's 96 µm bond pitch and pad
+centres, so a board of release 3.0 (2,190 µm, 85 µm pitch) does not take it. The floorplan is
+release 2.1's outline and macro places, with the core sized from the synthesized cells and the
+macros alone at 0.500 (0.504 with the 42 spare clusters). ID reads 0x4B4D0201, as on releases
+2.1 and 3.0.
+
+The sign-off command gave SIGNOFF OPEN with 27 checks passing, the record, the die goal and
+DRC and LVS among them, and only the three rows of ``signoff/pending`` open; its lock check had
+no locked limits beside that checkout and passed in a checkout of the same commit beside them:
+
+================================= ======================= ==========================================
+Item                              Figure                  Status
+================================= ======================= ==========================================
+shapes above Metal5               43 port pins            fault of the command, ``make top-layer``
+capacitance at the inout pads     10.39 pF on 10 pF       fault of the command, ``make port-nets``
+path from ``spi_cs_n`` into its   no bound of one clk     miss of the design, ``signoff/pending``
+synchronizer, spi_sck launch      period can hold it
+================================= ======================= ==========================================
+
+Figures of the release run beside release 3.0's:
+
+================================= ======================= ==========================================
+Figure                            Release 3.0             Release 3.1
+================================= ======================= ==========================================
+die, core                         4.796 mm², 2.240 mm²    5.712 mm², 2.880 mm²
+utilization at the floorplan      0.649                   0.500 (0.504 with the spares)
+wire, vias                        4.884 m, 477,343        5.844 m, 504,845
+setup, func, slow / typ / fast    +0.022 / +0.478 /       +0.009 / +0.489 / +0.590 ns
+                                  +0.597 ns
+hold, every mode and corner       +0.009 ns               +0.026 ns
+clock-pin slew at typical         85.7 ps                 97.4 ps
+power on the workload             83.1 mW                 82.4 mW
+static IR drop                    0.39%                   0.26%
+================================= ======================= ==========================================
+
+The hand-off views were built in the same checkout (``make handoff HANDOFF_RUN=release-3.1``,
+15 views in 16 s, manifest naming commit 4b6e0a0), with the pad list, a spare list that marks
+all 924 spares free, and ``metal_revision.csv`` giving revision 1; the checkout was unchanged
+afterwards.
+
+Known weaknesses:
 
 * The sign-off's ``constrained`` check stays open on the path from ``spi_cs_n`` into the
   synchronizer of the SPI frame reset (a row of ``signoff/pending``, not a fault of the command).
+  The specification times ``spi_cs_n`` against ``spi_sck`` with 46.667 ns of input delay, so the
+  spi_sck-launched copy of that path can meet no bound of one clk period; the constraints declare
+  that copy false and bound the on-chip path at 8.333 ns from a launch on ``clk``.
 * Before the first SPI frame after a reset, ``spi_cs_n`` must be high at two rising ``clk``
   edges with ``rst_n`` high. A frame that begins sooner, one begun before the reset ends among
   them, may be released as late as its first ``spi_sck`` edge (interface chapter, Resets).
@@ -25,8 +82,18 @@ weaknesses of these sources:
   new load, it gets the kept data. This was so before the mend too. The store-protocol model
   always repeats the load after a rollback, so it does not check that the wait ends at the
   restart; that rests on the RTL's clear at the restart.
-* ID reads 0x4B4D0201 as on releases 2.1 and 3.0, and no revision step has been chosen for
-  metal-only changes of this chip.
+* Timing margins are thin: setup +0.009 ns at the slow corner (the memory bus read data) and hold
+  +0.026 ns at the fast corner.
+* ID reads 0x4B4D0201 as on releases 2.1 and 3.0, so software cannot tell the three dies apart,
+  and no revision step has been chosen for metal-only changes of this chip; the patch stage's
+  defaults still expect revision 9, the compact die's first step.
+* On the routed chip the router cannot reach 77 of the 2,654 spare pins (``make
+  spare-access``). Registers in the SRAM pairs' channels and the slots are held to no distance
+  from a cluster; the farthest stands 406.3 µm from one.
+* ``u_clkrst`` has one cluster, 22 spare cells beside 18 logic cells.
+* Still open from release 2.1: ``scripts/revision_move.py`` edits the netlist only, the spare list
+  takes "used" from a binding file, and the bench tells a clear that wins over a set in the same
+  cycle only at one offset.
 
 Release 3.0
 -----------

@@ -531,7 +531,8 @@ synthesized cells and the macros over the core to 0.490 to 0.501, and reports th
 the spares as well. It also holds the
 layout's utilization, which counts the scan flops, the clock tree and the repair cells as well,
 to at most the placement density of 0.62 (``place_density``). The figures of this chapter come
-from run "repair-8", a run of this floorplan from a working tree. There the floorplan's
+from run "repair-8", a run of this floorplan from a working tree, whose placed DEF the release
+run "release-3.1" repeated byte for byte. There the floorplan's
 utilization is 0.500 (0.504 with the spares) and the placed layout's 0.564. Release 3.0's compact die (65% utilization,
 2,190 µm square) is rebuilt from commit fbd42dc.
 

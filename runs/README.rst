@@ -93,6 +93,8 @@ repair-6                    sign-off     +0.175     0.00       +0.061  none     
 repair-7                    routed       -0.03      n/a        +0.05   none     0     die 2,390 µm, read window
 repair-8                    routed       +0.18      0.00       +0.05   none     0     die 2,390 µm
 repair-8-timing             sign-off     +0.024     0.00       +0.048  n/a      0     6 checks, tool rows open
+repair-9                    sign-off     +0.009     0.00       +0.026  n/a      0     OPEN, pending rows only
+release-3.1                 sign-off     +0.009     0.00       +0.026  n/a      0     OPEN, pending rows only
 rtl-mend-bench              sign-off     n/a        n/a        n/a     n/a      n/a   16 of 16 bench runs
 rtl-mend-fast               sign-off     n/a        n/a        n/a     n/a      n/a   coverage, mutants passed
 sdc-try                     sign-off     +0.175     n/a        +0.061  n/a      n/a   constrained failed
@@ -153,7 +155,11 @@ on the mended RTL; repair-6 is the sign-off command's whole run on the 2,400 µm
 figures, and repair-7 and repair-8 are the 2,390 µm die with the flow's figures, WNS between
 registers (repair-7 missed by 0.029 ns at a memory bus input pin). repair-8-timing is the sign-off
 command's placement, antenna, slack, clocks, electrical and routing checks on repair-8, with its
-figures over all endpoints. rtl-mend-bench and rtl-mend-fast are the sign-off command's bench,
+figures over all endpoints; the floorplan check of its routed chip failed on one register 200.8 µm
+from its clusters. repair-9 is repair-8 rebuilt from the tree onwards with registers kept within
+reach, and the sign-off command's whole run on it with ``--record``, with its figures over all
+endpoints. release-3.1 is the release run on a clean checkout of commit 4b6e0a0, with the
+sign-off command's figures; its layout equals repair-9's byte for byte. rtl-mend-bench and rtl-mend-fast are the sign-off command's bench,
 and coverage and mutant checks on the mended RTL with the new tests, before the RTL was committed;
 sdc-try its sdc, constrained, exceptions and slack checks of the current constraints on
 repair-6's layout.

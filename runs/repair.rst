@@ -125,6 +125,10 @@ repair-7            the core sized from cells and macros    die 2,390 µm, globa
                     copy false                              registers +0.194 ns, hold +0.052 ns fast
 repair-8            hold buffers taken off failing setup    routed: setup +0.023 ns, registers +0.184 ns, hold
                     paths in the ECO stage                  +0.048 ns fast, 0 markers; bus plan 28 stages, 0 misses
+repair-9            registers that placement left within    routed: setup +0.01 ns, hold +0.03 ns fast, 0 markers;
+                    reach of their clusters put back when   floorplan check of the routed chip 0 misses (farthest
+                    a repair moves them beyond it           register outside channels and slots 194.7 µm); see
+                                                            Recording run
 =================== ======================================= ======================================================
 
 Sign-off
@@ -154,11 +158,11 @@ The constraints of repair-7 and later were judged by the sign-off command's ``sd
 ``constrained``, ``exceptions`` and ``slack`` checks on repair-6's layout: all passed but
 ``constrained``, which now stands in ``signoff/pending``.
 
-Release run
------------
+Recording run
+-------------
 
-Not run yet. Run repair-8 (commit bb4d99a's sources) had the sign-off command's placement,
-antenna, slack, clocks, electrical and routing checks only (run repair-8-timing, about 3 min)::
+Run repair-8 (commit bb4d99a's sources) first had the sign-off command's placement, antenna,
+slack, clocks, electrical and routing checks only (run repair-8-timing, about 3 min)::
 
     PASS  placement    3 of 3 items passed
     PASS  antenna      1 of 1 items passed
@@ -169,9 +173,97 @@ antenna, slack, clocks, electrical and routing checks only (run repair-8-timing,
     figures: die_area_um2=5.7121e+06 core_area_um2=2.8798e+06 wire_length_um=5.8372e+06
       setup_slack_ns=0.024237 hold_slack_ns=0.047812
 
-Setup is +0.439 and +0.583 ns at the typical and fast corners, clock-pin slew 90.8 ps at the
-typical corner, 513,807 vias and 0 router markers. Its DRC, LVS, IR drop, power, netlist
-simulations, equivalence and the project's checks of ``make signoff`` beyond the flow's own
-(bus plan 28 stages with 0 misses) were not run, and ``runs/signoff.csv`` still holds release
-3.0's figures, so the record check will fail until a run with ``--record`` on this layout is
-committed.
+Setup was +0.439 and +0.583 ns at the typical and fast corners, clock-pin slew 90.8 ps at the
+typical corner, 513,807 vias and 0 router markers.
+
+The project's checks of ``make signoff`` on repair-8's layout passed but one: the floorplan check
+of the routed chip failed on an I-cache capture register of ``u_cpu1``
+(``u_icache.u_capture.q[25]``) at 200.8 µm from its nearest cluster, against the
+specification's 200 µm. Placement had left it at 145.9 µm; the timing repair after the tree
+sized it up and moved it 53 µm. The repairs after the tree and at global route now note every
+register's place and distance to its unit's clusters before they run, and afterwards put back
+each register that was within reach and no longer is, then legalize (up to three rounds). On
+repair-8's databases that put back this register and one of ``u_cpu0`` (200.0 µm), with 6.7 µm of
+legalizing at most.
+
+Run repair-9 (commit 09d5a5a's sources, the layout rebuilt from the tree onwards) put back the
+same two registers after the tree and none at global route. Every project check of
+``make signoff`` passed (floorplan check on the placed and the routed chip 0 misses, farthest
+register outside channels and slots 194.7 µm, bus plan 28 stages 0 misses), and the sign-off
+command with ``--record`` (about 68 min at eight threads, DRC 38 min of it) gave::
+
+    OPEN  electrical   13 of 19 items passed     (the 'tool:' capacitance row)
+    OPEN  constrained  18 of 19 items passed     (the pending spi_cs_n synchronizer row)
+    OPEN  routing      5 of 6 items passed       (the 'tool:' top_layer row, 43 port pins)
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN kunming (not signed off): 27 passed; open: routing, electrical, constrained;
+      not applicable: frozen, levels, faults, record
+
+Setup +0.009 ns at the slow corner (+0.489 typical, +0.590 fast), hold +0.026 ns at the fast
+corner, clock-pin slew 97.4 ps, IR drop 0.26%, power 82.4 mW, 0 DRC markers, LVS clean, gatesim
+24 of 24, bench 16 of 16, mutants 27 of 30 and 19 of 20, wire 5.844 m, 504,845 vias. Its figures
+are the committed ``runs/signoff.csv``. Both 'tool:' rows were tried again with the command as
+installed (version 1.6d) and fail as before.
+
+Release run
+-----------
+
+Run "release-3.1" was one ``make signoff THREADS=8`` on a clean checkout of commit 4b6e0a0 with
+an empty build folder (1 h 3 min 27 s, exit 0). Its placed DEF equals repair-8's, and its routed
+DEF and GDS equal repair-9's, byte for byte; its bus plan equals the committed chapter. The
+project's checks gave: scan flush 8 of 8, four-state check 10 of 10 in each of four modes,
+floorplan check 0 misses on the placed and the routed chip, separation 69.6 µm on the placed and
+the routed chip, metal revision 1 with ID read as 0x4B4D0201, 0x4B4D0203 and 0x4B4D0209,
+saturation passed, spare access 77 of 2,654 pins unreachable, trial binding 10 of 10, bus plan
+28 stages with 0 misses. The sign-off command ran for 40 min 1 s with a peak of 20.6 GB of 47
+in use::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   lock         (no locked limits beside the checkout, so nothing was compared)
+    PASS  rebuilt      1 of 1 items passed
+    PASS  design       14 of 14 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  placement    3 of 3 items passed
+    PASS  crossings    10 of 10 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  parasitics   3 of 3 items passed
+    OPEN  electrical   13 of 19 items passed
+    PASS  corners      12 of 12 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  power        4 of 4 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    OPEN  routing      5 of 6 items passed
+    PASS  grid         11 of 11 items passed
+    PASS  macros       11 of 11 items passed
+    OPEN  constrained  18 of 19 items passed
+    PASS  clocks       13 of 13 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  lvs          26 of 26 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       21 of 21 items passed
+    SIGNOFF OPEN kunming (not signed off): 27 passed; open: routing, electrical, constrained;
+      not applicable: lock, frozen, levels, faults
+
+The three open rows are those of ``signoff/pending``: the two 'tool:' rows and the
+``spi_cs_n`` synchronizer's path. The lock check found no locked limits beside that checkout;
+the same check alone (``--only lock``) on a checkout of commit 4b6e0a0 beside them passed, 2 of
+2. Figures: setup +0.009 / +0.489 / +0.590 ns at the slow, typical and fast corners, hold
++0.026 ns (fast corner), clock-pin slew 97.4 ps, IR drop 0.26%, power 82.4 mW, wire 5.844 m,
+504,845 vias, 0 DRC markers, coverage 95.9% of lines and 94.2% of branches, mutants 27 of 30 and
+19 of 20, 34,582 logic cells.
+
+``make handoff HANDOFF_RUN=release-3.1`` in the same checkout built 15 views in 16 s on a
+manifest naming commit 4b6e0a0, the pad list (72 pads, 43 signal pins), ``spare_cells.csv``
+with all 924 spares free and ``metal_revision.csv`` giving revision 1, and ``git status`` was
+clean afterwards.
