@@ -149,8 +149,9 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
-# repair at both corners
 set reach_before [register_reach $block]
+
+# repair at both corners
 # Repair moves some cells out of their regions, and legalizing pulls them back up to 500 um, so a
 # second round that moves no cells mends what that cost.
 repair_design

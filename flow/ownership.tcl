@@ -6,6 +6,11 @@ proc unit_of_name {name} {
   return ""
 }
 
+# u_mode shares the voter's guide and spare clusters
+proc guide_unit {unit} {
+  expr {$unit eq "u_mode" ? "u_voter" : $unit}
+}
+
 proc cell_owners {block} {
   set owner [dict create]
   set pending {}

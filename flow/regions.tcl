@@ -58,9 +58,7 @@ set guides [dict create \
 
 # u_mode shares the junction with the voter
 set owner [cell_owners $block]
-set owner [dict map {name unit} $owner {
-  expr {$unit eq "u_mode" ? "u_voter" : $unit}
-}]
+set owner [dict map {name unit} $owner {guide_unit $unit}]
 set cell_area [dict create]
 dict for {name unit} $owner {
   set master [[$block findInst $name] getMaster]

@@ -562,18 +562,9 @@ proc clear_port_parasitics {} {
 # specification), so that a metal-only change finds spare gates near any register. The timing repair
 # may move a register that placement left within reach beyond it: in run repair-8 the repair after the
 # tree moved an I-cache capture register of u_cpu1 53 um, to 200.8 um from its nearest cluster.
-# register_reach notes each register's place and distance before a repair; keep_register_reach puts
+# register_reach notes each register's place and distance before a repair; hold_register_reach puts
 # back every register that was within reach then and is beyond it now, and legalizes.
-proc register_unit {name} {
-  if {![regexp {^(u_[a-z0-9]+)[./]} $name -> unit]} {
-    return ""
-  }
-  # the mode controller's registers stand in the voter's guide, with its clusters
-  if {$unit eq "u_mode"} {
-    return u_voter
-  }
-  return $unit
-}
+source $::env(FLOW_DIR)/ownership.tcl
 
 proc cluster_boxes {block} {
   set boxes [dict create]
@@ -598,6 +589,7 @@ proc cluster_boxes {block} {
   return $by_unit
 }
 
+# each register's place, orientation and distance in um to the nearest cluster of its unit
 proc register_reach {block} {
   set clusters [cluster_boxes $block]
   set places [dict create]
@@ -605,7 +597,7 @@ proc register_reach {block} {
     if {![regexp {^sg13g2_\w*df} [[$inst getMaster] getName]]} {
       continue
     }
-    set unit [register_unit [$inst getName]]
+    set unit [guide_unit [unit_of_name [$inst getName]]]
     if {$unit eq "" || ![dict exists $clusters $unit]} {
       continue
     }
@@ -626,38 +618,29 @@ proc register_reach {block} {
   return $places
 }
 
-proc keep_register_reach {block before reach} {
-  set now [register_reach $block]
-  set moved 0
-  dict for {name place} $now {
-    if {![dict exists $before $name]} {
-      continue
+# Puts back the registers that were within reach before and are beyond it now, and legalizes, up to
+# three rounds, since legalizing may push one out again. What still stands beyond after the third is
+# reported here and fails the floorplan check of the routed chip.
+proc hold_register_reach {block before reach} {
+  for {set round 1} {1} {incr round} {
+    set lost {}
+    dict for {name place} [register_reach $block] {
+      if {[dict exists $before $name] && [lindex [dict get $before $name] 3] <= $reach && [lindex $place 3] > $reach} {
+        lappend lost $name
+      }
     }
-    lassign [dict get $before $name] x y orient distance
-    set distance_now [lindex $place 3]
-    if {$distance <= $reach && $distance_now > $reach} {
+    puts "register reach: round $round, [llength $lost] registers beyond $reach um that were within it"
+    if {[llength $lost] == 0 || $round > 3} {
+      return
+    }
+    foreach name $lost {
+      lassign [dict get $before $name] x y orient distance
       set inst [$block findInst $name]
       $inst setOrient $orient
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
-      incr moved
-      puts [format "register reach: %s put back from %.1f um to its place at %.1f um" $name $distance_now $distance]
-    }
-  }
-  puts "register reach: $moved registers put back within $reach um"
-  return $moved
-}
-
-# puts registers back and legalizes, up to three rounds, since legalizing may push one out again
-proc hold_register_reach {block before reach} {
-  for {set round 1} {$round <= 3} {incr round} {
-    if {[keep_register_reach $block $before $reach] == 0} {
-      return
+      puts [format "register reach: %s put back to its place at %.1f um" $name $distance]
     }
     detailed_placement
-  }
-  if {[keep_register_reach $block $before $reach] > 0} {
-    detailed_placement
-    puts "register reach: registers still beyond $reach um after three rounds"
   }
 }
