@@ -95,6 +95,8 @@ repair-8                    routed       +0.18      0.00       +0.05   none     
 repair-8-timing             sign-off     +0.024     0.00       +0.048  n/a      0     6 checks, tool rows open
 repair-9                    sign-off     +0.009     0.00       +0.026  n/a      0     OPEN, pending rows only
 release-3.1                 sign-off     +0.009     0.00       +0.026  n/a      0     OPEN, pending rows only
+release-3.1-lock            sign-off     n/a        n/a        n/a     n/a      n/a   lock 2 of 2 passed
+reach-rounds                routed       +0.42      0.00       +0.03   none     0     equal to release-3.1
 rtl-mend-bench              sign-off     n/a        n/a        n/a     n/a      n/a   16 of 16 bench runs
 rtl-mend-fast               sign-off     n/a        n/a        n/a     n/a      n/a   coverage, mutants passed
 sdc-try                     sign-off     +0.175     n/a        +0.061  n/a      n/a   constrained failed
@@ -159,7 +161,12 @@ figures over all endpoints; the floorplan check of its routed chip failed on one
 from its clusters. repair-9 is repair-8 rebuilt from the tree onwards with registers kept within
 reach, and the sign-off command's whole run on it with ``--record``, with its figures over all
 endpoints. release-3.1 is the release run on a clean checkout of commit 4b6e0a0, with the
-sign-off command's figures; its layout equals repair-9's byte for byte. rtl-mend-bench and rtl-mend-fast are the sign-off command's bench,
+sign-off command's figures; its layout equals repair-9's byte for byte. release-3.1-lock is the
+sign-off command's lock check alone on a checkout of the same commit beside the locked limits,
+since the release run's checkout had none beside it. reach-rounds is the layout rebuilt from
+synthesis after the register-reach step's scripts were tidied (commit after 6b0995e), with the
+flow's figures; its placed and routed DEF and its GDS equal release-3.1's byte for byte.
+rtl-mend-bench and rtl-mend-fast are the sign-off command's bench,
 and coverage and mutant checks on the mended RTL with the new tests, before the RTL was committed;
 sdc-try its sdc, constrained, exceptions and slack checks of the current constraints on
 repair-6's layout.

@@ -124,7 +124,9 @@ repair-7            the core sized from cells and macros    die 2,390 µm, globa
                     alone, the synchronizer's spi_sck       -0.029 ns (``mem_ad[3]`` into ``sampled_data[3]``),
                     copy false                              registers +0.194 ns, hold +0.052 ns fast
 repair-8            hold buffers taken off failing setup    routed: setup +0.023 ns, registers +0.184 ns, hold
-                    paths in the ECO stage                  +0.048 ns fast, 0 markers; bus plan 28 stages, 0 misses
+                    paths in the ECO stage                  +0.048 ns fast, 0 markers; bus plan 28 stages, 0 misses;
+                                                            floorplan check of the routed chip 1 miss (a register
+                                                            200.8 µm from its clusters)
 repair-9            registers that placement left within    routed: setup +0.01 ns, hold +0.03 ns fast, 0 markers;
                     reach of their clusters put back when   floorplan check of the routed chip 0 misses (farthest
                     a repair moves them beyond it           register outside channels and slots 194.7 µm); see
@@ -267,3 +269,8 @@ the same check alone (``--only lock``) on a checkout of commit 4b6e0a0 beside th
 manifest naming commit 4b6e0a0, the pad list (72 pads, 43 signal pins), ``spare_cells.csv``
 with all 924 spares free and ``metal_revision.csv`` giving revision 1, and ``git status`` was
 clean afterwards.
+
+After the release the register-reach step's scripts were tidied (the voter-guide rule in one
+proc, a count of the registers beyond reach in each round) and the layout was rebuilt from
+synthesis at eight threads (run reach-rounds): its placed DEF, routed DEF and GDS equal
+release-3.1's byte for byte, so the release's sign-off and record stand for the current sources.
