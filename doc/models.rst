@@ -115,9 +115,7 @@ Writing the models needed these choices, which the specification now states:
 7. A request disagreement is raised only by a fault that changes the address (a wrong
    register), not by one that changes the loaded value.
 8. A group read of another uncached address waits until the load of the group's last
-   uncached read has been accepted or the group has restarted. Up to release 3.0 the
-   model had loads of one address only, and its memory port held back every read while
-   a kept read's bundle was ahead, which the RTL did not (DR-39).
+   uncached read has been accepted or the group has restarted.
 
 Counterexamples
 ---------------
