@@ -81,7 +81,7 @@
       "+test=program +case=hazards +modes=012",
       "+test=program +case=boot +modes=0123",
       "+test=modes +case=modes",
-      "+test=inject,queue_pointer +case=inject",
+      "+test=inject,queue_pointer,queue_alone +case=inject",
       "+test=replay,replay_pair +case=replay",
       "+test=spi,spi_reset",
       "+test=reset +case=reset",

@@ -15,11 +15,13 @@ run in ``$finish``, so the simulator's exit status is 0 only for a run that ends
 ``BENCH PASS``. A test starts 1 ns into the first ``clk`` cycle after the reset ends, the
 earliest start that the interface chapter promises for an SPI frame.
 
-The bench is that of release 2.1 with three tests added for the defects of release 3.0's
-RTL that the current chip repairs: ``replay_pair`` (two uncached loads around a rollback),
-``queue_pointer`` (the report of a store-queue pointer parity error) and ``spi_reset`` (an
-SPI frame begun while ``rst_n`` is low). Each failed on that RTL and passes on the current
-one (run record "Repaired chip").
+The bench is that of release 2.1 with four tests added for defects. Three are defects of
+release 3.0's RTL that the current chip repairs: ``replay_pair`` (two uncached loads around a
+rollback), ``queue_pointer`` (the report of a store-queue pointer parity error) and
+``spi_reset`` (an SPI frame begun while ``rst_n`` is low). Each failed on that RTL and passes
+on the current one (run record "Repaired chip"). The fourth, ``queue_alone`` (a store-queue
+pointer parity error in a core that runs alone), fails on release 3.1's RTL, where the core
+does not stop and a later mode change is never taken.
 
 Test programs
 -------------
@@ -32,8 +34,8 @@ scratch area, with the bench's procedure in its header. The model runs every sce
 under several schedules and fault positions and fails when a checked word depends on
 them. ``make cases-check`` fails when a file in ``tests/cases`` is out of date. A few
 short programs (``spin``, ``refetch``, ``echo``, ``zero``, ``walk``, ``request``,
-``join``, ``choice``, ``csr``, ``vote``, ``pair`` and ``queue``) are written into the
-device by the bench itself.
+``join``, ``choice``, ``csr``, ``vote``, ``pair``, ``queue`` and ``alone``) are written into
+the device by the bench itself.
 
 Checkers
 --------
@@ -89,7 +91,7 @@ Runs
    * - ``test=modes,case=modes``
      - Every mode change with a fill in flight (DR-05, DR-14, review case 1), then
        ``cycleh`` read by every core and a join that continues from ``u_cpu0``.
-   * - ``test=inject,queue_pointer,case=inject``
+   * - ``test=inject,queue_pointer,queue_alone,case=inject``
      - Resync, rollbacks, shadow and queue upsets and request disagreements in dual and
        triple mode (DR-06, DR-07, DR-10, DR-11, review cases 2 and 3), and the store
        choice with one core excluded. Then ``queue_pointer`` (DR-40): pointer injections
@@ -97,7 +99,14 @@ Runs
        queued behind a held read of ``u_cpu2``, and into ``u_cpu2`` bit 1 and ``u_cpu0``
        bit 0 in triple mode, with a group store held at its first data byte. Every store
        goes out once, IRQ bit 0 is set, the injected core's DISAGREE counter reads 1 and
-       EVENTS reads 1.
+       EVENTS reads 1. Then ``queue_alone``: pointer injections into ``u_cpu0`` bit 1 in
+       independent mode and into ``u_cpu2`` bit 0 in dual mode, with two stores of that core
+       to line 0x2000 queued behind a held read of the other requester. The core must stop
+       with IRQ reading 0x00000004 and STATUS.10:8 showing it, DISAGREE0 to DISAGREE2 and
+       EVENTS must read 0, and its stores never go out. An override to triple must be taken
+       within 2,000 cycles, and the group then stores a register of ``u_cpu0``'s program
+       without a disagreement. Back in the first mode the stopped core reloads the stored
+       word and must read it from memory, since the stop swept its tags.
    * - ``test=replay,replay_pair,case=replay``
      - Held FIFO loads with rollbacks, joins and mode changes (DR-07, DR-12, DR-13,
        review case 4, model case 5), shadow double errors, and two shadow upsets of one

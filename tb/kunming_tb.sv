@@ -34,6 +34,10 @@ module kunming_tb;
 
   localparam logic [31:0] PAIR_LINE = 32'h0000_0080;
   localparam int QUEUE_WAIT = 1500;
+  localparam logic [31:0] ALONE_LINE = 32'h0000_2000;
+  localparam logic [31:0] ALONE_READ = 32'h9000_0040;
+  localparam logic [31:0] ALONE_RELOAD = 32'h0000_00AC;
+  localparam int CHANGE_LIMIT = 2000;
   localparam logic [31:0] SPI_RESET_DATA = 32'h0012_3456;
 
   localparam int HOLD_ANY = 0;
@@ -362,6 +366,64 @@ module kunming_tb;
         device.memory[55] = 32'h0023_0313;
         device.memory[56] = 32'h1066_2023;
         device.memory[57] = 32'h0000_006F;
+      end
+      // gpio[2] high makes hart 2 the writer instead of hart 0, and hart 1 parks. The writer fills
+      // line 0x2000, counts tp down from 300 and stores 0x2000 and 0x2004. The reader counts down
+      // from 100, stores the word read from 0x9000_0040 to scratch 0x80, then DONE. Both then wait
+      // for gpio[0], store a4 (0x5700_0000 + hart in the writer, 0x5200_0000 + hart in the reader)
+      // to scratch 0x90 and wait for gpio[1]. From 0xAC the hart stores word 0x2000 to scratch
+      // 0xA0 + 4 * hart. The nop at 0x7C keeps the loop and both stores in line 0x80, because the
+      // fetch of the next line would wait for the first store to leave.
+      "alone": begin
+        device.memory[0] = 32'hF140_2573;
+        device.memory[1] = 32'hFFFF_F437;
+        device.memory[2] = 32'h0000_24B7;
+        device.memory[3] = 32'h8000_17B7;
+        device.memory[4] = 32'h0004_2283;
+        device.memory[5] = 32'h0042_F293;
+        device.memory[6] = 32'h0012_D293;
+        device.memory[7] = 32'h0455_0063;
+        device.memory[8] = 32'h0015_7313;
+        device.memory[9] = 32'h0003_1063;
+        device.memory[10] = 32'h9000_05B7;
+        device.memory[11] = 32'h5200_0737;
+        device.memory[12] = 32'h00A7_0733;
+        device.memory[13] = 32'h0640_0213;
+        device.memory[14] = 32'hFFF2_0213;
+        device.memory[15] = 32'hFE02_1EE3;
+        device.memory[16] = 32'h0405_A383;
+        device.memory[17] = 32'h0877_A023;
+        device.memory[18] = 32'h600D_0337;
+        device.memory[19] = 32'h00A3_0333;
+        device.memory[20] = 32'h8000_0637;
+        device.memory[21] = 32'h1066_2023;
+        device.memory[22] = 32'h0380_006F;
+        device.memory[23] = 32'h0004_A383;
+        device.memory[24] = 32'h5700_0737;
+        device.memory[25] = 32'h00A7_0733;
+        device.memory[26] = 32'h5101_0637;
+        device.memory[27] = 32'h0016_0613;
+        device.memory[28] = 32'h5202_06B7;
+        device.memory[29] = 32'h0026_8693;
+        device.memory[30] = 32'h12C0_0213;
+        device.memory[31] = 32'h0000_0013;
+        device.memory[32] = 32'hFFF2_0213;
+        device.memory[33] = 32'hFE02_1EE3;
+        device.memory[34] = 32'h00C4_A023;
+        device.memory[35] = 32'h00D4_A223;
+        device.memory[36] = 32'h0004_2283;
+        device.memory[37] = 32'h0012_F293;
+        device.memory[38] = 32'hFE02_8CE3;
+        device.memory[39] = 32'h08E7_A823;
+        device.memory[40] = 32'h0004_2283;
+        device.memory[41] = 32'h0022_F293;
+        device.memory[42] = 32'hFE02_8CE3;
+        device.memory[43] = 32'hF140_2573;
+        device.memory[44] = 32'h0025_1513;
+        device.memory[45] = 32'h00F5_0533;
+        device.memory[46] = 32'h0004_A303;
+        device.memory[47] = 32'h0A65_2023;
+        device.memory[48] = 32'h0000_006F;
       end
       default: fail($sformatf("no built-in program %s", name));
     endcase
@@ -2404,6 +2466,123 @@ module kunming_tb;
     queue_pointer_attempt(2, 0, 0);
   endtask
 
+  // store-queue pointer parity of a core that runs alone
+
+  function automatic int count_memory_writes();
+    int count;
+    count = 0;
+    foreach (device.writes[i])
+      if (device.writes[i].target == 0) count++;
+    return count;
+  endfunction
+
+  task automatic override_within(input int mode, input string what);
+    longint start;
+    int earlier;
+    earlier = all_errors();
+    spi_write(REG_CONTROL, CONTROL_MONITOR | 1 | (mode << 1));
+    start = cycle;
+    wait_mode(mode, CHANGE_LIMIT);
+    if (all_errors() == earlier)
+      $display("%s: %s mode within %0d cycles of the override", what, mode_names[mode], cycle - start);
+  endtask
+
+  // The writer's two stores hit its data line and then wait in its queue behind the reader's held
+  // read, so a core that kept them would send them once the hold ends. After the triple join the
+  // group stores a4 as loaded from the shadow state, which follows u_cpu0 in both modes. Back in
+  // the first mode the stopped core reloads word 0x2000, which must miss because the stop swept its
+  // tags, and a hit would return the discarded store.
+  task automatic queue_alone_attempt(input int mode, input int core, input int bit_number);
+    logic [31:0] original [2] = '{32'hA110_2000, 32'hA110_2004};
+    logic [31:0] marker;
+    logic [31:0] status;
+    logic [31:0] irq;
+    logic [31:0] events;
+    int counts [3];
+    int reader;
+    string what;
+
+    what = $sformatf("queue_alone %s, u_cpu%0d bit %0d", mode_names[mode], core, bit_number);
+    reader = core == 0 ? 2 : 0;
+    marker = core == 0 ? 32'h5700_0000 : 32'h5200_0000;
+    $display("%s: pointer injection with the core's own stores queued", what);
+    load_builtin("alone");
+    device.memory[ALONE_LINE >> 2] = original[0];
+    device.memory[(ALONE_LINE >> 2) + 1] = original[1];
+    gpio_enable = 16'hFFFF;
+    gpio_drive = core == 2 ? 16'h0004 : 16'h0000;
+    device.hold_address = ALONE_READ;
+    device.arm_hold(HOLD_WORD);
+    reset_chip(2'(mode));
+    monitor.clear_reads();
+    wait_holding($sformatf("the read of %08h", ALONE_READ), 10000);
+    device.hold_address = '1;
+    clocks(QUEUE_WAIT);
+
+    judge(count_memory_writes() == 0, $sformatf("%s: no store on mem_cs_n[0] before the injection", what));
+    expect_register(REG_STATUS, 32'h0000_0700, 32'h0, {what, ", before the injection"});
+    expect_irq(5'b00000, {what, ", before the injection"});
+    spi_write(REG_INJECT, inject_word(INJECT_POINTER, core, 0, bit_number));
+    clocks(30);
+    device.release_hold();
+    wait_for_done(reader, 5000);
+    clocks(300);
+
+    // stop
+    judge(count_memory_writes() == 0 && device.memory[ALONE_LINE >> 2] === original[0] &&
+          device.memory[(ALONE_LINE >> 2) + 1] === original[1],
+          $sformatf("%s: %0d stores on mem_cs_n[0], expected none from the discarded queue", what,
+                    count_memory_writes()));
+    judge(monitor.reads_of(ALONE_READ) == 1 && device.scratch[32] === device.first_fresh(ALONE_READ),
+          $sformatf("%s: u_cpu%0d read %08h %0d times and stored %08h", what, reader, ALONE_READ,
+                    monitor.reads_of(ALONE_READ), device.scratch[32]));
+    spi_read(REG_STATUS, status);
+    judge(status[10:8] == 3'(1 << core),
+          $sformatf("%s: STATUS %08h, expected halted cores %b", what, status, 3'(1 << core)));
+    spi_read(REG_IRQ, irq);
+    judge(irq === 32'h0000_0004 && fault_irq === 1'b1,
+          $sformatf("%s: IRQ %08h and fault_irq %b, expected 00000004 for the stop", what, irq, fault_irq));
+    read_disagreements(counts);
+    judge(counts[0] == 0 && counts[1] == 0 && counts[2] == 0,
+          $sformatf("%s: DISAGREE0..2 read %0d, %0d, %0d, expected 0", what, counts[0], counts[1], counts[2]));
+    spi_read(REG_EVENTS, events);
+    judge(events == 0, $sformatf("%s: EVENTS reads %0d, expected 0", what, events));
+
+    // triple join
+    clear_irq(5'b00100);
+    override_within(2, what);
+    expect_register(REG_STATUS, 32'h0000_077F, 32'h0000_007A, {what, ", after the join"});
+    gpio_drive[0] = 1'b1;
+    wait_write(SCRATCH + 32'h90, 2000);
+    clocks(100);
+    judge(count_writes(SCRATCH + 32'h90) == 1 && device.scratch[36] === marker,
+          $sformatf("%s: the group stored %08h %0d times, expected once with u_cpu0's %08h", what,
+                    device.scratch[36], count_writes(SCRATCH + 32'h90), marker));
+    expect_irq(5'b00010, {what, ", group run after the join"});
+    read_disagreements(counts);
+    judge(counts[0] == 0 && counts[1] == 0 && counts[2] == 0,
+          $sformatf("%s: DISAGREE0..2 read %0d, %0d, %0d after the join, expected 0", what, counts[0],
+                    counts[1], counts[2]));
+
+    // D-cache swept at the stop
+    spi_write(REG_RELEASE, ALONE_RELOAD);
+    clear_irq(5'b00010);
+    override_within(mode, what);
+    gpio_drive[1] = 1'b1;
+    wait_write(SCRATCH + 32'hA0 + 4 * core, 2000);
+    judge(device.scratch[40 + core] === original[0],
+          $sformatf("%s: u_cpu%0d reloaded %08h from %08h, which holds %08h", what, core, device.scratch[40 + core],
+                    ALONE_LINE, original[0]));
+    judge(count_memory_writes() == 0, $sformatf("%s: %0d stores on mem_cs_n[0] by the end", what,
+                                               count_memory_writes()));
+    gpio_enable = 0;
+  endtask
+
+  task automatic test_queue_alone();
+    queue_alone_attempt(0, 0, 1);
+    queue_alone_attempt(1, 2, 0);
+  endtask
+
   // SPI frames around the release of rst_n
 
   task automatic assert_reset();
@@ -2537,6 +2716,7 @@ module kunming_tb;
         "wdog_irq": test_wdog_irq();
         "replay_pair": test_replay_pair();
         "queue_pointer": test_queue_pointer();
+        "queue_alone": test_queue_alone();
         "spi_reset": test_spi_reset();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
