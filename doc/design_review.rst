@@ -12,7 +12,8 @@ chip in a compact die, was reviewed once in the same way, with the kit's macro v
 (DR-31 to DR-38). DR-31, DR-32 and DR-38 concern the compact die alone, which is rebuilt from
 commit fbd42dc. Three defects of release 3.0's RTL, seen at the pins after that release, and its
 departure from the requirements' 50% utilization are DR-39 to DR-42, and a fault of the layout
-flow found on the way is DR-43. They were not found by a
+flow found on the way is DR-43. A defect of release 3.1's RTL, seen at the pins after that
+release, is DR-44. They were not found by a
 review of the plan, and their fixes were not reviewed by another reader. Every fix below is part
 of the specification, the interface chapter or the layout flow.
 
@@ -446,3 +447,14 @@ that covers each case. Each run ends in BENCH PASS only when every check in it h
        within reach before them and is not after, and legalize.
      - Floorplan check of the routed chip in ``make signoff`` (failed on repair-8, 0 misses
        on release run "release-3.1", farthest register outside channels and slots 194.7 µm)
+   * - DR-44
+     - A store-queue pointer parity error in a core that runs alone (independent mode, and
+       ``u_cpu2`` in dual mode) leaves its queue offering no head for good. Its stores
+       never leave, it never becomes idle, nothing reports the error, and a later
+       override waits for a checkpoint that never comes (STATUS 0x0000067C for 200,000
+       cycles).
+     - serious
+     - The core stops as at an illegal instruction: it empties its whole queue, sweeps its
+       tag valid bits and sets IRQ bit 2, and it restarts from the shadow state when a
+       later mode makes it a group member.
+     - ``test=inject,queue_pointer,queue_alone,case=inject`` (failed on release 3.1's RTL)

@@ -144,7 +144,9 @@ The cores execute RV32E with the Zicsr reads ``csrr`` of ``mhartid`` (0xF14),
 in a lockstep group the leader's (0). ``cycle`` and ``cycleh`` come from one shared
 counter, cleared by reset. An illegal instruction, a CSR write or another CSR,
 ECALL, EBREAK, a misaligned halfword or word access, or a jump or taken branch to an
-address that is not word-aligned stops the core and sets IRQ.stopped. FENCE waits
+address that is not word-aligned stops the core and sets IRQ.stopped, and so does a
+store-queue pointer parity error in a core that runs alone (section Redundancy modes).
+FENCE waits
 until the core's store queue is empty. FENCE.I clears the core's I-cache valid bits
 by a 64-cycle sweep. Registers x1 to x15 reset to 0.
 
@@ -180,6 +182,18 @@ Disagreements:
   double error in the shadow state stop the group and set IRQ.uncorrectable until
   reset. A core that runs alone (in independent mode, and ``u_cpu2`` in dual mode)
   has its queue head sent without a parity check.
+* A store-queue pointer parity error of a lockstep member is a disagreement of that core
+  alone: the core is excluded in triple mode and the group rolls back in dual mode. The
+  core's whole queue is emptied, and the other members' voted stores still leave the chip.
+* A core that runs alone stops at a store-queue pointer parity error of its own queue, as
+  at an illegal instruction. It sets IRQ.stopped and shows in STATUS.10:8. Its queued
+  stores are discarded and never leave the chip, and it clears its tag valid bits by a
+  64-cycle sweep. A store that was being sent on the bus when the error was found is
+  completed. The pointers are checked in every cycle, so a pointer error of an empty queue
+  stops the core too. The stopped core holds back no checkpoint, and it starts again, as
+  any stopped core does, when a later mode makes it a member of a group and it loads the
+  shadow state. In independent mode the shadow state of ``u_cpu0`` already holds the
+  instructions of the discarded stores, so a group resumes after them.
 
 Every recovery clears the affected cores' tag valid bits and starts them again from
 the shadow state.
@@ -293,7 +307,9 @@ A dual mismatch, or a triple disagreement without majority, counts in the counte
 member, and a disagreement that excludes a core counts in that core's counter only. A
 store-queue pointer parity error of a lockstep member is a disagreement of that core
 alone, in dual mode too: it sets IRQ bit 0, is an event and counts in that core's
-counter only. A
+counter only. A pointer parity error of a core that runs alone is no disagreement. The
+core stops (section Redundancy modes), which sets IRQ bit 2 and no other bit, is no
+event and counts in no counter. A
 write of any data to DISAGREEn clears the counter of core n. The other two counters,
 EVENTS, LAST_EVENTS, WINDOW, the thresholds and the IRQ bits keep their values. A
 counter takes a disagreement one cycle after the disagreement sets IRQ bit 0. A

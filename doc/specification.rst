@@ -259,10 +259,15 @@ Recovery
        shadow state. Voted entries still leave the chip before the restart.
    * - request disagreement
      - As a retire disagreement of the same cores.
-   * - store-queue pointer parity error
+   * - store-queue pointer parity error of a lockstep member
      - A disagreement of that core: exclusion in triple, rollback in dual. The core's
        whole queue is emptied, and the other members' voted stores drain before the
        restart.
+   * - store-queue pointer parity error of a core that runs alone
+     - The core stops as at an illegal instruction, empties its whole queue and sweeps
+       its tag valid bits. Its queued stores are lost, since no other core holds them. It
+       is idle once the sweep ends, and it restarts from the shadow state when a later
+       mode makes it a group member.
    * - double error in the shadow state, two good but differing dual queue heads, or two
        dual queue heads that both fail their parity
      - The group stops and IRQ.uncorrectable is set until reset.
@@ -1073,7 +1078,8 @@ from them. These rules of this chapter come from the models:
 
 * The voter rejects every later bundle of a group after a rollback disagreement until
   the restart.
-* Exclusion and a pointer parity error empty the core's whole store queue.
+* Exclusion and a pointer parity error empty the core's whole store queue, in a lockstep
+  member and in a core that runs alone.
 * A kept uncached read is never replayed before the verdict on its load, is dropped at
   that load's acceptance, and survives a mode change. A group read of another uncached
   address waits for that acceptance or for the restart.

@@ -67,8 +67,9 @@ Signal                 Dir   Meaning
 ``idle``               out   no instruction in any stage, retire register empty, no
                              read outstanding, store queue empty, no sweep running
 ``halted``             out   stopped by an illegal instruction, ECALL, EBREAK, a
-                             misaligned access, or a jump or taken branch to an
-                             address that is not word-aligned
+                             misaligned access, a jump or taken branch to an
+                             address that is not word-aligned, or ``sq_error``
+                             while ``lockstep`` is low
 ``sq_error``           out   a store-queue pointer failed its parity check
 ``ihit``               out   *comb*: the I-cache tag in D matches (lockstep rule)
 ``dhit``               out   *comb*: the D-cache tag in W matches (lockstep rule)
@@ -106,7 +107,13 @@ Signal                 Dir   Meaning
 ====================== ===== ======================================================
 
 A core's read request waits until its store queue is empty. A core has at most one
-read outstanding. After ``rst_sync_n`` is released, every core clears the valid bits
+read outstanding.
+
+While ``lockstep`` is low, the core takes its own ``sq_error``. In that cycle it
+cancels every instruction in F, D, E and W, empties its whole store queue, starts a
+sweep of the tag valid bits and sets ``halted``. An outstanding read still completes,
+and the core is idle once the read and the sweep have ended. A lockstep member leaves
+the error to ``u_mode``, which gives it ``flush`` with ``sq_clear``. After ``rst_sync_n`` is released, every core clears the valid bits
 of both tag macros by its own 64-cycle sweep before it fetches from 0x0000_0000.
 
 A cache access in D (I-cache) or W (D-cache) uses ``group_ihit`` or ``group_dhit``.

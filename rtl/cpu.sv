@@ -194,6 +194,7 @@ module cpu
   logic        fence_i_retired;
   logic        fence_i_retired_next;
   logic        halted_next;
+  logic        queue_stop;
 
   // read port
   logic        line_wait;
@@ -227,6 +228,7 @@ module cpu
   logic        sweep_trusted_only;
   logic        sweep_icache;
   logic        sweep_dcache;
+  logic        sweep_begin;
 
   // store write, the cycle after W
   logic        store_write;
@@ -258,7 +260,7 @@ module cpu
   assign unused_bits = ^{resync_state[1:0], restart_pc[1:0], d_target[0], d_index[1:0], icache_line_match, 1'(HART_ID)};
 
   // kills
-  assign cancel = flush || load_state || restart || halted;
+  assign cancel = flush || load_state || restart || halted || queue_stop;
   assign kill_all = cancel || data_miss || fence_i_retired;
   assign kill_front = kill_all || fetch_miss || e_redirect;
 
@@ -606,7 +608,11 @@ module cpu
   assign fetch_miss_next = d_valid && !kill_front && !group_ihit;
 
   assign fence_i_retired_next = w_ready && w_fence_i;
-  assign halted_next = !load_state && !restart && (halted || (w_valid && !kill_all && w_fault));
+  // A core that runs alone stops at a pointer parity error, since no other member holds its stores.
+  // The untrusted queue is emptied and the tags swept, because its stores may already sit in the
+  // D-cache. A lockstep member's error is left to u_mode.
+  assign queue_stop = sq_error && !lockstep && !load_state && !restart;
+  assign halted_next = !load_state && !restart && (halted || (w_valid && !kill_all && w_fault) || queue_stop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -729,7 +735,7 @@ module cpu
     .empty(sq_empty),
     .vote(store_voted),
     .flush(flush),
-    .clear(flush && sq_clear),
+    .clear((flush && sq_clear) || queue_stop),
     .head_valid(sq_head_valid),
     .head_entry(sq_head),
     .pop(sq_pop),
@@ -830,11 +836,13 @@ module cpu
   end
 
   // tag sweeps
+  assign sweep_begin = sweep_start || queue_stop;
+
   cpu_sweep u_sweep (
     .clk(clk),
     .rst_n(rst_n),
-    .start(sweep_start),
-    .start_trusted(sweep_trusted),
+    .start(sweep_begin),
+    .start_trusted(sweep_trusted && !queue_stop),
     .start_icache(fence_i_retired),
     .busy(sweep_busy),
     .address(sweep_address),
@@ -847,7 +855,7 @@ module cpu
   assign quiet = !f_valid && !d_valid && !e_valid && !w_valid && !retire_bundle[B_VALID] && !store_write
                  && !rd_req && !read_busy && !line_wait && !data_miss && !fetch_miss && !fence_i_retired
                  && sq_empty && !sweep_busy;
-  assign idle_next = quiet && !sweep_start && (hold_fetch || halted);
+  assign idle_next = quiet && !sweep_begin && (hold_fetch || halted);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
