@@ -16,7 +16,7 @@ set slow_libs [list \
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # floorplan
-# The core is set by 50% utilization of the synthesized cells, spares and macros.
+# The core is set by 50% utilization of the synthesized cells and macros, without the spares.
 set core_utilization 0.50
 set site CoreSite
 set io_length 180

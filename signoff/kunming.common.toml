@@ -112,7 +112,7 @@ reason = "each SPI request toggles once a frame and the clk side takes it throug
 [[crossing]]
 scheme = "qualified"
 from = ["u_spi.u_frame.command_address", "u_spi.u_frame.write_data"]
-reason = "command_address changes only at a frame's 8th rising spi_sck edge, with read_toggle for a read, and write_data only at its 40th, with write_toggle; the clk side reads them after that toggle has passed its two-stage synchronizer, and they hold until the 8th edge of the next frame, at least 533 ns after its falling spi_cs_n"
+reason = "command_address changes only at a frame's 8th rising spi_sck edge, with read_toggle for a read, and write_data only at its 40th, with write_toggle; the clk side reads them after that toggle has passed its two-stage synchronizer, and they hold until the 8th edge of the next frame, at least 20 + 7 x 66.667 = 486.7 ns after its falling spi_cs_n at 15 MHz"
 
 [[crossing]]
 scheme = "other"
