@@ -106,7 +106,10 @@ Runs
        EVENTS must read 0, and its stores never go out. An override to triple must be taken
        within 2,000 cycles, and the group then stores a register of ``u_cpu0``'s program
        without a disagreement. Back in the first mode the stopped core reloads the stored
-       word and must read it from memory, since the stop swept its tags.
+       word and must read it from memory, since the stop swept its tags. A third injection,
+       into ``u_cpu0`` bit 0 in independent mode, is written while the first of the two
+       stores is held at its first data byte with the second queued, and the checks above
+       then apply except that the held store must go out once with its data.
    * - ``test=replay,replay_pair,case=replay``
      - Held FIFO loads with rollbacks, joins and mode changes (DR-07, DR-12, DR-13,
        review case 4, model case 5), shadow double errors, and two shadow upsets of one

@@ -2487,37 +2487,56 @@ module kunming_tb;
       $display("%s: %s mode within %0d cycles of the override", what, mode_names[mode], cycle - start);
   endtask
 
-  // The writer's two stores hit its data line and then wait in its queue behind the reader's held
-  // read, so a core that kept them would send them once the hold ends. After the triple join the
-  // group stores a4 as loaded from the shadow state, which follows u_cpu0 in both modes. Back in
-  // the first mode the stopped core reloads word 0x2000, which must miss because the stop swept its
-  // tags, and a hit would return the discarded store.
-  task automatic queue_alone_attempt(input int mode, input int core, input int bit_number);
+  // The writer's two stores hit its data line. With HOLD_WORD both then wait in its queue behind the
+  // reader's held read, so a core that kept them would send them once the hold ends. With HOLD_STORE
+  // the first is held on the bus at its first data byte with the second queued, and only the first
+  // may complete. After the triple join the group stores a4 as loaded from the shadow state, which
+  // follows u_cpu0 in both modes. Back in the first mode the stopped core reloads word 0x2000, which
+  // must miss because the stop swept its tags, and a hit would return the writer's store.
+  task automatic queue_alone_attempt(input int mode, input int core, input int bit_number, input int hold);
     logic [31:0] original [2] = '{32'hA110_2000, 32'hA110_2004};
+    logic [31:0] completed [2] = '{32'h5101_0001, 32'hA110_2004};
+    logic [31:0] expected [2];
+    logic [31:0] held;
     logic [31:0] marker;
     logic [31:0] status;
     logic [31:0] irq;
     logic [31:0] events;
     int counts [3];
     int reader;
+    int sent;
     string what;
+    string transaction;
 
     what = $sformatf("queue_alone %s, u_cpu%0d bit %0d", mode_names[mode], core, bit_number);
     reader = core == 0 ? 2 : 0;
     marker = core == 0 ? 32'h5700_0000 : 32'h5200_0000;
-    $display("%s: pointer injection with the core's own stores queued", what);
+    if (hold == HOLD_STORE) begin
+      what = {what, ", store held"};
+      held = ALONE_LINE;
+      transaction = $sformatf("the store to %08h", ALONE_LINE);
+      sent = 1;
+      expected = completed;
+      $display("%s: pointer injection with the core's first store on the bus and its second queued", what);
+    end else begin
+      held = ALONE_READ;
+      transaction = $sformatf("the read of %08h", ALONE_READ);
+      sent = 0;
+      expected = original;
+      $display("%s: pointer injection with the core's own stores queued", what);
+    end
     load_builtin("alone");
     device.memory[ALONE_LINE >> 2] = original[0];
     device.memory[(ALONE_LINE >> 2) + 1] = original[1];
     gpio_enable = 16'hFFFF;
     gpio_drive = core == 2 ? 16'h0004 : 16'h0000;
-    device.hold_address = ALONE_READ;
-    device.arm_hold(HOLD_WORD);
+    device.hold_address = held;
+    device.arm_hold(hold);
     reset_chip(2'(mode));
     monitor.clear_reads();
-    wait_holding($sformatf("the read of %08h", ALONE_READ), 10000);
+    wait_holding(transaction, 10000);
     device.hold_address = '1;
-    clocks(QUEUE_WAIT);
+    clocks(hold == HOLD_STORE ? 30 : QUEUE_WAIT);
 
     judge(count_memory_writes() == 0, $sformatf("%s: no store on mem_cs_n[0] before the injection", what));
     expect_register(REG_STATUS, 32'h0000_0700, 32'h0, {what, ", before the injection"});
@@ -2529,10 +2548,13 @@ module kunming_tb;
     clocks(300);
 
     // stop
-    judge(count_memory_writes() == 0 && device.memory[ALONE_LINE >> 2] === original[0] &&
-          device.memory[(ALONE_LINE >> 2) + 1] === original[1],
-          $sformatf("%s: %0d stores on mem_cs_n[0], expected none from the discarded queue", what,
-                    count_memory_writes()));
+    judge(count_memory_writes() == sent,
+          $sformatf("%s: %0d stores on mem_cs_n[0], expected %0d and none from the discarded queue", what,
+                    count_memory_writes(), sent));
+    judge(device.memory[ALONE_LINE >> 2] === expected[0] && device.memory[(ALONE_LINE >> 2) + 1] === expected[1],
+          $sformatf("%s: %08h holds %08h %08h, expected %08h %08h", what, ALONE_LINE,
+                    device.memory[ALONE_LINE >> 2], device.memory[(ALONE_LINE >> 2) + 1], expected[0],
+                    expected[1]));
     judge(monitor.reads_of(ALONE_READ) == 1 && device.scratch[32] === device.first_fresh(ALONE_READ),
           $sformatf("%s: u_cpu%0d read %08h %0d times and stored %08h", what, reader, ALONE_READ,
                     monitor.reads_of(ALONE_READ), device.scratch[32]));
@@ -2565,6 +2587,9 @@ module kunming_tb;
                     counts[1], counts[2]));
 
     // D-cache swept at the stop
+    // After HOLD_STORE memory holds the completed store, so word 0x2000 is set back in the memory
+    // model, which the chip does not see. A reload that hits the line then still returns the store.
+    device.memory[ALONE_LINE >> 2] = original[0];
     spi_write(REG_RELEASE, ALONE_RELOAD);
     clear_irq(5'b00010);
     override_within(mode, what);
@@ -2573,14 +2598,15 @@ module kunming_tb;
     judge(device.scratch[40 + core] === original[0],
           $sformatf("%s: u_cpu%0d reloaded %08h from %08h, which holds %08h", what, core, device.scratch[40 + core],
                     ALONE_LINE, original[0]));
-    judge(count_memory_writes() == 0, $sformatf("%s: %0d stores on mem_cs_n[0] by the end", what,
-                                               count_memory_writes()));
+    judge(count_memory_writes() == sent, $sformatf("%s: %0d stores on mem_cs_n[0] by the end, expected %0d", what,
+                                                  count_memory_writes(), sent));
     gpio_enable = 0;
   endtask
 
   task automatic test_queue_alone();
-    queue_alone_attempt(0, 0, 1);
-    queue_alone_attempt(1, 2, 0);
+    queue_alone_attempt(0, 0, 1, HOLD_WORD);
+    queue_alone_attempt(1, 2, 0, HOLD_WORD);
+    queue_alone_attempt(0, 0, 0, HOLD_STORE);
   endtask
 
   // SPI frames around the release of rst_n
