@@ -1,7 +1,7 @@
 Repaired chip
 =============
 
-Release 4.0 mends three defects of release 3.0's RTL and lays the chip out again at 50%
+Release 3.1 mends three defects of release 3.0's RTL and lays the chip out again at 50%
 utilization on release 2.1's outline, floorplan and guides, in place of the compact die's 65%.
 The three defects were seen at the pins of release 3.0's RTL:
 
@@ -58,8 +58,10 @@ would need a register with both an asynchronous set and reset, and the kit's onl
 Floorplan
 ---------
 
-The core is again sized from 50% utilization, now of the synthesized cells, the spare clusters
-and the macros (1,451,697 µm² in run repair-6, so 1,704.78 µm, die 2,400 µm). The macro pairs,
+The core is again sized from 50% utilization. Run repair-6 counted the synthesized cells, the
+spare clusters and the macros (1,451,697 µm², so 1,704.78 µm, die 2,400 µm). From repair-7 on it
+counts the synthesized cells and the macros alone (section Sign-off), and the die is release
+2.1's 2,390 µm. The macro pairs,
 fences and guides are release 2.1's. The spare clusters keep their placement at the k-means
 centres of their units' register groups, and the floorplan check holds the setting and the
 floorplan to 0.50 again, and the placed utilization to the placement density. Seen failing on a
