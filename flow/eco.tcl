@@ -109,6 +109,57 @@ proc trim_hold_buffers {} {
   puts "eco: [llength $removed] hold buffers taken off setup paths"
 }
 
+# Diodes for the antennas that the repairs leave. A net driven by a pad cell gets no diffusion area
+# from its driver, which the LEF gives none, so it is held to a ratio of 200. repair_antennas left
+# one such net unrepaired in run queue-stop-1 (a GPIO input's 790 um on Metal5, ratio 751). A diode
+# beside each failing gate pin protects it, and the net is routed again.
+proc add_antenna_diodes {block diode report} {
+  set file [open $report]
+  set lines [split [read $file] "\n"]
+  close $file
+  set failing {}
+  set net ""
+  set pin ""
+  foreach line $lines {
+    if {[regexp {^Net: (\S+)} $line -> name]} {
+      set net $name
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[string match *VIOLATED* $line] && $pin ne "" && [list $net $pin] ni $failing} {
+      lappend failing [list $net $pin]
+    }
+  }
+  if {[llength $failing] == 0} {
+    error "antenna: check_antennas counts violations, but none was read from $report"
+  }
+
+  set master [[ord::get_db] findMaster $diode]
+  set count 0
+  foreach item $failing {
+    lassign $item net_name pin_name
+    set net [$block findNet [string map {\\ ""} $net_name]]
+    set iterm [$block findITerm [string map {\\ ""} $pin_name]]
+    if {$net eq "NULL" || $iterm eq "NULL"} {
+      error "antenna: $net_name or $pin_name not found"
+    }
+    set sink [$iterm getInst]
+    set inst [odb::dbInst_create $block $master antenna_eco_$count]
+    lassign [$sink getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    if {[$sink getGroup] ne "NULL"} {
+      [$sink getGroup] addInst $inst
+    }
+    [$inst findITerm A] connect $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: antenna diode [$inst getName] beside $pin_name on $net_name"
+    incr count
+  }
+  return $count
+}
+
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   read_signoff_parasitics eco_round$round
   report_worst_slack -max
@@ -157,6 +208,27 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   check_placement -verbose
   detailed_route -output_drc $::env(LAYOUT_DIR)/eco_drc.rpt {*}$route_args
 }
+
+# antennas left after the rounds
+set antenna_report $::env(LAYOUT_DIR)/eco_antenna_left.rpt
+if {[check_antennas -report_file $antenna_report] > 0} {
+  remove_fillers
+  set fences [open_fences $block]
+  global_route -start_incremental
+  set diodes [add_antenna_diodes $block sg13g2_antennanp $antenna_report]
+  puts "eco: $diodes antenna diodes added"
+  join_regions $block $fences
+  close_fences $fences
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  fill_regions $fill_cells
+  join_regions $block
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $::env(LAYOUT_DIR)/eco_drc.rpt {*}$route_args
+}
+
 read_signoff_parasitics eco_final
 free_scan_enable 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
