@@ -294,7 +294,7 @@ mutant run catches 27 of 30 drawn mutants and 19 of 20 in control logic.
        is upset in ``u_cpu0``'s head. It must leave once, with its data from
        ``u_cpu2``'s head, and the group must not stop.
    * - 6
-     - ``rtl/mode_ctrl.sv:274``, ``sweep_trusted[0]`` inverted when the group stops
+     - ``rtl/mode_ctrl.sv:279``, ``sweep_trusted[0]`` inverted when the group stops
        during a drain
      - Equivalent. The core reads ``sweep_trusted`` only in a cycle in which
        ``sweep_start`` is high, and every assignment that raises ``sweep_start`` also
@@ -302,7 +302,7 @@ mutant run catches 27 of 30 drawn mutants and 19 of 20 in control logic.
        accepted and no mode change is started, so no sweep starts before the next reset,
        which clears the bit.
    * - 18
-     - ``rtl/mem_port_replay.sv:34``, ``age`` not reset
+     - ``rtl/mem_port_replay.sv:39``, ``age`` not reset
      - Equivalent. ``age`` is read only through ``ready``, which matters only while a
        kept read is valid. Reset clears the kept read, and the fill that makes a kept
        read valid clears ``age`` on the same edge.
@@ -313,7 +313,7 @@ mutant run catches 27 of 30 drawn mutants and 19 of 20 in control logic.
        output is specified then. The scan chains that ``scan_en`` drives exist only in
        the netlist after layout, where the scan flush shifts all eight.
    * - 103
-     - ``rtl/cpu.sv:412``, bit 21 of the default CSR value in ``u_cpu2``
+     - ``rtl/cpu.sv:414``, bit 21 of the default CSR value in ``u_cpu2``
      - Equivalent. The default is taken only for a CSR that the interface chapter does
        not list, which stops the core in W without a register write or a bundle. The
        value can reach the next instruction only by forwarding, and that instruction
