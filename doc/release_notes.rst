@@ -1,6 +1,88 @@
 Release notes
 =============
 
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 with one defect of its RTL mended (DR-44), laid out again from
+synthesis on the same floorplan and die, commit 77053b5. It becomes a release with one ``make
+signoff`` on a clean checkout of that commit with an empty build folder (run "release-3.2"),
+which had not ended when this section was written. Until then its figures are those of the
+recording sign-off of the same layout on the working build (run queue-stop-2, run record
+"Stopped core").
+
+Change at the pins, with a test of the bench that failed on release 3.1's RTL:
+
+* A core that runs alone (in independent mode, and ``u_cpu2`` in dual mode) stops at a
+  store-queue pointer parity error of its own queue, as at an illegal instruction: IRQ bit 2
+  and STATUS.10:8 report it, its queued stores are discarded, it sweeps its tag valid bits, and
+  it restarts from the shadow state when a later mode makes it a group member (interface
+  chapter, Redundancy modes). In release 3.1 such a core never finished and a later mode change
+  waited for ever.
+
+Pins, package, pad order, board, floorplan and ID (0x4B4D0201) are release 3.1's. The layout's
+ECO stage now also puts an antenna diode beside a gate pin that its repairs leave failing, which
+took one GPIO input's net in this layout.
+
+In run queue-stop-2 the sign-off command gave SIGNOFF OPEN with 27 checks passing, the die goal,
+the antenna check, DRC and LVS among them, and only the three rows of ``signoff/pending`` open;
+its record check wrote the new figures into ``runs/signoff.csv`` instead of comparing them. Figures of run queue-stop-2 beside release 3.1's:
+
+================================= ======================= ==========================================
+Figure                            Release 3.1             Run queue-stop-2
+================================= ======================= ==========================================
+logic cells                       34,582                  34,594
+wire, vias                        5.844 m, 504,845        5.573 m, 479,858
+setup, func, slow / typ / fast    +0.009 / +0.489 /       +0.038 / +0.458 / +0.555 ns
+                                  +0.590 ns
+hold, every mode and corner       +0.026 ns               +0.038 ns
+clock-pin slew at typical         97.4 ps                 86.8 ps
+power on the workload             82.4 mW                 82.3 mW
+static IR drop                    0.26%                   0.23%
+mutants, all and control          27 of 30, 19 of 20      27 of 30, 19 of 20
+================================= ======================= ==========================================
+
+Known weaknesses:
+
+* The sign-off's ``constrained`` check stays open on the path from ``spi_cs_n`` into the
+  synchronizer of the SPI frame reset (a row of ``signoff/pending``, not a fault of the command).
+  The specification times ``spi_cs_n`` against ``spi_sck`` with 46.667 ns of input delay, so the
+  spi_sck-launched copy of that path can meet no bound of one clk period; the constraints declare
+  that copy false and bound the on-chip path at 8.333 ns from a launch on ``clk``.
+* Before the first SPI frame after a reset, ``spi_cs_n`` must be high at two rising ``clk``
+  edges with ``rst_n`` high. A frame that begins sooner, one begun before the reset ends among
+  them, may be released as late as its first ``spi_sck`` edge (interface chapter, Resets).
+* The stores that a core running alone loses at a pointer error are already in the shadow
+  state, so a group that ``u_cpu0`` joins resumes after them, and software learns of the loss
+  only from the stop.
+* The bench's ``queue_alone`` checks that a store already on the bus when the pointer error is
+  found goes out once, but not in which cycle the core stops against it, and it holds that store
+  only at its first data byte.
+* The Caches section of the specification does not say that ``u_cpu2`` alone in dual mode
+  treats its lines as in independent mode (a valid line hits whatever its trusted bit), which
+  the RTL does.
+* A dual member whose queue head fails its parity while the other member has no valid head
+  (after a pointer error, for example) stops the group as uncorrectable, a case that the
+  documents do not list.
+* If a rollback's restarted program takes another path and later loads the kept address as a
+  new load, it gets the kept data. The store-protocol model always repeats the load after a
+  rollback, so it does not check that the wait ends at the restart; that rests on the RTL's
+  clear at the restart.
+* Timing margins are thin: setup +0.038 ns at the slow corner (the memory bus read data) and hold
+  +0.038 ns at the fast corner.
+* ID reads 0x4B4D0201 as on releases 2.1, 3.0 and 3.1, so software cannot tell these dies
+  apart, and no revision step has been chosen for metal-only changes of this chip; the patch
+  stage's defaults still expect revision 9, the compact die's first step.
+* On the routed chip the router cannot reach 74 of the 2,654 spare pins (``make
+  spare-access``). Registers in the SRAM pairs' channels and the slots are held to no distance
+  from a cluster.
+* The flow's own summary of a routed stage counts the nets that break an antenna rule but does
+  not stop on them; the sign-off's antenna check is the one that fails.
+* ``u_clkrst`` has one cluster, 22 spare cells beside 18 logic cells.
+* Still open from release 2.1: ``scripts/revision_move.py`` edits the netlist only, the spare list
+  takes "used" from a binding file, and the bench tells a clear that wins over a set in the same
+  cycle only at one offset.
+
 Release 3.1
 -----------
 

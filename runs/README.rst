@@ -100,6 +100,10 @@ reach-rounds                routed       +0.42      0.00       +0.03   none     
 rtl-mend-bench              sign-off     n/a        n/a        n/a     n/a      n/a   16 of 16 bench runs
 rtl-mend-fast               sign-off     n/a        n/a        n/a     n/a      n/a   coverage, mutants passed
 sdc-try                     sign-off     +0.175     n/a        +0.061  n/a      n/a   constrained failed
+bench-old-rtl-2             sign-off     n/a        n/a        n/a     n/a      n/a   queue_alone fails, 15 of 16
+queue-stop-1                routed       +0.16      0.00       +0.04   none     0     die 2,390 µm, 1 antenna net
+queue-stop-1-record         sign-off     n/a        n/a        n/a     n/a      n/a   antenna failed, stopped
+queue-stop-2                sign-off     +0.038     0.00       +0.038  n/a      0     OPEN, pending rows only
 =========================== ============ ========== ========== ======= ======== ===== ===========================
 
 WNS and TNS are between registers; the first sign-off row's hold is the scan-shift miss in the
@@ -166,6 +170,14 @@ sign-off command's lock check alone on a checkout of the same commit beside the 
 since the release run's checkout had none beside it. reach-rounds is the layout rebuilt from
 synthesis after the register-reach step's scripts were tidied (commit after 6b0995e), with the
 flow's figures; its placed and routed DEF and its GDS equal release-3.1's byte for byte.
+The rows bench-old-rtl-2 and queue-stop-* belong to the record stopped-core (the
+core that stops at its own queue pointer error). bench-old-rtl-2 is the sign-off command's bench
+run on release 3.1's RTL with the current bench. queue-stop-1 is the chip laid out again from
+synthesis on the mended RTL, with the flow's figures; queue-stop-1-record is the sign-off
+command's recording run on it, whose antenna check failed and which was stopped during DRC.
+queue-stop-2 is queue-stop-1 with the ECO stage and the stages after it run again with the
+antenna diodes, and the sign-off command's whole run on it with ``--record``, with its figures
+over all endpoints.
 rtl-mend-bench and rtl-mend-fast are the sign-off command's bench,
 and coverage and mutant checks on the mended RTL with the new tests, before the RTL was committed;
 sdc-try its sdc, constrained, exceptions and slack checks of the current constraints on

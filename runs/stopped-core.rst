@@ -1,0 +1,103 @@
+Stopped core
+============
+
+The sources after release 3.1 mend one defect of its RTL (DR-44), for release 3.2. A store-queue pointer parity error in
+a core that runs alone (in independent mode, and ``u_cpu2`` in dual mode) blocked that core's
+queue for good. The queue offers no head while its ``error`` flag is set, and the flag was
+cleared only by ``flush`` with ``sq_clear``, which mode control gives only to lockstep members.
+The core's stores never left, it never became idle, nothing reported the error, and the
+checkpoint of any later mode change, which needs every core idle, never came: an override to
+triple left STATUS at 0x0000067C for 200,000 cycles.
+
+Test
+----
+
+The bench's test ``queue_alone`` (inject line) was written from the interface chapter's new rule
+before the mend and run on release 3.1's RTL with the current bench (sign-off command,
+``--only bench``, run bench-old-rtl-2), where it failed and every other run passed::
+
+    FAIL  bench        15 of 16 items passed, 320 s
+      fail run/test=inject,queue_pointer,queue_alone,case=inject: BENCH FAIL queue_alone
+        independent, u_cpu0 bit 1: STATUS 00000070, expected halted cores 001
+
+The test's first form, with its first two attempts only, run alone with ``+keep_going`` on that
+RTL, gave 18 errors, among them
+IRQ 0x00000000 where 0x00000004 was expected and ``mode did not become triple (STATUS
+0000007c)``, and 0x0001007D in dual mode. On the mended RTL the inject line passes and the
+whole bench passes 16 of 16 runs. Two altered copies of the mended core, outside the project,
+were also caught: without the tag sweep at the stop the reload after the stop returned the
+discarded store (0x51010001), and without emptying the queue the override was never taken.
+
+Mend
+----
+
+The core takes its own ``sq_error`` while ``lockstep`` is low. In that cycle it cancels its
+pipeline, empties its whole queue, starts a sweep of its tag valid bits and sets ``halted``, so
+the stop is reported as a stop at an illegal instruction (IRQ bit 2, STATUS.10:8) and the core
+becomes idle once the sweep and any outstanding read have ended. The sweep is needed because
+the discarded stores may already have been written into the D-cache. A lockstep member's error
+is still taken by mode control. Synthesis gave 982 µm² more cells (658,927 µm²), and the core
+kept its 449 rows (1,697.22 µm) and the die its 2,390 µm.
+
+Layout
+------
+
+The change reaches the cancel, queue clear and sweep start of all three cores, so the chip was
+laid out again from synthesis (run queue-stop-1, eight threads, 33 min to the GDS) rather than
+patched on spares. The flow gave setup +0.164 ns between registers and +0.038 ns over all
+endpoints at the slow corner, hold +0.038 ns at the fast corner, and 0 router markers. Every
+project check of ``make signoff`` passed: scan flush 8 of 8, four-state check 10 of 10 in four
+modes, floorplan check 0 misses on the placed and the routed chip (farthest register outside
+channels and slots 166.3 µm), separation 69.6 µm, metal revision 1 with ID read as 0x4B4D0201,
+0x4B4D0203 and 0x4B4D0209, saturation passed, spare access 74 of 2,654 pins unreachable, trial
+binding 10 of 10, bus plan 28 stages with 0 misses; the placed netlist was proved equal to the
+RTL (``make eqcheck``).
+
+The recording run of the sign-off command on queue-stop-1 failed its antenna check::
+
+    FAIL  antenna      0 of 1 items passed
+      fail nets: 1 nets break an antenna rule: _1498_ on Metal5 at
+        u_mem.u_gpio.g_input_sync[8].u_sync.stage1$_DFF_PN0_/D (ratio 750.55, at most 200.00)
+
+The net joins the ``gpio[8]`` pad cell to its synchronizer, 860 µm away, with 790 µm on Metal5.
+A pad cell's output has no diffusion area in the LEF, so the net is held to a ratio of 200, and
+the antenna repair of the route stage reported that it could not repair it (GRT-0243). The flow's
+own summary had counted the net (``antenna_nets 1``) without stopping. The run was stopped
+during DRC. The ECO stage now puts a diode beside every gate pin that still breaks a rule after
+its repair rounds and routes the net again; a layout without such nets is left as it was. Run
+queue-stop-2 reran the ECO stage and the stages after it: one diode, 0 antenna nets, 0 router
+markers, setup +0.164 ns between registers and +0.037 ns over all endpoints, hold +0.038 ns.
+
+Recording run
+-------------
+
+Run queue-stop-2 (commit 39827e2's sources) passed the same project checks (floorplan check 0
+misses on the placed and the routed chip, farthest register outside channels and slots 166.3 µm,
+separation 69.6 µm, no signal wire above Metal5, port nets without wire, metal revision 1 and
+the three ID reads, spare access 74 of 2,654 pins unreachable, trial binding 10 of 10, bus plan 28
+stages with 0 misses), and the sign-off command with ``--record`` (85 min at fourteen jobs, DRC
+ending last, 82 min into the run) gave::
+
+    PASS  antenna      1 of 1 items passed
+    OPEN  electrical   13 of 19 items passed     (the 'tool:' capacitance row, 10.39 pF)
+    OPEN  constrained  18 of 19 items passed     (the pending spi_cs_n synchronizer row)
+    OPEN  routing      5 of 6 items passed       (the 'tool:' top_layer row, 43 port pins)
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN kunming (not signed off): 27 passed; open: routing, electrical, constrained;
+      not applicable: frozen, levels, faults, record
+
+Setup +0.038 ns at the slow corner (+0.458 typical, +0.555 fast; the memory bus read data,
+``mem_ad[6]`` into ``sampled_data[6]``), hold +0.038 ns at the fast corner, clock-pin slew 86.8
+ps, IR drop 0.23%, power 82.3 mW, DRC and LVS clean, gatesim 24 of 24, bench 16 of 16, coverage
+95.9% of lines and 94.2% of branches, mutants 27 of 30 and 19 of 20 (survivors 6, 18, 22 and 103,
+as before), 34,594 logic cells, wire 5.573 m, 479,858 vias. Its figures are the committed
+``runs/signoff.csv``. Both 'tool:' rows were tried again with the command as installed (version
+1.6d) and fail as before.
+
+Release run
+-----------
+
+Run "release-3.2", one ``make signoff THREADS=8`` on a clean checkout of commit 77053b5 (the
+sources of queue-stop-2 with its ``runs/signoff.csv``) with an empty build folder, was started
+after the recording run. It had not ended when this record was written, so release 3.2 has no
+release run yet and release 3.1 stays the last release.
