@@ -160,6 +160,16 @@ proc add_antenna_diodes {block diode report} {
   return $count
 }
 
+# the nets that a repair changed are routed again, with the rows filled first
+proc route_changed_nets {block} {
+  global_route -end_incremental
+  fill_regions $::fill_cells
+  join_regions $block
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $::env(LAYOUT_DIR)/eco_drc.rpt {*}$::route_args
+}
+
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   read_signoff_parasitics eco_round$round
   report_worst_slack -max
@@ -201,12 +211,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
   puts "eco: round $round changed $changed nets"
-  global_route -end_incremental
-  fill_regions $fill_cells
-  join_regions $block
-  global_connect
-  check_placement -verbose
-  detailed_route -output_drc $::env(LAYOUT_DIR)/eco_drc.rpt {*}$route_args
+  route_changed_nets $block
 }
 
 # antennas left after the rounds
@@ -221,12 +226,7 @@ if {[check_antennas -report_file $antenna_report] > 0} {
   close_fences $fences
   detailed_placement
   check_placement -verbose
-  global_route -end_incremental
-  fill_regions $fill_cells
-  join_regions $block
-  global_connect
-  check_placement -verbose
-  detailed_route -output_drc $::env(LAYOUT_DIR)/eco_drc.rpt {*}$route_args
+  route_changed_nets $block
 }
 
 read_signoff_parasitics eco_final
