@@ -6,10 +6,10 @@ Release 3.2
 
 Release 3.2 is release 3.1 with one defect of its RTL mended (DR-44), laid out again from
 synthesis on the same floorplan and die, commit 77053b5. It becomes a release with one ``make
-signoff`` on a clean checkout of that commit with an empty build folder (run "release-3.2"),
-which had not ended when this section was written. Until then its figures are those of the
-recording sign-off of the same layout on the working build (run queue-stop-2, run record
-"Stopped core").
+signoff`` on a clean checkout of that commit with an empty build folder. Its first such run
+("release-3.2") rebuilt a GDS equal to the working build's byte for byte and was ended before its
+sign-off command could finish. Until a run completes, its figures are those of the recording
+sign-off of the same layout on the working build (run queue-stop-2, run record "Stopped core").
 
 Change at the pins, with a test of the bench that failed on release 3.1's RTL:
 

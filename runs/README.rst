@@ -100,10 +100,14 @@ reach-rounds                routed       +0.42      0.00       +0.03   none     
 rtl-mend-bench              sign-off     n/a        n/a        n/a     n/a      n/a   16 of 16 bench runs
 rtl-mend-fast               sign-off     n/a        n/a        n/a     n/a      n/a   coverage, mutants passed
 sdc-try                     sign-off     +0.175     n/a        +0.061  n/a      n/a   constrained failed
+rebuild-3.1                 routed       +0.42      0.00       +0.03   none     0     equal to release-3.1
+queue-alone-bench           sign-off     n/a        n/a        n/a     n/a      n/a   16 of 16 bench runs
 bench-old-rtl-2             sign-off     n/a        n/a        n/a     n/a      n/a   queue_alone fails, 15 of 16
 queue-stop-1                routed       +0.16      0.00       +0.04   none     0     die 2,390 µm, 1 antenna net
 queue-stop-1-record         sign-off     n/a        n/a        n/a     n/a      n/a   antenna failed, stopped
 queue-stop-2                sign-off     +0.038     0.00       +0.038  n/a      0     OPEN, pending rows only
+release-3.2                 routed       +0.16      0.00       +0.04   none     0     equal to queue-stop-2, ended
+eco-procs                   routed       +0.16      0.00       +0.04   none     0     equal to queue-stop-2
 =========================== ============ ========== ========== ======= ======== ===== ===========================
 
 WNS and TNS are between registers; the first sign-off row's hold is the scan-shift miss in the
@@ -170,14 +174,22 @@ sign-off command's lock check alone on a checkout of the same commit beside the 
 since the release run's checkout had none beside it. reach-rounds is the layout rebuilt from
 synthesis after the register-reach step's scripts were tidied (commit after 6b0995e), with the
 flow's figures; its placed and routed DEF and its GDS equal release-3.1's byte for byte.
-The rows bench-old-rtl-2 and queue-stop-* belong to the record stopped-core (the
-core that stops at its own queue pointer error). bench-old-rtl-2 is the sign-off command's bench
+The rows rebuild-3.1, queue-alone-bench, bench-old-rtl-2, queue-stop-*, release-3.2 and
+eco-procs belong to the record stopped-core (the core that stops at its own queue pointer error).
+rebuild-3.1 is commit fa22e9a laid out from synthesis on a new machine, with the flow's figures;
+its placed and routed DEF and its GDS equal release-3.1's byte for byte. queue-alone-bench is the
+sign-off command's bench run on the mended RTL with the new test, before the RTL was committed.
+bench-old-rtl-2 is the sign-off command's bench
 run on release 3.1's RTL with the current bench. queue-stop-1 is the chip laid out again from
 synthesis on the mended RTL, with the flow's figures; queue-stop-1-record is the sign-off
 command's recording run on it, whose antenna check failed and which was stopped during DRC.
 queue-stop-2 is queue-stop-1 with the ECO stage and the stages after it run again with the
 antenna diodes, and the sign-off command's whole run on it with ``--record``, with its figures
-over all endpoints.
+over all endpoints. release-3.2 is ``make signoff`` on a clean checkout of commit 77053b5, with
+the flow's figures: its placed and routed DEF and its GDS equal queue-stop-2's byte for byte, and
+the session ended it before its sign-off command could finish.
+eco-procs is the ECO stage run again on queue-stop-2's routed database after its repeated routing
+steps became one proc (commit after f93e69b), with the flow's figures.
 rtl-mend-bench and rtl-mend-fast are the sign-off command's bench,
 and coverage and mutant checks on the mended RTL with the new tests, before the RTL was committed;
 sdc-try its sdc, constrained, exceptions and slack checks of the current constraints on

@@ -98,6 +98,17 @@ Release run
 -----------
 
 Run "release-3.2", one ``make signoff THREADS=8`` on a clean checkout of commit 77053b5 (the
-sources of queue-stop-2 with its ``runs/signoff.csv``) with an empty build folder, was started
-after the recording run. It had not ended when this record was written, so release 3.2 has no
-release run yet and release 3.1 stays the last release.
+sources of queue-stop-2 with its ``runs/signoff.csv``) with an empty build folder, in a checkout
+beside the locked limits, was started after the recording run. It built the chip to its GDS in
+27 min, and its placed DEF, routed DEF and GDS equal queue-stop-2's byte for byte. Its scan flush
+(8 of 8), four-state check (10 of 10 in four modes), floorplan check (0 misses) and separation
+(69.6 µm) had passed when this record was written. The session ended it before its sign-off
+command could finish, so release 3.2 has no complete release run and release 3.1 stays the last
+release.
+
+Before the change, commit fa22e9a was laid out from synthesis on this machine (run rebuild-3.1):
+its placed DEF, routed DEF and GDS equal release 3.1's byte for byte, so the flow repeats exactly
+on it at eight threads.
+
+After the recording run the two repeated routing steps of the ECO stage became one proc (run
+eco-procs reran the stage on queue-stop-2's routed database): its DEF equals queue-stop-2's byte for byte, with 0 antenna nets and 0 router markers.
