@@ -174,8 +174,9 @@ sign-off command's lock check alone on a checkout of the same commit beside the 
 since the release run's checkout had none beside it. reach-rounds is the layout rebuilt from
 synthesis after the register-reach step's scripts were tidied (commit after 6b0995e), with the
 flow's figures; its placed and routed DEF and its GDS equal release-3.1's byte for byte.
-The rows rebuild-3.1, queue-alone-bench, bench-old-rtl-2, queue-stop-*, release-3.2 and
-eco-procs belong to the record stopped-core (the core that stops at its own queue pointer error).
+The rows rebuild-3.1, queue-alone-bench, bench-old-rtl-2, queue-stop-1, queue-stop-1-record,
+queue-stop-2, release-3.2 and eco-procs belong to the record stopped-core (the core that stops at
+its own queue pointer error).
 rebuild-3.1 is commit fa22e9a laid out from synthesis on a new machine, with the flow's figures;
 its placed and routed DEF and its GDS equal release-3.1's byte for byte. queue-alone-bench is the
 sign-off command's bench run on the mended RTL with the new test, before the RTL was committed.
