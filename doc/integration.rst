@@ -220,8 +220,8 @@ Chain     Flops of           Scan in       Length
 
 The chains hold 7,584 flops, 84 of them spare flip-flops, which hold their own value in
 functional use. A full load takes 1,289 shift cycles, 51.6 µs at 25 MHz. These lengths and
-counts are those of run "queue-stop-2", the layout of the current sources, and equal release
-3.1's. The order of the flops in each chain is written by the
+counts are those of release 3.2 (runs queue-stop-2 and "release-3.2b", whose layouts are equal
+byte for byte), and equal release 3.1's. The order of the flops in each chain is written by the
 layout flow with the routed database. The chains are tested by a flush simulation through
 all eight, and no test patterns are handed over.
 

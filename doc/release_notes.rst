@@ -5,11 +5,12 @@ Release 3.2
 -----------
 
 Release 3.2 is release 3.1 with one defect of its RTL mended (DR-44), laid out again from
-synthesis on the same floorplan and die, commit 77053b5. It becomes a release with one ``make
-signoff`` on a clean checkout of that commit with an empty build folder. Its first such run
-("release-3.2") rebuilt a GDS equal to the working build's byte for byte and was ended before its
-sign-off command could finish. Until a run completes, its figures are those of the recording
-sign-off of the same layout on the working build (run queue-stop-2, run record "Stopped core").
+synthesis on the same floorplan and die, commit 39c9086. Its figures come from one ``make
+signoff`` and one ``make handoff`` on a clean checkout of that commit with an empty build folder,
+beside the locked limits (run "release-3.2b", run record "Stopped core"). An earlier release run
+("release-3.2") of commit 77053b5, before the ECO stage's routing steps became one proc and the
+documents were brought up to date, rebuilt the same GDS and was ended before its sign-off command
+could finish.
 
 Change at the pins, with a test of the bench that failed on release 3.1's RTL:
 
@@ -24,12 +25,15 @@ Pins, package, pad order, board, floorplan and ID (0x4B4D0201) are release 3.1's
 ECO stage now also puts an antenna diode beside a gate pin that its repairs leave failing, which
 took one GPIO input's net in this layout.
 
-In run queue-stop-2 the sign-off command gave SIGNOFF OPEN with 27 checks passing, the die goal,
-the antenna check, DRC and LVS among them, and only the three rows of ``signoff/pending`` open;
-its record check wrote the new figures into ``runs/signoff.csv`` instead of comparing them. Figures of run queue-stop-2 beside release 3.1's:
+The sign-off command gave SIGNOFF OPEN with 28 checks passing, the lock, the record, the die
+goal, the antenna check, DRC and LVS among them, and only the three rows of ``signoff/pending``
+open: the two faults of the command (43 port pins above Metal5, 10.39 pF at the inout pads on
+10 pF) and the ``spi_cs_n`` synchronizer's spi_sck-launched path (release 3.1, below). Its layout
+equals that of the recording run queue-stop-2 byte for byte, and every recorded figure equals
+queue-stop-2's. Figures of the release run beside release 3.1's:
 
 ================================= ======================= ==========================================
-Figure                            Release 3.1             Run queue-stop-2
+Figure                            Release 3.1             Release 3.2
 ================================= ======================= ==========================================
 logic cells                       34,582                  34,594
 wire, vias                        5.844 m, 504,845        5.573 m, 479,858
@@ -41,6 +45,11 @@ power on the workload             82.4 mW                 82.3 mW
 static IR drop                    0.26%                   0.23%
 mutants, all and control          27 of 30, 19 of 20      27 of 30, 19 of 20
 ================================= ======================= ==========================================
+
+The hand-off views were built in the same checkout (``make handoff HANDOFF_RUN=release-3.2b``,
+15 views in 30 s, manifest naming commit 39c9086), with the pad list, a spare list that marks
+all 924 spares free, and ``metal_revision.csv`` giving revision 1; the checkout was unchanged
+afterwards.
 
 Known weaknesses:
 

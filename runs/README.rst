@@ -108,6 +108,7 @@ queue-stop-1-record         sign-off     n/a        n/a        n/a     n/a      
 queue-stop-2                sign-off     +0.038     0.00       +0.038  n/a      0     OPEN, pending rows only
 release-3.2                 routed       +0.16      0.00       +0.04   none     0     equal to queue-stop-2, ended
 eco-procs                   routed       +0.16      0.00       +0.04   none     0     equal to queue-stop-2
+release-3.2b                sign-off     +0.038     0.00       +0.038  n/a      0     OPEN, pending rows only
 =========================== ============ ========== ========== ======= ======== ===== ===========================
 
 WNS and TNS are between registers; the first sign-off row's hold is the scan-shift miss in the
@@ -175,7 +176,7 @@ since the release run's checkout had none beside it. reach-rounds is the layout 
 synthesis after the register-reach step's scripts were tidied (commit after 6b0995e), with the
 flow's figures; its placed and routed DEF and its GDS equal release-3.1's byte for byte.
 The rows rebuild-3.1, queue-alone-bench, bench-old-rtl-2, queue-stop-1, queue-stop-1-record,
-queue-stop-2, release-3.2 and eco-procs belong to the record stopped-core (the core that stops at
+queue-stop-2, release-3.2, eco-procs and release-3.2b belong to the record stopped-core (the core that stops at
 its own queue pointer error).
 rebuild-3.1 is commit fa22e9a laid out from synthesis on a new machine, with the flow's figures;
 its placed and routed DEF and its GDS equal release-3.1's byte for byte. queue-alone-bench is the
@@ -190,7 +191,9 @@ over all endpoints. release-3.2 is ``make signoff`` on a clean checkout of commi
 the flow's figures: its placed and routed DEF and its GDS equal queue-stop-2's byte for byte, and
 the session ended it before its sign-off command could finish.
 eco-procs is the ECO stage run again on queue-stop-2's routed database after its repeated routing
-steps became one proc (commit after f93e69b), with the flow's figures.
+steps became one proc (commit after f93e69b), with the flow's figures. release-3.2b is the
+release run on a clean checkout of commit 39c9086, with the sign-off command's figures; its
+layout equals queue-stop-2's byte for byte.
 rtl-mend-bench and rtl-mend-fast are the sign-off command's bench,
 and coverage and mutant checks on the mended RTL with the new tests, before the RTL was committed;
 sdc-try its sdc, constrained, exceptions and slack checks of the current constraints on

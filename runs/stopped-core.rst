@@ -1,7 +1,7 @@
 Stopped core
 ============
 
-The sources after release 3.1 mend one defect of its RTL (DR-44), for release 3.2. A store-queue pointer parity error in
+Release 3.2 mends one defect of release 3.1's RTL (DR-44). A store-queue pointer parity error in
 a core that runs alone (in independent mode, and ``u_cpu2`` in dual mode) blocked that core's
 queue for good. The queue offers no head while its ``error`` flag is set, and the flag was
 cleared only by ``flush`` with ``sq_clear``, which mode control gives only to lockstep members.
@@ -102,9 +102,67 @@ sources of queue-stop-2 with its ``runs/signoff.csv``) with an empty build folde
 beside the locked limits, was started after the recording run. It built the chip to its GDS in
 27 min, and its placed DEF, routed DEF and GDS equal queue-stop-2's byte for byte. Its scan flush
 (8 of 8), four-state check (10 of 10 in four modes), floorplan check (0 misses) and separation
-(69.6 µm) had passed when this record was written. The session ended it before its sign-off
-command could finish, so release 3.2 has no complete release run and release 3.1 stays the last
-release.
+(69.6 µm) passed. The session's end stopped it before its sign-off command could finish.
+
+Run "release-3.2b", the release run of release 3.2, was one ``make signoff THREADS=8`` on a
+clean checkout of commit 39c9086 with an empty build folder, in a checkout beside the locked
+limits (1 h 52 min 40 s, exit 0). Its placed DEF, routed DEF and GDS equal queue-stop-2's byte
+for byte, and its bus plan equals the committed chapter. The project's checks gave: scan flush 8
+of 8, four-state check 10 of 10 in each of four modes, floorplan check 0 misses on the placed and
+the routed chip, separation 69.6 µm on the placed and the routed chip, metal revision 1 with ID
+read as 0x4B4D0201, 0x4B4D0203 and 0x4B4D0209, saturation passed, spare access 74 of 2,654 pins
+unreachable, trial binding 10 of 10, bus plan 28 stages with 0 misses. The sign-off command ran
+for 76 min 43 s with a peak of 19.9 GB of 47 in use (times of the checks left out)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed
+    PASS  rebuilt      1 of 1 items passed
+    PASS  design       14 of 14 items passed
+    PASS  size         2 of 2 items passed
+    PASS  placement    3 of 3 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  crossings    10 of 10 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  parasitics   3 of 3 items passed
+    OPEN  electrical   13 of 19 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  corners      12 of 12 items passed
+    PASS  grid         11 of 11 items passed
+    OPEN  routing      5 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  exceptions   3 of 3 items passed
+    OPEN  constrained  18 of 19 items passed
+    PASS  clocks       13 of 13 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  lvs          26 of 26 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       21 of 21 items passed
+    SIGNOFF OPEN kunming (not signed off): 28 passed; open: routing, electrical, constrained
+      not applicable: frozen, levels, faults
+
+The three open rows are those of ``signoff/pending``: the two 'tool:' rows, which fail as in
+queue-stop-2 (43 port-pin shapes above Metal5, the inout pad pins at up to 10.39 pF), and the
+``spi_cs_n`` synchronizer's path. The record check compared 19 figures with ``runs/signoff.csv``,
+and each equals the value recorded from queue-stop-2. Figures: setup +0.038 / +0.458 / +0.555 ns
+at the slow, typical and fast corners, hold +0.038 ns (fast corner), clock-pin slew 86.8 ps, IR
+drop 0.23%, power 82.3 mW, wire 5.573 m, 479,858 vias, 0 DRC markers, coverage 95.9% of lines
+and 94.2% of branches, mutants 27 of 30 and 19 of 20, 34,594 logic cells.
+
+``make handoff HANDOFF_RUN=release-3.2b`` in the same checkout built 15 views in 30 s on a
+manifest naming commit 39c9086, the pad list (72 pads, 43 signal pins), ``spare_cells.csv``
+with all 924 spares free and ``metal_revision.csv`` giving revision 1, and ``git status`` was
+clean afterwards.
 
 Before the change, commit fa22e9a was laid out from synthesis on this machine (run rebuild-3.1):
 its placed DEF, routed DEF and GDS equal release 3.1's byte for byte, so the flow repeats exactly
