@@ -1065,7 +1065,8 @@ retires 64 / 66 = 97% of the nominal rate. The goal is 95%: at least 2,850, 1,90
 (ALU operations and load hits, no load followed by a user of its result, one taken
 branch an iteration). The testbench prints them as ``FIGURE retire_pkc_independent``,
 ``FIGURE retire_pkc_dual`` and ``FIGURE retire_pkc_triple``, and the line read as
-``FIGURE fill_cycles`` (63 without wait states). Assertions in the RTL hold the
+``FIGURE fill_cycles`` (63 without wait states). The testbench fails a run in which one
+stream retires fewer than 950 instructions per 1,000 cycles. Assertions in the RTL hold the
 retire-to-verdict latency of at most 4 cycles and the one-cycle join.
 
 Model checking

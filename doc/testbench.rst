@@ -83,7 +83,8 @@ Runs
      - What it checks
    * - ``test=workload,case=workload``
      - The workload in each fixed mode against its expected memory, and the figures
-       ``retire_pkc_*`` and ``fill_cycles``.
+       ``retire_pkc_*`` and ``fill_cycles``. A stream that retires fewer than 950
+       instructions per 1,000 cycles, 95% of one a cycle, fails the run.
    * - ``test=program,case=hazards,modes=012``
      - Store and load interlocks (DR-01 to DR-03) in each fixed mode.
    * - ``test=program,case=boot,modes=0123``

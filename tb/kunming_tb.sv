@@ -27,6 +27,9 @@ module kunming_tb;
   localparam int WDOG_TIMEOUT = 100;
   localparam logic [31:0] WDOG_LINE = 32'h0000_10C0;
 
+  // each stream of the workload, 95% of one instruction a cycle
+  localparam int STREAM_RETIRE_PKC_MIN = 950;
+
   localparam int INJECT_RETIRE = 0;
   localparam int INJECT_SHADOW = 1;
   localparam int INJECT_QUEUE = 2;
@@ -750,6 +753,10 @@ module kunming_tb;
           continue;
         end
         $display("hart %0d: %0d instructions in %0d cycles", hart, instructions, cycles);
+        if (1000 * longint'(instructions) < STREAM_RETIRE_PKC_MIN * longint'(cycles)) begin
+          fail($sformatf("hart %0d in %s mode retired %0d instructions in %0d cycles, fewer than %0d per 1,000",
+                         hart, mode_names[mode], instructions, cycles, STREAM_RETIRE_PKC_MIN));
+        end
         total += 1000.0 * instructions / cycles;
       end
       $display("FIGURE retire_pkc_%s %0d", mode_names[mode], int'(total));
