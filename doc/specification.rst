@@ -921,6 +921,10 @@ Power grid
 ~~~~~~~~~~
 
 The core ring and the straps are on TopMetal1 and TopMetal2, which carry nothing else.
+The ring's TopMetal1 lines are 8 µm wide with 3 µm between them. Its TopMetal2 lines are 7 µm
+wide with 5 µm between them, because the kit recommends 5 µm beside a TopMetal2 line wider than
+5 µm over a run of more than 50 µm (rule TM2.bR). Both rings start 4 µm from the core and take
+23 µm, within the 24 µm that the die allows for them. The straps are 6 µm wide at a 60 µm pitch.
 Standard-cell rails are on Metal1. Metal5 straps over the SRAMs cross their vertical Metal4
 supply pins and climb to TopMetal1, and signals use the rest of Metal5 there. Eight core supply
 pairs feed the ring (one south, two west, three north, two east), and six I/O supply pairs feed

@@ -87,8 +87,11 @@ set spare_macro_keepout 40
 set revision_bits 4
 
 # power grid
-set ring_width 8
-set ring_spacing 3
+# Ring lines are given for TopMetal1, then TopMetal2. Beside a TopMetal2 line wider than 5 um the kit
+# recommends 5 um of space (TM2.bR), so the TopMetal2 lines are narrowed to 7 um, and both rings still
+# fit the 24 um between the core and the south pads.
+set ring_widths {8 7}
+set ring_spacings {3 5}
 set ring_core_offset 4
 set strap_width 6
 set strap_pitch 60

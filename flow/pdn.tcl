@@ -20,7 +20,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core ring, straps and rails
 define_pdn_grid -name core_grid -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths $ring_widths -spacings $ring_spacings \
   -core_offsets $ring_core_offset -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset 20 \
