@@ -14,7 +14,7 @@ kunming,max_delays_ns,8.333
 kunming,multicycles,7
 kunming,period_ns,8.333
 kunming,power_mw,82.325
-kunming,setup_slack_ns,0.038462
+kunming,setup_slack_ns,0.038467
 kunming,synth_cells,37352
 kunming,timed_endpoints,42164
 kunming,wire_length_um,5.57324e+06
