@@ -220,8 +220,7 @@ Chain     Flops of           Scan in       Length
 
 The chains hold 7,584 flops, 84 of them spare flip-flops, which hold their own value in
 functional use. A full load takes 1,289 shift cycles, 51.6 µs at 25 MHz. These lengths and
-counts are those of release 3.2 (runs queue-stop-2 and "release-3.2b", whose layouts are equal
-byte for byte), and equal release 3.1's. The order of the flops in each chain is written by the
+counts are those of release 3.3 (run "release-3.3"), and equal those of releases 3.1 and 3.2. The order of the flops in each chain is written by the
 layout flow with the routed database. The chains are tested by a flush simulation through
 all eight, and no test patterns are handed over.
 
@@ -249,6 +248,18 @@ cells in 42 clusters its ``spare_cells.csv`` marks free.
 
 Known misses
 ------------
+
+Release 3.3 (commit d5f3a41) is not signed off. Its release run, one ``make signoff`` on a
+clean checkout, gave SIGNOFF OPEN with only the three rows of ``signoff/pending`` open: the two
+faults of the sign-off command below and the bound on the ``spi_cs_n`` synchronizer's
+spi_sck-launched path (run "release-3.3").
+
+Release 3.2 (commit 39c9086) breaks the kit's recommended rule TM2.bR in two places, listed as
+``kunming:drc:rule/TM2.bR`` (2): the core ring's VDD and VSS lines on TopMetal2 are 8 µm wide
+and stand 3 µm apart along the south and north sides, where the kit recommends 5 µm. The
+earlier releases were drawn with the same ring. The sign-off's DRC runs the kit's main and extra
+rules, which leave this rule out. Release 3.3 draws those lines 7 µm wide and 5 µm apart, and
+its sign-off runs the rule as an own deck (run record "TopMetal2 ring spacing").
 
 Release 3.0 (commit fbd42dc) is not signed off. Its release run, one ``make signoff`` on a
 clean checkout, gave SIGNOFF OPEN with only the two items below open, both faults of the

@@ -1,6 +1,58 @@
 Release notes
 =============
 
+Release 3.3
+-----------
+
+Release 3.3 is release 3.2 with the core ring's TopMetal2 lines 7 µm wide and 5 µm apart, where
+they were 8 µm and 3 µm, so that the ring keeps the space that the kit recommends beside wide
+TopMetal2 lines (rule TM2.bR, run record "TopMetal2 ring spacing"), commit d5f3a41. RTL, pins,
+package, board, floorplan, placement, clock tree and every signal net are release 3.2's, and ID
+reads 0x4B4D0201. Its figures come from one ``make signoff`` on a clean checkout of that commit
+with an empty build folder, beside the locked limits (run "release-3.3").
+
+Changes:
+
+* The ring's TopMetal1 lines keep 8 µm and 3 µm, and both rings still take 23 µm beside the core.
+  Only shapes on TopMetal1 and TopMetal2 and the VDD and VSS pin shapes of the hand-off views
+  change.
+* The sign-off's DRC also runs an own rule deck for TM2.bR (``signoff/rules``), which the kit's
+  main and extra rules leave out. It found the two places on release 3.2's GDS and finds none
+  on release 3.3's.
+* The bench's workload run fails a stream that retires fewer than 950 instructions per 1,000
+  cycles, 95% of one a cycle. A load-use interlock that stalls behind every instruction now
+  fails it (1,059 instructions in 2,135 cycles for each stream); in release 3.2 that fault
+  passed every bench run.
+
+The release run took 54 min 16 s at eight threads, 39 min 20 s of it in the sign-off command
+(peak 19.6 GB). The sign-off command gave SIGNOFF OPEN with 28 checks passing, the lock, the
+record, the goals, the antenna check, DRC with the own deck and LVS among them, and only the
+three rows of ``signoff/pending`` open, as in release 3.2. Its placed and routed DEF and its GDS
+equal those of the working run ring-space byte for byte. Figures of the release run beside
+release 3.2's:
+
+================================= ======================= ==========================================
+Figure                            Release 3.2             Release 3.3
+================================= ======================= ==========================================
+TM2.bR places in the GDS          2                       0
+setup, func, slow / typ / fast    +0.038 / +0.458 /       +0.038 / +0.458 / +0.555 ns
+                                  +0.555 ns
+hold, every mode and corner       +0.038 ns               +0.038 ns
+static IR drop, VDD               0.23%                   0.229%
+power on the workload             82.3 mW                 82.3 mW
+wire, vias                        5.573 m, 479,858        5.573 m, 479,858
+mutants, all and control          27 of 30, 19 of 20      27 of 30, 19 of 20
+================================= ======================= ==========================================
+
+The hand-off views were built in the same checkout (``make handoff HANDOFF_RUN=release-3.3``,
+15 views in 11 s, manifest naming commit d5f3a41), with the pad list, a spare list that marks
+all 924 spares free, and ``metal_revision.csv`` giving revision 1; the checkout was unchanged
+afterwards.
+
+Known weaknesses: those of release 3.2 below, but the first two, still stand. The kit's full
+deck with its recommended rules was not run on release 3.3's GDS; its TopMetal1 and TopMetal2
+tables with those rules passed in run ring-space.
+
 Release 3.2
 -----------
 
@@ -53,6 +105,16 @@ afterwards.
 
 Known weaknesses:
 
+* ``kunming:drc:rule/TM2.bR``, 2 places: the core ring's VDD and VSS lines on TopMetal2, 8 µm
+  wide, stand 3 µm apart along the south and north sides, against the 5 µm that the kit
+  recommends beside a TopMetal2 line wider than 5 µm over a run of more than 50 µm. The
+  sign-off's DRC runs the kit's main and extra rules, which leave this rule out, and passed
+  (run record "TopMetal2 ring spacing"). The flow has drawn the ring with these sizes since its
+  first commit, so every earlier release was drawn with the same ring; their GDS were not
+  checked for this rule.
+* The bench's workload run printed the retire rates without judging them, so a load-use
+  interlock that stalls behind every instruction, which halves each stream's rate, passed every
+  bench run. Only the sign-off's goals, outside CI, would have failed it.
 * The sign-off's ``constrained`` check stays open on the path from ``spi_cs_n`` into the
   synchronizer of the SPI frame reset (a row of ``signoff/pending``, not a fault of the command).
   The specification times ``spi_cs_n`` against ``spi_sck`` with 46.667 ns of input delay, so the

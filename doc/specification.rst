@@ -517,8 +517,8 @@ Core and die
 Utilization of 50% at RTL freeze sets the core area (``core_utilization``). The core side is the
 square root of the synthesized cells and the macros over that target. The spare clusters are
 not counted in the core's size, as at RTL freeze and as the outline goal of this
-specification counts them, and are placed in the core afterwards. In release 3.2 (release run
-"release-3.2b") the netlist's cells take 658,927 µm² (0.659 mm²) and the macros 781,254 µm², so
+specification counts them, and are placed in the core afterwards. In release 3.3 (release run
+"release-3.3") the netlist's cells take 658,927 µm² (0.659 mm²) and the macros 781,254 µm², so
 the core needs √(1,440,181 µm² / 0.5) = 1,697.2 µm. This is rounded up to 449 rows of 3.78 µm, 1,697.22 µm,
 and the rows hold 3,535 sites (1,696.80 µm). Each side adds 180 µm of I/O cell, 70 µm of bond
 pad, 70 µm of seal ring and 24 µm for the core ring, 344 µm in all, so the die is
@@ -535,9 +535,9 @@ The floorplan check (``make check-floorplan``) holds ``core_utilization`` to 0.5
 synthesized cells and the macros over the core to 0.490 to 0.501, and reports the quotient with
 the spares as well. It also holds the
 layout's utilization, which counts the scan flops, the clock tree and the repair cells as well,
-to at most the placement density of 0.62 (``place_density``). In release 3.2's release run
-"release-3.2b", the floorplan's utilization is 0.500 (0.504 with the spares) and the
-placed layout's 0.564, as in release 3.1. Release 3.0's compact die (65% utilization,
+to at most the placement density of 0.62 (``place_density``). In release 3.3's release run
+"release-3.3", the floorplan's utilization is 0.500 (0.504 with the spares) and the
+placed layout's 0.564, as in releases 3.1 and 3.2. Release 3.0's compact die (65% utilization,
 2,190 µm square) is rebuilt from commit fbd42dc.
 
 The pad ring has release 2.1's 18 pads a side, in the same order and with the same corner

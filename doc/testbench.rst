@@ -228,9 +228,9 @@ and 0x4B4D0209. The routed netlist of release 1.1, which has no revision cells, 
 0x4B4D0100 and both moves were refused.
 
 ``make ci`` runs the target on the placed netlist and ``make signoff`` on the routed one. On
-the routed netlist of release 3.2's release run "release-3.2b", the three runs
+the routed netlist of release 3.3's release run "release-3.3", the three runs
 read 0x4B4D0201, 0x4B4D0203 and 0x4B4D0209 as expected, as they did on the routed netlists of
-the release run "release-3.1" and of release 3.0 (run compact-8). The checks of a
+the release runs "release-3.2b" and "release-3.1" and of release 3.0 (run compact-8). The checks of a
 later metal-only change read its routed netlist as it stands and expect 0x4B4D0209 by
 default, the first revision with bit 3 set.
 

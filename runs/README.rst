@@ -109,6 +109,11 @@ queue-stop-2                sign-off     +0.038     0.00       +0.038  n/a      
 release-3.2                 routed       +0.16      0.00       +0.04   none     0     equal to queue-stop-2, ended
 eco-procs                   routed       +0.16      0.00       +0.04   none     0     equal to queue-stop-2
 release-3.2b                sign-off     +0.038     0.00       +0.038  n/a      0     OPEN, pending rows only
+load-use-fault-old-bench    simulation   n/a        n/a        n/a     n/a      n/a   12 of 12 bench runs passed
+load-use-fault-new-bench    simulation   n/a        n/a        n/a     n/a      n/a   workload run failed
+rebuild-3.2                 routed       +0.16      0.00       +0.04   none     0     equal to release-3.2b
+ring-space                  sign-off     +0.038     0.00       +0.038  n/a      0     OPEN, pending rows only
+release-3.3                 sign-off     +0.038     0.00       +0.038  n/a      0     OPEN, pending rows only
 =========================== ============ ========== ========== ======= ======== ===== ===========================
 
 WNS and TNS are between registers; the first sign-off row's hold is the scan-shift miss in the
@@ -194,6 +199,16 @@ eco-procs is the ECO stage run again on queue-stop-2's routed database after its
 steps became one proc (commit after f93e69b), with the flow's figures. release-3.2b is the
 release run on a clean checkout of commit 39c9086, with the sign-off command's figures; its
 layout equals queue-stop-2's byte for byte.
+The rows load-use-fault-old-bench, load-use-fault-new-bench, rebuild-3.2, ring-space and
+release-3.3 belong to the record topmetal2-ring (the core ring's TopMetal2 spacing, and the
+bench's check of the retire rate). The two load-use-fault rows are the simulator's runs of
+release 3.2's bench and of the current bench's workload run on a copy of the RTL with a one-line
+fault in the load-use interlock. rebuild-3.2 is commit ec60754 laid out from synthesis on a new
+machine, with the flow's figures; its placed and routed DEF and its GDS equal release-3.2b's
+byte for byte, and it is the GDS on which the own TM2.bR deck was seen to fail. ring-space is the
+working tree with the new ring and the sign-off command's whole run on it with ``--record``,
+with its figures over all endpoints. release-3.3 is the release run on a clean checkout of
+commit d5f3a41, with the sign-off command's figures.
 rtl-mend-bench and rtl-mend-fast are the sign-off command's bench,
 and coverage and mutant checks on the mended RTL with the new tests, before the RTL was committed;
 sdc-try its sdc, constrained, exceptions and slack checks of the current constraints on
