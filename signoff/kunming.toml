@@ -11,7 +11,6 @@ gds = "build/layout/final.gds"
 committed = "doc/bus_plan.rst"
 built = "build/busplan/bus_plan.rst"
 
-
 # the kit's recommended space beside wide TopMetal2 lines, which its main and extra rules leave out
 [decks]
 own = ["signoff/rules/topmetal2_wide.drc"]
