@@ -111,9 +111,13 @@ eco-procs                   routed       +0.16      0.00       +0.04   none     
 release-3.2b                sign-off     +0.038     0.00       +0.038  n/a      0     OPEN, pending rows only
 load-use-fault-old-bench    simulation   n/a        n/a        n/a     n/a      n/a   12 of 12 bench runs passed
 load-use-fault-new-bench    simulation   n/a        n/a        n/a     n/a      n/a   workload run failed
+workload-new-bench          simulation   n/a        n/a        n/a     n/a      n/a   passed, 2,907/1,938/969
 rebuild-3.2                 routed       +0.16      0.00       +0.04   none     0     equal to release-3.2b
+ring-pdn-trial              power grid   n/a        n/a        n/a     n/a      n/a   ring shapes only differ
 ring-space                  sign-off     +0.038     0.00       +0.038  n/a      0     OPEN, pending rows only
+kit-topmetal-tables         DRC          n/a        n/a        n/a     n/a      0     ring-space's GDS
 release-3.3                 sign-off     +0.038     0.00       +0.038  n/a      0     OPEN, pending rows only
+drc-recheck                 sign-off     n/a        n/a        n/a     n/a      0     drc passed, own deck too
 =========================== ============ ========== ========== ======= ======== ===== ===========================
 
 WNS and TNS are between registers; the first sign-off row's hold is the scan-shift miss in the
@@ -199,11 +203,17 @@ eco-procs is the ECO stage run again on queue-stop-2's routed database after its
 steps became one proc (commit after f93e69b), with the flow's figures. release-3.2b is the
 release run on a clean checkout of commit 39c9086, with the sign-off command's figures; its
 layout equals queue-stop-2's byte for byte.
-The rows load-use-fault-old-bench, load-use-fault-new-bench, rebuild-3.2, ring-space and
-release-3.3 belong to the record topmetal2-ring (the core ring's TopMetal2 spacing, and the
-bench's check of the retire rate). The two load-use-fault rows are the simulator's runs of
-release 3.2's bench and of the current bench's workload run on a copy of the RTL with a one-line
-fault in the load-use interlock. rebuild-3.2 is commit ec60754 laid out from synthesis on a new
+The rows load-use-fault-old-bench, load-use-fault-new-bench, workload-new-bench, rebuild-3.2,
+ring-pdn-trial, ring-space, kit-topmetal-tables, release-3.3 and drc-recheck belong to the
+record topmetal2-ring (the core ring's TopMetal2 spacing, and the bench's check of the retire
+rate). The two load-use-fault rows are the simulator's runs of release 3.2's bench and of the
+current bench's workload run on a copy of the RTL with a one-line fault in the load-use
+interlock, and workload-new-bench is the current bench's workload run on the RTL as it is.
+ring-pdn-trial is the power grid stage alone with the new ring, on rebuild-3.2's database, whose
+DEF differs from rebuild-3.2's only in TopMetal1 and TopMetal2 shapes, vias between them and the
+supply pins. kit-topmetal-tables is the kit's TopMetal1 and TopMetal2 rule tables, recommended
+rules on, on ring-space's GDS. drc-recheck is the sign-off command's DRC check alone on
+release-3.3's layout after the own deck's sizes were written as named values. rebuild-3.2 is commit ec60754 laid out from synthesis on a new
 machine, with the flow's figures; its placed and routed DEF and its GDS equal release-3.2b's
 byte for byte, and it is the GDS on which the own TM2.bR deck was seen to fail. ring-space is the
 working tree with the new ring and the sign-off command's whole run on it with ``--record``,

@@ -115,3 +115,10 @@ byte. Every recorded figure passed the record check against ring-space's row::
   PASS  record       21 of 21 items passed, 0 s
   SIGNOFF OPEN kunming (not signed off): 28 passed; open: routing, electrical, constrained;
   not applicable: frozen, levels, faults
+
+After the release run the own deck's sizes were written as named values, with no change to the
+rule. The deck gave the same markers on the test layouts and none on release 3.3's GDS, and the
+sign-off command's DRC check alone on that layout passed with it (run drc-recheck, 1977 s)::
+
+  PASS  drc          4 of 4 items passed, 1977 s
+    own/topmetal2_wide   1 rules ran
